@@ -1,0 +1,116 @@
+===========================
+Lewis-RVC integration notes
+===========================
+
+Lewis-RVC (``lewis_rvc``) is a hard block of 125 x 715 um (estimate, replaced
+after first synthesis) in ASAP7, placed in the strip between the mesh stop on
+the west and the link controller on the east. It contains four instances of the
+hardened bank ``rvc_bank``. The behaviour at its ports is specified in the
+interface document.
+
+Clocks
+======
+
+========= ============ ================================================
+Clock     Period       Notes
+========= ============ ================================================
+clk       1.0 ns       core clock, every link port and the scan chains 0
+                       to 7
+reg_clk   10 ns        register port and scan chain 8, asynchronous to
+                       ``clk``
+========= ============ ================================================
+
+In scan shift mode both clocks run at 10 ns and ``scan_en`` is 1. The clock tree
+inside the block is built from the ``clk`` pin on the south edge, so the chip
+clock tree must balance to that pin. The block's insertion delay is in its
+Liberty view.
+
+Resets
+======
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
+released through a synchronizer inside the block. They need no order between
+them and may each be asserted alone. Each must stay low for at least four
+cycles of its own clock, with the clock running. After ``rst_n`` rises, the
+request links take their first transfer within 16 ``clk`` cycles of the
+internal release.
+
+I/O timing
+==========
+
+The block's constraints assume the following of its neighbours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``evict_*``, ``rdreq_*``, ``rdrsp_*`` (west)
+     - 350 ps
+     - 350 ps
+     - ``clk``
+   * - ``snp_*``, ``wb_*`` (east)
+     - 500 ps
+     - 500 ps
+     - ``clk``
+   * - ``reg_*`` (south)
+     - 4 ns
+     - 4 ns
+     - ``reg_clk``
+   * - ``scan_*``
+     - 40% of the period
+     - 40% of the period
+     - the chain's clock
+
+Every port is driven as if by a ``BUFx4`` and loaded with 5 fF. Every input goes
+straight to a register, and every output leaves one, so no path runs through
+the block from an input to an output.
+
+Pins
+====
+
+=========== ==================================================== ==============
+Edge        Pins, north to south                                 Layers
+=========== ==================================================== ==============
+west        ``evict_*``, ``rdreq_*``, ``rdrsp_*``                M4 and M6
+east        ``snp_*``, ``wb_*``                                  M4 and M6
+south       ``clk``, ``rst_n``, ``reg_*``, ``scan_*``            M5
+top         supply (VDD, VSS)                                    M7 straps
+=========== ==================================================== ==============
+
+The bus pins sit in the middle half of each long edge, centred on the block's
+spine (estimate y = 317 to 404 um on the west edge and a 39 um span on the east
+edge). Each link's pins run north to south in the order valid, ready, header,
+line, in ascending bit order. Pins beside the spine alternate on M4 and M6, one
+every other track, and pins beyond it are on M6 only.
+
+The block routes signals up to M7 and leaves nothing above M7 for its own use.
+Its supply pins are the M7 straps over the whole die, which are fed from the
+chip grid above. The block's share of the static IR drop is 3% per rail, split
+2.0% in the banks and 1.0% in the top, so the chip grid is measured to the M7
+straps.
+
+Views
+=====
+
+The build makes these views for each level, ``rvc_bank`` and ``lewis_rvc``:
+
+========== ==================================================================
+View       Content
+========== ==================================================================
+GDS        layout, the top's GDS with the four banks merged in
+LEF        abstract with pins, blockages up to the top routing layer, and
+           supply pins
+Liberty    timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
+           corner (FF)
+netlist    final Verilog netlist with scan stitched
+SPEF       extracted parasitics of the routed design, per RC corner
+SDC        constraints for the ``func`` and ``shift`` modes
+========== ==================================================================
+
+The chip needs the top's views. The bank's views are for flat timing and for
+checking the top. For the ECO revision the same set is built again from the ECO
+database.

@@ -1,0 +1,694 @@
+=====================
+Lewis-RVC block plan
+=====================
+
+Design
+======
+
+Lewis-RVC is the remote-line victim cache of the node controller, one per
+socket link, built in ASAP7 at 1.0 GHz. When a local cache evicts a dirty line
+that is homed on another socket, the line is parked here, so a later re-read
+does not cross the link. The cache holds 1,024 lines (64 KB of data) in 128 sets
+of eight ways. It serves re-reads from the mesh stop on the west edge, gives
+lines up to snoops from the home socket on the east edge, and writes lines back
+on the east edge when a set is full. The binding figures are in "Lewis-RVC
+requirements", and names, units and the first floorplan follow "Lewis-RVC
+architecture".
+
+The cache is exclusive of the local caches. A read hit or a snoop hit
+invalidates the line, so an eviction never needs a lookup and a line is in at
+most one place in the block. What is seen at the ports, including every case in
+which requests meet on one line, is specified in the interface document.
+
+We split the cache into four bank partitions (``rvc_bank``, instances
+``u_bank0`` in the north to ``u_bank3`` in the south). Each bank is a way group
+that holds two ways of every set. The top (``lewis_rvc``) holds the ports, the
+request router, the presence filter, the recall engine with the writeback
+buffer, the response unit and the registers. The top sends at most one request
+per cycle into the banks, and at most one line per cycle comes back.
+
+The presence filter keeps one bit per bank per set, which is the home-knowledge
+scheme of "HK-NUCA: Boosting Data Searches in Dynamic NUCA for CMPs" (section
+HK-NUCA). A lookup is sent only to the banks whose bit is 1, so in a partly
+filled cache most lookups leave banks idle.
+
+
+Units
+=====
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Unit
+     - Function
+     - Storage
+   * - West and east ports
+     - input registers with skid buffers, output registers, clock-gated wide
+       registers
+     - flops
+   * - Request router
+     - takes one request per cycle (snoops first, then reads and evictions in
+       turn), holds a read or snoop that matches an eviction not yet sent,
+       reads the presence and full bits, sends commands to the banks and
+       tracks every bank's slots
+     - eviction queue in the input skid buffer
+   * - Presence filter
+     - one bit per bank per set, read in one cycle with bypass of a same-set
+       update from the previous cycle
+     - 512 flops
+   * - Fill placement
+     - one "full" bit per bank per set, so a fill goes to a bank with a free
+       way before any bank spills
+     - 512 flops
+   * - Recall engine
+     - recall table of 16 entries (line address, state, one writeback-buffer
+       slot each), orders reads and snoops against lines that have left a bank
+       but not the block
+     - flops
+   * - Writeback buffer
+     - 64 slots of 576 bits, slot ``i`` belongs to recall entry ``i``
+     - nine ``fakeregfile_64x64``
+   * - Response unit
+     - takes the one line per cycle from the banks, steers it to ``rdrsp`` or
+       to the writeback buffer, merges bank status
+     - one 576-bit response register
+   * - Registers
+     - counters and error capture in the core domain, register-port logic on
+       ``reg_clk``, synchronizers
+     - flops
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Unit
+     - Function
+     - Storage
+   * - Command and fill input
+     - command register, two 288-bit fill beats
+     - flops
+   * - Tag array
+     - one macro per way, tag, coherence state, home, dirty and seven check
+       bits per entry
+     - two ``fakeram7_128x64``
+   * - Data array
+     - 512 data bits and 64 check bits per line, addressed by ``{set, way}``
+     - four ``fakeram_256x128``, one ``fakeram_256x64``
+   * - Valid and LRU
+     - valid bit per way, one LRU bit per set, victim selection
+     - 256 and 128 flops
+   * - Posted fill
+     - new tag and line waiting for a free slot, compared by every lookup
+     - flops
+   * - Tag and line ECC
+     - tag decode in the compare cycle, line correction on every line read out
+     - none
+   * - Response output
+     - response registers and the set's valid-count report
+     - flops
+
+A hit is invalidated by clearing its valid flop, so a tag macro is written only
+by a fill.
+
+
+Pipeline
+========
+
+Read hit
+--------
+
+Cycles count from the cycle in which the request transfers at the ``rdreq``
+port (cycle 0).
+
+===== ===========================================================
+Cycle Stage
+===== ===========================================================
+1     arbitration, presence read with bypass, recall entry, command
+      registers in the spine
+2     wire from the spine to the bank input registers
+3     the command's slot, tag address to the tag macros
+4     tag read (218 ps), tag ECC, compare, way select, data address
+5     data read (218 ps), line ECC correction, bank output registers
+6     line on the wire to the spine, response register
+7     steering, ``rdrsp`` output registers
+8     ``rdrsp_valid`` at the port
+===== ===========================================================
+
+This is 8 cycles against the specification's limit of 11, so three stages are
+left for wire or ECC if the first placement needs them.
+
+Top to bank
+-----------
+
+A command that is present at the bank pins in cycle T gets its response at the
+bank pins in cycle T+4 (``BANK_LATENCY``). Every command gets exactly one
+response, and ``rsp_valid`` is 0 in every other cycle.
+
+===== ===================================================================
+Cycle Bank stage
+===== ===================================================================
+T     command at the pins, input registers (fill beat 0)
+T+1   slot, tag macro address (fill beat 1 at the pins)
+T+2   tag read, compare with ECC folded in, way select, data macro address
+T+3   data read, line ECC correction, output registers
+T+4   response at the pins
+===== ===================================================================
+
+Because the offset is fixed and the router sends at most one command per cycle
+to each bank and at most one request per cycle in total, at most one line
+reaches the spine in any cycle. No combinational path crosses the partition
+boundary, and a bank never stalls.
+
+Bank slots and the posted fill
+------------------------------
+
+Every command uses the tag macros in its slot and the data macros in the next
+cycle, so no macro sees two accesses in one cycle. A lookup reads both tag
+macros and compares its line with both tags and with the posted fill. A fill reads its victim's tag in
+its slot and the victim's line in the next cycle, and returns a valid victim as
+a spill. The new tag and line are posted. They wait in the fill registers and
+are written in the first later slot that carries no command for this bank, the
+tag in that slot and the line in the next cycle.
+
+The example below has a fill at the pins in bank cycle 0, two lookups behind it
+and an empty slot at cycle 4.
+
+===== ============== ========================= ========================= ===============
+Cycle At the pins    Tag macros                Data macros               Response
+===== ============== ========================= ========================= ===============
+0     fill F, beat 0
+1     lookup A,      read F's victim tag
+      F beat 1
+2     lookup B       read tags for A, compare  read F's victim line
+                     with posted F
+3     none           read tags for B, compare  read A's line if hit
+                     with posted F
+4                    write F's tag             read B's line if hit      F (spill or
+                                                                         none)
+5                                              write F's line            A
+6                                                                        B
+===== ============== ========================= ========================= ===============
+
+The router keeps three rules for each bank, and the bank relies on them:
+
+* at most one command per cycle,
+* no fill while a posted fill is pending in that bank (from the fill's slot to
+  the first slot without a command),
+* after a posted fill has waited four slots, one slot without a command.
+
+A lookup that matches the posted fill returns the posted line through the same
+correction path. If two copies match (both ways, or a way and the posted fill)
+the bank returns one of them, flags a duplicate and invalidates every copy.
+
+Fill placement and presence
+---------------------------
+
+A fill sets the presence and full bits of its bank and set when it is sent, and
+the presence read bypasses a same-set update from the previous cycle, so the
+next cycle's lookup already sees the fill. Each bank reports its valid count for
+the set of every command (``pres_*``). The top applies a report to the presence
+and full bits unless a fill to the same bank and set was sent inside the
+report's round trip. A stale presence 1 costs one extra lookup and a stale full 1
+one less choice. A stale presence 0 would hide a line, so a fill sets both bits
+at dispatch.
+
+A fill goes to a bank with a free way in the set and a free slot, in turn among
+those. It spills only when every bank is full in that set. The full bit is set
+at dispatch and corrected by the report about seven cycles later, so a burst of
+evictions into one set can spill early. For evictions to random sets this is
+rare, and the spill count of ``lewis_rvc_tb +test=spills`` is compared with an
+eight-way reference.
+
+Recall table
+------------
+
+Every request that can return a line (a fill or a lookup) takes a recall entry
+when it is sent. The entry holds the line address and, for a fill, the spilled
+line's address once the bank has returned it. It lives until its line, if any,
+has left the block on ``wb`` or ``rdrsp``. A read or snoop checks the table
+after its last bank response. A spill leaves its bank before any later
+command's response from that bank, so the address of a spill in flight is
+always in the table by then.
+
+The size follows from the life of a spilling fill at one request per cycle:
+
+===== ===========================================
+Cycle Fill that spills
+===== ===========================================
+1     sent, recall entry taken
+3     slot, victim tag address
+6     spill at the response register
+7     written into its writeback-buffer slot
+8     read from the slot
+9     ``wb`` output register
+10    transfer on ``wb``
+11    entry free, usable by a request sent in 12
+===== ===========================================
+
+An entry lives about 12 cycles, so one request per cycle needs at least 13
+entries with a cycle of margin. The specification allows 8 to 24. We take 16,
+which leaves three entries for short stalls on ``wb`` and for the read lines
+that wait when ``rdrsp`` is held back. Slot ``i`` of the writeback buffer
+belongs to entry ``i``, so slots 16 to 63 are unused. A read line bypasses the
+buffer into the ``rdrsp`` output register when that register is free, and waits
+in its slot otherwise.
+
+Throughput
+----------
+
+In a full cache every presence bit is 1, so a lookup uses one slot in every
+bank, and a fill uses one slot in one bank and later one free slot there. Fills
+rotate over the banks, so a fill to one bank leaves the slots that the other
+banks need for their posted writes. The 1:1 mix of evictions and reads, the
+read-hit stream and the snoop stream all run at one request per cycle.
+
+There is one mix that loses cycles. When a fill is followed by five or more
+lookups in a row into sets held in every bank, the posted fill finds no free
+slot in four cycles and the router holds the fifth lookup for a cycle. That
+costs one cycle per such fill, at worst one cycle in seven for a repeating
+pattern of one eviction and five reads. An eviction to another bank sent in
+that cycle fills the gap, and the target's 1:1 workload is not affected.
+
+Model checking
+--------------
+
+The protocol between the ports, the router, the banks and the recall table is
+model-checked in Murphi (``make model``) before the router and recall engine
+are written. One model covers the messages, with the eviction queue and the
+recall table. The other follows the bank pipeline cycle by cycle with the
+posted fill and its compare. Both check ownership, data, order and deadlock.
+
+
+Bank interface
+==============
+
+All bank ports are on ``clk`` except the scan ports, and every one is
+registered on the bank side.
+
+============= ========= ===== ===========================================================
+Name          Direction Width Meaning
+============= ========= ===== ===========================================================
+clk           in        1     core clock
+rst_n         in        1     synchronous reset from the top's reset pipeline, active low
+cmd_valid     in        1     a command for this bank
+cmd_fill      in        1     1 fill, 0 lookup
+cmd_line      in        40    line address
+cmd_meta      in        5     fill only: ``{dirty, state, home}``, header bits [44:40]
+cmd_data      in        288   fill data, ``line[287:0]`` with the command and
+                              ``line[575:288]`` in the next cycle
+rsp_valid     out       1     response, exactly four cycles after the command
+rsp_hit       out       1     the response carries a line
+rsp_hdr       out       64    line address, stored meta, hit and ue, in the link layout
+rsp_line      out       576   corrected line
+rsp_status    out       5     line CE, line UE, tag CE, tag UE, duplicate
+pres_valid    out       1     equal to ``rsp_valid``
+pres_set      out       7     set of the command
+pres_count    out       2     valid ways plus a posted fill in that set after the command
+scan_en       in        1     scan shift enable
+scan_in       in        2     scan chain inputs
+scan_out      out       2     scan chain outputs
+============= ========= ===== ===========================================================
+
+``rsp_hdr`` and ``rsp_line`` are all zero unless ``rsp_hit`` is 1, so the top
+joins the four banks' buses with an OR. Two banks that hit in the same cycle
+for one lookup mean a duplicate, which the top flags.
+
+A fill's victim is an invalid way (way 0 first), else the LRU way. After the
+posted write the way is valid and the LRU bit points at the other way. A hit
+clears its valid flop, and LRU is otherwise changed only by fills. A tag with
+one error is used corrected. A tag that cannot be corrected is never a hit, its
+valid flop is cleared and the line is lost, which the top counts.
+
+
+Clocks and resets
+=================
+
+``clk`` enters on the south edge. A root buffer in the south strip drives a
+trunk on M7, at double width and spacing, to the centre of the spine. There it
+branches north and south to each bank's clock pin and to the top's own trees.
+Trunk buffers sit only in top area (south strip, channels, spine). Each bank's
+pin is reached earlier by the bank's own insertion delay, so that bank and spine
+registers are balanced. Inter-level skew is measured by the project's flat
+timing script.
+
+``reg_clk`` serves only the register-port logic in the south strip. The request
+and the acknowledge cross on two-flop synchronizers (``rvc_sync``), and the
+address and data are held stable while a request is outstanding. The core-side
+crossing registers are cleared only by ``reg_rst_n`` brought into ``clk``, never
+by ``rst_n``. ``rst_n`` is also brought into ``reg_clk``, so no new access is
+forwarded while the core is in reset. Together these give the behaviour of the
+interface document, where ``reg_ack`` rises only for an access that the core
+performed out of reset.
+
+Each domain has a reset synchronizer (``rvc_reset_sync``, asynchronous
+assertion, synchronous release). Everything else has synchronous reset, because
+no ASAP7 scan flop has an asynchronous reset. The banks get a registered copy
+of the core reset from the top's reset pipeline. The top holds every request
+ready at 0 until that pipeline has released the banks, and the interface
+document bounds the first ready at 16 cycles after the synchronized release.
+A core reset clears the valid flops, the presence and full bits and the recall
+table, so the cache is empty afterwards.
+
+Modes:
+
+======== ====================== ===================== ===========
+Mode     ``clk``                ``reg_clk``           ``scan_en``
+======== ====================== ===================== ===========
+func     1.0 ns                 10 ns, asynchronous   0
+shift    10 ns                  10 ns                 1
+======== ====================== ===================== ===========
+
+
+Scan
+====
+
+Both levels have full scan on the ASAP7 scan flop, with chains inside one clock
+domain only. Every clock gate is an ``ICGx1`` cell behind ``rvc_clock_gate``,
+with its test enable on ``scan_en``, so gated registers shift. ``scan_en`` gets
+a buffer tree at both levels.
+
+* The top has nine chains. Chains 0 to 7 are on ``clk``, and chain ``2b`` and
+  ``2b+1`` each pass through one of the two chains of ``u_bank<b>`` (top chain
+  ``2b`` through bank chain 0, ``2b+1`` through bank chain 1). Chain 8 is on
+  ``reg_clk``.
+* Each bank has two chains on ``clk``.
+* The chains of one domain are balanced within 10%. Chain 8 is the only chain on
+  ``reg_clk``, so it is far shorter than the others.
+
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. Chains are stitched
+after synthesis and placement, by location. With about 3,050 flops per bank and
+5,100 on ``clk`` in the top (estimates), each ``clk`` chain holds about 2,160
+flops, of which about 1,520 are in the bank.
+
+
+Partitions and budgets
+======================
+
+Routing layers
+--------------
+
+``rvc_bank`` routes signals and supply up to M5. The top routes up to M7 and
+owns M6 and M7 over the banks. One hardened bank is placed four times:
+
+======== =========== ===============================
+Instance Orientation Pin edge faces
+======== =========== ===============================
+u_bank0  R0          south, the north channel
+u_bank1  R0          south, the spine
+u_bank2  MX          north, the spine
+u_bank3  MX          north, the south channel
+======== =========== ===============================
+
+Boundary budget
+---------------
+
+A bank's inputs arrive 550 ps after the clock edge, and its outputs must reach
+its pins 550 ps before the next edge. That leaves the top 550 ps each way for
+the wire between the spine and a bank. The far banks are the hard case, about
+190 um of wire north or south over the near bank, on M7 with repeaters in the
+channel. Inside the bank every input goes straight to a register and every
+output leaves one, so 450 ps less the 30 ps uncertainty is ample there. These
+budgets stand in the bank's own sign-off file and are revised from placed
+timing. Timing is also checked flat across both levels.
+
+Bank critical cycles
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cycle
+     - Time left for logic and wire in the 1,000 ps period
+   * - T+2: tag read, tag ECC, compare, way select, data address
+     - 702 ps, after 30 ps uncertainty, 218 ps tag access and 50 ps setup at
+       the data macros
+   * - T+3: data read, line correction, output registers
+     - 752 ps, after 30 ps uncertainty and 218 ps data access, less the output
+       register's setup
+
+The tag column sits in the middle of the macro band to keep the way-select
+fanout to the four data macros short.
+
+Port budgets
+------------
+
+The specification's port delays are 350 ps on the west edge, 500 ps on the east
+edge and 4 ns on the register port, with a ``BUFx4`` driver and 5 fF load on
+every port. Scan ports have 40% of the period in both modes. Every port has a
+register next to its pin.
+
+Other targets
+-------------
+
+The SLVT share (at most 25% of cells) and the hold-buffer share (at most 10% of
+cell area, in each revision) are measured by the project's own scripts at both
+levels. Hold into every SRAM and register-file input has 50 ps of margin at
+every corner. ``HB1xp67`` to ``HB4xp67`` are allowed for it (one per input
+instead of about five ``BUFx2``), the macros' clock pins are on the register
+tree, and the base revision repairs macro-input hold with margin for the ECO's
+10 ps, so the ECO need not touch these inputs.
+
+
+Floorplan (estimate)
+====================
+
+Every size in this section rests on the pre-synthesis estimate and will be
+replaced by the figures of the first synthesis.
+
+Outline
+-------
+
+The outline comes from cell area: flops at 0.3645 um2 (the scan flop), other
+cells at their average area, plus 15% for the clock tree and repair, over 52% in
+a bank and 50% in the top. Before synthesis we take an average of 0.090 um2 for
+the other cells.
+
+=============================== ================== ================
+Item                            Bank               Top
+=============================== ================== ================
+flops                           about 3,050        about 5,200
+other cells                     about 17,950       about 11,000
+cell area with 15%              3,140 um2          3,320 um2
+macros                          7,043 um2          2,107 um2
+utilization                     52%                50%
+area                            19,600 um2         10,850 um2
+=============================== ================== ================
+
+The macro areas are from the kit's LEF views: ``fakeram_256x128`` 16.72 x 84 um,
+``fakeram_256x64`` 16.72 x 42 um, ``fakeram7_128x64`` 16.72 x 21.6 um and
+``fakeregfile_64x64`` 8.36 x 28 um.
+
+A bank is drawn as 125 x 157 um (19,625 um2), full width. The die is 125 x
+715 um (89,375 um2). Four banks take 78,500 um2 and leave the top 10,875 um2,
+which puts it at 49.9%. The die is 5.7 times as tall as it is wide, against about six in the
+specification.
+
+Stack
+-----
+
+From south to north:
+
+============== ======== =============== ===============================================
+Region         Height   From y (um)     Contents
+============== ======== =============== ===============================================
+south strip    6 um     0               clock root, reset synchronizers, register port,
+                                        scan port buffers
+u_bank3        157 um   6               far bank, mirrored
+channel        8 um     163             repeaters and pins of u_bank3
+u_bank2        157 um   171             near bank, mirrored
+spine          65 um    328             ports, router, filter, recall engine, buffer
+u_bank1        157 um   393             near bank
+channel        8 um     550             repeaters and pins of u_bank0
+u_bank0        157 um   558             far bank
+============== ======== =============== ===============================================
+
+The channels are 8 um against the specification's maximum of 12 um. The spine
+is centred at y = 360.5 um, 3 um north of the die's centre.
+
+Most of the top's cells are in the spine, with the west port logic at its west
+end, the east port logic at its east end, and the router, presence filter,
+recall engine and response unit between them. The writeback buffer stands in
+the east half, clear of the east edge, as two rows of register files (five and
+four, 28 um tall each, 56 um of the 65 um). In each row neighbours are mirrored
+so their pin edges face each other across a gap that holds their hold buffers.
+With about 3,000 um2 of cells and the buffer in the spine, the spine alone is
+near 63% full (estimate). That local density is the figure the first placement
+must check.
+
+Bank
+----
+
+The seven macros stand in five columns along the edge away from the pins: four
+data macros, and one column holding the check-bit macro and both tag macros
+(42 + 21.6 + 21.6 = 85.2 um, about a data macro's height) in the middle.
+Neighbouring columns are mirrored so that their pin edges face each other across
+common gaps of 12 um. Across the width this needs 5 x 16.72 = 83.6 um of macros,
+three 12 um pin gaps and about 1 um at each of the two back-to-back joins, which
+makes 121.6 um of the 125 um. The band is about 87 um deep (85.2 um and halos),
+which leaves 70 um of rows between it and the pin edge.
+
+About 980 signal pins sit on the spine-facing edge. On M5, one pin every other
+track (0.096 um) takes about 94 um of the 125 um edge.
+
+Pins
+----
+
+The bus pins sit in the middle half of each long edge (y = 179 to 536 um),
+centred on the spine, in ascending bit order from north to south. On the west
+edge the order is ``evict``, ``rdreq``, ``rdrsp``, and on the east edge
+``snp``, ``wb``. Inside each link the order is valid, ready, header, line.
+
+One pin every other track on M4 (0.096 um) and M6 (0.128 um) gives 18.2 pins per
+um. The spine's 65 um holds about 1,185 of the 1,350 west pins. The other 165
+are on M6 only, at 7.8 pins per um, because M4 over the near banks belongs to
+the banks. They add 21 um. The west pins therefore span about 86 um (y = 317
+to 404 um), and each pin beyond the spine needs an M7 track over a near bank.
+The 708 east pins take 39 um, all beside the spine.
+
+The south edge carries ``clk``, ``rst_n``, the 78 register-port pins and the 19
+scan pins on M5.
+
+
+Wire over the near bank
+=======================
+
+A far bank's buses run on M7 over the near bank to the channel, where their
+repeaters and the far bank's pins meet. M7 has a 0.064 um pitch, so 1,953
+tracks cross the 125 um width, and about 1,650 remain after the supply straps
+(estimate).
+
+==================================================== ==========
+Nets over one near bank                              M7 tracks
+==================================================== ==========
+far bank inputs (command, fill beat, reset, scan)    339
+far bank outputs (response, line, status, presence)  about 645
+west pins beyond the spine on that side              about 83
+clock branch (double width and spacing), scan enable about 6
+total                                                about 1,075
+==================================================== ==========
+
+That is about 65% of the tracks. The first architecture count was 1,320 (80%),
+and we keep that as the planning limit, because repeater columns in an 8 um
+channel force detours. The top's first global route, with the banks as blocks,
+must confirm it. If it overflows, the far banks' fill and response buses are
+narrowed first, and the throughput cost is then shown against the target.
+
+
+Power
+=====
+
+Grid
+----
+
+A bank has M1 rails, vertical M5 straps that are also its supply pins, and
+macro grids down to the SRAMs' M4 supply pins. The top has M6 and M7 straps
+over the whole die, joined to the banks' M5 straps. The M7 straps are the
+block's supply pins and are fed from the chip grid above.
+
+IR budget
+---------
+
+The static drop limit is 3% per rail across both levels, because the drops of
+the two levels add. We split it as follows, at the 0.63 V of the slow corner:
+
+========= ====== ======= =================================================
+Level     Share  Drop    Measured from
+========= ====== ======= =================================================
+rvc_bank  2.0%   12.6 mV its M5 supply pins to its cells and macros
+lewis_rvc 1.0%   6.3 mV  its M7 supply pins to its cells and the bank pins
+total     3.0%   18.9 mV
+========= ====== ======= =================================================
+
+The top's share is the smaller one even though its grid carries the current of
+all four banks. Its M6 and M7 straps are thick upper metal, fed from directly
+above.
+
+Macro power
+-----------
+
+The IR analysis takes these figures for the macros, with the cells' power from
+the workload run's activity:
+
+====================== ===== ============ ============
+Macro                  Power In a bank    In the top
+====================== ===== ============ ============
+``fakeram_256x128``    5 mW  4 (20 mW)
+``fakeram_256x64``     3 mW  1 (3 mW)
+``fakeram7_128x64``    3 mW  2 (6 mW)
+``fakeregfile_64x64``  2 mW               9 (18 mW)
+total                        29 mW        18 mW
+====================== ===== ============ ============
+
+The macros take 134 mW over the whole block, and a bank's 29 mW is about 46 mA
+at 0.63 V.
+
+
+Verification
+============
+
+The testbenches are written from the interface document and check against a
+reference model. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. Results
+and run records are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Run
+     - What it covers
+   * - ``lewis_rvc_tb +test=workload``
+     - full cache, 1:1 evictions and re-reads, all outputs ready, figure
+       ``line_rate_pct`` (target at least 100) and the activity for power
+   * - ``lewis_rvc_tb +test=latency``
+     - figure ``read_hit_cycles`` (8, limit 11)
+   * - ``lewis_rvc_tb +test=streams``
+     - read-hit and snoop streams on a full cache, lines per cycle
+   * - ``lewis_rvc_tb +test=ordering``
+     - eviction against snoop and read of one line in both orders and in one
+       cycle, snoop hit followed by a spill to another bank, reads and snoops
+       against pending writebacks and held read lines
+   * - ``lewis_rvc_tb +test=backpressure``
+     - ``rdrsp_ready`` low for 1,000 cycles in a read-hit stream, then random,
+       ``wb_ready`` random, delivery exactly once
+   * - ``lewis_rvc_tb +test=spills``
+     - spill count from an empty cache against an eight-way LRU reference
+   * - ``lewis_rvc_tb +test=reset_core``
+     - ``rst_n`` alone in mid-traffic and across register accesses, a request
+       in the first cycle after release
+   * - ``lewis_rvc_tb +test=reset_reg``
+     - ``reg_rst_n`` alone in mid-traffic, an access in the first ``reg_clk``
+       cycle after release
+   * - ``lewis_rvc_tb +test=ecc``
+     - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
+       in the counters
+   * - ``lewis_rvc_tb +test=duplicate``
+     - eviction of a line already held
+   * - ``lewis_rvc_tb +test=registers``
+     - register map and handshake
+   * - ``lewis_rvc_tb +test=random +seed=N``
+     - random mix with the scoreboard
+   * - ``rvc_bank_tb +test=pairs``
+     - every ordered pair of bank commands back to back, with an assertion that
+       no macro sees two accesses in one cycle
+   * - ``rvc_bank_tb +test=tag_ecc``
+     - tag single and double errors, injected through the macro model
+   * - ``rvc_bank_tb +test=posted``
+     - posted fill, its compare and the four-slot rule
+   * - ``rvc_bank_tb +test=random``
+     - random bank commands against a bank model
+
+Beyond the sign-off checks, the project's own scripts cover the scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across both levels, and the
+utilization, SLVT share and hold-buffer share of each level. The macros are
+simulated with the project's own models, because the installed ones either OR a
+write into the old word, have other ports than their LEF and Liberty views, or
+are missing.
