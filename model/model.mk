@@ -1,0 +1,27 @@
+# PROTOCOL MODELS
+
+MODEL_BUILD := build/model
+MODEL_NAMES := messages pipeline
+MODEL_THREADS := 4
+MODEL_LOGS := $(patsubst %,$(MODEL_BUILD)/%.log,$(MODEL_NAMES))
+
+.PHONY: model
+model: $(MODEL_LOGS)
+
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+
+$(MODEL_BUILD)/%.c: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# A verifier exits non-zero on an error. A log without the verdict line
+# (a crash or an interrupted run) fails as well.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	$< > $@.partial 2>&1 || { grep -E "failed|^Rule" $@.partial; exit 1; }
+	grep -q "No error found" $@.partial
+	mv $@.partial $@
+	grep " rules fired in " $@
