@@ -30,6 +30,12 @@ package rvc_pkg;
   localparam int HDR_HIT = 56;                // a line is carried
   localparam int HDR_UE = 57;                 // the line has an uncorrectable error
   localparam int HDR_KIND = 58;               // wb link: 0 writeback, 1 snoop response
+  localparam int REPLY_BITS = 55;             // {ue, hit, id, meta, line} held for an outgoing header
+
+  // REQUEST KINDS IN THE TOP
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_SNOOP = 2'd1;
+  localparam logic [1:0] KIND_FILL = 2'd2;
 
   // BANK RESPONSE STATUS
   localparam int STATUS_BITS = 5;
