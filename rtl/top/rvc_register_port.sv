@@ -1,0 +1,106 @@
+// Register port on reg_clk and its request/acknowledge crossing into the core clock.
+module rvc_register_port (
+  // REGISTER CLOCK DOMAIN
+  input  logic        reg_clk,
+  input  logic        port_rst_n,       // reg_rst_n, synchronized to reg_clk
+  input  logic        port_core_rst_n,  // rst_n, synchronized to reg_clk
+  input  logic        reg_req,
+  output logic        reg_ack,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  // CORE CLOCK DOMAIN
+  input  logic        clk,
+  input  logic        cross_rst_n,      // reg_rst_n, synchronized to clk
+  input  logic        core_rst_n,       // rst_n, synchronized to clk
+  output logic        access,
+  output logic        access_write,
+  output logic [7:0]  access_address,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] access_rdata
+);
+
+  // REQUEST TOWARD THE CORE
+  // The held write, address and data stay stable from the request's rise
+  // until the acknowledge has been seen low again.
+  logic        request;
+  logic        hold_write;
+  logic [7:0]  hold_address;
+  logic [31:0] hold_wdata;
+  logic        ack_seen;
+  logic        acknowledge;
+  logic [31:0] rdata_hold;
+
+  rvc_sync u_ack_sync (
+    .clk      (reg_clk),
+    .rst_n    (port_rst_n),
+    .data_in  (acknowledge),
+    .data_out (ack_seen)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (!port_rst_n) begin
+      request <= 1'b0;
+      hold_write <= 1'b0;
+      hold_address <= 8'd0;
+      hold_wdata <= 32'd0;
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      if (!request && !reg_ack && !ack_seen && reg_req && port_core_rst_n) begin
+        request <= 1'b1;
+        hold_write <= reg_we;
+        hold_address <= reg_addr;
+        hold_wdata <= reg_wdata;
+      end else if (request && ack_seen) begin
+        request <= 1'b0;
+      end
+
+      if (request && ack_seen) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= rdata_hold;
+      end else if (reg_ack && !reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // CORE SIDE
+  // These registers are cleared only by reg_rst_n, so a core reset never
+  // disturbs an acknowledge or its read data once the access is performed.
+  logic request_seen;
+  logic perform;
+
+  rvc_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (cross_rst_n),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  // The decision to perform is taken into one flop, so the write, the read
+  // data and the acknowledge all follow the same sampled value of core_rst_n.
+  always_ff @(posedge clk) begin
+    if (!cross_rst_n) begin
+      perform <= 1'b0;
+      acknowledge <= 1'b0;
+      rdata_hold <= 32'd0;
+    end else begin
+      perform <= request_seen && !acknowledge && !perform && core_rst_n;
+      if (perform) begin
+        acknowledge <= 1'b1;
+        rdata_hold <= access_rdata;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  assign access = perform;
+  assign access_write = hold_write;
+  assign access_address = hold_address;
+  assign access_wdata = hold_wdata;
+
+endmodule

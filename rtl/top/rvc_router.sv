@@ -1,0 +1,228 @@
+// Request router that takes one request per cycle, places fills and sends commands to the banks.
+module rvc_router
+  import rvc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // SNOOP HEAD
+  input  logic                      snoop_valid,
+  input  logic [LINE_ADDR_BITS-1:0] snoop_line,
+  input  logic [ID_BITS-1:0]        snoop_id,
+  input  logic                      snoop_head_slot,
+  input  logic [LINE_ADDR_BITS-1:0] snoop_slot_line [2],
+  output logic                      snoop_pop,
+
+  // READ HEAD
+  input  logic                      read_valid,
+  input  logic [LINE_ADDR_BITS-1:0] read_line,
+  input  logic [ID_BITS-1:0]        read_id,
+  input  logic                      read_head_slot,
+  input  logic [LINE_ADDR_BITS-1:0] read_slot_line [2],
+  output logic                      read_pop,
+
+  // EVICTION QUEUE
+  input  logic                      evict_valid,
+  input  logic [LINE_ADDR_BITS-1:0] evict_line,
+  input  logic [META_BITS-1:0]      evict_meta,
+  input  logic [1:0]                evict_slot_valid,   // both queue entries, in no order
+  input  logic [LINE_ADDR_BITS-1:0] evict_slot_line [2],
+  output logic                      evict_pop,
+
+  // PRESENCE FILTER
+  input  logic [BANKS-1:0]          snoop_present,
+  input  logic [BANKS-1:0]          read_present,
+  input  logic [BANKS-1:0]          evict_full,
+  output logic                      fill_valid,
+  output logic [BANKS-1:0]          fill_bank,
+  output logic [SET_BITS-1:0]       fill_set,
+
+  // RECALL ENGINE
+  input  logic                      entry_available,
+  output logic                      issue_valid,
+  output logic [1:0]                issue_kind,
+  output logic [LINE_ADDR_BITS-1:0] issue_line,
+  output logic [ID_BITS-1:0]        issue_id,
+
+  // BANK COMMANDS
+  output logic [BANKS-1:0]          bank_issue,
+  output logic                      bank_fill,
+  output logic [META_BITS-1:0]      bank_meta
+);
+
+  localparam int WAIT_LIMIT = 4;
+
+  // HOLD BEHIND AN UNSENT EVICTION
+  // Both entries of each buffer are compared and the head's result is picked
+  // last, which keeps the buffers' head selection off this path.
+  logic [1:0] snoop_slot_behind;
+  logic [1:0] read_slot_behind;
+  logic       snoop_behind_eviction;
+  logic       read_behind_eviction;
+
+  for (genvar i = 0; i < 2; i++) begin : g_behind
+    assign snoop_slot_behind[i] = (evict_slot_valid[0] && evict_slot_line[0] == snoop_slot_line[i])
+                               || (evict_slot_valid[1] && evict_slot_line[1] == snoop_slot_line[i]);
+    assign read_slot_behind[i] = (evict_slot_valid[0] && evict_slot_line[0] == read_slot_line[i])
+                              || (evict_slot_valid[1] && evict_slot_line[1] == read_slot_line[i]);
+  end
+
+  assign snoop_behind_eviction = snoop_slot_behind[snoop_head_slot];
+  assign read_behind_eviction = read_slot_behind[read_head_slot];
+
+  // POSTED FILLS
+  // The router follows every bank's posted fill from the issue side. A fill
+  // stays posted until a cycle in which its bank gets no command, and after
+  // WAIT_LIMIT commands behind it the router holds lookups for a cycle.
+  logic [BANKS-1:0] posted;
+  logic [2:0]       posted_wait [BANKS];
+  logic             hold_lookups;
+
+  // FILL PLACEMENT
+  logic [BANKS-1:0] open_bank;
+  logic [BANKS-1:0] candidates;
+  logic [1:0]       next_bank;      // round-robin start
+  logic [BANKS-1:0] chosen_bank;
+
+  assign open_bank = ~posted;
+  assign candidates = (&evict_full) ? open_bank : (open_bank & ~evict_full);
+
+  always_comb begin
+    chosen_bank = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      if (candidates[2'(next_bank + 2'(k))]) begin
+        chosen_bank = '0;
+        chosen_bank[2'(next_bank + 2'(k))] = 1'b1;
+      end
+    end
+  end
+
+  // ARBITRATION
+  // Snoop priority holds only for a snoop that can be sent, so a snoop held
+  // behind an eviction stops neither that eviction nor a read.
+  logic                      snoop_sendable;
+  logic                      read_sendable;
+  logic                      lookup_snoop;
+  logic [LINE_ADDR_BITS-1:0] lookup_line;
+  logic [ID_BITS-1:0]        lookup_id;
+  logic [BANKS-1:0]          lookup_present;
+  logic                      lookup_ok;
+  logic                      evict_ok;
+  logic                      prefer_read;
+  logic                      evict_turn;
+  logic                      grant_lookup;
+  logic                      grant_evict;
+  logic                      take_lookup;
+
+  assign snoop_sendable = snoop_valid && !snoop_behind_eviction;
+  assign read_sendable = read_valid && !read_behind_eviction;
+
+  assign lookup_snoop = snoop_sendable;
+  assign lookup_line = lookup_snoop ? snoop_line : read_line;
+  assign lookup_id = lookup_snoop ? snoop_id : read_id;
+  assign lookup_present = lookup_snoop ? snoop_present : read_present;
+
+  assign lookup_ok = (snoop_sendable || read_sendable) && entry_available && !hold_lookups;
+  assign evict_ok = evict_valid && entry_available && (candidates != '0);
+
+  // Snoops go first, then reads and evictions take turns.
+  assign evict_turn = !lookup_snoop && !prefer_read;
+  assign grant_lookup = lookup_ok && !(evict_turn && evict_ok);
+  assign grant_evict = evict_ok && !(lookup_ok && !evict_turn);
+  assign take_lookup = evict_turn ? !evict_ok : lookup_ok;
+
+  assign snoop_pop = grant_lookup && lookup_snoop;
+  assign read_pop = grant_lookup && !lookup_snoop;
+  assign evict_pop = grant_evict;
+
+  // DISPATCH
+  assign issue_valid = grant_lookup || grant_evict;
+  assign issue_kind = !take_lookup ? KIND_FILL : (lookup_snoop ? KIND_SNOOP : KIND_READ);
+  assign issue_line = take_lookup ? lookup_line : evict_line;
+  assign issue_id = take_lookup ? lookup_id : '0;
+
+  always_comb begin
+    bank_issue = '0;
+    if (grant_lookup) begin
+      bank_issue = lookup_present;
+    end else if (grant_evict) begin
+      bank_issue = chosen_bank;
+    end
+  end
+
+  assign bank_fill = grant_evict;
+  assign bank_meta = evict_meta;
+
+  assign fill_valid = grant_evict;
+  assign fill_bank = chosen_bank;
+  assign fill_set = evict_line[SET_BITS-1:0];
+
+  // TURNS AND BANK STATE
+  logic [BANKS-1:0] posted_next;
+  logic [2:0]       posted_wait_next [BANKS];
+  logic             hold_next;
+
+  always_comb begin
+    hold_next = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      posted_next[b] = posted[b];
+      posted_wait_next[b] = posted_wait[b];
+      if (grant_evict && chosen_bank[b]) begin
+        posted_next[b] = 1'b1;
+        posted_wait_next[b] = 3'd0;
+      end else if (posted[b] && !bank_issue[b]) begin
+        posted_next[b] = 1'b0;
+        posted_wait_next[b] = 3'd0;
+      end else if (posted[b]) begin
+        posted_wait_next[b] = posted_wait[b] + 3'd1;
+      end
+      // The fourth command behind a posted fill holds lookups in the next cycle.
+      if (posted[b] && posted_wait[b] == 3'(WAIT_LIMIT - 1) && bank_issue[b]) begin
+        hold_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      posted <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        posted_wait[b] <= 3'd0;
+      end
+      hold_lookups <= 1'b0;
+      next_bank <= 2'd0;
+      prefer_read <= 1'b1;
+    end else begin
+      posted <= posted_next;
+      for (int b = 0; b < BANKS; b++) begin
+        posted_wait[b] <= posted_wait_next[b];
+      end
+      hold_lookups <= hold_next;
+      if (grant_evict) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (chosen_bank[b]) begin
+            next_bank <= 2'(b + 1);
+          end
+        end
+      end
+      if (grant_lookup && !lookup_snoop) begin
+        prefer_read <= 1'b0;
+      end else if (grant_evict) begin
+        prefer_read <= 1'b1;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_evict && (chosen_bank & posted) != '0)) else $error("fill to a bank with a posted fill");
+      assert (!(hold_lookups && grant_lookup)) else $error("lookup in a held cycle");
+      assert (!(grant_lookup && grant_evict)) else $error("two requests sent in one cycle");
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!(posted[b] && posted_wait[b] == 3'(WAIT_LIMIT) && bank_issue[b])) else $error("command to a bank that owes its posted write a slot");
+      end
+    end
+  end
+
+endmodule
