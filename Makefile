@@ -1,0 +1,169 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+NUM_CORES := 8
+export NUM_CORES
+
+include tools/flow.mk
+-include tools/sim.mk
+-include model/model.mk
+
+.DEFAULT_GOAL := place-bank
+
+BANK_CONFIG := $(CURDIR)/flow/rvc_bank/config.mk
+TOP_CONFIG := $(CURDIR)/flow/lewis_rvc/config.mk
+BANK_WORK := $(CURDIR)/build/rvc_bank
+TOP_WORK := $(CURDIR)/build/lewis_rvc
+BANK_RESULTS := $(BANK_WORK)/results/asap7/rvc_bank/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lewis_rvc/base
+BANK_VIEWS := $(BANK_WORK)/views
+
+bank_flow = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
+top_flow = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+
+# STAMPS
+# A stage runs again only when the content of its inputs changes, whatever
+# their dates. Its stamp holds the hash of the inputs it was made from.
+# $(call stage,STAMP,INPUTS,TARGET)
+define stage
+	@mkdir -p $(dir $(1))
+	@hash=$$(cat $(sort $(2)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(3): inputs unchanged"; \
+	else \
+	  rm -f $(1) && $(MAKE) --no-print-directory $(3) && echo $$hash > $(1); \
+	fi
+endef
+
+FLOW_INPUTS := tools/flow.mk $(wildcard flow/scripts/*.tcl)
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+BANK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+BANK_LEVEL := $(wildcard flow/rvc_bank/*) constraints/rvc_bank.sdc
+TOP_LEVEL := $(wildcard flow/lewis_rvc/*) constraints/lewis_rvc.sdc
+
+.PHONY: FORCE
+
+# BANK
+.PHONY: synth-bank place-bank views-bank
+synth-bank: $(BANK_WORK)/synth.stamp
+place-bank: $(BANK_WORK)/place.stamp
+views-bank: $(BANK_WORK)/views.stamp
+
+$(BANK_WORK)/synth.stamp: FORCE
+	$(call stage,$@,$(BANK_RTL) $(BANK_LEVEL) tools/synth.tcl tools/flow.mk,do-synth-bank)
+
+$(BANK_WORK)/place.stamp: $(BANK_WORK)/synth.stamp FORCE
+	$(call stage,$@,$(BANK_RESULTS)/1_2_yosys.v $(BANK_LEVEL) $(FLOW_INPUTS),do-place-bank)
+
+$(BANK_WORK)/views.stamp: $(BANK_WORK)/place.stamp FORCE
+	$(call stage,$@,$(BANK_RESULTS)/3_place.def $(BANK_LEVEL) $(FLOW_INPUTS),do-views-bank)
+
+# TOP
+.PHONY: synth-top place-top route-top-global
+synth-top: $(TOP_WORK)/synth.stamp
+place-top: $(TOP_WORK)/place.stamp
+route-top-global: $(TOP_WORK)/route_global.stamp
+
+$(TOP_WORK)/synth.stamp: $(BANK_WORK)/views.stamp FORCE
+	$(call stage,$@,$(TOP_RTL) $(TOP_LEVEL) $(BANK_VIEWS)/rvc_bank_slow.lib tools/synth.tcl tools/flow.mk,do-synth-top)
+
+$(TOP_WORK)/place.stamp: $(TOP_WORK)/synth.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_LEVEL) $(BANK_VIEWS)/rvc_bank.lef $(FLOW_INPUTS),do-place-top)
+
+$(TOP_WORK)/route_global.stamp: $(TOP_WORK)/place.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(TOP_LEVEL) $(FLOW_INPUTS),do-route-top-global)
+
+# STAGES
+# Each runs in full when called; the targets above decide whether to call it.
+.PHONY: do-synth-bank do-place-bank do-views-bank do-synth-top do-place-top do-route-top-global
+
+do-synth-bank:
+	mkdir -p $(BANK_RESULTS) $(BANK_WORK)/logs
+	$(call synthesize,$(BANK_CONFIG),$(BANK_WORK),$(BANK_WORK)/logs/synth.log)
+	cp constraints/rvc_bank.sdc $(BANK_RESULTS)/1_2_yosys.sdc
+	mkdir -p $(BANK_WORK)/synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth/rvc_bank.v
+
+do-place-bank:
+	$(bank_flow) do-1_synth
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/outline.tcl,outline)
+	$(bank_flow) do-floorplan do-place
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_global,ODB_FILE=$(BANK_RESULTS)/3_3_place_gp.odb DEF_FILE=$(BANK_RESULTS)/3_3_place_gp.def)
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_detailed,ODB_FILE=$(BANK_RESULTS)/3_place.odb DEF_FILE=$(BANK_RESULTS)/3_place.def)
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/report_placed.tcl,report_placed)
+	mkdir -p $(BANK_WORK)/place
+	cp $(BANK_RESULTS)/3_3_place_gp.def $(BANK_WORK)/place/rvc_bank.def
+
+do-views-bank:
+	mkdir -p $(BANK_VIEWS)
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(BANK_VIEWS))
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(BANK_VIEWS))
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(BANK_VIEWS))
+
+do-synth-top:
+	mkdir -p $(TOP_RESULTS) $(TOP_WORK)/logs
+	$(call synthesize,$(TOP_CONFIG),$(TOP_WORK),$(TOP_WORK)/logs/synth.log)
+	cp constraints/lewis_rvc.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	mkdir -p $(TOP_WORK)/synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth/lewis_rvc.v
+
+do-place-top:
+	$(top_flow) do-1_synth
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/outline.tcl,outline)
+	$(top_flow) do-floorplan do-place
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_global,ODB_FILE=$(TOP_RESULTS)/3_3_place_gp.odb DEF_FILE=$(TOP_RESULTS)/3_3_place_gp.def)
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_detailed,ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_RESULTS)/3_place.def)
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/report_placed.tcl,report_placed)
+	mkdir -p $(TOP_WORK)/place
+	cp $(TOP_RESULTS)/3_3_place_gp.def $(TOP_WORK)/place/lewis_rvc.def
+
+do-route-top-global:
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/global_route.tcl,global_route)
+	mkdir -p doc/images
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,congestion_picture,$(CONGESTION_PICTURE))
+	$(call SHRINK_PICTURE,doc/images/lewis_rvc_congestion.png)
+
+# The congestion picture shows the spine and the banks' pin edges beside it,
+# with every overflowing gcell of the global route marked.
+CONGESTION_PICTURE = PICTURE_DEF=$(TOP_RESULTS)/5_1_global_route.def \
+                     PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_congestion \
+                     PICTURE_MARKERS=$(TOP_WORK)/reports/lewis_rvc_congestion.rpt \
+                     PICTURE_AREA=spine
+
+# PICTURES
+# The pictures are committed, so their colours are reduced to keep them small.
+SHRINK_PICTURE = if command -v magick >/dev/null; then magick $(1) -colors 16 $(1); fi
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	$(call openroad_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/pictures.tcl,pictures,PICTURE_DEF=$(BANK_RESULTS)/3_place.def PICTURE_STEM=$(CURDIR)/doc/images/rvc_bank_placed)
+	$(call SHRINK_PICTURE,doc/images/rvc_bank_placed.png)
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,pictures,PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_floorplan)
+	$(call SHRINK_PICTURE,doc/images/lewis_rvc_floorplan.png)
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,pictures,PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_spine_placed PICTURE_AREA=spine)
+	$(call SHRINK_PICTURE,doc/images/lewis_rvc_spine_placed.png)
+
+# FLOORPLAN CHECK
+# The second target shows that the check fails on a layout that breaks the
+# floorplan: it passes only when the check rejects the case.
+.PHONY: check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-fails
+check-floorplan:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-bank || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	exit $$status
+
+check-floorplan-bank:
+	$(call openroad_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan,CHECK_DEF=$(BANK_RESULTS)/3_place.def)
+
+check-floorplan-top:
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan,CHECK_DEF=$(TOP_RESULTS)/3_place.def)
+
+check-floorplan-fails:
+	$(call openroad_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan_bad,CHECK_DEF=$(BANK_RESULTS)/3_place.def CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_bad_bank.tcl) \
+	  > $(BANK_WORK)/check_floorplan_bad.log 2>&1 || true
+	for fault in "pins on the south edge" "macro columns" "scan flops" "no cell in a macro halo"; do \
+	  grep "^FAIL.*$$fault" $(BANK_WORK)/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; \
+	done
+	echo "the floorplan check rejected every fault of the broken floorplan"

@@ -1,0 +1,72 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. The flow builds for the functional
+# mode and leaves the scan enable free, so that shift paths get hold repair.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 1000 shift 10000} $mode]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# SCAN SHIFT
+# Shift holds the scan enable high, which also opens every clock gate.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DESIGN RULES
+set_max_transition 120 [current_design]
+set_max_transition 60 -clock_path [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views exist at the typical corner only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# PORT ENVIRONMENT
+set_load 5 [all_outputs]
+
+# The block's timing views are written without the driver, or every arc would
+# include the clock port's driving cell.
+if {![info exists ::env(BLOCK_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PORT BUDGETS
+# The spine hands commands and fill data over 550 ps after the clock and
+# takes responses 550 ps before the next edge. Scan ports get 40% of the
+# period, and so does every port while shifting.
+set scan_budget [expr {0.4 * $period}]
+set spine_budget $scan_budget
+if {$mode eq "func"} {
+  set spine_budget 550
+}
+
+# COMMAND AND FILL DATA FROM THE SPINE
+set command_inputs [get_ports {rst_n cmd_*}]
+set_input_delay {*}$outside -max $spine_budget $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+
+# RESPONSE AND PRESENCE TO THE SPINE
+set response_outputs [get_ports {rsp_* pres_*}]
+set_output_delay {*}$outside -max $spine_budget $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+
+# SCAN
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

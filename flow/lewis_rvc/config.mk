@@ -1,0 +1,71 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/lewis_rvc
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+BANK_VIEWS := $(PROJECT_DIR)/build/rvc_bank/views
+
+export DESIGN_NAME = lewis_rvc
+export PLATFORM = asap7
+
+# SOURCES AND CONSTRAINTS
+# The banks are hardened, so the top reads their views instead of their RTL.
+COMMON_PACKAGES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*_pkg.sv))
+export VERILOG_FILES = $(COMMON_PACKAGES) \
+                       $(filter-out $(COMMON_PACKAGES),$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/lewis_rvc.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_MASTERS = fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                         $(BANK_VIEWS)/rvc_bank.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/rvc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/rvc_bank_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin. The platform's weak cells, scan flops and clock
+# gates stay barred, and the hold buffers are freed only for hold repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
+# FLOORPLAN
+# The outline is derived from the synthesized netlist and the banks' size
+# (outline.tcl). South to north: a strip for the clock root, reset and
+# register port, u_bank3, a channel, u_bank2, the spine, u_bank1, a channel
+# and u_bank0.
+export FLOORPLAN_UTILIZATION = 50
+export FLOORPLAN_GROWTH = 15
+export FLOORPLAN_DIE_WIDTH = 124.956
+export FLOORPLAN_MARGINS = 0 0.54 0 0.54
+export FLOORPLAN_SOUTH_STRIP = 6
+export FLOORPLAN_CHANNEL = 8
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_BACK_GAP = 0.9
+export WB_PIN_GAP = 6
+export WB_ROW_CLEARANCE = 2
+export WB_EAST_CLEARANCE = 12
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,66 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/rvc_bank
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = rvc_bank
+export PLATFORM = asap7
+
+# SOURCES AND CONSTRAINTS
+# Packages come first.
+COMMON_PACKAGES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*_pkg.sv))
+export VERILOG_FILES = $(COMMON_PACKAGES) \
+                       $(filter-out $(COMMON_PACKAGES),$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/bank/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/rvc_bank.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# Three thresholds at both corners. LVT comes first, so taps, ties and fill
+# are LVT cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+MACRO_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin. The platform's weak cells, scan flops and clock
+# gates stay barred, and the hold buffers are freed only for hold repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
+# FLOORPLAN
+# The outline is derived from the synthesized netlist (outline.tcl).
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_GROWTH = 15
+export FLOORPLAN_DIE_WIDTH = 124.956
+export FLOORPLAN_MARGINS = 0.54 1.08 0.54 0.54
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export PIN_LAYERS = M3 M5
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_BACK_GAP = 0.9
+export MACRO_MIN_GAP = 10
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,73 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 1_synth.odb 1_synth.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+# CELL AREA
+# Flops are counted at the scan flop's area because every flop becomes one
+# after the floorplan.
+set scan_flop_area 0.3645
+set flops 0
+set other_cells 0
+set other_area 0.0
+set macro_area 0.0
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    if {[$master getName] eq "rvc_bank"} {
+      lappend blocks $inst
+    } else {
+      set macro_area [expr {$macro_area + $area}]
+    }
+  } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+    incr flops
+  } else {
+    incr other_cells
+    set other_area [expr {$other_area + $area}]
+  }
+}
+set average_other [expr {$other_cells ? $other_area / $other_cells : 0.0}]
+set cell_area [expr {$flops * $scan_flop_area + $other_cells * $average_other}]
+set grown_area [expr {$cell_area * (1.0 + $::env(FLOORPLAN_GROWTH) / 100.0)}]
+set free_area [expr {($grown_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
+
+# OUTLINE
+lassign $::env(FLOORPLAN_MARGINS) margin_left margin_bottom margin_right margin_top
+set die_width $::env(FLOORPLAN_DIE_WIDTH)
+set core_width [expr {floor(($die_width - $margin_left - $margin_right) / $site_width + 1e-6) * $site_width}]
+set margin_right [expr {$die_width - $margin_left - $core_width}]
+
+# A bank fills its free area alone. The top adds its four banks, the channels
+# between them and the south strip, and its own logic fills the rest.
+set fixed_height 0.0
+if {[llength $blocks]} {
+  set bank_height [expr {[[[lindex $blocks 0] getMaster] getHeight] / double($dbu)}]
+  set fixed_height [expr {[llength $blocks] * $bank_height}]
+}
+set core_height [expr {$fixed_height + $free_area / $core_width}]
+set row_pair [expr {2 * $row_height}]
+set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
+set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+
+set core_x1 [expr {$margin_left + $core_width}]
+set core_y1 [expr {$margin_bottom + $core_height}]
+
+puts [format "OUTLINE flops %d, other cells %d (average %.4f um2), cell area %.1f um2, grown %.1f um2, macros %.1f um2" \
+  $flops $other_cells $average_other $cell_area $grown_area $macro_area]
+puts [format "OUTLINE die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+set outline [open $::env(WORK_HOME)/outline.mk w]
+puts $outline [format "# %d flops, %d other cells of %.4f um2 on average, %.1f um2 of macros" \
+  $flops $other_cells $average_other $macro_area]
+puts $outline [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+puts $outline [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_left $margin_bottom $core_x1 $core_y1]
+close $outline
