@@ -114,6 +114,21 @@ record in runs/ yet.
        and the throughput cost is shown.
      - runs/ trial placement record (top global route with the banks as
        blocks, congestion and overflow) (not yet run)
+   * - R11
+     - The first workload runs of the RTL reached 97 requests per 100 cycles
+       against one per cycle. The full bits often forced two fills a few cycles
+       apart into the one bank with a free way in the set. The second fill
+       waited for that bank's posted write, which needs a slot without a
+       command for the bank, and in a full cache every lookup uses every bank.
+       Each such collision cost one idle cycle.
+     - medium
+     - Write-through fill. A fill into a free way reads no victim, so a bank
+       whose full bit is 0 takes a fill even while its posted fill is pending.
+       The old tag is written in the new fill's slot and the old line in the
+       next cycle, and the new fill becomes the posted fill. Banks without a
+       posted fill are still chosen first, and a spill still waits for one.
+     - ``lewis_rvc_tb +test=workload`` (figure ``line_rate_pct``), the pipeline
+       model in ``make model``
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's

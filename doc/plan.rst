@@ -105,7 +105,8 @@ Bank
      - valid bit per way, one LRU bit per set, victim selection
      - 256 and 128 flops
    * - Posted fill
-     - new tag and line waiting for a free slot, compared by every lookup
+     - new tag and line waiting for a free slot, compared by every lookup, and
+       the first half of a written-through line for one cycle
      - flops
    * - Tag and line ECC
      - tag decode in the compare cycle, line correction on every line read out
@@ -196,12 +197,24 @@ Cycle At the pins    Tag macros                Data macros               Respons
 6                                                                        B
 ===== ============== ========================= ========================= ===============
 
-The router keeps three rules for each bank, and the bank relies on them:
+A fill into a free way reads no victim, so its slot can take a pending posted
+write as well. Such a write-through fill writes the old tag in its own slot and
+the old line in the next cycle, with the timing of a write in an empty slot,
+and the old line's valid bit and LRU update are visible to the next slot. The
+new fill then becomes the posted fill. Its victim is an invalid way other than
+the one being written, and it never spills. Its first beat enters the fill
+registers one cycle before the old line is written, so a second 288-bit
+register behind a clock gate keeps the old first half for that cycle.
+
+The router keeps these rules for each bank, and the bank relies on them:
 
 * at most one command per cycle,
-* no fill while a posted fill is pending in that bank (from the fill's slot to
-  the first slot without a command),
-* after a posted fill has waited four slots, one slot without a command.
+* a fill while a posted fill is pending in that bank (from the fill's slot to
+  the first slot without a command or with the next fill) only into a set with
+  a free way,
+* no fills in consecutive cycles, because the command bus carries the second
+  beat of the first fill in the second cycle,
+* after a posted fill has waited four slots, no lookup in the next slot.
 
 A lookup that matches the posted fill returns the posted line through the same
 correction path. If two copies match (both ways, or a way and the posted fill)
@@ -219,12 +232,21 @@ report's round trip. A stale presence 1 costs one extra lookup and a stale full 
 one less choice. A stale presence 0 would hide a line, so a fill sets both bits
 at dispatch.
 
-A fill goes to a bank with a free way in the set and a free slot, in turn among
-those. It spills only when every bank is full in that set. The full bit is set
-at dispatch and corrected by the report about seven cycles later, so a burst of
-evictions into one set can spill early. For evictions to random sets this is
-rare, and the spill count of ``lewis_rvc_tb +test=spills`` is compared with an
-eight-way reference.
+A fill goes to a bank whose full bit for the set is 0, and spills only when
+every bank is full in that set. Banks with a free way and no posted fill are
+chosen first, in turn, and then banks with a free way and a posted fill, which
+the fill writes through. A spill goes only to a bank without a posted fill and
+waits if there is none. A bank that took a fill in the previous cycle is left
+out. The full bit is set at dispatch and corrected by the report about seven
+cycles later, so a burst of evictions into one set can spill early. For
+evictions to random sets this is rare, and the spill count of
+``lewis_rvc_tb +test=spills`` is compared with an eight-way reference.
+
+A write-through fill relies on a free way, and a full bit of 0 always means
+one. A fill sets the bit when it is sent, and a report is applied only if no
+fill to that bank and set was sent after its command, so its count already
+holds every fill that could have taken the way. The pipeline model checks this
+(a full bit of 0 leaves a way free, and a write-through fill finds one).
 
 Recall table
 ------------
@@ -265,9 +287,14 @@ Throughput
 
 In a full cache every presence bit is 1, so a lookup uses one slot in every
 bank, and a fill uses one slot in one bank and later one free slot there. Fills
-rotate over the banks, so a fill to one bank leaves the slots that the other
-banks need for their posted writes. The 1:1 mix of evictions and reads, the
-read-hit stream and the snoop stream all run at one request per cycle.
+rotate over the banks, so a fill to one bank usually leaves the slots that the
+other banks need for their posted writes. The full bits can still force two
+fills a few cycles apart into the one bank with a free way. Without
+write-through the second fill had to wait until that bank saw a slot without a
+command, and in a full cache every lookup uses every bank, so the 1:1 workload
+lost about three cycles in a hundred. With write-through the second fill writes
+the first, and the 1:1 mix of evictions and reads, the read-hit stream and the
+snoop stream all run at one request per cycle.
 
 There is one mix that loses cycles. When a fill is followed by five or more
 lookups in a row into sets held in every bank, the posted fill finds no free
@@ -283,7 +310,10 @@ The protocol between the ports, the router, the banks and the recall table is
 model-checked in Murphi (``make model``) before the router and recall engine
 are written. One model covers the messages, with the eviction queue and the
 recall table. The other follows the bank pipeline cycle by cycle with the
-posted fill and its compare. Both check ownership, data, order and deadlock.
+posted fill and its compare. It runs twice, with two banks sharing one set and
+with one bank holding two sets, where a fill can meet the posted fill of the
+other set and write it through. Both models check ownership, data, order and
+deadlock.
 
 
 Bank interface
@@ -320,11 +350,13 @@ scan_out      out       2     scan chain outputs
 joins the four banks' buses with an OR. Two banks that hit in the same cycle
 for one lookup mean a duplicate, which the top flags.
 
-A fill's victim is an invalid way (way 0 first), else the LRU way. After the
-posted write the way is valid and the LRU bit points at the other way. A hit
-clears its valid flop, and LRU is otherwise changed only by fills. A tag with
-one error is used corrected. A tag that cannot be corrected is never a hit, its
-valid flop is cleared and the line is lost, which the top counts.
+A fill's victim is an invalid way (way 0 first), else the LRU way. A fill that
+meets a pending posted fill must find an invalid way other than the posted
+fill's, which a bank assertion checks. After the posted write the way is valid
+and the LRU bit points at the other way. A hit clears its valid flop, and LRU is
+otherwise changed only by fills. A tag with one error is used corrected. A tag
+that cannot be corrected is never a hit, its valid flop is cleared and the line
+is lost, which the top counts.
 
 
 Clocks and resets
@@ -681,7 +713,9 @@ and run records are kept in runs/.
    * - ``rvc_bank_tb +test=tag_ecc``
      - tag single and double errors, injected through the macro model
    * - ``rvc_bank_tb +test=posted``
-     - posted fill, its compare and the four-slot rule
+     - posted fill, its compare, write-through fills (same set and other set,
+       and a lookup that hits the old posted fill in the new fill's slot) and
+       the four-slot rule
    * - ``rvc_bank_tb +test=random``
      - random bank commands against a bank model
 

@@ -7,15 +7,21 @@ two small Murphi models before the router and the recall engine are written.
 ``model/messages.m`` follows the messages between the ports and the units, with
 the eviction queue and the recall table. ``model/pipeline.m`` follows the
 router, the presence filter and the bank pipelines cycle by cycle, with the
-posted fill. Both are checked with Rumur. ``make model`` builds and runs them
-outside CI (``model/model.mk``, build folder ``build/model/``) and fails when
-either finds an error or does not finish.
+posted fill, and is checked at two sizes. Both are checked with Rumur.
+``make model`` builds and runs them outside CI (``model/model.mk``, build folder
+``build/model/``) and fails when either finds an error or does not finish.
 
 Both models use the smallest size at which requests collide: three line
 addresses in one set and two banks of one way, so that every line can be
 displaced by the other two. The rules checked are those of "Lewis-RVC
 architecture", sections Organization and units and Pipeline, with the decisions
 listed below wherever those sections leave a choice.
+
+The pipeline model is also run with one bank of one way holding two sets, with
+two lines in the first set and the third line in the second. A fill can meet a
+pending posted fill with a free way only in another set, because in one set the
+fill's own full bit stays 1 until its posted write is done. This second run is
+the one that reaches write-through fills.
 
 Message model
 =============
@@ -84,14 +90,16 @@ I+5   line and presence report at the bank pins
 I+6   report applied to the presence and full bits, line in the recall table
 ===== ====================================================================
 
-The model contains the router's rules for fills (no second fill to a bank
-while one is posted, placement by full bits), its count of the slots a posted
-write has waited and the withheld cycle after four, the presence and full bits
-with the report drop rule, the bank ways, the posted fill and its compare, the
-posted tag and data writes, and the recall entries (six, taken when a request
-is sent and freed when its line has left). Six entries still let the router
-send to one bank in six cycles running, which the withheld cycle needs. Lines
-leave the recall table at any time after they reach it.
+The model contains the router's rules for fills (placement by full bits,
+write-through into a bank with a posted fill and a free way, spills only to a
+bank without a posted fill, no fills to one bank in consecutive cycles), its
+count of the slots a posted write has waited and the withheld cycle after four,
+the presence and full bits of each set with the report drop rule, the bank
+ways, the posted fill and its compare, the posted tag and data writes, and the
+recall entries (six, taken when a request is sent and freed when its line has
+left). Six entries still let the router send to one bank in six cycles running,
+which the withheld cycle needs. Lines leave the recall table at any time after
+they reach it.
 
 It checks that:
 
@@ -102,8 +110,12 @@ It checks that:
   either its command or the posted tag write, never both),
 * no command returns more than one line, so at most one line reaches the spine
   in a cycle,
-* a fill never reaches a bank whose posted fill is still waiting, a posted
-  write never overwrites a valid way, and no line is lost or duplicated,
+* a fill that reaches a bank whose posted fill is still waiting finds a free way
+  once that posted fill is written (so a write-through fill never spills), a
+  posted write never overwrites a valid way, and no line is lost or
+  duplicated,
+* a full bit of 0 leaves a way free in its bank and set, counting valid ways,
+  the posted fill and fills before their slot,
 * a posted write waits at most five slots, counting its fill's own slot, and a
   bank is withheld for one cycle at a time.
 
@@ -115,17 +127,27 @@ Runs of ``make model`` with four threads:
 ============== ============================== ============ ============ ========
 Model          Size                           States       Rules fired  Time
 ============== ============================== ============ ============ ========
-messages       3 lines, 2 banks x 1 way,      4,490,624    20,143,728   131 s
+messages       3 lines, 2 banks x 1 way,      4,490,624    20,143,728   133 s
                3 entries, 2 queued evictions
-pipeline       3 lines, 2 banks x 1 way,      3,446,267    16,791,020   96 s
-               6 entries
+pipeline       3 lines in 1 set, 2 banks x    3,446,267    16,791,020   115 s
+               1 way, 6 entries
+pipeline_sets  3 lines in 2 sets, 1 bank x    667,424      3,317,041    18 s
+               1 way, 6 entries
 ============== ============================== ============ ============ ========
 
 Neither model finds an error against the rules as stated with the decisions
-below. The message model spends about 55 s of its time on the drain check. We
-also ran the pipeline model once with two ways per bank (full bits then differ
-from presence bits): 18,368,216 states in 553 s, no error. That size is past
-the five-minute limit of ``make model``, so it is not part of the target.
+below. The whole target took 4 min 46 s. The message model spends about 55 s of
+its time on the drain check. The one-set pipeline run has the same state count
+as before the write-through rule, as expected, since in one set a fill never
+meets a posted fill with a free way.
+
+We also ran the pipeline model once with two ways per bank in one set (full
+bits then differ from presence bits): 18,368,216 states in 804 s on three
+threads with the write-through rule, the same count as without it, and no
+error. Runs with two banks and two sets did not finish, with three lines in 15
+minutes on one thread and with four lines in 20 minutes on three threads. These
+sizes are past the five-minute limit of ``make model``, so they are not part of
+the target.
 
 Decisions for the specification
 ===============================
@@ -144,18 +166,19 @@ Router and presence filter
 * A fill sets both the presence bit and the full bit of its bank and set to 1
   in the cycle it is sent. The presence read of the next cycle sees it through
   the bypass (case 4).
-* A fill goes to a bank whose full bit is 0 in the set, or to any bank when
-  every full bit is 1. Banks with a posted fill are left out. If no bank
-  remains, the fill waits. It does not spill into a bank that the full bits
-  show to have room elsewhere.
+* A fill goes to a bank whose full bit is 0 in the set, also one with a
+  posted fill, which the new fill then writes through (case 9). When every
+  full bit is 1 it goes to a bank without a posted fill, and if there is none
+  it waits. It does not spill into a bank that the full bits show to have room
+  elsewhere. A bank that took a fill in the previous cycle takes no fill.
 * The router counts, for each bank with a posted fill, the cycles after the
-  fill in which it sends that bank a command. After four such cycles it sends
-  that bank nothing in the next cycle. A lookup that needs the bank waits for
-  that cycle, while a fill to another bank or a lookup whose presence bits
-  exclude the bank may be sent (case 7).
+  fill in which it sends that bank a lookup. After four such cycles it sends
+  that bank no lookup in the next cycle. A lookup that needs the bank waits for
+  that cycle, while a fill or a lookup whose presence bits exclude the bank may
+  be sent (case 7). A fill to the bank restarts the count.
 * The router considers a posted fill written after the first cycle in which it
-  sends its bank no command, so the next fill to that bank can be sent in the
-  following cycle. Its slot then directly follows the posted tag write.
+  sends its bank no command, or a new fill. Its slot then directly follows the
+  posted tag write, or is the slot of that write.
 * A snoop or read is compared, in the cycle it would be sent, with every
   accepted eviction not yet sent, including one accepted in that cycle's edge.
   An eviction accepted after the snoop or read but before it is sent is
@@ -173,6 +196,10 @@ Banks
   write can choose the just-written way as an invalid victim and overwrite it.
 * A lookup that matches the posted fill returns it and cancels the posted
   write, so that way stays invalid.
+* A fill that meets a pending posted fill writes it in its own slot, the tag in
+  the slot and the line in the next cycle, and then takes an invalid way other
+  than the one written. The valid set and LRU update of that write are visible
+  to the next slot, as for any posted write.
 
 Recall table and ports
 ----------------------
@@ -205,11 +232,12 @@ Counterexamples and testbench cases
 ===================================
 
 No counterexample was found against the architecture's rules. We then removed
-eight of the rules that the models rely on, one at a time, and every such change
+ten of the rules that the models rely on, one at a time, and every such change
 failed.
 Each trace below is one testbench case in ``lewis_rvc_tb +test=ordering``,
-``+test=backpressure`` or ``+test=streams``. Cycles are port transfer cycles
-with no other traffic, and D1 is data that differs from the home's copy.
+``+test=backpressure``, ``+test=streams`` or ``+test=spills``. Cycles are port
+transfer cycles with no other traffic, and D1 is data that differs from the
+home's copy.
 
 1. Router ignores queued evictions (read answers miss while the line is inside).
    Evict A with D1 in cycle 0 and read A in cycle 1, and again with both in the
@@ -247,6 +275,17 @@ with no other traffic, and D1 is data that differs from the home's copy.
    block must keep taking requests. In the model's trace the snoop arrives
    first and the evictions of A and B then fill the queue, and nothing can
    move.
+9. Write-through into a full set (a fill writes the posted fill and then
+   spills, or overwrites a line). In a full cache, read one line each of sets X
+   and Y, wait ten cycles for the full bits, then evict into X, read any held
+   line and evict into Y. Repeat over many pairs of sets, so that in about one
+   pair in four both free ways are in one bank and the second eviction writes
+   the first through. Neither eviction may spill, and every line must be
+   readable afterwards. The model's trace, with two banks and two sets and a
+   router that lets a write-through fill ignore a full bit of 1, is a fill, a
+   lookup and a second fill of the same set to the same bank, which then finds
+   no free way. A router that does not set the full bit when it sends a fill
+   fails the full-bit check at once.
 
 The first runs of the pipeline model also failed, because its local side could
 evict a line again while the first fill of it had not reached its slot. That is
@@ -255,10 +294,12 @@ the illegal duplicate eviction, so the model's input now excludes it.
 What the models leave out
 =========================
 
-* Sets: one set only. Report and bypass matching by set, and requests to
-  different sets, are not covered. A drop compare that ignores the set only
-  drops more reports and leaves stale 1s, which is safe. A compare that misses
-  a matching fill is an RTL fault left to the testbench.
+* Sets: one set in the first pipeline run, two sets with one bank in the
+  second. Report and bypass matching across banks and sets together, and
+  requests to different sets in the message model, are not covered. A drop
+  compare that ignores the set only drops more reports and leaves stale 1s,
+  which is safe. A compare that misses a matching fill is an RTL fault left to
+  the testbench.
 * Ways: one way per bank in ``make model``, so LRU choice is not exercised
   there. The two-way run above covers it once.
 * Duplicate evictions, ECC errors, resets and the register port are not

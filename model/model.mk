@@ -1,7 +1,7 @@
 # PROTOCOL MODELS
 
 MODEL_BUILD := build/model
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline pipeline_sets
 MODEL_THREADS := 4
 MODEL_LOGS := $(patsubst %,$(MODEL_BUILD)/%.log,$(MODEL_NAMES))
 
@@ -12,6 +12,17 @@ model: $(MODEL_LOGS)
 
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# The second pipeline run has one bank and two sets, so that a fill can meet
+# the posted fill of the other set and write it through. Its sizes are the
+# only difference from pipeline.m.
+$(MODEL_BUILD)/pipeline_sets.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  BANK_COUNT: 2;/  BANK_COUNT: 1;/' -e 's/^  SET_COUNT: 1;/  SET_COUNT: 2;/' $< > $@
+	grep -q '^  BANK_COUNT: 1;' $@ && grep -q '^  SET_COUNT: 2;' $@ || { rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c

@@ -46,6 +46,7 @@ module rvc_bank
   logic [WAYS-1:0]           slot_ways_valid;
   logic                      slot_lru;
   logic                      spill_possible;
+  logic                      through;        // fill arriving while a fill is posted
   logic                      posted_write;
   logic                      write_way;
 
@@ -66,6 +67,7 @@ module rvc_bank
   logic [WAYS-1:0]           compare_ways_read;
   logic                      compare_lru;
   logic [WAYS-1:0]           bypass_clear;
+  logic [WAYS-1:0]           bypass_write;
   logic [SET_BITS-1:0]       compare_set;
   logic [TAG_BITS-1:0]       compare_tag;
   logic [WAYS-1:0]           compare_ways_valid;
@@ -90,6 +92,8 @@ module rvc_bank
 
   // DATA ARRAYS
   logic                      posted_data_write;
+  logic [SET_BITS-1:0]       data_write_set;
+  logic                      data_write_way;
   logic                      data_enable;
   logic [SET_BITS:0]         data_address;
   logic [DATA_MACROS-1:0][127:0] data_write_data;
@@ -120,6 +124,7 @@ module rvc_bank
   logic                      posted_way;
   logic [LINE_BITS-1:0]      posted_data;
   logic [SET_BITS-1:0]       posted_set;
+  logic                      replaced;       // the fill in the compare stage took a posted fill's place
 
   assign scan_out = '0;
 
@@ -159,12 +164,15 @@ module rvc_bank
 
   // SLOT STAGE
   // A fill spills only when both ways are still valid in its compare cycle. The
-  // victim is then the LRU way, so that is the only tag it needs to read.
-  assign spill_possible = slot_ways_valid == '1;
+  // victim is then the LRU way, so that is the only tag it needs to read. A
+  // fill that meets a posted fill always finds a free way and reads no tag.
+  assign spill_possible = slot_ways_valid == '1 && !posted_valid;
 
-  // The posted tag is written in a slot without a command. When that slot directly
-  // follows the fill, the victim is still being chosen in the compare stage.
-  assign posted_write = posted_valid && !slot_valid;
+  // The posted tag is written in a slot without a command, or in the slot of
+  // the next fill, which reads no victim tag. When that slot directly follows
+  // the fill, the victim is still being chosen in the compare stage.
+  assign through = slot_valid && slot_fill && posted_valid;
+  assign posted_write = posted_valid && (!slot_valid || slot_fill);
   assign write_way = (compare_valid && compare_fill) ? victim : posted_way;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_control
@@ -172,7 +180,7 @@ module rvc_bank
     assign tag_write[w] = posted_write && write_way == 1'(w);
   end
 
-  assign tag_address = slot_valid ? slot_set : posted_set;
+  assign tag_address = posted_write ? posted_set : slot_set;
 
   // The check bits are formed in the fill's slot and posted with the tag.
   rvc_tag_encode u_tag_encode (
@@ -214,13 +222,15 @@ module rvc_bank
     compare_ways_read <= slot_ways_valid;
     compare_lru <= slot_lru;
     bypass_clear <= (slot_set == compare_set) ? clear_ways : '0;
+    bypass_write <= (through && !cancel && posted_set == slot_set) ? WAYS'(1) << write_way : '0;
   end
 
   assign compare_set = compare_line[SET_BITS-1:0];
   assign compare_tag = compare_line[LINE_ADDR_BITS-1:SET_BITS];
 
-  // The valid flops were read in the slot, before the command ahead cleared its ways.
-  assign compare_ways_valid = compare_ways_read & ~bypass_clear;
+  // The valid flops were read in the slot, before the command ahead cleared its
+  // ways and before a write-through fill's posted write set its way.
+  assign compare_ways_valid = (compare_ways_read & ~bypass_clear) | bypass_write;
 
   // TAG COMPARE
   for (genvar w = 0; w < WAYS; w++) begin : g_compare
@@ -282,11 +292,14 @@ module rvc_bank
     .posted_meta  (posted_meta),
     .posted_check (posted_check),
     .posted_way   (posted_way),
-    .posted_data  (posted_data)
+    .posted_data  (posted_data),
+    .replaced     (replaced)
   );
 
   // The line follows its tag into the arrays one cycle later, in a cycle whose
-  // compare stage is empty because the slot before it was.
+  // compare stage reads no line, because it holds nothing or a free-way fill. A
+  // write-through fill has replaced the posted address by then, so the write
+  // address is taken with the tag write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       posted_data_write <= 1'b0;
@@ -295,9 +308,16 @@ module rvc_bank
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (posted_write) begin
+      data_write_set <= posted_set;
+      data_write_way <= write_way;
+    end
+  end
+
   // DATA ARRAYS
   assign data_enable = posted_data_write || data_read;
-  assign data_address = posted_data_write ? {posted_set, posted_way} : {compare_set, data_way};
+  assign data_address = posted_data_write ? {data_write_set, data_write_way} : {compare_set, data_way};
 
   for (genvar k = 0; k < WORDS; k++) begin : g_write_word
     assign data_write_data[k/2][(k%2)*DATA_BITS +: DATA_BITS] = posted_data[k*WORD_BITS +: DATA_BITS];
@@ -384,12 +404,24 @@ module rvc_bank
   );
 
   // ASSERTIONS
+  // Checked only once the bank's reset has been released, because the reset
+  // pipeline in the top holds no known value before its first edges.
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_access
-    tag_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(tag_read[w] && tag_write[w]));
+    tag_single_access: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || $isunknown({tag_read[w], tag_write[w]}))
+      !(tag_read[w] && tag_write[w]));
   end
 
-  data_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(data_read && posted_data_write));
+  data_single_access: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || $isunknown({data_read, posted_data_write}))
+    !(data_read && posted_data_write));
 
-  fill_while_posted: assert property (@(posedge clk) disable iff (!rst_n) !(slot_valid && slot_fill && posted_valid));
+  fill_after_fill: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || $isunknown({slot_valid, slot_fill, compare_valid, compare_fill}))
+    !(slot_valid && slot_fill && compare_valid && compare_fill));
+
+  fill_while_posted: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || $isunknown({compare_valid, replaced, compare_ways_valid}))
+    !(compare_valid && replaced && compare_ways_valid == '1));
 
 endmodule

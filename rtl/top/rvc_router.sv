@@ -72,20 +72,38 @@ module rvc_router
 
   // POSTED FILLS
   // The router follows every bank's posted fill from the issue side. A fill
-  // stays posted until a cycle in which its bank gets no command, and after
-  // WAIT_LIMIT commands behind it the router holds lookups for a cycle.
+  // stays posted until a cycle in which its bank gets no command or a new
+  // fill, and after WAIT_LIMIT commands behind it the router holds lookups
+  // for a cycle.
   logic [BANKS-1:0] posted;
   logic [2:0]       posted_wait [BANKS];
   logic             hold_lookups;
+  logic [BANKS-1:0] last_fill;      // bank whose fill went out last cycle
 
   // FILL PLACEMENT
-  logic [BANKS-1:0] open_bank;
+  // A bank with a free way in the set takes a fill even with a posted fill,
+  // because a fill into a free way reads no victim and its slot writes the
+  // posted fill. Free banks without a posted fill go first. A spill waits for
+  // a bank without one. The command bus carries the second beat of a fill in
+  // the next cycle, so one bank never takes fills back to back.
+  logic [BANKS-1:0] free_bank;
+  logic [BANKS-1:0] open_free_bank;
   logic [BANKS-1:0] candidates;
   logic [1:0]       next_bank;      // round-robin start
   logic [BANKS-1:0] chosen_bank;
 
-  assign open_bank = ~posted;
-  assign candidates = (&evict_full) ? open_bank : (open_bank & ~evict_full);
+  assign free_bank = ~evict_full & ~last_fill;
+  assign open_free_bank = free_bank & ~posted;
+
+  always_comb begin
+    if (&evict_full) begin
+      candidates = ~posted;
+    end else if (open_free_bank != '0) begin
+      candidates = open_free_bank;
+    end else begin
+      candidates = free_bank;
+    end
+  end
 
   always_comb begin
     chosen_bank = '0;
@@ -176,8 +194,8 @@ module rvc_router
       end else if (posted[b]) begin
         posted_wait_next[b] = posted_wait[b] + 3'd1;
       end
-      // The fourth command behind a posted fill holds lookups in the next cycle.
-      if (posted[b] && posted_wait[b] == 3'(WAIT_LIMIT - 1) && bank_issue[b]) begin
+      // The fourth lookup behind a posted fill holds lookups in the next cycle.
+      if (posted[b] && posted_wait[b] == 3'(WAIT_LIMIT - 1) && grant_lookup && bank_issue[b]) begin
         hold_next = 1'b1;
       end
     end
@@ -190,6 +208,7 @@ module rvc_router
         posted_wait[b] <= 3'd0;
       end
       hold_lookups <= 1'b0;
+      last_fill <= '0;
       next_bank <= 2'd0;
       prefer_read <= 1'b1;
     end else begin
@@ -198,6 +217,7 @@ module rvc_router
         posted_wait[b] <= posted_wait_next[b];
       end
       hold_lookups <= hold_next;
+      last_fill <= grant_evict ? chosen_bank : '0;
       if (grant_evict) begin
         for (int b = 0; b < BANKS; b++) begin
           if (chosen_bank[b]) begin
@@ -216,11 +236,12 @@ module rvc_router
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(grant_evict && (chosen_bank & posted) != '0)) else $error("fill to a bank with a posted fill");
+      assert (!(grant_evict && (chosen_bank & posted & evict_full) != '0)) else $error("fill without a free way to a bank with a posted fill");
+      assert (!(grant_evict && (chosen_bank & last_fill) != '0)) else $error("fills back to back to one bank");
       assert (!(hold_lookups && grant_lookup)) else $error("lookup in a held cycle");
       assert (!(grant_lookup && grant_evict)) else $error("two requests sent in one cycle");
       for (int b = 0; b < BANKS; b++) begin
-        assert (!(posted[b] && posted_wait[b] == 3'(WAIT_LIMIT) && bank_issue[b])) else $error("command to a bank that owes its posted write a slot");
+        assert (!(posted[b] && posted_wait[b] == 3'(WAIT_LIMIT) && grant_lookup && bank_issue[b])) else $error("lookup to a bank that owes its posted write a slot");
       end
     end
   end
