@@ -4,6 +4,7 @@
 SYNTHESIS_EXE := $(shell command -v gatesyn)
 PNR_EXE := $(shell command -v laypnr)
 PICTURE_EXE := $(shell command -v openroad)
+EQUIVALENCE_EXE := $(shell command -v eqcheck)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
@@ -24,3 +25,42 @@ pnr_script = $(ORFS) DESIGN_CONFIG=$(1) WORK_HOME=$(2) run RUN_SCRIPT=$(3) RUN_L
 # $(call openroad_script,CONFIG,WORK_HOME,SCRIPT,LOG NAME,VARIABLES)
 openroad_script = QT_QPA_PLATFORM=offscreen $(ORFS) DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
                  OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) $(5)
+
+# EQUIVALENCE
+# eqcheck proves the placed bank, scan flops included, equal to the RTL with
+# scan_en held low. It refuses a path through a symbolic link and inputs in
+# its working folder, so it runs in the build's resolved folder, with its
+# inputs one folder below. Only exit 0 is a pass.
+EQUIV_WALL_SECONDS := 900
+
+.PHONY: equiv-bank
+equiv-bank:
+	rm -rf $(BANK_WORK)/equiv
+	mkdir -p $(BANK_WORK)/equiv/inputs
+	cp -r $(BANK_RESULTS)/1_2_stages $(BANK_WORK)/equiv/inputs/stages
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/scripts/write_check_netlist.tcl,write_check_netlist,CHECK_NETLIST=$(BANK_WORK)/equiv/inputs/rvc_bank.v)
+	$(bank_flow) print-SLOW_LIB_FILES print-VERILOG_FILES | sed -n 's/^\(SLOW_LIB_FILES\|VERILOG_FILES\): //p' > $(BANK_WORK)/equiv/inputs/files.txt
+	cd "$$(readlink -f $(BANK_WORK))/equiv" && \
+	libraries=($$(sed -n 1p inputs/files.txt)) && \
+	sources=($$(sed -n 2p inputs/files.txt)) && \
+	library_options=() && \
+	for library in $${libraries[@]}; do library_options+=(--lib $$library); done && \
+	$(SYNTHESIS_EXE) ref --top rvc_bank $${library_options[@]} --remove-port scan_out \
+	  -o inputs/reference.v --findings inputs/findings.txt $${sources[@]} > reference.log 2>&1 && \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/rvc_bank.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'rvc_bank'"; \
+	  echo "verilog_design2_top: 'rvc_bank'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $${libraries[@]} | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > job.yaml && \
+	$(EQUIVALENCE_EXE) --config job.yaml
