@@ -2,7 +2,8 @@
 # Sign-off names the mode in SIGNOFF_MODE. The flow builds for the functional
 # mode and leaves the scan enable free, so that shift paths get hold repair.
 set mode func
-if {[info exists ::env(SIGNOFF_MODE)]} {
+set signoff_mode [info exists ::env(SIGNOFF_MODE)]
+if {$signoff_mode} {
   set mode $::env(SIGNOFF_MODE)
 }
 set period [dict get {func 1000 shift 10000} $mode]
@@ -12,10 +13,22 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 
-# SCAN SHIFT
-# Shift holds the scan enable high, which also opens every clock gate.
+# SCAN ENABLE
+# Sign-off holds the scan enable low in func and high in shift, which also
+# opens every clock gate.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$signoff_mode} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# In the flow the enable is free, and its tree across the die cannot settle
+# in one core cycle. It changes only between shift and capture, shift runs at
+# 10 ns, and sign-off times both modes by case analysis, so its paths get
+# multicycles of 10 for setup and 9 for hold against clk.
+if {!$signoff_mode} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # DESIGN RULES

@@ -17,6 +17,12 @@ sdc = ["constraints/lewis_rvc.sdc"]
 
 # MACROS
 [[macro]]
+name = "rvc_bank"
+lef = "build/rvc_bank/views/rvc_bank.lef"
+gds = "build/rvc_bank/final/rvc_bank.gds"
+lib = { slow = "build/rvc_bank/views/rvc_bank_slow.lib", typical = "build/rvc_bank/views/rvc_bank_typical.lib", fast = "build/rvc_bank/views/rvc_bank_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 

@@ -38,7 +38,14 @@ export HOLD_BUFFER_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_
 # register port, u_bank3, a channel, u_bank2, the spine, u_bank1, a channel
 # and u_bank0.
 export FLOORPLAN_UTILIZATION = 50
-export FLOORPLAN_GROWTH = 15
+
+# The top's allowance for repair and the clock tree is measured, not the 15%
+# of the first estimate. Placed, its cells came to 50% over the synthesized
+# estimate: port buffers, and repeaters that timing-driven placement puts on
+# the far banks' buses and the long spine nets. The clock tree and hold
+# buffers are expected to add about 6% more. With 15% the spine ran out of
+# room, and its logic spilled into the channels.
+export FLOORPLAN_GROWTH = 56
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0 0.54 0 0.54
 export FLOORPLAN_SOUTH_STRIP = 6
@@ -59,6 +66,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -36,7 +36,12 @@ export HOLD_BUFFER_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_
 # FLOORPLAN
 # The outline is derived from the synthesized netlist (outline.tcl).
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_GROWTH = 15
+
+# The allowance for repair and the clock tree is measured. Placed with 15%,
+# the bank's cells came to 23% over the synthesized estimate and filled
+# 53.1% of its free core. The clock tree and the hold buffers at the SRAM
+# inputs are expected to add about 7% more.
+export FLOORPLAN_GROWTH = 30
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0.54 1.08 0.54 0.54
 -include $(WORK_HOME)/outline.mk
@@ -60,7 +65,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # CLOCK TREE AND REPAIR
+# Clock wires are estimated on M5, where the tree is routed. The SRAMs' clock
+# pins join the register tree after it is built.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
+export SRAM_MASTERS = $(MACRO_MASTERS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/detach_sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
+
+# Hold is repaired 15 ps past the base 5 ps of uncertainty. That leaves the
+# ECO's 10 ps at the SRAM inputs met without touching them, and covers the
+# few ps that flat timing across both levels loses against the bank alone.
 export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl

@@ -22,15 +22,7 @@ foreach {corner check} {slow max fast min} {
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance} \
   -digits 1 > $report_dir/$::env(DESIGN_NAME)_global_route.setup_paths.txt
+close $timing
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 write_def $::env(RESULTS_DIR)/5_1_global_route.def
-
-# The scan enable's budget across the levels is still open, so its paths are
-# also left out once, after the database is written.
-set_false_path -from [get_ports scan_en]
-puts $timing [format "slow max without the scan enable: worst slack %.1f ps, total negative slack %.1f ps" \
-  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-close $timing
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance} \
-  -digits 1 > $report_dir/$::env(DESIGN_NAME)_global_route.setup_paths_without_scan_enable.txt

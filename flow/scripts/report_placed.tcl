@@ -18,15 +18,7 @@ foreach {corner check} {slow max fast min} {
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 > $stem.setup_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 1 > $stem.setup_ends.txt
 report_check_types -max_slew -max_capacitance -violators > $stem.electrical.txt
-
-# The scan enable's budget across the levels is still open, so its paths are
-# also left out once, at the end of this session.
-set_false_path -from [get_ports scan_en]
-puts $timing [format "slow max without the scan enable: worst slack %.1f ps, total negative slack %.1f ps" \
-  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 close $timing
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
-  -digits 1 > $stem.setup_paths_without_scan_enable.txt
 
 # AREA AND CELLS
 # Cells by class and threshold. Utilization counts cells, taps and macros over
