@@ -15,6 +15,36 @@ sdc = ["constraints/rvc_bank.sdc"]
 name = "shift"
 sdc = ["constraints/rvc_bank.sdc"]
 
+# PORT BUDGETS
+# The first boundary budget of the partition: the spine hands over 550 ps
+# after the clock and takes responses 550 ps before the next edge.
+[[timing.port]]
+name = ["cmd_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["rsp_*", "pres_*"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -28,9 +58,21 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/rvc_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 
+# The top's bench, which tests the bank where it stands, also needs the
+# writeback buffer's register file.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# BANK BENCH
+[[extra_bench]]
+top = "rvc_bank_tb"
+files = ["tb/rvc_fault_pkg.sv", "tb/rvc_bank_ref_pkg.sv", "tb/rvc_bank_tb.sv"]
+plusargs = ["+test=pairs", "+test=tag_ecc", "+test=posted", "+test=random +seed=1", "+test=random +seed=2"]
