@@ -1,0 +1,100 @@
+# SIMULATION
+# Poppy runs both benches for make bench and make bench-one. Sign-off runs the
+# benches in Verilator, so make bench-verilator builds and runs them there too.
+POPPY_EXE := $(shell command -v poppy)
+VERILATOR_EXE := $(shell command -v verilator)
+FLOW_HOME ?= /opt/orfs/flow
+BENCH_DIR := build/bench
+
+# SOURCES
+# Packages first; the clock-gate cell comes from the kit by path.
+SIM_PACKAGES := rtl/common/rvc_pkg.sv $(filter-out rtl/common/rvc_pkg.sv,$(sort $(shell find rtl -name '*_pkg.sv')))
+SIM_RTL := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
+SIM_MODELS := $(sort $(wildcard models/*.sv))
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TOP_BENCH := tb/rvc_fault_pkg.sv tb/rvc_ref_pkg.sv tb/lewis_rvc_tb.sv
+BANK_BENCH := tb/rvc_fault_pkg.sv tb/rvc_bank_ref_pkg.sv tb/rvc_bank_tb.sv
+
+# RUNS
+# A run is TEST or TEST+SEED. Its log is BENCH_DIR/TOP/RUN.log, and it passes
+# when the last line the bench prints is BENCH PASS and no assertion or $$error
+# of the design or the bench was reported ("ERROR:" from Poppy, "%Error" from
+# Verilator).
+TOP_RUNS := workload latency streams ordering backpressure spills reset_core reset_reg ecc duplicate registers random+1
+BANK_RUNS := pairs tag_ecc posted random+1
+PERIOD_NS ?= 1.0
+TEST ?= workload
+SEED ?= 1
+BENCH_TOP ?= lewis_rvc_tb
+
+run_plusargs = +test=$(firstword $(subst +, ,$(1))) $(if $(word 2,$(subst +, ,$(1))),+seed=$(word 2,$(subst +, ,$(1)))) +period_ns=$(PERIOD_NS)
+run_seed = $(or $(word 2,$(subst +, ,$(1))),1)
+bench_files = $(if $(filter rvc_bank_tb,$(1)),$(BANK_BENCH),$(TOP_BENCH))
+
+# $(call poppy_run,TOP,RUN)
+poppy_run = mkdir -p $(BENCH_DIR)/$(1) && \
+	$(POPPY_EXE) sim --timescale 1ns/1ps --top $(1) --seed $(call run_seed,$(2)) --cache $(BENCH_DIR)/cache/$(1) \
+	  $(SIM_RTL) $(SIM_MODELS) -v $(SIM_CELLS) $(call bench_files,$(1)) $(call run_plusargs,$(2)) \
+	  > $(BENCH_DIR)/$(1)/$(2).log 2>&1; \
+	last=$$(grep -v '^\s*$$' $(BENCH_DIR)/$(1)/$(2).log | tail -n 1); \
+	if grep -q -e '^ERROR:' -e '^FATAL:' $(BENCH_DIR)/$(1)/$(2).log; then last="assertion or error reported"; fi; \
+	if [ "$$last" = "BENCH PASS" ]; then echo "PASS $(1) $(2)"; else echo "FAIL $(1) $(2): $$last"; false; fi
+
+.PHONY: bench bench-top bench-bank bench-one bench-verilator
+
+bench:
+	@failed=0; \
+	$(MAKE) --no-print-directory bench-top || failed=1; \
+	$(MAKE) --no-print-directory bench-bank || failed=1; \
+	exit $$failed
+
+bench-top:
+	@failed=0; for run in $(TOP_RUNS); do $(MAKE) --no-print-directory bench-run BENCH_TOP=lewis_rvc_tb RUN=$$run || failed=1; done; exit $$failed
+
+bench-bank:
+	@failed=0; for run in $(BANK_RUNS); do $(MAKE) --no-print-directory bench-run BENCH_TOP=rvc_bank_tb RUN=$$run || failed=1; done; exit $$failed
+
+.PHONY: bench-run
+bench-run:
+	@$(call poppy_run,$(BENCH_TOP),$(RUN))
+
+bench-one:
+	@$(call poppy_run,$(BENCH_TOP),$(TEST)$(if $(filter random,$(TEST)),+$(SEED)))
+
+# VERILATOR
+# One build per bench, then every run of its list. The report that the
+# simulator prints after $finish starts with "- " and is not the bench's.
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
+
+# $(call verilator_bench,TOP,RUNS)
+verilator_bench = mkdir -p $(BENCH_DIR)/verilator/$(1) && \
+	$(VERILATOR_EXE) $(VERILATOR_FLAGS) --top $(1) --Mdir $(BENCH_DIR)/verilator/$(1)/obj -o $(1) \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(call bench_files,$(1)) > $(BENCH_DIR)/verilator/$(1)/build.log 2>&1 && \
+	failed=0 && \
+	for run in $(2); do \
+	  plusargs="+test=$${run%%+*}"; \
+	  seed=$$(echo $$run | cut -s -d+ -f2); \
+	  if [ -n "$$seed" ]; then plusargs="$$plusargs +seed=$$seed"; fi; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/verilator/$(1)/obj/$(1) $$plusargs +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/verilator/$(1)/$$run.log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v -e '^- ' -e '^\s*$$' $(BENCH_DIR)/verilator/$(1)/$$run.log | tail -n 1); \
+	  if grep -q '^%Error' $(BENCH_DIR)/verilator/$(1)/$$run.log; then last="assertion or error reported"; fi; \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $(1) $$run $$milliseconds ms"; \
+	  else echo "FAIL $(1) $$run $$milliseconds ms: $$last"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ]
+
+.PHONY: bench-verilator-top bench-verilator-bank
+
+bench-verilator:
+	@failed=0; \
+	$(MAKE) --no-print-directory bench-verilator-top || failed=1; \
+	$(MAKE) --no-print-directory bench-verilator-bank || failed=1; \
+	exit $$failed
+
+bench-verilator-top:
+	@$(call verilator_bench,lewis_rvc_tb,$(TOP_RUNS))
+
+bench-verilator-bank:
+	@$(call verilator_bench,rvc_bank_tb,$(BANK_RUNS))
