@@ -55,7 +55,7 @@ record in runs/ yet.
      - high
      - Every request that can return a line takes a recall entry and a
        writeback-buffer slot, where a read line waits. Snoops are ordered
-       against held read lines. 16 entries.
+       against held read lines. 13 entries, the size nearest to 100,000 placed cells that still sustains one request per cycle.
      - ``lewis_rvc_tb +test=backpressure`` (1,000 cycles held, then 50%
        random, delivery once)
    * - R5

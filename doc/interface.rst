@@ -318,7 +318,7 @@ Outputs held back
 
 ``rdrsp_ready`` and ``wb_ready`` may stay low for any time. No request, line or
 response is lost or repeated. While an output is held back the block goes on
-taking requests until its 16 recall entries are in use (register ``STATUS``),
+taking requests until its 13 recall entries are in use (register ``STATUS``),
 and then its input readies fall. A read line waits inside the block while
 ``rdrsp`` is held back, and a writeback or snoop line while ``wb`` is.
 
@@ -484,7 +484,7 @@ Address  Name         Access                Content
 0x00     ID           read only             ``0x5256_4301``
 0x04     SCRATCH      read and write        32 bits, reset 0
 0x08     STATUS       read only             [4:0] recall entries in use (0 to
-                                            16), [31:5] zero
+                                            13), [31:5] zero
 0x10     READ_HITS    read, a write clears  reads answered with hit 1
 0x14     READ_MISSES  read, a write clears  reads answered with hit 0
 0x18     SNOOP_HITS   read, a write clears  snoops answered with hit 1

@@ -65,7 +65,7 @@ Top
        way before any bank spills
      - 512 flops
    * - Recall engine
-     - recall table of 16 entries (line address, state, one writeback-buffer
+     - recall table of 13 entries (line address, state, one writeback-buffer
        slot each), orders reads and snoops against lines that have left a bank
        but not the block
      - flops
@@ -275,10 +275,14 @@ Cycle Fill that spills
 ===== ===========================================
 
 An entry lives about 12 cycles, so one request per cycle needs at least 13
-entries with a cycle of margin. The specification allows 8 to 24. We take 16,
-which leaves three entries for short stalls on ``wb`` and for the read lines
-that wait when ``rdrsp`` is held back. Slot ``i`` of the writeback buffer
-belongs to entry ``i``, so slots 16 to 63 are unused. A read line bypasses the
+entries with a cycle of margin. The specification allows 8 to 24, and asks
+for the size that brings the placed cells of both levels nearest to 100,000.
+The first placement at 16 entries came to about 112,000 cells, so we take 13,
+the smallest size that still sustains one request per cycle (the first
+synthesis record in runs/ gives the counts). Short stalls on ``wb`` and read
+lines that wait while ``rdrsp`` is held back then stop the input sooner. Slot
+``i`` of the writeback buffer belongs to entry ``i``, so slots 13 to 63 are
+unused. A read line bypasses the
 buffer into the ``rdrsp`` output register when that register is free, and waits
 in its slot otherwise.
 

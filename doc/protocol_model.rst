@@ -314,5 +314,5 @@ What the models leave out
 * The drain check shows that draining is always possible. It does not prove
   fairness between reads and evictions, which is left to the round-robin
   arbiter and the throughput runs.
-* Table sizes are far below the design's 16 entries. Stalls on a full table
+* Table sizes are far below the design's 13 entries. Stalls on a full table
   only remove behaviour from the models, so they do not hide an ordering fault.

@@ -3,7 +3,7 @@ package rvc_ref_pkg;
   // SIZES
   localparam int SETS = 128;
   localparam int CACHE_WAYS = 8;
-  localparam int RECALL_ENTRIES = 16;
+  localparam int RECALL_ENTRIES = 13;
   localparam int COUNTERS = 11;                 // READ_HITS at 0x10 to DUPLICATES at 0x38
 
   typedef logic [63:0] hdr_t;

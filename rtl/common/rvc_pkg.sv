@@ -8,7 +8,7 @@ package rvc_pkg;
   localparam int SET_BITS = 7;
   localparam int LINE_ADDR_BITS = 40;         // physical address bits [45:6]
   localparam int TAG_BITS = 33;               // physical address bits [45:13]
-  localparam int ENTRIES = 16;                // recall table, one writeback-buffer slot each
+  localparam int ENTRIES = 13;                // recall table, one writeback-buffer slot each
   localparam int ENTRY_BITS = 5;
 
   // LINES
