@@ -95,7 +95,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rvc_bank"
   ],
   "platform": "asap7",
   "flow": {

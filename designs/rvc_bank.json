@@ -83,7 +83,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
