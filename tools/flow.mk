@@ -16,6 +16,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
        NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
        YOSYS_EXE=$(SYNTHESIS_EXE) RUN_YOSYS_ARGS=$(CURDIR)/tools/synth.tcl
 
+# CLOCK TREE
+# On the top's tall die laypnr's tree builder eases the 60 ps clock slew
+# limit to 1.6 times itself (CTS-0914), which left 5,041 clock pins over the
+# limit after routing. A limit of its own at the register pins and on the
+# tree (-max_sink_slew, -max_slew) brought that to 2,976 and the top's skew
+# from 36 to 17 ps. The other two arguments are the stock flow's.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_sink_slew 50 -max_slew 50
+
 # $(call synthesize,CONFIG,WORK_HOME,LOG)
 synthesize = $(ORFS) DESIGN_CONFIG=$(1) WORK_HOME=$(2) run-yosys 2>&1 | tee $(3)
 
