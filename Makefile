@@ -19,7 +19,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/lewis_rvc/base
 BANK_VIEWS := $(BANK_WORK)/views
 
 bank_flow = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
-top_flow = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+top_flow = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # STAMPS
 # A stage runs again only when the content of its inputs changes, whatever
@@ -56,9 +56,6 @@ $(BANK_WORK)/synth.stamp: FORCE
 $(BANK_WORK)/place.stamp: $(BANK_WORK)/synth.stamp FORCE
 	$(call stage,$@,$(BANK_RESULTS)/1_2_yosys.v $(BANK_LEVEL) $(FLOW_INPUTS),do-place-bank)
 
-$(BANK_WORK)/views.stamp: $(BANK_WORK)/place.stamp FORCE
-	$(call stage,$@,$(BANK_RESULTS)/3_place.def $(BANK_LEVEL) $(FLOW_INPUTS),do-views-bank)
-
 # BANK CLOCK TREE AND ROUTING
 # Every stage leaves its database and a DEF. The final DEF, GDS and netlist
 # go to final/, where sign-off reads them.
@@ -76,6 +73,11 @@ $(BANK_WORK)/route.stamp: $(BANK_WORK)/cts.stamp FORCE
 $(BANK_WORK)/final.stamp: $(BANK_WORK)/route.stamp FORCE
 	$(call stage,$@,$(BANK_RESULTS)/5_route.def $(BANK_LEVEL) $(FLOW_INPUTS),do-final-bank)
 
+# The views are written from the routed bank, so that the top sees its
+# clock insertion delay and its routed loads.
+$(BANK_WORK)/views.stamp: $(BANK_WORK)/final.stamp FORCE
+	$(call stage,$@,$(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.spef $(BANK_LEVEL) $(FLOW_INPUTS),do-views-bank)
+
 # TOP
 .PHONY: synth-top place-top route-top-global
 synth-top: $(TOP_WORK)/synth.stamp
@@ -90,6 +92,27 @@ $(TOP_WORK)/place.stamp: $(TOP_WORK)/synth.stamp FORCE
 
 $(TOP_WORK)/route_global.stamp: $(TOP_WORK)/place.stamp FORCE
 	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(TOP_LEVEL) $(FLOW_INPUTS),do-route-top-global)
+
+# TOP CLOCK TREE AND ROUTING
+# The tree reads the banks' routed views. Global routing is judged on its
+# own before the detailed route starts, and every stage leaves a database.
+.PHONY: cts-top grt-top route-top final-top
+cts-top: $(TOP_WORK)/cts.stamp
+grt-top: $(TOP_WORK)/grt.stamp
+route-top: $(TOP_WORK)/route.stamp
+final-top: $(TOP_WORK)/final.stamp
+
+$(TOP_WORK)/cts.stamp: $(TOP_WORK)/route_global.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(BANK_VIEWS)/rvc_bank_slow.lib $(BANK_VIEWS)/rvc_bank_fast.lib $(TOP_LEVEL) $(FLOW_INPUTS),do-cts-top)
+
+$(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/4_cts.def $(TOP_LEVEL) $(FLOW_INPUTS),do-grt-top)
+
+$(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/5_1_grt.def $(TOP_LEVEL) $(FLOW_INPUTS),do-route-top)
+
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(BANK_WORK)/final.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/5_route.def $(BANK_WORK)/final/rvc_bank.gds $(TOP_LEVEL) $(FLOW_INPUTS),do-final-top)
 
 # STAGES
 # Each runs in full when called; the targets above decide whether to call it.
@@ -159,6 +182,30 @@ do-route-top-global:
 	mkdir -p doc/images
 	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,congestion_picture,$(CONGESTION_PICTURE))
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_congestion.png)
+
+.PHONY: do-cts-top do-grt-top do-route-top do-final-top
+do-cts-top:
+	$(top_flow) do-cts
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_cts,ODB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$(TOP_RESULTS)/4_cts.def)
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/report_clocks.tcl,report_clocks_cts,CLOCK_REPORT_STAGE=4_cts)
+
+do-grt-top:
+	$(top_flow) do-grt
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_global_route,ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$(TOP_RESULTS)/5_1_grt.def)
+
+do-route-top:
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(FLOW_HOME)/scripts/write_def.tcl,write_def_route,ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def)
+
+do-final-top:
+	$(top_flow) do-finish do-gds
+	mkdir -p $(TOP_WORK)/final doc/images
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final/lewis_rvc.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/lewis_rvc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final/lewis_rvc.v
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/report_clocks.tcl,report_clocks_final,CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef)
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,routed_picture,PICTURE_DEF=$(TOP_WORK)/final/lewis_rvc.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_routed)
+	$(call SHRINK_PICTURE,doc/images/lewis_rvc_routed.png)
 
 # The congestion picture shows the spine and the banks' pin edges beside it,
 # with every overflowing gcell of the global route marked.

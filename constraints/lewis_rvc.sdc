@@ -37,6 +37,19 @@ if {!$signoff_mode} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
+# BANK CLOCK PINS
+# The tree reaches each bank's clock pin early by the bank's insertion delay,
+# which the tree builder takes from max_clock_tree_path in the bank's slow
+# view (285 ps). Until the tree is built, the flow gives the pins that
+# latency, so that paths into and out of the banks are timed as the tree will
+# balance them. Sign-off always sees the built tree.
+set bank_clock_pins [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
+if {[info exists ::clock_tree_built] || $signoff_mode} {
+  unset_clock_latency $bank_clock_pins
+} else {
+  set_clock_latency -285 $bank_clock_pins
+}
+
 # DESIGN RULES
 set_max_transition 120 [current_design]
 set_max_transition 60 -clock_path [get_clocks {clk reg_clk}]

@@ -33,3 +33,19 @@ bank-route-gr-slew-margin,f5a7a5c+,rvc_bank,global_route,-1.6,-1.6,17.6,410,,191
 bank-route-gr-slew-margin,f5a7a5c+,rvc_bank,route,35.3,0.0,17.1,,2,19125,2445.5,53.3,54 slew violations, worst 290 ps at hold12378/Y; no gain on the detours in the SRAM gaps; taken back
 top-final,c30e33d+,lewis_rvc,place,70.9,0.0,-9.9,,,47520,7273.8,49.0,rerun on the committed RTL and the routed bank's views; 18923 buffers
 top-final,c30e33d+,lewis_rvc,global_route,51.6,0.0,-9.8,216,,47520,7273.8,49.0,0.6% of the die over capacity; tightest gcell 109%
+bank-trunk-name,7b6a014+,rvc_bank,route,40.6,0.0,16.5,,2,19011,2419.5,53.2,SRAM trunk net renamed sram_clock_branch (a cell and a net of one name stopped the netlist reader in sign-off); layout otherwise unchanged; 61 slew violations on extracted wires
+bank-trunk-name,7b6a014+,rvc_bank,views,,,,,,,,,views written from the routed bank with the tree propagated; clock pin 2.4 fF; max_clock_tree_path 285 ps slow and 153 ps fast; abstract unchanged
+bank-routed-repair-20,7b6a014+,rvc_bank,route,,,,,19,,,,repair on extracted wires with 20% slew margin: 92 buffers and 95 resized; 255 nets routed again; the second route left 19 markers (shorts) after 15 minutes and extraction refused it; taken back
+bank-routed-repair-5,7b6a014+,rvc_bank,route,-65.1,,-182.3,,2,,,,repair with 5% margin: 43 buffers and 43 resized; 121 nets routed again in 10 minutes; moved nets detoured in turn: 56 slew violations (worst 313 ps at rebuffer4088/A); taken back
+top-clock-tree-exact-files,7b6a014+,lewis_rvc,cts,-71.2,-71.2,15.1,,,,,,first tree on the routed bank views; register files placed exactly; global route stopped: no access point for 1092 register-file pins
+top-clock-tree,7b6a014+,lewis_rvc,place,-30.2,-30.2,,,,47407,7627.5,51.0,routed bank views; bank clock pins at -285 ps until the tree; register files set on tracks; 19087 buffers
+top-clock-tree,7b6a014+,lewis_rvc,global_route,-119.0,-577.5,,100,,47407,7627.5,51.0,before the tree; 0.5% of the die over capacity
+top-clock-tree,7b6a014+,lewis_rvc,cts,20.4,0.0,15.1,,,,,,top flops 649 to 680 ps (skew 31 ps) slow; bank pins 346 to 370 ps; 2776 hold cells; tree built for 1.6 times the slew limit
+top-cts-clusters,7b6a014+,lewis_rvc,cts,,,,,,,,,leaves of 20 sinks and a buffer every 50 um: skew 108 ps and 5563 clock pins over 60 ps against 31 ps and 4293; taken back
+top-clock-tree,7b6a014+,lewis_rvc,global_route,64.4,0.0,15.0,79,,,,,after repair 109 gcell edges over the adjusted capacity and none over the real one; 6774 hold cells
+top-clock-tree,7b6a014+,lewis_rvc,route,66.6,0.0,19.1,,0,54162,7640.2,51.0,extracted; 5041 clock pins over 60 ps (worst 114 ps) and 181 signal pins over 120 ps; top flops 607 to 643 ps slow; bank pins 310 to 326 ps; hold cells 7.6% of cell area; SLVT 2.5%
+bank-trunk-name,7b6a014+,rvc_bank,signoff slack electrical clocks routing,40.5,,13.7,,2,19011,2419.5,53.2,slack and clocks pass; electrical fails with 44 pins over 120 ps at SS (worst hold11599/A 276 ps); routing fails with 2 M4 spacing markers at the tag SRAM pins
+top-cts-sink-slew,7b6a014+,lewis_rvc,cts,8.0,0.0,15.1,,,,,,tree slew limit 50 ps at register pins and on its nets; top flops 646 to 662 ps (skew 16 ps) slow; 1567 clock pins over 60 ps on estimates; 2980 hold cells
+top-cts-sink-slew,7b6a014+,lewis_rvc,global_route,56.2,0.0,15.0,28,,,,,after repair 50 gcell edges over the adjusted capacity and none over the real one; 7084 hold cells
+top-cts-sink-slew,7b6a014+,lewis_rvc,route,59.6,0.0,19.8,,0,55252,7767.0,51.7,extracted; 2976 clock pins over 60 ps (worst 114 ps at the register-file branch) and 142 signal pins over 120 ps; top flops 604 to 621 ps slow; bank pins 306 to 323 ps; hold cells 7.7% of cell area; SLVT 2.3%
+top-cts-sink-slew,7b6a014+,lewis_rvc,signoff slack electrical clocks routing,,,,,0,55252,7767.0,51.7,slack passes (banks timed by their views); routing passes; electrical fails with 1039 pins over 120 ps at SS (worst load_slew16816/A 222 ps) and 777 at FF; clocks not finished when recorded

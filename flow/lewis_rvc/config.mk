@@ -26,6 +26,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/rvc_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/rvc_bank_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rvc_bank/final/rvc_bank.gds
 
 # DFFHQx4 has no scan twin. The platform's weak cells, scan flops and clock
 # gates stay barred, and the hold buffers are freed only for hold repair.
@@ -73,6 +74,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE AND REPAIR
+# The banks' views give the tree each bank's insertion delay, so their clock
+# pins are reached that much early. The register files' clock pins leave the
+# clock net before the tree and join the register tree after it.
+export SRAM_MASTERS = $(MACRO_MASTERS)
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -41,6 +41,9 @@ set east_end [expr {[$core xMax] / $dbu - $::env(WB_EAST_CLEARANCE)}]
 set rows [list [lrange $files 0 4] [lrange $files 5 8]]
 set row_tops [list [expr {$spine_top - $::env(WB_ROW_CLEARANCE)}] \
                    [expr {$spine_bottom + $::env(WB_ROW_CLEARANCE) + $file_height}]]
+# Unlike the banks, the files are left to place_macro to set on the tracks.
+# Placed exactly, none of their M4 pins had a track, so the router found no
+# access point for any of them.
 foreach row $rows row_top $row_tops {
   # Rows are laid from the east end, whose file faces east.
   set x $east_end
@@ -49,7 +52,7 @@ foreach row $rows row_top $row_tops {
     set orientation [expr {$index % 2 ? "R0" : "MY"}]
     set x [expr {$x - $file_width}]
     place_macro -macro_name [$file getName] -location [list [on_grid $x $grid] [on_grid [expr {$row_top - $file_height}] $grid]] \
-      -orientation $orientation -exact
+      -orientation $orientation
     $file setPlacementStatus LOCKED
     set x [expr {$x - ($index % 2 ? $pin_gap : $back_gap)}]
     incr index

@@ -71,8 +71,10 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
   set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
   set feed [[$branch findITerm A] getNet]
   set master [$leaf getMaster]
+  # The trunk's net is named apart from its buffer, because a netlist
+  # reader refuses a cell and a wire of one name.
   set trunk [odb::dbInst_create $block $master sram_clock_trunk]
-  set trunk_net [odb::dbNet_create $block sram_clock_trunk]
+  set trunk_net [odb::dbNet_create $block sram_clock_branch]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $feed
   [$trunk findITerm Y] connect $trunk_net

@@ -1,11 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage 3_place
+set stem_name placed
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+  set stem_name $stage
+}
+load_design $stage.odb $stage.sdc
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 set report_dir $::env(WORK_HOME)/reports
 file mkdir $report_dir
-set stem $report_dir/$::env(DESIGN_NAME)_placed
+set stem $report_dir/$::env(DESIGN_NAME)_$stem_name
 
 # TIMING
 # Setup at the slow corner, hold at the fast one, with the derates and
@@ -31,10 +40,18 @@ set thresholds [dict create]
 set cell_area 0.0
 set macro_area 0.0
 set bank_area 0.0
+set hold_cells 0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+
+  # Hold repair names every cell that it adds, of whatever master.
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $area}]
+  }
   if {$name eq "rvc_bank"} {
     set class bank
     set bank_area [expr {$bank_area + $area}]
@@ -64,6 +81,8 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu - $bank_area}
 set summary [open $stem.summary.txt w]
 puts $summary [format "core %.1f um2 outside the banks, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "hold repair %d cells, %.1f um2, %.1f%% of the cell area" \
+  $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 dict for {class count} $classes {
   puts $summary [format "class %-12s %7d" $class $count]
 }
