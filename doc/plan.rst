@@ -527,6 +527,39 @@ A bank is drawn as 125 x 157 um (19,625 um2), full width. The die is 125 x
 which puts it at 49.9%. The die is 5.7 times as tall as it is wide, against about six in the
 specification.
 
+Outline from the first placement
+--------------------------------
+
+The first placement showed that the tree and repair grow the cell area far
+more than 15%. Port buffers, which a hardened block needs at every port, and
+timing repair added about 30% in a bank. In the top, repeaters on the far
+banks' buses and port buffers added about 50%, and we allow 6% more there
+for the clock tree and hold cells. The flow now derives the outline from the
+synthesized netlist with these measured allowances (``FLOORPLAN_GROWTH`` in
+each level's flow settings):
+
+=============================== ================== ================
+Item                            Bank               Top
+=============================== ================== ================
+flops at 0.3645 um2             2,395              7,810
+other cells                     8,953 at 0.0913    19,858 at 0.0966
+cell area                       1,690 um2          4,765 um2
+growth allowed                  30%                56%
+macros                          7,043 um2          2,107 um2
+utilization                     52%                50%
+area                            17,770 um2         19,080 um2
+drawn                           124.956 x 145.26   124.956 x 734.94
+=============================== ================== ================
+
+The die is 124.956 um wide, a whole number of sites, and 5.9 times as tall
+as it is wide. With banks of 145.26 um, the same 6 um south strip and 8 um
+channels, the spine is about 131 um tall. These figures come from the top
+synthesized at 16 recall entries (runs ``top-measured-outline`` and
+``bank-measured-outline``); 13 entries shrink the top by about 1%.
+
+The stack below keeps the pre-synthesis heights, which the flow replaces by
+the figures above.
+
 Stack
 -----
 
