@@ -7,6 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include model/model.mk
 include scripts/check.mk
+include scripts/shares.mk
 
 .DEFAULT_GOAL := place-bank
 

@@ -35,10 +35,10 @@ figures come from the RTL at 13 entries. "Sign-off" means the installed
 | Max transition, clock nets | 60 ps | sign-off clock check passes | 2,976 clock pins over at SS, flow | open |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | met |
-| Utilization | 52% bank, 50% top | 53.2% routed, 51.8% placed | 51.7% routed, 49.0% placed | open |
+| Utilization (own script) | 52% bank, 50% top | 52.7% routed, 51.8% placed | 51.2% routed, 49.0% placed | open |
 | Channels between partitions | <= 12 um | 8 um (floorplan) | | met |
-| SLVT share of cells | <= 25% | 8.1%, flow | 2.3%, flow | met, no own script yet |
-| Hold buffers, share of cell area | <= 10% | 6.8%, flow | 7.7%, flow | met, no own script yet |
+| SLVT share of cells (own script) | <= 25% | 8.1% | 2.3% | met |
+| Hold buffers, share of cell area (own script) | <= 10% | 6.8% | 7.7% | met |
 | Static IR drop | 2.0% bank, 1.0% top | not run | not run | open |
 | Router DRC markers | 0 | 2 (M4 spacing at the tag SRAMs) | 0 | open |
 | KLayout DRC and LVS (sign-off decks) | clean | pass | not run | open at the top |
@@ -96,5 +96,8 @@ sign-off's lock, design, bench and mutant checks at both levels; the bank's
 flow through placement, which fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply; the equivalence proof of
 that placed netlist against the RTL; `signoff run --early` at both levels; and
-the floorplan check, together with its planted failing case. It ends with the
+the floorplan check, together with its planted failing case; and the planted
+failing case of the share check (`scripts/check_shares.tcl`, which measures
+the SLVT share, the hold-buffer share and utilization of a routed level with
+`make check-shares-bank` and `make check-shares-top`). It ends with the
 line `checks: N passed, N failed`.
