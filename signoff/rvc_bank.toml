@@ -64,6 +64,12 @@ model = ["tb/rvc_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# ALLOWED
+[[allow]]
+what = "constant_output"
+names = ["rsp_hdr[45]", "rsp_hdr[46]", "rsp_hdr[47]", "rsp_hdr[48]", "rsp_hdr[49]", "rsp_hdr[50]", "rsp_hdr[51]", "rsp_hdr[52]", "rsp_hdr[53]", "rsp_hdr[54]", "rsp_hdr[55]", "rsp_hdr[58]", "rsp_hdr[59]", "rsp_hdr[60]", "rsp_hdr[61]", "rsp_hdr[62]", "rsp_hdr[63]"]
+reason = "a bank response never carries the header's identifier, kind or spare bits, which the header format fixes at zero"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -39,11 +39,17 @@ figures come from the RTL at 13 entries. "Sign-off" means the installed
 | Channels between partitions | <= 12 um | 8 um (floorplan) | | met |
 | SLVT share of cells (own script) | <= 25% | 8.1% | 2.3% | met |
 | Hold buffers, share of cell area (own script) | <= 10% | 6.8% | 7.7% | met |
-| Static IR drop | 2.0% bank, 1.0% top | not run | not run | open |
+| Static IR drop (sign-off, SRAM power from the specification) | 2.0% bank, 1.0% top | 0.81% | not run | met in the bank, open at the top |
 | Router DRC markers | 0 | 2 (M4 spacing at the tag SRAMs) | 0 | open |
 | KLayout DRC and LVS (sign-off decks) | clean | pass | not run | open at the top |
 | Placed cells, all levels | about 100,000 | 16,166 placed, 19,011 routed | 47,520 placed, 55,252 routed | 112,184 placed, 131,296 routed |
 | Recall-table entries | 8 to 24 | | 13 | chosen, `runs/2026-12-20-first-synthesis.rst` |
+
+The bank's first whole sign-off run (on commit `a10f1c5`'s configuration)
+passes every check but four: electrical (the slew above), routing (the two
+markers), structure (the unstitched scan ports) and record. It measured
+52.4 mW on the workload, 0.81% static drop, 40 ps of clock skew, and 100% of
+lines and branches covered.
 
 Closed: the specification, the protocol models, the full-size RTL of both
 levels with both testbenches passing in every run, mutants at both levels
