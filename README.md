@@ -45,7 +45,7 @@ figures come from the RTL at 13 entries. "Sign-off" means the installed
 | Placed cells, all levels | about 100,000 | 16,166 placed, 19,011 routed | 47,520 placed, 55,252 routed | 112,184 placed, 131,296 routed |
 | Recall-table entries | 8 to 24 | | 13 | chosen, `runs/2026-12-20-first-synthesis.rst` |
 
-The bank's first whole sign-off run (on commit `a10f1c5`'s configuration)
+The bank's whole sign-off run on the layout of run `bank-trunk-name`
 passes every check but four: electrical (the slew above), routing (the two
 markers), structure (the unstitched scan ports) and record. It measured
 52.4 mW on the workload, 0.81% static drop, 40 ps of clock skew, and 100% of
