@@ -49,3 +49,4 @@ top-cts-sink-slew,7b6a014+,lewis_rvc,cts,8.0,0.0,15.1,,,,,,tree slew limit 50 ps
 top-cts-sink-slew,7b6a014+,lewis_rvc,global_route,56.2,0.0,15.0,28,,,,,after repair 50 gcell edges over the adjusted capacity and none over the real one; 7084 hold cells
 top-cts-sink-slew,7b6a014+,lewis_rvc,route,59.6,0.0,19.8,,0,55252,7767.0,51.7,extracted; 2976 clock pins over 60 ps (worst 114 ps at the register-file branch) and 142 signal pins over 120 ps; top flops 604 to 621 ps slow; bank pins 306 to 323 ps; hold cells 7.7% of cell area; SLVT 2.3%
 top-cts-sink-slew,7b6a014+,lewis_rvc,signoff slack electrical clocks routing,,,,,0,55252,7767.0,51.7,slack passes (banks timed by their views); routing passes; electrical fails with 1039 pins over 120 ps at SS (worst load_slew16816/A 222 ps) and 777 at FF; clocks not finished when recorded
+bank-signoff,a10f1c5,rvc_bank,signoff,40.5,0.0,13.7,,2,19011,2338.2,53.2,whole sign-off run: open on electrical (44 slew pins), routing (2 markers), structure (scan ports) and record; IR 0.81%; 52.4 mW
