@@ -9,7 +9,7 @@ include tools/flow.mk
 include scripts/check.mk
 include scripts/shares.mk
 
-.DEFAULT_GOAL := place-bank
+.DEFAULT_GOAL := all
 
 BANK_CONFIG := $(CURDIR)/flow/rvc_bank/config.mk
 TOP_CONFIG := $(CURDIR)/flow/lewis_rvc/config.mk
@@ -214,6 +214,54 @@ CONGESTION_PICTURE = PICTURE_DEF=$(TOP_RESULTS)/5_1_global_route.def \
                      PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_congestion \
                      PICTURE_MARKERS=$(TOP_WORK)/reports/lewis_rvc_congestion.rpt \
                      PICTURE_AREA=spine
+
+# HAND-OFF VIEWS
+# make builds both levels to GDS and collects what chip integration reads:
+# GDS, abstract LEF, Liberty for each corner, netlist, parasitics and SDC.
+TOP_VIEWS := $(TOP_WORK)/views
+HANDOFF := $(CURDIR)/build/handoff
+
+.PHONY: all handoff views-top do-views-top
+all: handoff
+
+views-top: $(TOP_WORK)/views.stamp
+
+$(TOP_WORK)/views.stamp: $(TOP_WORK)/final.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef $(TOP_LEVEL) $(FLOW_INPUTS),do-views-top)
+
+do-views-top:
+	mkdir -p $(TOP_VIEWS)
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(TOP_VIEWS))
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(TOP_VIEWS))
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(TOP_VIEWS))
+
+# $(call collect,LEVEL,WORK,RESULTS,VIEWS)
+define collect
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final/$(1).gds $(2)/final/$(1).v $(3)/6_final.spef $(HANDOFF)/$(1)/
+	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_fast.lib $(4)/$(1)_typical.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1).sdc $(HANDOFF)/$(1)/
+endef
+
+handoff: views-bank views-top
+	$(call collect,rvc_bank,$(BANK_WORK),$(BANK_RESULTS),$(BANK_VIEWS))
+	$(call collect,lewis_rvc,$(TOP_WORK),$(TOP_RESULTS),$(TOP_VIEWS))
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Both levels from their final layouts, one whole run at a time because a
+# run of the top needs most of the machine's memory, then our own checks.
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	for level in rvc_bank lewis_rvc; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
+	  tail -n 1 $(SIGNOFF_OUT)-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # PICTURES
 # The pictures are committed, so their colours are reduced to keep them small.
