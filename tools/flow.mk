@@ -72,3 +72,10 @@ equiv-bank:
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > job.yaml && \
 	$(EQUIVALENCE_EXE) --config job.yaml
+
+# FLAT TIMING
+# laypnr runs the project's flat timing script, which keeps to OpenSTA's
+# commands. It read both levels and timed them in under 20 seconds, where sta
+# spent over three minutes on the same session before its first report.
+# $(call timing_session,SCRIPT,THREADS)
+timing_session = $(PNR_EXE) -no_init -no_splash -threads $(2) -exit $(1)

@@ -98,3 +98,14 @@ bench-verilator-top:
 
 bench-verilator-bank:
 	@$(call verilator_bench,rvc_bank_tb,$(BANK_RUNS))
+
+# FOUR-STATE RESET
+# Poppy simulates in four states unless told otherwise, so the macro models'
+# memories and read data start unknown. RTL_ROOT stands in for rtl/, so that
+# a patched copy can be run. The SRAM models read the fault package.
+RESET_X_BENCH := tb/rvc_fault_pkg.sv tb/lewis_rvc_reset_x_tb.sv
+
+# $(call reset_x_sim,RTL_ROOT,CACHE NAME,LOG)
+reset_x_sim = mkdir -p $(BENCH_DIR)/cache $(dir $(3)) && \
+	$(POPPY_EXE) sim --timescale 1ns/1ps --top lewis_rvc_reset_x_tb --seed 1 --cache $(BENCH_DIR)/cache/reset_x_$(2) \
+	  $(patsubst rtl/%,$(1)/%,$(SIM_RTL)) $(SIM_MODELS) -v $(SIM_CELLS) $(RESET_X_BENCH) > $(3) 2>&1
