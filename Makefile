@@ -8,6 +8,7 @@ include tools/flow.mk
 -include model/model.mk
 include scripts/check.mk
 include scripts/shares.mk
+include scripts/own_checks.mk
 
 .DEFAULT_GOAL := place-bank
 

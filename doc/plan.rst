@@ -374,6 +374,14 @@ pin is reached earlier by the bank's own insertion delay, so that bank and spine
 registers are balanced. Inter-level skew is measured by the project's flat
 timing script.
 
+Both levels budget the boundary from their own mean clock arrival and give the
+other side no hold time, since every ``-min`` delay is 0, while setup keeps
+hundreds of picoseconds in the 550 ps split. A skew between the levels is
+therefore covered on the hold side only by the launching flop's clock-to-output,
+so we bound the difference between the mean arrival at each bank's flops and at
+the top's flops by the scan flop's fastest clock-to-output, early-derated, less
+the 5 ps hold uncertainty: 62 ps at SS (70.9 ps) and 26 ps at FF (33.3 ps).
+
 ``reg_clk`` serves only the register-port logic in the south strip. The request
 and the acknowledge cross on two-flop synchronizers (``rvc_sync``), and the
 address and data are held stable while a request is outstanding. The core-side
@@ -763,3 +771,63 @@ utilization, SLVT share and hold-buffer share of each level. The macros are
 simulated with the project's own models, because the installed ones either OR a
 write into the old word, have other ports than their LEF and Liberty views, or
 are missing.
+
+Flat timing, skew and reset
+---------------------------
+
+``make own-checks`` runs three checks of our own. Flat timing reads the top's
+final netlist and parasitics with the bank's linked into all four instances,
+one session for each corner and mode, under the top's constraints as sign-off
+reads them. The skew check takes the core clock's arrivals from the func
+sessions. The reset check simulates the RTL top in four states with the macro
+models starting unknown and checks the link readies and valids and
+``reg_ack`` at every cycle, through both resets, idle cycles and a few
+register accesses, evictions and reads. ``make own-checks-fails`` shows each
+failing on a bad input.
+
+The figures below are from run ``own-checks-first``, on the routed top of run
+``top-cts-sink-slew`` (16 recall entries) with the routed bank of run
+``bank-trunk-name``. Each flat session took 10 to 13 seconds at 4 threads.
+
+=========================  ==========  ==========  ==========  ==========
+Flat timing (ps)           SS func     SS shift    FF func     FF shift
+=========================  ==========  ==========  ==========  ==========
+Setup WNS                  +40.6       +229.6      +262.5      +534.2
+Setup across the boundary  +104.0                  +526.8
+Setup inside the banks     +40.6                   +311.6
+Setup inside the top       +59.6                   +262.5
+Hold WNS                   +17.5       +17.5       +6.6        +6.6
+Hold across the boundary   +160.4                  +74.8
+Hold inside the banks      +43.0                   +16.5
+Hold inside the top        +17.5                   +6.6
+=========================  ==========  ==========  ==========  ==========
+
+TNS is 0 in every session. The bank's own sign-off read +40.5 ps of setup at
+SS and +13.7 ps of hold at FF, and flat timing agrees on setup while the
+banks' hold reads 2.8 ps better. The top's hold at FF reads +6.6 ps flat
+against +19.8 ps in the flow's final report, which reads its parasitics once
+for both corners. On the SS func session, sta read +45.2 ps of setup and
++17.6 ps of hold without the SRAM derate, where the router's timer read
++44.1 and +17.5 ps on the same inputs.
+
+=====================================  ==============  ==============
+Clock arrival of ``clk`` (ps)          SS              FF
+=====================================  ==============  ==============
+Top flops, min to max (mean)           563 to 578      315 to 332
+                                       (571.4)         (323.3)
+Register files                         638 to 643      358 to 364
+Bank flops, all four banks             495 to 553      281 to 319
+Bank SRAMs                             566 to 591      316 to 342
+Skew in the top's flops                15.2            16.5
+Skew in one bank's flops               39.7            18.9
+Bank flops minus top flops, means      -42.3 to -59.7  -15.2 to -33.8
+Bound                                  62              26
+=====================================  ==============  ==============
+
+The skew check fails at FF, where ``u_bank1`` and ``u_bank2`` are clocked
+31.1 and 33.8 ps ahead of the top's flops. Hold across the boundary still
+holds with 74.8 ps, so those paths rest on their wires and on the top's hold
+cells rather than on the flops' clock-to-output. The reset check passed with
+899 samples of each of the six outputs, none unknown, and all eight reads
+answered.
+

@@ -50,3 +50,5 @@ top-cts-sink-slew,7b6a014+,lewis_rvc,global_route,56.2,0.0,15.0,28,,,,,after rep
 top-cts-sink-slew,7b6a014+,lewis_rvc,route,59.6,0.0,19.8,,0,55252,7767.0,51.7,extracted; 2976 clock pins over 60 ps (worst 114 ps at the register-file branch) and 142 signal pins over 120 ps; top flops 604 to 621 ps slow; bank pins 306 to 323 ps; hold cells 7.7% of cell area; SLVT 2.3%
 top-cts-sink-slew,7b6a014+,lewis_rvc,signoff slack electrical clocks routing,,,,,0,55252,7767.0,51.7,slack passes (banks timed by their views); routing passes; electrical fails with 1039 pins over 120 ps at SS (worst load_slew16816/A 222 ps) and 777 at FF; clocks not finished when recorded
 bank-signoff,a10f1c5,rvc_bank,signoff,40.5,0.0,13.7,,2,19011,2338.2,53.2,whole sign-off run: open on electrical (44 slew pins), routing (2 markers), structure (scan ports) and record; IR 0.81%; 52.4 mW
+own-checks-first,f4a95eb+,lewis_rvc,flat timing SS,40.6,0.0,17.5,,,,,,flat across both levels on top-cts-sink-slew with bank-trunk-name; func and shift; boundary setup +104.0 and hold +160.4; bank flops 42.3 to 59.7 ps ahead of the top flops (bound 62)
+own-checks-first,f4a95eb+,lewis_rvc,flat timing FF,262.5,0.0,6.6,,,,,,as above at FF; boundary hold +74.8; bank flops 15.2 to 33.8 ps ahead of the top flops against a bound of 26: skew check fails; four-state reset check passes on the RTL

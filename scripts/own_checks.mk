@@ -1,0 +1,139 @@
+# OWN CHECKS
+# Flat timing across both levels, the clock skew between them and the
+# four-state reset simulation, which sign-off does not cover.
+.PHONY: own-checks own-checks-fails
+
+own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory inter-level-skew || failed=1; \
+	$(MAKE) --no-print-directory reset-x || failed=1; \
+	exit $$failed
+
+own-checks-fails:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing-fails || failed=1; \
+	$(MAKE) --no-print-directory inter-level-skew-fails || failed=1; \
+	$(MAKE) --no-print-directory reset-x-fails || failed=1; \
+	exit $$failed
+
+# FLAT TIMING
+# One session for each corner and mode, with the top's final netlist and
+# parasitics and the bank's linked into all four instances.
+FLAT_WORK = $(CURDIR)/build/check/flat_timing
+FLAT_TOP_NETLIST = $(TOP_WORK)/final/lewis_rvc.v
+FLAT_BANK_NETLIST = $(BANK_WORK)/final/rvc_bank.v
+FLAT_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+FLAT_BANK_SPEF = $(BANK_RESULTS)/6_final.spef
+FLAT_THREADS := 4
+
+# Cells and macros of both levels at one corner, without the bank's views.
+# $(call flat_libraries,SLOW|FAST)
+flat_libraries = $$({ $(bank_flow) print-$(1)_LIB_FILES; $(top_flow) print-$(1)_LIB_FILES; } | \
+	sed -n 's/^$(1)_LIB_FILES: //p' | tr ' ' '\n' | grep -v -e '^$$' -e '/rvc_bank_[a-z]*\.lib$$' | sort -u | tr '\n' ' ')
+
+# $(call flat_session,CORNER,MODE,LOG,VARIABLES), with FLAT_LIBS among the variables
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	FLAT_SDC=$(CURDIR)/constraints/lewis_rvc.sdc FLAT_OUT=$(FLAT_WORK) $(4) \
+	$(call timing_session,$(CURDIR)/scripts/flat_timing.tcl,$(FLAT_THREADS)) > $(3) 2>&1
+
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing:
+	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	@failed=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libraries="$(call flat_libraries,SLOW)"; else libraries="$(call flat_libraries,FAST)"; fi; \
+	  for mode in func shift; do \
+	    started=$$(date +%s); \
+	    if $(call flat_session,$$corner,$$mode,$(FLAT_WORK)/$${corner}_$$mode.log,FLAT_LIBS="$$libraries"); then result=PASS; else result=FAIL; failed=1; fi; \
+	    seconds=$$(( $$(date +%s) - started )); \
+	    grep -E '^(PASS|FAIL) ' $(FLAT_WORK)/$${corner}_$$mode.log || echo "FAIL $$corner $$mode: no verdict in the log"; \
+	    if [ -f $(FLAT_WORK)/$${corner}_$$mode.summary ]; then echo "seconds $$seconds" >> $(FLAT_WORK)/$${corner}_$$mode.summary; fi; \
+	    echo "$$result flat timing $$corner $$mode ($$seconds s, report $(FLAT_WORK)/$${corner}_$$mode.rpt)"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# A bank whose cells are 30% slower than its view must fail on setup, and a
+# missing bank extraction must stop the session before it times anything.
+flat-timing-fails:
+	@mkdir -p $(FLAT_WORK)/bad
+	if $(call flat_session,SS,func,$(FLAT_WORK)/bad/slow_bank.log,FLAT_LIBS="$(call flat_libraries,SLOW)" FLAT_OUT=$(FLAT_WORK)/bad FLAT_EXTRA_SDC=$(CURDIR)/tests/cases/flat_timing_slow_bank.sdc); then \
+	  echo "flat timing passed the slow bank"; exit 1; \
+	fi
+	grep -E '^FAIL SS func setup: WNS -[0-9]' $(FLAT_WORK)/bad/slow_bank.log
+	if $(call flat_session,SS,func,$(FLAT_WORK)/bad/missing_spef.log,FLAT_LIBS="$(call flat_libraries,SLOW)" FLAT_OUT=$(FLAT_WORK)/bad FLAT_BANK_SPEF=$(FLAT_WORK)/bad/missing.spef); then \
+	  echo "flat timing passed without the bank's parasitics"; exit 1; \
+	fi
+	grep '^FAIL cannot read .*missing.spef' $(FLAT_WORK)/bad/missing_spef.log
+	echo "flat timing rejected the slow bank and the missing parasitics"
+
+# INTER-LEVEL SKEW
+# The arrivals come from the func sessions of flat-timing. The bounds are
+# derived in the plan's clock section.
+SKEW_BOUND_SS := 62
+SKEW_BOUND_FF := 26
+SKEW_WORK = $(CURDIR)/build/check/skew
+
+# $(call check_skew,CORNER,BOUND,ARRIVALS,OUT)
+check_skew = python3 $(CURDIR)/scripts/check_skew.py --corner $(1) --bound $(2) --arrivals $(3) --out $(4)
+
+.PHONY: inter-level-skew inter-level-skew-fails
+
+inter-level-skew:
+	@rm -rf $(SKEW_WORK) && mkdir -p $(SKEW_WORK)
+	@failed=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then bound=$(SKEW_BOUND_SS); else bound=$(SKEW_BOUND_FF); fi; \
+	  $(call check_skew,$$corner,$$bound,$(FLAT_WORK)/$${corner}_arrivals.csv,$(SKEW_WORK)) || failed=1; \
+	done; \
+	exit $$failed
+
+# The bad arrivals have u_bank2 35 ps after the top's flops at FF.
+inter-level-skew-fails:
+	@mkdir -p $(SKEW_WORK)/bad
+	if $(call check_skew,FF,$(SKEW_BOUND_FF),$(CURDIR)/tests/cases/skew_late_bank.csv,$(SKEW_WORK)/bad) > $(SKEW_WORK)/bad/late_bank.log 2>&1; then \
+	  echo "the skew check passed the late bank"; exit 1; \
+	fi
+	grep '^FAIL u_bank2 flops +35.0 ps' $(SKEW_WORK)/bad/late_bank.log
+	if $(call check_skew,FF,$(SKEW_BOUND_FF),$(SKEW_WORK)/bad/missing.csv,$(SKEW_WORK)/bad) > $(SKEW_WORK)/bad/missing.log 2>&1; then \
+	  echo "the skew check passed without arrivals"; exit 1; \
+	fi
+	grep '^FAIL cannot read' $(SKEW_WORK)/bad/missing.log
+	echo "the skew check rejected the late bank and the missing arrivals"
+
+# FOUR-STATE RESET
+# The bench's log must end in BENCH PASS with a count of the samples and no
+# error from the simulator, the design or the bench.
+RESET_X_WORK = $(CURDIR)/build/check/reset_x
+
+# $(call reset_x_verdict,LOG,SUMMARY)
+reset_x_verdict = grep '^RESET_X ' $(1) > $(2) || echo "RESET_X no count in the log" > $(2); \
+	last=$$(grep -v '^\s*$$' $(1) | tail -n 1); \
+	if grep -q -e '^ERROR:' -e '^FATAL:' $(1); then last="assertion or error reported"; fi; \
+	if ! grep -q '^RESET_X total samples [0-9]* unknown 0$$' $(1); then last="unknown outputs or no count: $$last"; fi; \
+	if [ "$$last" = "BENCH PASS" ]; then echo "PASS four-state reset: $$(grep '^RESET_X total' $(1))"; \
+	else echo "FAIL four-state reset: $$last"; false; fi
+
+.PHONY: reset-x reset-x-fails
+
+reset-x:
+	@rm -rf $(RESET_X_WORK) && mkdir -p $(RESET_X_WORK)
+	@$(call reset_x_sim,rtl,good,$(RESET_X_WORK)/reset_x.log) || true
+	@$(call reset_x_verdict,$(RESET_X_WORK)/reset_x.log,$(RESET_X_WORK)/summary.txt)
+
+# The patched copy leaves the output valid of both response links without
+# reset, so rdrsp_valid and wb_valid must be reported unknown.
+reset-x-fails:
+	rm -rf $(RESET_X_WORK)/bad && mkdir -p $(RESET_X_WORK)/bad
+	cp -r rtl $(RESET_X_WORK)/bad/rtl
+	patch -d $(RESET_X_WORK)/bad -p1 < tests/cases/reset_x_unreset_valid.patch
+	$(call reset_x_sim,$(RESET_X_WORK)/bad/rtl,bad,$(RESET_X_WORK)/bad/reset_x.log) || true
+	if ($(call reset_x_verdict,$(RESET_X_WORK)/bad/reset_x.log,$(RESET_X_WORK)/bad/summary.txt)); then \
+	  echo "the reset check passed the unreset valid"; exit 1; \
+	fi
+	grep -E '^RESET_X port rdrsp_valid samples [0-9]+ unknown [1-9]' $(RESET_X_WORK)/bad/reset_x.log
+	grep -E '^RESET_X port wb_valid samples [0-9]+ unknown [1-9]' $(RESET_X_WORK)/bad/reset_x.log
+	echo "the reset check rejected the unreset valid"
