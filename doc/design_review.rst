@@ -6,7 +6,9 @@ The architecture was reviewed before design work against the requirements
 alone, by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets, clock and power plans, and the design's own hazards.
 Each finding below has a failing case, and the plan was changed for each.
-Severity is that of the plan before the fix.
+Severity is that of the plan before the fix. R12 to R17 came from a second
+review of the plan. R12 and R13 were already handled by the design, and the
+plan now states how.
 
 Bench runs report in the runs table. Layout runs marked "not yet run" have no
 record in runs/ yet.
@@ -129,6 +131,90 @@ record in runs/ yet.
        posted fill are still chosen first, and a spill still waits for one.
      - ``lewis_rvc_tb +test=workload`` (figure ``line_rate_pct``), the pipeline
        model in ``make model``
+   * - R12
+     - A read hit of line A in the LRU way of set S is sent in one cycle, and in
+       the next an eviction into S goes to A's bank. If the fill chose its
+       victim from the valid flops as its slot read them, A would still look
+       valid, and A would be written back on ``wb`` as well as returned on
+       ``rdrsp``.
+     - high
+     - Already handled. The fill chooses its victim in its compare cycle from
+       the valid bits corrected by the clears of the command one slot ahead and
+       by a write-through in its slot, so it takes the way that the hit freed
+       and spills nothing. The plan now states the bypass.
+     - ``lewis_rvc_tb +test=ordering`` (read of A, then an eviction into A's
+       set one cycle later, over several sets), ``+test=backpressure``, and
+       the bank runs ``rvc_bank_tb +test=pairs`` and ``+test=posted``
+   * - R13
+     - A parked line's stored tag has one flipped bit. A lookup that compared
+       the stored tag as read would miss the line and leave it parked, and a
+       spill of it would carry a wrong address.
+     - high
+     - Already handled. The bank corrects the tag in the compare cycle and
+       decides on the corrected tag, and a spill takes its address from it. A
+       hit clears the valid flop, so the faulty word is never read again. An
+       uncorrectable tag is never a hit: the way is dropped and counted, and
+       the lookup answers miss.
+     - ``lewis_rvc_tb +test=ecc`` (one-bit tag error on a read and a snoop of
+       a dirty line, a two-bit error, a spilled victim with a one-bit error),
+       ``rvc_bank_tb +test=tag_ecc``
+   * - R14
+     - With the cache nearly full and traffic in groups of 8 evictions and 8
+       read hits, the last fill of each group stayed posted behind the reads,
+       and the rule that held lookups for a cycle after four waiting slots put
+       one idle cycle in every group: 16 requests in 17 cycles (94%).
+     - medium
+     - The four-slot rule is gone. A posted fill stays posted, compared by
+       lookups and counted in the valid count, until a slot without a command
+       for its bank or a write-through fill. A fill gives every other bank a
+       free slot, so at most one bank holds a posted fill, which the router
+       asserts. The bank needed no change.
+     - ``lewis_rvc_tb +test=streams`` (groups of 8 evictions and 8 read hits
+       in a full cache for at least 2,000 cycles, 100 requests per 100
+       cycles), ``+test=workload``
+   * - R15
+     - ``rdrsp_ready`` held low while reads kept coming filled all 13 recall
+       entries with read lines, so no fill could take an entry and
+       ``evict_ready`` fell. A local cache that waits to evict before it takes
+       read responses then hangs. A snoop of a held read line also waited in
+       the table and blocked every later response on ``wb``.
+     - high
+     - Reads hold at most 11 entries, and the other two stay for evictions and
+       snoops. A snoop is held at the router while a read of its line holds an
+       entry, and is answered miss once that read's response has left. The
+       table no longer holds snoops, and ``wb`` keeps allocation order. Progress
+       on ``evict`` and ``wb`` never depends on ``rdrsp_ready``.
+     - ``lewis_rvc_tb +test=backpressure`` (``rdrsp_ready`` low through more
+       read hits than the table holds, evictions that spill still taken and
+       written back, a snoop of a held read line and one of another line),
+       ``+test=ordering``
+   * - R16
+     - When every free way of the sets being filled lay in one bank, the
+       eviction stream ran at one per two cycles, because a bank never takes
+       fills in consecutive cycles. 64 evictions into freed ways took 77 cycles.
+     - medium
+     - When every bank with a free way in the set took the previous cycle's
+       fill, the fill spills into a full bank without a posted fill, but only
+       if no lookup can use the cycle. Otherwise the lookup goes and the fill
+       takes the free way a cycle later. The spill count of evictions alone
+       into a filling cache rises a little (27 against a reference of 21 in the
+       first phase of the spills run).
+     - ``lewis_rvc_tb +test=streams`` (64 back-to-back evictions into freed
+       ways at one per cycle, and read hits alternating with such evictions),
+       ``+test=spills`` (spill count against the reference)
+   * - R17
+     - ``rst_n`` brought into ``reg_clk`` and ``reg_rst_n`` brought into
+       ``clk`` come from synchronizers with asynchronous assertion, so their
+       fall reached synchronous-reset flops at any time in a domain that kept
+       running, and some flops could clear while others did not.
+     - medium
+     - Each cross-domain copy passes two flops without reset in the
+       destination clock before any logic uses it. A simulation-only check
+       reports any change of a retimed copy away from a rising edge of its
+       clock, and fires on the earlier RTL in both reset runs.
+     - ``lewis_rvc_tb +test=reset_core`` and ``+test=reset_reg`` (resets
+       asserted between the other domain's clock edges) with the top's check,
+       sign-off crossings check (not yet run)
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's

@@ -266,9 +266,19 @@ back is not fixed.
 A set is treated as full only when the block's record says all eight ways are
 used. That record can lag a fill by a few cycles, so two evictions to one set
 transferred within 16 cycles of each other, or while an output link is held
-back, can cause a spill while a way of the set is still free. Apart from that
-case, evictions into a cache that has seen no reads or snoops give the same
-spill count as an eight-way set-associative cache with 128 sets.
+back, can cause a spill while a way of the set is still free.
+
+An eviction can also spill while its set has a free way when every free way of
+the set is in the bank that took the eviction sent one cycle earlier, and no
+read or snoop can be taken in that cycle. The block then places it in another
+bank at once rather than wait a cycle. When a read or snoop can be taken, it is
+taken, and the eviction follows one cycle later into the free way. Evictions
+offered back to back into sets that each have a free way are therefore taken at
+one per cycle, wherever the free ways are.
+
+Apart from these two cases, evictions into a cache that has seen no reads or
+snoops give the same spill count as an eight-way set-associative cache with 128
+sets.
 
 Reads and snoops
 ----------------
@@ -308,7 +318,15 @@ cache with each of the following:
 * evictions and reads of parked lines in a 1:1 mix, every read a hit (figure
   ``line_rate_pct`` of at least 100 over at least 2,000 cycles,
   ``lewis_rvc_tb +test=workload``),
-* a stream of read hits, and a stream of snoops (``lewis_rvc_tb +test=streams``).
+* evictions and read hits in alternating groups of any length, such as 8
+  evictions followed by 8 reads,
+* a stream of read hits, and a stream of snoops (``lewis_rvc_tb +test=streams``),
+* a stream of evictions into sets that each have a free way, wherever those
+  free ways lie, and such evictions alternating with read hits.
+
+A parked line is written into its bank's arrays in a later free cycle, and
+until then a read or snoop finds it all the same. This never makes the block
+refuse or delay a request.
 
 Each output link carries at most one response per cycle, and the banks return
 at most one line per cycle.
@@ -317,15 +335,23 @@ Outputs held back
 -----------------
 
 ``rdrsp_ready`` and ``wb_ready`` may stay low for any time. No request, line or
-response is lost or repeated. While an output is held back the block goes on
-taking requests until its 13 recall entries are in use (register ``STATUS``),
-and then its input readies fall. A read line waits inside the block while
-``rdrsp`` is held back, and a writeback or snoop line while ``wb`` is.
+response is lost or repeated. A read line waits inside the block while
+``rdrsp`` is held back, and a writeback or snoop line while ``wb`` is. The block
+has 13 recall entries (register ``STATUS`` shows how many are in use). Reads
+use at most 11 of them, so with ``rdrsp_ready`` held low the block takes reads
+until 11 are waiting, and then ``rdreq_ready`` falls while evictions and snoops
+go on.
 
-Because a read can wait for a line to leave on ``wb`` and a snoop for a line to
-leave on ``rdrsp`` (see below), the environment must not hold ``rdrsp_ready``
-low until a ``wb`` transfer happens, nor ``wb_ready`` low until an ``rdrsp``
-transfer happens.
+The block guarantees that progress on ``evict`` and ``wb`` never depends on
+``rdrsp_ready``. With ``rdrsp_ready`` held low, evictions are still taken, their
+writebacks still leave on ``wb``, and snoops of other lines are still answered.
+The one exception is a snoop of a line whose read has been taken and whose read
+response has not yet transferred on ``rdrsp``. That snoop waits until the read
+response has transferred, then answers miss, and later snoops wait behind it
+because snoop responses keep their order.
+
+A read can wait for a line to leave on ``wb`` (see below), so the environment
+must not hold ``wb_ready`` low until an ``rdrsp`` transfer happens.
 
 
 Order
@@ -382,9 +408,11 @@ left a bank but not yet the block. The outcomes are:
    * - Read of X while X waits to leave on ``wb``
      - The read waits until the line has transferred on ``wb``, then answers
        miss.
-   * - Snoop of X while X waits to leave on ``rdrsp`` (a read line held back)
-     - The snoop waits until the line has transferred on ``rdrsp``, then
-       answers miss.
+   * - Snoop of X while a read of X has been taken and its response has not
+       transferred on ``rdrsp`` (a read in flight, or a read line held back)
+     - The snoop waits until that read response has transferred on ``rdrsp``,
+       then answers miss. Reads and evictions taken after the snoop are not
+       held by it.
    * - Read of X while X waits to leave on ``rdrsp``
      - The read answers miss. Its response follows the earlier read's line on
        ``rdrsp``.
@@ -575,6 +603,11 @@ synchronized release. A testbench can therefore check that every input ready is
 has been 1 by the nineteenth such edge. A request offered from the first cycle
 after ``rst_n`` rises transfers when its ready rises and is served normally.
 
+The register port stops forwarding new accesses to the core from the third
+rising edge of ``reg_clk`` after ``rst_n`` falls, and forwards them again from
+the fifth (at most the sixth) edge at which ``rst_n`` is sampled at 1. An
+access that was forwarded before that third edge waits in the core domain.
+
 During a core reset the register port keeps running:
 
 * An access that the core performed before the reset completes. ``reg_ack``
@@ -596,6 +629,9 @@ While ``reg_rst_n`` is asserted:
 
 * ``reg_ack`` is 0, from the first rising edge of ``reg_clk`` after
   ``reg_rst_n`` falls.
+* The core side of the register crossing is cleared from the third rising edge
+  of ``clk`` after ``reg_rst_n`` falls, and runs again from the fifth (at most
+  the sixth) edge of ``clk`` at which ``reg_rst_n`` is sampled at 1.
 * ``reg_req`` is ignored.
 * An access in progress is abandoned. A write in progress may or may not have
   taken effect. The requester starts again after the reset with a new access.

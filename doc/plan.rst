@@ -52,9 +52,10 @@ Top
      - flops
    * - Request router
      - takes one request per cycle (snoops first, then reads and evictions in
-       turn), holds a read or snoop that matches an eviction not yet sent,
-       reads the presence and full bits, sends commands to the banks and
-       tracks every bank's slots
+       turn), holds a read or snoop that matches an eviction not yet sent and
+       a snoop whose line a read holds in the recall table, reads the presence
+       and full bits, sends commands to the banks and tracks every bank's
+       posted fill
      - eviction queue in the input skid buffer
    * - Presence filter
      - one bit per bank per set, read in one cycle with bypass of a same-set
@@ -66,8 +67,8 @@ Top
      - 512 flops
    * - Recall engine
      - recall table of 13 entries (line address, state, one writeback-buffer
-       slot each), orders reads and snoops against lines that have left a bank
-       but not the block
+       slot each), of which reads hold at most 11, orders reads against lines
+       that have left a bank but not the block
      - flops
    * - Writeback buffer
      - 64 slots of 576 bits, slot ``i`` belongs to recall entry ``i``
@@ -213,12 +214,43 @@ The router keeps these rules for each bank, and the bank relies on them:
   the first slot without a command or with the next fill) only into a set with
   a free way,
 * no fills in consecutive cycles, because the command bus carries the second
-  beat of the first fill in the second cycle,
-* after a posted fill has waited four slots, no lookup in the next slot.
+  beat of the first fill in the second cycle.
+
+A posted fill may wait any number of slots. Lookups compare it and the bank's
+valid count includes it, so nothing is lost by the wait, and a lookup that hits
+it cancels the write. A fill to one bank leaves every other bank without a
+command in that slot, so every other bank writes its posted fill then, and at
+most one bank holds a posted fill at any time. The router asserts this.
 
 A lookup that matches the posted fill returns the posted line through the same
 correction path. If two copies match (both ways, or a way and the posted fill)
 the bank returns one of them, flags a duplicate and invalidates every copy.
+
+Valid and LRU bypass
+--------------------
+
+The valid and LRU flops are read in a command's slot, but the command one slot
+ahead changes them only in its compare cycle. A fill's victim is therefore
+chosen in its own compare cycle from the valid bits read in its slot, with the
+ways cleared by the command ahead (a hit, or a dropped tag) taken out and the
+way set by a write-through in its slot put in. A fill right behind a read hit in
+the same set finds the way that the hit freed, takes it and spills nothing, so
+the line just read is never also written back. The fill's slot reads the LRU
+way's tag only when both ways looked valid, and the bypass can only free a way,
+so a fill that ends up in a freed way has read a tag that it does not use.
+
+Tag errors
+----------
+
+The tag is decoded in the compare cycle, and a lookup decides hit or miss on
+the corrected tag. A single error is corrected and reported (``STATUS_TAG_CE``,
+counter ``TAG_CE``). The stored word is not rewritten and needs no retry,
+because a hit clears the way's valid flop, so the faulty tag is never read
+again and the next fill into that way writes a new one. A victim's spill address
+is built from its corrected tag. A tag that cannot be corrected is never a hit.
+Its valid flop is cleared, the line is lost and reported (``STATUS_TAG_UE``,
+counter ``TAG_UE``, ``ERR_INFO`` with the tag bit set), and the lookup answers
+miss. No decision is taken on an uncorrected tag.
 
 Fill placement and presence
 ---------------------------
@@ -235,12 +267,25 @@ at dispatch.
 A fill goes to a bank whose full bit for the set is 0, and spills only when
 every bank is full in that set. Banks with a free way and no posted fill are
 chosen first, in turn, and then banks with a free way and a posted fill, which
-the fill writes through. A spill goes only to a bank without a posted fill and
-waits if there is none. A bank that took a fill in the previous cycle is left
-out. The full bit is set at dispatch and corrected by the report about seven
-cycles later, so a burst of evictions into one set can spill early. For
-evictions to random sets this is rare, and the spill count of
-``lewis_rvc_tb +test=spills`` is compared with an eight-way reference.
+the fill writes through. A spill goes only to a bank without a posted fill. A
+bank that took a fill in the previous cycle is left out. The full bit is set at
+dispatch and corrected by the report about seven cycles later, so a burst of
+evictions into one set can spill early. For evictions to random sets this is
+rare, and the spill count of ``lewis_rvc_tb +test=spills`` is compared with an
+eight-way reference.
+
+There is one exception to spilling only when full. If every bank with a free
+way in the set took a fill in the previous cycle, the fill may go to a bank
+that is full in the set and has no posted fill, and spill there, but only in a
+cycle that no lookup can use. If a read or snoop can be sent, it goes, and the
+fill waits one cycle and then finds the free bank open. Without the exception,
+a stream of evictions whose free ways all lie in one bank ran at one per two
+cycles (about 80% where two consecutive free ways were in one bank). With it,
+64 back-to-back evictions into freed ways took 64 cycles against 77 before. The
+cost is a few more spills when evictions alone stream into a filling cache. In
+the spills run's first phase (768 evictions to random sets) we saw 27
+writebacks against an eight-way reference of 21, of which 11 were spills of
+this kind, and in the second phase 508 against 502.
 
 A write-through fill relies on a free way, and a full bit of 0 always means
 one. A fill sets the bit when it is sent, and a report is applied only if no
@@ -254,10 +299,28 @@ Recall table
 Every request that can return a line (a fill or a lookup) takes a recall entry
 when it is sent. The entry holds the line address and, for a fill, the spilled
 line's address once the bank has returned it. It lives until its line, if any,
-has left the block on ``wb`` or ``rdrsp``. A read or snoop checks the table
-after its last bank response. A spill leaves its bank before any later
-command's response from that bank, so the address of a spill in flight is
-always in the table by then.
+has left the block on ``wb`` or ``rdrsp``. A read checks the table after its
+last bank response and waits behind a writeback or snoop line of its own
+address until that line has left on ``wb``. A spill leaves its bank before any
+later command's response from that bank, so the address of a spill in flight
+is always in the table by then.
+
+Reads hold at most ``ENTRIES - 2`` entries (11), counted by a register that
+rises with each read sent and falls with each ``rdrsp`` transfer. The last two
+entries are left to evictions and snoops, whose lines leave on ``wb``, so
+neither ever waits for ``rdrsp_ready``. A read line held back by ``rdrsp``
+therefore never stops evictions or their writebacks.
+
+A snoop is not sent while a read of its line holds an entry, either in flight
+or with its response not yet sent on ``rdrsp``. The router compares both
+entries of the snoop buffer with the table's addresses and read marks, all
+flops, and picks the head's result last, as it does against the eviction
+buffer. The held snoop waits at the router like a snoop behind an unsent
+eviction, and reads and evictions go ahead of it. Once the read's entry is free
+the snoop is sent and answers miss. A snoop thus never meets a read line in the
+table, which the recall engine asserts, and snoops never wait inside, so
+writebacks and snoop responses leave on ``wb`` in allocation order with nothing
+on ``rdrsp`` in their way.
 
 The size follows from the life of a spilling fill at one request per cycle:
 
@@ -279,8 +342,9 @@ entries with a cycle of margin. The specification allows 8 to 24, and asks
 for the size that brings the placed cells of both levels nearest to 100,000.
 The first placement at 16 entries came to about 112,000 cells, so we take 13,
 the smallest size that still sustains one request per cycle (the first
-synthesis record in runs/ gives the counts). Short stalls on ``wb`` and read
-lines that wait while ``rdrsp`` is held back then stop the input sooner. Slot
+synthesis record in runs/ gives the counts). Short stalls on ``wb`` then stop
+the input sooner. A read lives about 7 cycles, so 11 read entries still carry a
+read-hit stream at one per cycle. Slot
 ``i`` of the writeback buffer belongs to entry ``i``, so slots 13 to 63 are
 unused. A read line bypasses the
 buffer into the ``rdrsp`` output register when that register is free, and waits
@@ -300,12 +364,12 @@ lost about three cycles in a hundred. With write-through the second fill writes
 the first, and the 1:1 mix of evictions and reads, the read-hit stream and the
 snoop stream all run at one request per cycle.
 
-There is one mix that loses cycles. When a fill is followed by five or more
-lookups in a row into sets held in every bank, the posted fill finds no free
-slot in four cycles and the router holds the fifth lookup for a cycle. That
-costs one cycle per such fill, at worst one cycle in seven for a repeating
-pattern of one eviction and five reads. An eviction to another bank sent in
-that cycle fills the gap, and the target's 1:1 workload is not affected.
+A posted fill waits for a free slot as long as lookups keep its bank busy, and
+the router never holds a lookup for it. An earlier rule held lookups for a cycle
+after a posted fill had waited four slots. With the cache nearly full and
+traffic in groups of 8 evictions and 8 read hits, that put one idle cycle in
+every group (16 requests in 17 cycles, 94%). Without the rule such groups run
+at one request per cycle.
 
 Model checking
 --------------
@@ -382,6 +446,20 @@ by ``rst_n``. ``rst_n`` is also brought into ``reg_clk``, so no new access is
 forwarded while the core is in reset. Together these give the behaviour of the
 interface document, where ``reg_ack`` rises only for an access that the core
 performed out of reset.
+
+Both of these cross-domain copies come from reset synchronizers with
+asynchronous assertion, so their falling edge can arrive at any time against
+the destination clock, in a domain that keeps running. Fed straight to
+synchronous-reset flops, that violates setup, and some flops would clear while
+others would not. Each copy therefore passes two more flops without reset
+(``rvc_sync``) in the destination clock before any logic uses it, so that both
+its assertion and its release fall on clock edges. This delays the copy by two
+cycles of the destination clock. Each domain's own reset is left as it was,
+because that domain is being reset anyway, and more stages would let its ports
+take transfers for longer after its reset input falls. A simulation-only check
+in the top (left out of synthesis by a ``SYNTHESIS`` guard) reports any change
+of either retimed copy outside the time step of a rising edge of its clock. On
+the earlier RTL it fires in both reset runs of the testbench.
 
 Each domain has a reset synchronizer (``rvc_reset_sync``, asynchronous
 assertion, synchronous release). Everything else has synchronous reset, because
@@ -751,8 +829,7 @@ and run records are kept in runs/.
      - tag single and double errors, injected through the macro model
    * - ``rvc_bank_tb +test=posted``
      - posted fill, its compare, write-through fills (same set and other set,
-       and a lookup that hits the old posted fill in the new fill's slot) and
-       the four-slot rule
+       and a lookup that hits the old posted fill in the new fill's slot)
    * - ``rvc_bank_tb +test=random``
      - random bank commands against a bank model
 

@@ -49,10 +49,12 @@ module lewis_rvc
   assign scan_out = '0;
 
   // RESET SYNCHRONIZERS
-  logic core_rst_n;         // rst_n in clk
-  logic cross_rst_n;        // reg_rst_n in clk, for the core side of the register crossing
-  logic port_rst_n;         // reg_rst_n in reg_clk
-  logic port_core_rst_n;    // rst_n in reg_clk
+  logic core_rst_n;               // rst_n in clk
+  logic cross_async_rst_n;        // reg_rst_n in clk, asserted at any time
+  logic cross_rst_n;              // the same on clk edges, for the core side of the register crossing
+  logic port_rst_n;               // reg_rst_n in reg_clk
+  logic port_core_async_rst_n;    // rst_n in reg_clk, asserted at any time
+  logic port_core_rst_n;          // the same on reg_clk edges
 
   rvc_reset_sync u_core_reset (
     .clk         (clk),
@@ -63,7 +65,7 @@ module lewis_rvc
   rvc_reset_sync u_cross_reset (
     .clk         (clk),
     .async_rst_n (reg_rst_n),
-    .rst_n       (cross_rst_n)
+    .rst_n       (cross_async_rst_n)
   );
 
   rvc_reset_sync u_port_reset (
@@ -75,8 +77,64 @@ module lewis_rvc
   rvc_reset_sync u_port_core_reset (
     .clk         (reg_clk),
     .async_rst_n (rst_n),
-    .rst_n       (port_core_rst_n)
+    .rst_n       (port_core_async_rst_n)
   );
+
+  // CROSS-DOMAIN RESET COPIES
+  // A copy of the other domain's reset reaches logic in a domain that keeps
+  // running, so its assertion is retimed by two plain flops as well. The
+  // domain's own reset stays as it is, since that domain is being reset.
+  rvc_sync u_cross_retime (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (cross_async_rst_n),
+    .data_out (cross_rst_n)
+  );
+
+  rvc_sync u_port_core_retime (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .data_in  (port_core_async_rst_n),
+    .data_out (port_core_rst_n)
+  );
+
+`ifndef SYNTHESIS
+  // RESET COPY CHECK
+  // Each retimed copy may change only in the time step of a rising edge of
+  // its own clock. The first change from unknown at power-up is not checked.
+  realtime clk_edge_time;
+  realtime reg_clk_edge_time;
+  logic    cross_known;
+  logic    port_core_known;
+
+  initial begin
+    clk_edge_time = -1.0;
+    reg_clk_edge_time = -1.0;
+    cross_known = 1'b0;
+    port_core_known = 1'b0;
+  end
+
+  // The edge times are taken with blocking assignments, so they are current
+  // before the flops update in the same time step.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge reg_clk) reg_clk_edge_time = $realtime;
+  /* verilator lint_on BLKSEQ */
+
+  always @(cross_rst_n) begin
+    if (cross_known && $realtime != clk_edge_time) begin
+      $error("reg_rst_n copy in clk changed between clk edges");
+    end
+    cross_known = !$isunknown(cross_rst_n);
+  end
+
+  always @(port_core_rst_n) begin
+    if (port_core_known && $realtime != reg_clk_edge_time) begin
+      $error("rst_n copy in reg_clk changed between reg_clk edges");
+    end
+    port_core_known = !$isunknown(port_core_rst_n);
+  end
+`endif
 
   // BANK RESET PIPELINE
   // One stage in the spine and one copy beside each bank. The input readies
@@ -250,6 +308,9 @@ module lewis_rvc
 
   // REQUEST ROUTER
   logic                      entry_available;
+  logic                      read_room;
+  logic [ENTRIES-1:0]        entry_read;
+  logic [LINE_ADDR_BITS-1:0] entry_line [ENTRIES];
   logic                      issue_valid;
   logic [1:0]                issue_kind;
   logic [LINE_ADDR_BITS-1:0] issue_line;
@@ -286,6 +347,9 @@ module lewis_rvc
     .fill_bank        (fill_bank),
     .fill_set         (fill_set),
     .entry_available  (entry_available),
+    .read_room        (read_room),
+    .entry_read       (entry_read),
+    .entry_line       (entry_line),
     .issue_valid      (issue_valid),
     .issue_kind       (issue_kind),
     .issue_line       (issue_line),
@@ -443,6 +507,9 @@ module lewis_rvc
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .entry_available  (entry_available),
+    .read_room        (read_room),
+    .entry_read       (entry_read),
+    .entry_line       (entry_line),
     .issue_valid      (issue_valid),
     .issue_kind       (issue_kind),
     .issue_line       (issue_line),

@@ -10,6 +10,9 @@ module rvc_recall
 
   // ALLOCATION
   output logic                      entry_available,
+  output logic                      read_room,
+  output logic [ENTRIES-1:0]        entry_read,
+  output logic [LINE_ADDR_BITS-1:0] entry_line [ENTRIES],
   input  logic                      issue_valid,
   input  logic [1:0]                issue_kind,
   input  logic [LINE_ADDR_BITS-1:0] issue_line,
@@ -65,7 +68,8 @@ module rvc_recall
   logic [META_BITS-1:0]      meta [ENTRIES];
   logic [ENTRIES-1:0]        ue;
   logic [ENTRIES-1:0]        has_line;       // a line came back, and is in the block while the entry is busy
-  logic [ENTRIES-1:0]        waiting;        // miss held behind a line on the other link
+  logic [ENTRIES-1:0]        reading;        // busy with a read
+  logic [ENTRIES-1:0]        waiting;        // read miss held behind a line on wb
   logic [MARK_BITS-1:0]      wait_mark [ENTRIES];
 
   // ALLOCATION
@@ -81,6 +85,18 @@ module rvc_recall
   end
 
   assign entry_available = !(&busy);
+
+  // Reads may hold all but two entries, which stay for evictions and snoops,
+  // so that neither ever waits for rdrsp.
+  localparam int READ_LIMIT = ENTRIES - 2;
+
+  logic [ENTRY_BITS-1:0] reads_held;
+  logic                  read_issue;
+
+  assign read_issue = issue_valid && issue_kind == KIND_READ;
+  assign read_room = reads_held < ENTRY_BITS'(READ_LIMIT);
+  assign entry_read = reading;
+  assign entry_line = address;
 
   // RESPONSE DELAY LINE
   logic                      pipe_valid [1:STAGES];
@@ -120,8 +136,9 @@ module rvc_recall
   assign stage_id = stage_id_q;
 
   // TABLE CHECK
-  // A read that missed every bank is held behind a line waiting for wb, and a
-  // snoop behind a read line waiting for rdrsp.
+  // A read that missed every bank is held behind a line waiting for wb. A
+  // snoop never meets a read line here, because the router holds it while a
+  // read of its line has an entry.
   logic [ENTRIES-1:0] same_line;
   logic               writeback_match;
   logic               read_line_match;
@@ -131,10 +148,10 @@ module rvc_recall
     read_line_match = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       same_line[e] = busy[e] && has_line[e] && address[e] == stage_line;
-      if (same_line[e] && kind[e] != KIND_READ) begin
+      if (same_line[e] && !reading[e]) begin
         writeback_match = 1'b1;
       end
-      if (same_line[e] && kind[e] == KIND_READ) begin
+      if (same_line[e] && reading[e]) begin
         read_line_match = 1'b1;
       end
     end
@@ -194,27 +211,17 @@ module rvc_recall
     .second     (wb_second)
   );
 
-  // Responses that have entered each order, and those that have left the block.
-  // A held miss records the other link's entered count and waits until as many
-  // responses have left on that link.
-  logic [MARK_BITS-1:0] read_entered;
-  logic [MARK_BITS-1:0] read_left;
+  // Responses that have entered the wb order, and those that have left the
+  // block. A held read miss records the entered count and waits until as many
+  // responses have left on wb.
   logic [MARK_BITS-1:0] wb_entered;
   logic [MARK_BITS-1:0] wb_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_entered <= '0;
-      read_left <= '0;
       wb_entered <= '0;
       wb_left <= '0;
     end else begin
-      if (stage_read) begin
-        read_entered <= read_entered + 1'b1;
-      end
-      if (rdrsp_sent) begin
-        read_left <= read_left + 1'b1;
-      end
       if (wb_push) begin
         wb_entered <= wb_entered + 1'b1;
       end
@@ -373,37 +380,48 @@ module rvc_recall
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      reading <= '0;
       waiting <= '0;
+      reads_held <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (waiting[e] && wait_mark[e] == (kind[e] == KIND_READ ? wb_left : read_left)) begin
+        if (waiting[e] && wait_mark[e] == wb_left) begin
           waiting[e] <= 1'b0;
         end
       end
 
       if (issue_valid) begin
         busy[free_entry] <= 1'b1;
+        reading[free_entry] <= read_issue;
         waiting[free_entry] <= 1'b0;
       end
 
       if (stage_fill && !response_hit) begin
         busy[stage_entry] <= 1'b0;
-      end else if (stage_valid && !response_hit) begin
-        waiting[stage_entry] <= stage_read ? writeback_match : read_line_match;
+      end else if (stage_read && !response_hit) begin
+        waiting[stage_entry] <= writeback_match;
       end
 
+      // Every read leaves on rdrsp and nothing else does.
       if (rdrsp_sent) begin
         busy[rdrsp_sent_entry] <= 1'b0;
+        reading[rdrsp_sent_entry] <= 1'b0;
       end
       if (wb_sent) begin
         busy[wb_sent_entry] <= 1'b0;
+      end
+
+      if (read_issue && !rdrsp_sent) begin
+        reads_held <= reads_held + 1'b1;
+      end else if (rdrsp_sent && !read_issue) begin
+        reads_held <= reads_held - 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid && !response_hit) begin
-      wait_mark[stage_entry] <= stage_read ? wb_entered : read_entered;
+    if (stage_read && !response_hit) begin
+      wait_mark[stage_entry] <= wb_entered;
     end
   end
 
@@ -431,6 +449,10 @@ module rvc_recall
       assert (!issue_valid || entry_available) else $error("request sent without a recall entry");
       assert (!stage_valid || busy[stage_entry]) else $error("response for a free recall entry");
       assert (!(rdrsp_sent && wb_sent && rdrsp_sent_entry == wb_sent_entry)) else $error("entry left on both links");
+      assert (!read_issue || read_room) else $error("read sent while reads hold their share of entries");
+      assert (reads_held == ENTRY_BITS'($countones(reading))) else $error("read entry count out of step");
+      assert (reading == (busy & reading)) else $error("read mark on a free entry");
+      assert (!(stage_snoop && read_line_match)) else $error("snoop met a read line still inside");
     end
   end
 

@@ -39,6 +39,9 @@ module rvc_router
 
   // RECALL ENGINE
   input  logic                      entry_available,
+  input  logic                      read_room,          // reads hold fewer than ENTRIES - 2 entries
+  input  logic [ENTRIES-1:0]        entry_read,         // entry busy with a read
+  input  logic [LINE_ADDR_BITS-1:0] entry_line [ENTRIES],
   output logic                      issue_valid,
   output logic [1:0]                issue_kind,
   output logic [LINE_ADDR_BITS-1:0] issue_line,
@@ -50,58 +53,74 @@ module rvc_router
   output logic [META_BITS-1:0]      bank_meta
 );
 
-  localparam int WAIT_LIMIT = 4;
-
-  // HOLD BEHIND AN UNSENT EVICTION
+  // HOLD BEHIND AN UNSENT EVICTION OR A READ
   // Both entries of each buffer are compared and the head's result is picked
-  // last, which keeps the buffers' head selection off this path.
+  // last, which keeps the buffers' head selection off this path. A snoop also
+  // waits while a read of its line holds a recall entry. Every operand comes
+  // straight from a flop, because the result feeds the grant.
   logic [1:0] snoop_slot_behind;
+  logic [1:0] snoop_slot_reading;
   logic [1:0] read_slot_behind;
-  logic       snoop_behind_eviction;
+  logic       snoop_held;
   logic       read_behind_eviction;
 
   for (genvar i = 0; i < 2; i++) begin : g_behind
+    logic [ENTRIES-1:0] read_match;
+
     assign snoop_slot_behind[i] = (evict_slot_valid[0] && evict_slot_line[0] == snoop_slot_line[i])
                                || (evict_slot_valid[1] && evict_slot_line[1] == snoop_slot_line[i]);
     assign read_slot_behind[i] = (evict_slot_valid[0] && evict_slot_line[0] == read_slot_line[i])
                               || (evict_slot_valid[1] && evict_slot_line[1] == read_slot_line[i]);
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign read_match[e] = entry_read[e] && entry_line[e] == snoop_slot_line[i];
+    end
+
+    assign snoop_slot_reading[i] = |read_match;
   end
 
-  assign snoop_behind_eviction = snoop_slot_behind[snoop_head_slot];
+  assign snoop_held = snoop_head_slot ? (snoop_slot_behind[1] || snoop_slot_reading[1])
+                                      : (snoop_slot_behind[0] || snoop_slot_reading[0]);
   assign read_behind_eviction = read_slot_behind[read_head_slot];
 
   // POSTED FILLS
   // The router follows every bank's posted fill from the issue side. A fill
-  // stays posted until a cycle in which its bank gets no command or a new
-  // fill, and after WAIT_LIMIT commands behind it the router holds lookups
-  // for a cycle.
+  // stays posted until a cycle in which its bank gets no command, or gets a
+  // fill that writes it through. A fill leaves every other bank without a
+  // command, so at most one bank holds a posted fill.
   logic [BANKS-1:0] posted;
-  logic [2:0]       posted_wait [BANKS];
-  logic             hold_lookups;
   logic [BANKS-1:0] last_fill;      // bank whose fill went out last cycle
 
   // FILL PLACEMENT
   // A bank with a free way in the set takes a fill even with a posted fill,
   // because a fill into a free way reads no victim and its slot writes the
-  // posted fill. Free banks without a posted fill go first. A spill waits for
-  // a bank without one. The command bus carries the second beat of a fill in
+  // posted fill. Free banks without a posted fill go first. A spill goes to a
+  // bank without one. The command bus carries the second beat of a fill in
   // the next cycle, so one bank never takes fills back to back.
   logic [BANKS-1:0] free_bank;
   logic [BANKS-1:0] open_free_bank;
+  logic [BANKS-1:0] spill_bank;
+  logic             early_spill;
   logic [BANKS-1:0] candidates;
   logic [1:0]       next_bank;      // round-robin start
   logic [BANKS-1:0] chosen_bank;
 
   assign free_bank = ~evict_full & ~last_fill;
   assign open_free_bank = free_bank & ~posted;
+  assign spill_bank = evict_full & ~posted;
+
+  // When the set's only free ways are in the bank that took last cycle's
+  // fill, the fill spills elsewhere, but only in a cycle that no lookup can
+  // use. Otherwise it waits a cycle and then finds that bank free again.
+  assign early_spill = (free_bank == '0) && !(&evict_full);
 
   always_comb begin
-    if (&evict_full) begin
-      candidates = ~posted;
-    end else if (open_free_bank != '0) begin
+    if (open_free_bank != '0) begin
       candidates = open_free_bank;
-    end else begin
+    end else if (free_bank != '0) begin
       candidates = free_bank;
+    end else begin
+      candidates = spill_bank;
     end
   end
 
@@ -116,8 +135,8 @@ module rvc_router
   end
 
   // ARBITRATION
-  // Snoop priority holds only for a snoop that can be sent, so a snoop held
-  // behind an eviction stops neither that eviction nor a read.
+  // Snoop priority holds only for a snoop that can be sent, so a held snoop
+  // stops neither an eviction nor a read.
   logic                      snoop_sendable;
   logic                      read_sendable;
   logic                      lookup_snoop;
@@ -132,16 +151,16 @@ module rvc_router
   logic                      grant_evict;
   logic                      take_lookup;
 
-  assign snoop_sendable = snoop_valid && !snoop_behind_eviction;
-  assign read_sendable = read_valid && !read_behind_eviction;
+  assign snoop_sendable = snoop_valid && !snoop_held;
+  assign read_sendable = read_valid && !read_behind_eviction && read_room;
 
   assign lookup_snoop = snoop_sendable;
   assign lookup_line = lookup_snoop ? snoop_line : read_line;
   assign lookup_id = lookup_snoop ? snoop_id : read_id;
   assign lookup_present = lookup_snoop ? snoop_present : read_present;
 
-  assign lookup_ok = (snoop_sendable || read_sendable) && entry_available && !hold_lookups;
-  assign evict_ok = evict_valid && entry_available && (candidates != '0);
+  assign lookup_ok = (snoop_sendable || read_sendable) && entry_available;
+  assign evict_ok = evict_valid && entry_available && (candidates != '0) && !(early_spill && lookup_ok);
 
   // Snoops go first, then reads and evictions take turns.
   assign evict_turn = !lookup_snoop && !prefer_read;
@@ -177,46 +196,17 @@ module rvc_router
 
   // TURNS AND BANK STATE
   logic [BANKS-1:0] posted_next;
-  logic [2:0]       posted_wait_next [BANKS];
-  logic             hold_next;
 
-  always_comb begin
-    hold_next = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      posted_next[b] = posted[b];
-      posted_wait_next[b] = posted_wait[b];
-      if (grant_evict && chosen_bank[b]) begin
-        posted_next[b] = 1'b1;
-        posted_wait_next[b] = 3'd0;
-      end else if (posted[b] && !bank_issue[b]) begin
-        posted_next[b] = 1'b0;
-        posted_wait_next[b] = 3'd0;
-      end else if (posted[b]) begin
-        posted_wait_next[b] = posted_wait[b] + 3'd1;
-      end
-      // The fourth lookup behind a posted fill holds lookups in the next cycle.
-      if (posted[b] && posted_wait[b] == 3'(WAIT_LIMIT - 1) && grant_lookup && bank_issue[b]) begin
-        hold_next = 1'b1;
-      end
-    end
-  end
+  assign posted_next = (grant_evict ? chosen_bank : '0) | (posted & bank_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       posted <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        posted_wait[b] <= 3'd0;
-      end
-      hold_lookups <= 1'b0;
       last_fill <= '0;
       next_bank <= 2'd0;
       prefer_read <= 1'b1;
     end else begin
       posted <= posted_next;
-      for (int b = 0; b < BANKS; b++) begin
-        posted_wait[b] <= posted_wait_next[b];
-      end
-      hold_lookups <= hold_next;
       last_fill <= grant_evict ? chosen_bank : '0;
       if (grant_evict) begin
         for (int b = 0; b < BANKS; b++) begin
@@ -238,11 +228,10 @@ module rvc_router
     if (rst_n) begin
       assert (!(grant_evict && (chosen_bank & posted & evict_full) != '0)) else $error("fill without a free way to a bank with a posted fill");
       assert (!(grant_evict && (chosen_bank & last_fill) != '0)) else $error("fills back to back to one bank");
-      assert (!(hold_lookups && grant_lookup)) else $error("lookup in a held cycle");
       assert (!(grant_lookup && grant_evict)) else $error("two requests sent in one cycle");
-      for (int b = 0; b < BANKS; b++) begin
-        assert (!(posted[b] && posted_wait[b] == 3'(WAIT_LIMIT) && grant_lookup && bank_issue[b])) else $error("lookup to a bank that owes its posted write a slot");
-      end
+      assert ($onehot0(posted)) else $error("posted fills in more than one bank");
+      assert ((last_fill & ~posted) == '0) else $error("bank that took the last fill holds no posted fill");
+      assert (!(grant_evict && early_spill && lookup_ok)) else $error("early spill in a cycle that a lookup could use");
     end
   end
 
