@@ -109,3 +109,55 @@ RESET_X_BENCH := tb/rvc_fault_pkg.sv tb/lewis_rvc_reset_x_tb.sv
 reset_x_sim = mkdir -p $(BENCH_DIR)/cache $(dir $(3)) && \
 	$(POPPY_EXE) sim --timescale 1ns/1ps --top lewis_rvc_reset_x_tb --seed 1 --cache $(BENCH_DIR)/cache/reset_x_$(2) \
 	  $(patsubst rtl/%,$(1)/%,$(SIM_RTL)) $(SIM_MODELS) -v $(SIM_CELLS) $(RESET_X_BENCH) > $(3) 2>&1
+
+# SCAN SHIFT
+# The routed netlist shifts a random pattern through every chain with
+# scan_en high. The kit ships simulation models for its RVT cells only, so a
+# copy of the netlist in the build folder names the RVT twin of every LVT and
+# SLVT cell, which has the same function. Chain lengths are those of the
+# stitch's chain report.
+SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
+                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_SIM_BANK_NETLIST ?= build/rvc_bank/final/rvc_bank.v
+SCAN_SIM_TOP_NETLIST ?= build/lewis_rvc/final/lewis_rvc.v
+SCAN_SIM_BANK_REPORT ?= build/rvc_bank/reports/asap7/rvc_bank/base/scan_chains.rpt
+SCAN_SIM_TOP_REPORT ?= build/lewis_rvc/reports/asap7/lewis_rvc/base/scan_chains.rpt
+SCAN_SIM_EDIT ?=
+
+# $(call scan_sim,LEVEL,NETLISTS,REPORT,DEFINES)
+scan_sim = mkdir -p $(SCAN_SIM_DIR)/$(1) && \
+	for netlist in $(2); do [ -f $$netlist ] || { echo "FAIL scan shift $(1): no netlist $$netlist"; exit 1; }; done && \
+	[ -f $(3) ] || { echo "FAIL scan shift $(1): no chain report $(3)"; exit 1; }; \
+	cat $(2) | sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(if $(SCAN_SIM_EDIT),| sed -f $(SCAN_SIM_EDIT)) > $(SCAN_SIM_DIR)/$(1)/netlist.v && \
+	lengths=$$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$4}' $(3)) && \
+	echo "chains: $$lengths" && \
+	$(POPPY_EXE) sim --timescale 1ns/1ps --top scan_shift_tb --seed 1 --cache $(SCAN_SIM_DIR)/cache/$(1) -nospecify $(4) \
+	  tb/rvc_fault_pkg.sv $(SCAN_SIM_DIR)/$(1)/netlist.v $(SIM_MODELS) $(addprefix -v ,$(SCAN_SIM_CELLS)) tb/scan_shift_tb.sv $$lengths \
+	  > $(SCAN_SIM_DIR)/$(1)/shift.log 2>&1; \
+	grep '^chain' $(SCAN_SIM_DIR)/$(1)/shift.log; \
+	last=$$(grep -v '^\s*$$' $(SCAN_SIM_DIR)/$(1)/shift.log | tail -n 1); \
+	if grep -q -e '^ERROR:' -e '^FATAL:' $(SCAN_SIM_DIR)/$(1)/shift.log; then last="assertion or error reported"; fi; \
+	if [ "$$last" = "SCAN PASS" ]; then echo "PASS scan shift $(1)"; else echo "FAIL scan shift $(1): $$last"; false; fi
+
+.PHONY: scan-sim scan-sim-bank scan-sim-top scan-sim-fails
+
+scan-sim:
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-sim-bank || failed=1; \
+	$(MAKE) --no-print-directory scan-sim-top || failed=1; \
+	exit $$failed
+
+scan-sim-bank:
+	@$(call scan_sim,rvc_bank,$(SCAN_SIM_BANK_NETLIST),$(SCAN_SIM_BANK_REPORT),)
+
+scan-sim-top:
+	@$(call scan_sim,lewis_rvc,$(SCAN_SIM_TOP_NETLIST) $(SCAN_SIM_BANK_NETLIST),$(SCAN_SIM_TOP_REPORT),+define+SCAN_TOP)
+
+# The bank's netlist with one scan input tied low must fail.
+scan-sim-fails:
+	@if $(MAKE) --no-print-directory scan-sim-bank SCAN_SIM_EDIT=tests/cases/scan_broken_si.sed SCAN_SIM_DIR=build/scan_sim/broken; then \
+	  echo "FAIL the scan shift passed a netlist with a broken chain"; false; \
+	else \
+	  echo "PASS the scan shift rejected the netlist with a broken chain"; \
+	fi
