@@ -19,6 +19,8 @@ TOP_WORK := $(CURDIR)/build/lewis_rvc
 BANK_RESULTS := $(BANK_WORK)/results/asap7/rvc_bank/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lewis_rvc/base
 BANK_VIEWS := $(BANK_WORK)/views
+BANK_SCAN_REPORT := $(BANK_WORK)/reports/asap7/rvc_bank/base/scan_chains.rpt
+TOP_SCAN_REPORT := $(TOP_WORK)/reports/asap7/lewis_rvc/base/scan_chains.rpt
 
 bank_flow = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
 top_flow = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CTS_ARGS="$(TOP_CTS_ARGS)"
@@ -90,7 +92,7 @@ $(TOP_WORK)/synth.stamp: $(BANK_WORK)/views.stamp FORCE
 	$(call stage,$@,$(TOP_RTL) $(TOP_LEVEL) $(BANK_VIEWS)/rvc_bank_slow.lib tools/synth.tcl tools/flow.mk,do-synth-top)
 
 $(TOP_WORK)/place.stamp: $(TOP_WORK)/synth.stamp FORCE
-	$(call stage,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_LEVEL) $(BANK_VIEWS)/rvc_bank.lef $(FLOW_INPUTS),do-place-top)
+	$(call stage,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_LEVEL) $(BANK_VIEWS)/rvc_bank.lef $(BANK_SCAN_REPORT) $(FLOW_INPUTS),do-place-top)
 
 $(TOP_WORK)/route_global.stamp: $(TOP_WORK)/place.stamp FORCE
 	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(TOP_LEVEL) $(FLOW_INPUTS),do-route-top-global)
@@ -277,6 +279,36 @@ pictures:
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_floorplan.png)
 	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,pictures,PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_spine_placed PICTURE_AREA=spine)
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_spine_placed.png)
+
+# SCAN CHAINS
+# The walk follows every chain from its scan input to its scan output in a
+# stage's database (SCAN_STAGE, placed by default) and writes each chain's
+# length and polarity to scan_chains.txt beside the stitch's own report.
+SCAN_STAGE ?= 3_place
+.PHONY: check-scan check-scan-bank check-scan-top check-scan-fails
+check-scan:
+	status=0; \
+	$(MAKE) --no-print-directory check-scan-bank || status=1; \
+	if [ -f $(TOP_SCAN_REPORT) ]; then \
+	  $(MAKE) --no-print-directory check-scan-top || status=1; \
+	else \
+	  echo "the top has no stitched layout, so only the bank is checked"; \
+	fi; \
+	exit $$status
+
+check-scan-bank:
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/scripts/check_scan.tcl,check_scan,SCAN_CHECK_DB=$(BANK_RESULTS)/$(SCAN_STAGE).odb SCAN_CHECK_CHAINS=$(BANK_WORK)/reports/asap7/rvc_bank/base/scan_chains.txt)
+
+check-scan-top:
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/scripts/check_scan.tcl,check_scan,SCAN_CHECK_DB=$(TOP_RESULTS)/$(SCAN_STAGE).odb SCAN_CHECK_CHAINS=$(TOP_WORK)/reports/asap7/lewis_rvc/base/scan_chains.txt)
+
+# The walk must reject a bank whose chain is cut.
+check-scan-fails:
+	$(call pnr_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/scripts/check_scan.tcl,check_scan_bad,SCAN_CHECK_DB=$(BANK_RESULTS)/$(SCAN_STAGE).odb SCAN_CHECK_CHAINS=$(BANK_WORK)/scan_chains_bad.txt SCAN_CHECK_EDIT=$(CURDIR)/tests/cases/scan_broken_bank.tcl) \
+	  > $(BANK_WORK)/check_scan_bad.log 2>&1 && { echo "the scan check passed a bank with a cut chain"; exit 1; } || true
+	grep '^FAIL chain .* runs from' $(BANK_WORK)/check_scan_bad.log || { echo "the scan check missed the cut chain"; exit 1; }
+	grep '^FAIL every scan flop is on a chain' $(BANK_WORK)/check_scan_bad.log || { echo "the scan check missed the flops behind the cut"; exit 1; }
+	echo "the scan check rejected the bank with a cut chain"
 
 # CONTINUOUS INTEGRATION
 # The bank's flow runs from an empty work folder through placement, and then

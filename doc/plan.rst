@@ -504,10 +504,74 @@ a buffer tree at both levels.
 * The chains of one domain are balanced within 10%. Chain 8 is the only chain on
   ``reg_clk``, so it is far shorter than the others.
 
-The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. Chains are stitched
-after synthesis and placement, by location. With about 3,050 flops per bank and
-5,100 on ``clk`` in the top (estimates), each ``clk`` chain holds about 2,160
-flops, of which about 1,520 are in the bank.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps
+every plain flop for its scan twin after the floorplan and stitches the chains
+by location right after global placement, at both levels, with one script. A
+flop's domain is the clock port that its clock pin reaches back through clock
+gates and buffers. The script replaces the tie on each ``scan_out`` by the
+chain's last flop, gives every scan port a buffer and writes the chain report
+(length, domain, first and last flop) to the level's reports.
+
+Within a domain the flops are cut into one band per chain, so that the chains
+come out equal with the bank chains counted in. Each band is threaded as a
+serpentine over rows about 4 um tall. Where both ends of a stretch lie on one
+side of its band, it runs out over one half of the band and back over the
+other, so it ends near where it leaves.
+
+* In a bank the bands run from west to east, chain 0 in the west half. Each
+  chain starts and ends at the bank's south edge.
+* In the top the bands run from south to north in the order of the banks'
+  scan pins, so chains 6 and 7 take the southern spine flops and chains 0
+  and 1 the northern ones. A chain takes the western half of its band from
+  ``scan_in`` to the bank, and the eastern half from the bank back to
+  ``scan_out``.
+* A synchronizer's first stage is always followed by its own second stage,
+  so it never ends a chain and feeds no other flop.
+
+The ASAP7 scan flop has only an inverted output, so a chain of N flops
+inverts N times.
+
+Flops left off the chains:
+
+============================== ==================================================
+Flops                          Reason
+============================== ==================================================
+``u_*_reset`` (4 x 2 flops)    Reset synchronizers. Their flops need an
+                               asynchronous reset, which no ASAP7 scan flop has.
+============================== ==================================================
+
+Chains as stitched. The bank figures are from its current layout, and the top
+figures from a trial on the top's placed database, which still holds 16
+recall entries.
+
+======= ===== =========== ========================================= ======
+Level   Chain Domain      Order                                     Length
+======= ===== =========== ========================================= ======
+bank    0     ``clk``     west half of the bank                     1,198
+bank    1     ``clk``     east half of the bank                     1,197
+top     0     ``clk``     northern spine band, ``u_bank0`` chain 0  2,163
+top     1     ``clk``     northern spine band, ``u_bank0`` chain 1  2,164
+top     2     ``clk``     spine band, ``u_bank1`` chain 0           2,163
+top     3     ``clk``     spine band, ``u_bank1`` chain 1           2,164
+top     4     ``clk``     spine band, ``u_bank2`` chain 0           2,163
+top     5     ``clk``     spine band, ``u_bank2`` chain 1           2,163
+top     6     ``clk``     southern spine band, ``u_bank3`` chain 0  2,164
+top     7     ``clk``     southern spine band, ``u_bank3`` chain 1  2,163
+top     8     ``reg_clk`` register port                             75
+======= ===== =========== ========================================= ======
+
+Each top chain on ``clk`` holds 965 to 967 top flops and one bank chain. The
+``clk`` chains differ by at most one flop, against the limit of 10%.
+
+Two checks are run on the chains. The chain walk follows each chain in a
+stage's database from ``scan_in`` to ``scan_out`` and checks its domain, the
+coverage, the balance and its last flop (``make check-scan-bank``,
+``check-scan-top``, and ``check-scan-fails`` on a bank with a cut chain). The
+shift simulation runs the routed netlist with ``scan_en`` high, shifts a random
+pattern through every chain and compares 128 bits at each ``scan_out`` after
+exactly the chain's length, with its inversion (``make scan-sim-bank``,
+``scan-sim-top``, and ``scan-sim-fails`` on a netlist with one scan input tied
+low). The top's netlist runs with the bank's netlist for the four banks.
 
 
 Partitions and budgets

@@ -74,6 +74,23 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# SCAN
+# Chains 0 to 7 on clk each pass through one bank chain, and chain 8 holds
+# the reg_clk flops. The top's flops are cut into bands from south to north,
+# so that the chains through the northern banks take the northern flops.
+# The reset synchronizers' flops have an asynchronous reset, which no scan
+# flop has, and stay off the chains.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 clk u_bank0 0, 1 clk u_bank0 1, 2 clk u_bank1 0, 3 clk u_bank1 1, \
+                     4 clk u_bank2 0, 5 clk u_bank2 1, 6 clk u_bank3 0, 7 clk u_bank3 1, \
+                     8 reg_clk
+export SCAN_BLOCK_REPORT = $(PROJECT_DIR)/build/rvc_bank/reports/asap7/rvc_bank/base/scan_chains.rpt
+export SCAN_EXCLUDED = *_reset.stage* *_reset.rst_n*
+export SCAN_SYNC_FIRST = *_sync.stage*
+export SCAN_GROUP_AXIS = y
+export SCAN_ROW_PITCH = 4.32
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # CLOCK TREE AND REPAIR
 # The banks' views give the tree each bank's insertion delay, so their clock
 # pins are reached that much early. The register files' clock pins leave the

@@ -60,6 +60,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# SCAN
+# Two chains on clk, stitched by location after global placement. The bank's
+# flops are split into a west and an east half, one for each chain.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 clk, 1 clk
+export SCAN_GROUP_AXIS = x
+export SCAN_ROW_PITCH = 4.32
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
