@@ -1,6 +1,7 @@
 # OWN CHECKS
-# Flat timing across both levels, the clock skew between them and the
-# four-state reset simulation, which sign-off does not cover.
+# Flat timing across both levels, the clock skew between them, the
+# four-state reset simulation, the scan chains and their shift, and the
+# shares of utilization, SLVT and hold cells, which sign-off does not cover.
 .PHONY: own-checks own-checks-fails
 
 own-checks:
@@ -8,6 +9,10 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
 	$(MAKE) --no-print-directory inter-level-skew || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory check-scan || failed=1; \
+	$(MAKE) --no-print-directory scan-sim || failed=1; \
+	$(MAKE) --no-print-directory check-shares-bank || failed=1; \
+	$(MAKE) --no-print-directory check-shares-top || failed=1; \
 	exit $$failed
 
 own-checks-fails:
