@@ -416,7 +416,9 @@ scan_out      out       2     scan chain outputs
 
 ``rsp_hdr`` and ``rsp_line`` are all zero unless ``rsp_hit`` is 1, so the top
 joins the four banks' buses with an OR. Two banks that hit in the same cycle
-for one lookup mean a duplicate, which the top flags.
+for one lookup mean a duplicate, which the top flags. ``rsp_status``,
+``pres_set`` and ``pres_count`` are zero in every cycle without a response,
+during reset included.
 
 A fill's victim is an invalid way (way 0 first), else the LRU way. A fill that
 meets a pending posted fill must find an invalid way other than the posted
@@ -896,12 +898,16 @@ and run records are kept in runs/.
      - random mix with the scoreboard
    * - ``rvc_bank_tb +test=pairs``
      - every ordered pair of bank commands back to back, with an assertion that
-       no macro sees two accesses in one cycle
+       no macro sees two accesses in one cycle, a hit followed zero to two
+       cycles later by a fill to the same set, and both LRU values of every set
    * - ``rvc_bank_tb +test=tag_ecc``
-     - tag single and double errors, injected through the macro model
+     - tag single and double errors in one way or both, injected through the
+       macro model, on hits, misses and spill victims, and line double errors
+       in every word
    * - ``rvc_bank_tb +test=posted``
      - posted fill, its compare, write-through fills (same set and other set,
-       and a lookup that hits the old posted fill in the new fill's slot)
+       and a lookup that hits the old posted fill in the new fill's slot), and
+       a posted fill that waits behind 40 lookups in a row
    * - ``rvc_bank_tb +test=random``
      - random bank commands against a bank model
 

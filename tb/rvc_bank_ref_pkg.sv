@@ -222,11 +222,13 @@ package rvc_bank_ref_pkg;
     endfunction
 
     // Read the tag of a valid way through the fault mask of this slot.
-    function bit read_tag(input int set, int way, logic [63:0] flip, inout response_t rsp,
+    // A flip_way of -1 applies the mask to both ways.
+    function bit read_tag(input int set, int way, logic [63:0] flip, int flip_way, inout response_t rsp,
                           output tag_t tag_read, output meta_t meta_read);
       bit ce;
       bit ue;
-      logic [37:0] fields = tag_decode(tag_word(tag[set][way], meta[set][way]) ^ flip, ce, ue);
+      logic [63:0] mask = (flip_way < 0 || flip_way == way) ? flip : '0;
+      logic [37:0] fields = tag_decode(tag_word(tag[set][way], meta[set][way]) ^ mask, ce, ue);
       tag_read = fields[32:0];
       meta_read = fields[37:33];
       if (ce) begin
@@ -253,7 +255,7 @@ package rvc_bank_ref_pkg;
       return rsp;
     endfunction
 
-    function response_t lookup(address_t line, logic [63:0] flip);
+    function response_t lookup(address_t line, logic [63:0] flip, int flip_way = -1);
       response_t rsp = '{valid: 1, hit: 0, hdr: '0, line: '0, status: '0, set: line[SET_BITS-1:0], count: 0};
       int set = line[SET_BITS-1:0];
       bit match [WAYS + 1];
@@ -264,7 +266,7 @@ package rvc_bank_ref_pkg;
       for (int w = 0; w < WAYS; w++) begin
         tag_t tag_read;
         match[w] = 0;
-        if (valid[set][w] && read_tag(set, w, flip, rsp, tag_read, match_meta[w])) begin
+        if (valid[set][w] && read_tag(set, w, flip, flip_way, rsp, tag_read, match_meta[w])) begin
           match[w] = (tag_read == line[LINE_ADDR_BITS-1:SET_BITS]);
         end
       end
@@ -294,7 +296,7 @@ package rvc_bank_ref_pkg;
       return rsp;
     endfunction
 
-    function response_t fill(address_t line, meta_t meta_in, line_t line_in, logic [63:0] flip);
+    function response_t fill(address_t line, meta_t meta_in, line_t line_in, logic [63:0] flip, int flip_way = -1);
       response_t rsp = '{valid: 1, hit: 0, hdr: '0, line: '0, status: '0, set: line[SET_BITS-1:0], count: 0};
       int set = line[SET_BITS-1:0];
       int victim;
@@ -311,7 +313,7 @@ package rvc_bank_ref_pkg;
       if (valid[set][victim]) begin
         tag_t tag_read;
         meta_t meta_read;
-        if (read_tag(set, victim, flip, rsp, tag_read, meta_read)) begin
+        if (read_tag(set, victim, flip, flip_way, rsp, tag_read, meta_read)) begin
           address_t spilled;
           spilled = {tag_read, set[SET_BITS-1:0]};
           rsp = carry(rsp, spilled, meta_read, data[set][victim], 0);
@@ -336,19 +338,14 @@ package rvc_bank_ref_pkg;
   // DRIVER RULES
   // The router's view of the posted fill: pending from the fill's slot until the first
   // slot without a command or with the next fill, even if a lookup has taken the line.
+  // A posted fill may wait behind any number of lookups.
   class slot_rules;
     bit pending;
-    int waited;           // lookups since the pending fill
     bit fill_last;        // the previous cycle carried a fill
 
     function void reset();
       pending = 0;
-      waited = 0;
       fill_last = 0;
-    endfunction
-
-    function bit lookup_allowed();
-      return !(pending && waited >= 4);
     endfunction
 
     // A spill needs no pending fill, and a fill while one is pending needs a free way.
@@ -359,12 +356,8 @@ package rvc_bank_ref_pkg;
     function void record(bit command, bit is_fill);
       if (!command) begin
         pending = 0;
-        waited = 0;
       end else if (is_fill) begin
         pending = 1;
-        waited = 0;
-      end else if (pending) begin
-        waited++;
       end
       fill_last = command && is_fill;
     endfunction

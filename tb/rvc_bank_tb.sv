@@ -54,9 +54,10 @@ module rvc_bank_tb;
     meta_t       meta;
     line_t       data;
     logic [63:0] flip;        // tag read fault in this command's slot
+    int          flip_way;    // way whose tag read the fault hits, -1 for both
   } command_t;
 
-  localparam command_t NO_COMMAND = '{valid: 0, fill: 0, line: '0, meta: '0, data: '0, flip: '0};
+  localparam command_t NO_COMMAND = '{valid: 0, fill: 0, line: '0, meta: '0, data: '0, flip: '0, flip_way: -1};
 
   bank_model model = new;
   slot_rules rules = new;
@@ -102,7 +103,7 @@ module rvc_bank_tb;
   endfunction
 
   // RESPONSE CHECK
-  // Every output is compared in every cycle; status and presence are defined only with a response.
+  // Every output is compared in every cycle. Status and presence are zero without a response.
   function automatic void check_outputs(response_t expected);
     bit line_expected = expected.valid && expected.hit;
     if (rsp_valid !== expected.valid) begin
@@ -128,6 +129,9 @@ module rvc_bank_tb;
           break;
         end
       end
+    end
+    if (!expected.valid && (rsp_status !== '0 || pres_set !== '0 || pres_count !== '0)) begin
+      mismatch("rsp_status/pres_set/pres_count", $sformatf("not zero without a response: %b %h %b", rsp_status, pres_set, pres_count));
     end
     if (expected.valid) begin
       if (rsp_status !== expected.status) begin
@@ -164,9 +168,6 @@ module rvc_bank_tb;
       if (checking) check_outputs(response);
     end
 
-    if (command.valid && !command.fill && !rules.lookup_allowed()) begin
-      bench_bug("lookup in the slot withheld for the posted fill");
-    end
     if (command.valid && command.fill && !rules.fill_allowed(model.has_free_way(command.line[SET_BITS-1:0]))) begin
       bench_bug("fill not allowed here");
     end
@@ -177,7 +178,7 @@ module rvc_bank_tb;
     rvc_fault_pkg::tag_flip_enable = previous.valid && previous.flip != '0;
     rvc_fault_pkg::tag_flip_address = previous.line[SET_BITS-1:0];
     rvc_fault_pkg::tag_flip_mask = previous.flip;
-    rvc_fault_pkg::tag_flip_scope = "";
+    rvc_fault_pkg::tag_flip_scope = previous.flip_way < 0 ? "" : $sformatf("g_tag[%0d]", previous.flip_way);
 
     // Unused command fields carry noise, so nothing may depend on them.
     rst_n = !queued_reset && started;
@@ -207,9 +208,9 @@ module rvc_bank_tb;
       if (!command.valid) begin
         model.idle();
       end else if (command.fill) begin
-        response = model.fill(command.line, command.meta, command.data, command.flip);
+        response = model.fill(command.line, command.meta, command.data, command.flip, command.flip_way);
       end else begin
-        response = model.lookup(command.line, command.flip);
+        response = model.lookup(command.line, command.flip, command.flip_way);
       end
       rules.record(command.valid, command.fill);
       pipe.push_back(response);
@@ -229,12 +230,12 @@ module rvc_bank_tb;
     repeat (count) step(NO_COMMAND);
   endtask
 
-  task automatic lookup(address_t line, logic [63:0] flip = '0);
-    step('{valid: 1, fill: 0, line: line, meta: '0, data: '0, flip: flip});
+  task automatic lookup(address_t line, logic [63:0] flip = '0, int flip_way = -1);
+    step('{valid: 1, fill: 0, line: line, meta: '0, data: '0, flip: flip, flip_way: flip_way});
   endtask
 
-  task automatic fill(address_t line, line_t data, logic [63:0] flip = '0);
-    step('{valid: 1, fill: 1, line: line, meta: 5'($urandom), data: data, flip: flip});
+  task automatic fill(address_t line, line_t data, logic [63:0] flip = '0, int flip_way = -1);
+    step('{valid: 1, fill: 1, line: line, meta: 5'($urandom), data: data, flip: flip, flip_way: flip_way});
   endtask
 
   task automatic drain();
@@ -249,6 +250,9 @@ module rvc_bank_tb;
     end
     if (rsp_valid !== 1'b0 || rsp_hit !== 1'b0 || pres_valid !== 1'b0) begin
       mismatch("reset", $sformatf("response during reset: rsp_valid %b rsp_hit %b pres_valid %b", rsp_valid, rsp_hit, pres_valid));
+    end
+    if (rsp_status !== '0 || pres_set !== '0 || pres_count !== '0 || rsp_hdr !== '0 || rsp_line !== '0) begin
+      mismatch("reset", $sformatf("outputs not zero during reset: rsp_status %b pres_set %h pres_count %b", rsp_status, pres_set, pres_count));
     end
   endtask
 
@@ -500,6 +504,153 @@ module rvc_bank_tb;
     $display("pairs: %0d cases, %0d of them with a cycle between the commands", pair_cases, gapped);
   endtask
 
+  // READ THEN FILL IN ONE SET
+  // A full set, a lookup that hits one way and a fill to the same set one to three
+  // cycles later. The fill must take the freed way and spill nothing. The kept line is
+  // then read back, or a second fill must spill it as the new LRU way.
+  task automatic read_then_fill(bit hit_lru, bit lru_way, int gap, bit check_by_spill);
+    int set = $urandom_range(SETS - 1);
+    address_t first;
+    address_t lru_line;
+    address_t kept;
+    address_t target;
+    address_t line;
+    int spills;
+
+    reset_bank();
+    idle();
+    first = fresh_line(set);
+    fill(first, clean_line());
+    idle(2);
+    fill(fresh_line(set), clean_line());
+    idle(2);
+    if (lru_way) begin
+      lookup(first);
+      idle();
+      fill(fresh_line(set), clean_line());
+      idle(2);
+    end
+    if (model.lru[set] != lru_way) bench_bug("LRU way not as planned");
+
+    void'(model.way_line(set, lru_way, lru_line));
+    void'(model.way_line(set, !lru_way, kept));
+    if (!hit_lru) begin
+      target = kept;
+      kept = lru_line;
+    end else begin
+      target = lru_line;
+    end
+
+    spills = model.spills;
+    lookup(target);
+    idle(gap);
+    line = fresh_line(set);
+    fill(line, clean_line());
+    if (model.spills != spills) bench_bug("the reference spilled behind a hit");
+    idle(2);
+
+    if (check_by_spill) begin
+      fill(fresh_line(set), clean_line());
+      if (model.spills != spills + 1) bench_bug("the reference kept the LRU line");
+      idle(2);
+      lookup(kept);
+      lookup(line);
+    end else begin
+      lookup(kept);
+      lookup(line);
+      lookup(target);
+    end
+    drain();
+    sweep(set);
+    drain();
+  endtask
+
+  // A fill right behind a lookup that takes the posted fill. The taken line's way is
+  // free again, but the router still counts the fill as pending.
+  task automatic fill_after_posted_hit(int gap, bit same_set);
+    int set = $urandom_range(SETS - 1);
+    int other_set = (set + 1 + $urandom_range(SETS - 2)) % SETS;
+    address_t held;
+    address_t posted;
+    address_t line;
+
+    reset_bank();
+    idle();
+    held = fresh_line(set);
+    fill(held, clean_line());
+    idle(2);
+    posted = fresh_line(set);
+    fill(posted, clean_line());
+    lookup(posted);
+    if (gap == 1) idle();
+    if (gap == 2) lookup(fresh_line(other_set));
+    line = fresh_line(same_set ? set : other_set);
+    fill(line, clean_line());
+    lookup(posted);
+    lookup(line);
+    lookup(held);
+    idle();
+    lookup(line);
+    lookup(posted);
+    drain();
+    sweep(set);
+    sweep(other_set);
+    drain();
+  endtask
+
+  task automatic run_read_then_fill();
+    int cases = 0;
+    for (int gap = 0; gap <= 2; gap++) begin
+      for (int variant = 0; variant < 8; variant++) begin
+        read_then_fill(variant[0], variant[1], gap, variant[2]);
+        cases++;
+      end
+    end
+    for (int gap = 0; gap <= 2; gap++) begin
+      fill_after_posted_hit(gap, 1);
+      fill_after_posted_hit(gap, 0);
+      cases += 2;
+    end
+    $display("read then fill: %0d cases", cases);
+  endtask
+
+  // EVERY SET
+  // Both LRU values and both valid flops of every set, each checked by a spill.
+  task automatic run_set_sweep();
+    address_t lines[SETS][5];
+    int spills = model.spills;
+
+    reset_bank();
+    idle();
+    foreach (lines[s, i]) lines[s][i] = {$urandom, 1'($urandom), SET_BITS'(s)};
+    for (int s = 0; s < SETS; s++) begin
+      fill(lines[s][0], clean_line());
+      idle();
+    end
+    for (int s = 0; s < SETS; s++) begin
+      fill(lines[s][1], clean_line());
+      idle();
+    end
+    for (int s = 0; s < SETS; s++) lookup(lines[s][0]);
+    for (int s = 0; s < SETS; s++) begin
+      fill(lines[s][2], clean_line());
+      idle();
+    end
+    for (int i = 3; i < 5; i++) begin
+      for (int s = 0; s < SETS; s++) begin
+        fill(lines[s][i], clean_line());
+        idle();
+      end
+    end
+    for (int s = 0; s < SETS; s++) begin
+      lookup(lines[s][3]);
+      lookup(lines[s][4]);
+      lookup(lines[s][1]);
+    end
+    drain();
+    $display("set sweep: %0d sets, %0d spills", SETS, model.spills - spills);
+  endtask
+
   // TAG ERRORS
   // The fault hook flips the same bits in both ways' reads, so most cases hold one valid way.
   task automatic run_tag_ecc();
@@ -615,6 +766,224 @@ module rvc_bank_tb;
     drain();
   endtask
 
+  // TAG ERRORS IN ONE WAY
+  // The fault hook limits the flip to one tag macro, so the other way reads clean.
+  // Way 0 holds the first line and way 1 the second.
+  task automatic run_one_way_errors();
+    int set;
+    address_t lines[WAYS];
+    logic [63:0] mask;
+
+    for (int i = 0; i < 16; i++) begin
+      int hit_way = i % 2;
+      int error_way = (i / 2) % 2;
+      int flips = (i / 4) % 2 + 1;
+      set = $urandom_range(SETS - 1);
+      foreach (lines[w]) begin
+        lines[w] = fresh_line(set);
+        fill(lines[w], clean_line());
+        idle(2);
+      end
+      mask = (i < 8) ? flip_bits(flips) : 64'(flips == 1 ? 1 : 3) << $urandom_range(TAG_BITS - 2);
+      lookup(lines[hit_way], mask, error_way);
+      lookup(lines[1 - hit_way]);
+      lookup(lines[hit_way]);
+      drain();
+    end
+  endtask
+
+  // Single error at every stored bit of a spill victim: the spill carries the
+  // corrected address and meta.
+  task automatic run_victim_errors();
+    int set;
+    address_t victim;
+    address_t kept;
+    address_t line;
+    int spills;
+
+    for (int b = 0; b < TAG_DATA_BITS + TAG_CHECK_BITS; b++) begin
+      set = $urandom_range(SETS - 1);
+      victim = fresh_line(set);
+      fill(victim, clean_line());
+      idle(2);
+      kept = fresh_line(set);
+      fill(kept, clean_line());
+      idle(2);
+      spills = model.spills;
+      line = fresh_line(set);
+      fill(line, clean_line(), 64'(1) << b);
+      if (model.spills != spills + 1) bench_bug("no spill of the corrected victim");
+      idle(2);
+      lookup(victim);
+      lookup(kept);
+      lookup(line);
+      drain();
+    end
+  endtask
+
+  // LINE DOUBLE ERRORS
+  // Two flips whose syndrome is one power of two, in every word: check bit i with the
+  // overall parity bit, and two data bits whose codes differ in bit i alone. Half of
+  // them are read from the array and half from the posted fill.
+  task automatic run_line_double_errors();
+    int set;
+    int count = 0;
+    address_t line;
+    line_t data;
+
+    for (int k = 0; k < WORDS; k++) begin
+      for (int i = 0; i < 7; i++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          int first;
+          int second;
+          if (pair == 0) begin
+            first = 64 + i;
+            second = 71;
+          end else begin
+            do begin
+              first = $urandom_range(63);
+              second = syndrome_bit(position_code(first) ^ (1 << i), 64);
+            end while (second < 0);
+          end
+          set = $urandom_range(SETS - 1);
+          line = fresh_line(set);
+          data = clean_line();
+          data[72 * k + first] = ~data[72 * k + first];
+          data[72 * k + second] = ~data[72 * k + second];
+          fill(line, data);
+          if ((count++) % 2 == 0) idle(2);
+          lookup(line);
+          idle();
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // LONG WAIT
+  // A posted fill behind 40 lookups in a row, with no empty slot. The lookups mix
+  // misses, hits in other sets and lookups of the posted line's set, one of them may
+  // take the posted line, and a write-through fill into a free way ends the run.
+  task automatic long_wait(int hit_at, bit through_same_set);
+    localparam int HELD_SETS = 8;
+    int set = $urandom_range(SETS - 1);
+    int held_sets[HELD_SETS];
+    address_t held[$];
+    address_t first;
+    address_t posted;
+    address_t line;
+    int through_set;
+
+    reset_bank();
+    idle();
+    foreach (held_sets[i]) begin
+      held_sets[i] = (set + 1 + i) % SETS;
+      for (int w = 0; w < WAYS; w++) begin
+        line = fresh_line(held_sets[i]);
+        fill(line, clean_line());
+        idle();
+        held.push_back(line);
+      end
+    end
+    first = fresh_line(set);
+    fill(first, clean_line());
+    idle(2);
+
+    posted = fresh_line(set);
+    fill(posted, clean_line());
+    for (int c = 0; c < 40; c++) begin
+      if (c == hit_at) begin
+        lookup(posted);
+        continue;
+      end
+      case (c % 4)
+        0: lookup(fresh_line(set));
+        1: lookup(held.pop_front());
+        2: lookup(fresh_line((set + 20 + c) % SETS));
+        default: lookup(c == 3 ? first : fresh_line(set));
+      endcase
+    end
+    if (!model.posted_pending(line) && hit_at < 0) bench_bug("posted fill written during the lookups");
+
+    through_set = through_same_set ? set : held_sets[0];
+    if (!model.has_free_way(through_set)) bench_bug("no free way for the write-through fill");
+    line = fresh_line(through_set);
+    fill(line, clean_line());
+    lookup(posted);
+    lookup(fresh_line(set));
+    lookup(line);
+    idle();
+    lookup(posted);
+    lookup(first);
+    drain();
+    sweep(set);
+    foreach (held_sets[i]) sweep(held_sets[i]);
+    drain();
+  endtask
+
+  // HIT THEN WRITE-THROUGH
+  // A full set, a posted fill in another set, a hit in the full set and a fill to it
+  // in the next cycle. The fill's slot still sees both ways valid, but the fill has a
+  // free way and writes the posted fill through, so it reads no victim tag.
+  task automatic hit_then_through(bit posted_way, bit lru_way, bit hit_lru);
+    int set = $urandom_range(SETS - 1);
+    int other_set = (set + 1 + $urandom_range(SETS - 2)) % SETS;
+    address_t first;
+    address_t lru_line;
+    address_t target;
+    address_t posted;
+    address_t line;
+    int spills;
+
+    reset_bank();
+    idle();
+    first = fresh_line(set);
+    fill(first, clean_line());
+    idle(2);
+    fill(fresh_line(set), clean_line());
+    idle(2);
+    if (lru_way) begin
+      lookup(first);
+      idle();
+      fill(fresh_line(set), clean_line());
+      idle(2);
+    end
+    if (posted_way) begin
+      fill(fresh_line(other_set), clean_line());
+      idle(2);
+    end
+    void'(model.way_line(set, lru_way, lru_line));
+    void'(model.way_line(set, !lru_way, target));
+    if (hit_lru) target = lru_line;
+
+    posted = fresh_line(other_set);
+    fill(posted, clean_line());
+    spills = model.spills;
+    lookup(target);
+    line = fresh_line(set);
+    fill(line, clean_line());
+    if (model.spills != spills) bench_bug("the reference spilled on a write-through fill");
+    lookup(posted);
+    lookup(line);
+    lookup(target);
+    idle();
+    lookup(posted);
+    drain();
+    sweep(set);
+    sweep(other_set);
+    drain();
+  endtask
+
+  task automatic run_long_waits();
+    long_wait(-1, 1);
+    long_wait(-1, 0);
+    long_wait(30, 1);
+    long_wait(30, 0);
+    for (int variant = 0; variant < 8; variant++) begin
+      hit_then_through(variant[0], variant[1], variant[2]);
+    end
+  endtask
+
   // POSTED FILLS
   task automatic run_posted();
     int set;
@@ -628,20 +997,20 @@ module rvc_bank_tb;
     idle();
 
     // A lookup of the posted fill at each distance, with commands in between
-    for (int distance = 1; distance <= 4; distance++) begin
+    for (int distance = 1; distance <= 6; distance++) begin
       set = $urandom_range(SETS - 1);
       other_set = (set + 1) % SETS;
       line = fresh_line(set);
       fill(line, clean_line());
       for (int i = 1; i < distance; i++) lookup(fresh_line(other_set));
       lookup(line);
-      if (distance < 4) lookup(line);
+      lookup(line);
       idle();
       lookup(line);
       drain();
     end
 
-    // The fifth slot after a fill carries no lookup, and the line is then in its way
+    // Four lookups behind a fill, then the empty slot that writes it
     set = $urandom_range(SETS - 1);
     line = fresh_line(set);
     fill(line, clean_line());
@@ -809,7 +1178,7 @@ module rvc_bank_tb;
           continue;
         end
       end
-      if (action < 80 && rules.lookup_allowed()) begin
+      if (action < 80) begin
         if (action < 45 && model.posted_pending(posted_line)) line = posted_line;
         lookup(line, flip);
       end else begin
@@ -834,16 +1203,29 @@ module rvc_bank_tb;
 
   // MAIN
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     check_codes();
 
     case (test_name)
-      "pairs":   run_pairs();
-      "tag_ecc": run_tag_ecc();
-      "posted":  run_posted();
+      "tag_ecc": begin
+        run_tag_ecc();
+        run_one_way_errors();
+        run_victim_errors();
+        run_line_double_errors();
+      end
+      "pairs": begin
+        run_pairs();
+        run_read_then_fill();
+        run_set_sweep();
+      end
+      "posted": begin
+        run_posted();
+        run_long_waits();
+      end
       "random":  run_random(30000);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
