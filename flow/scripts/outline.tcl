@@ -56,6 +56,34 @@ if {[llength $blocks]} {
 set core_height [expr {$fixed_height + $free_area / $core_width}]
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
+
+# The top's M6 supply straps run in pairs (pdn.tcl: offset 2.7 um, pitch
+# 10.8 um, two straps of 0.288 um with 0.096 um between). The two northern
+# banks hang from the core's top edge, so their pin edges move with the
+# outline. A pair that lies across a pin edge shorted the nets that drop onto
+# the pins, so the core grows by row pairs until every such pair keeps 0.1 um
+# below the edge and 0.4 um above it.
+if {[llength $blocks]} {
+  set strap_pitch 10.8
+  set pair_start [expr {$margin_bottom + 2.7 - 0.144}]
+  set pair_height 0.672
+  for {set step 0} {$step < 20} {incr step} {
+    set core_top [expr {$margin_bottom + $core_height}]
+    set clear 1
+    foreach edge [list [expr {$core_top - $bank_height}] \
+                       [expr {$core_top - 2 * $bank_height - $::env(FLOORPLAN_CHANNEL)}]] {
+      set phase [expr {fmod($edge - $pair_start, $strap_pitch)}]
+      if {$phase < $pair_height + 0.1 || $phase > $strap_pitch - 0.4} {
+        set clear 0
+      }
+    }
+    if {$clear} break
+    set core_height [expr {$core_height + $row_pair}]
+  }
+  if {!$clear} {
+    error "no core height within 20 row pairs keeps the M6 strap pairs off the banks' pin edges"
+  }
+}
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
 
 set core_x1 [expr {$margin_left + $core_width}]
