@@ -156,6 +156,7 @@ module lewis_rvc_tb;
 
   // Core reset control and its checks
   bit core_reset = 1'b1;
+  bit core_low = 1'b1;                          // rst_n as the last cycle left it
   int unsigned low_edges = 0;
   int unsigned high_edges = 0;
   bit [2:0] ready_seen = '0;
@@ -436,9 +437,10 @@ module lewis_rvc_tb;
       finish_run(1'b0);
     end
 
-    // Reset schedule
-    was_low = !rst_n;
+    // Reset schedule. A reset task may pull rst_n low between edges, ahead of this cycle.
+    was_low = core_low;
     rst_n = !core_reset;
+    core_low = !rst_n;
     first_low = !rst_n && !was_low;
     if (was_low) begin
       low_edges++;
@@ -476,6 +478,8 @@ module lewis_rvc_tb;
     live = checking && (!was_low);
     rdrsp_transfer = live && sample_rdrsp_valid === 1'b1 && rdrsp_ready;
     wb_transfer = live && sample_wb_valid === 1'b1 && wb_ready;
+    if (live && ((sample_rdrsp_valid === 1'b1 && !rdrsp_ready) || (sample_wb_valid === 1'b1 && !wb_ready)))
+      model.note_held_back(edge_index);
 
     // Hold rule and payload of offered responses
     if (live) begin
@@ -830,13 +834,24 @@ module lewis_rvc_tb;
         fail(message);
     endtask
 
-    // Fills every set with the given number of lines, set by set
+    // Fills every set with the given number of lines, set by set. The last two lines of a set
+    // go in every other cycle, so that no set of six or seven lines meets a fill right behind
+    // another and the cache ends up exactly full.
     task automatic fill(int per_set);
-      for (int round = 0; round < per_set; round++)
+      longint unsigned start;
+      for (int round = 0; round < per_set && round < BURST_LINES; round++)
         for (int set = 0; set < SETS; set++)
           push_evict(fresh_line(set), 5'(rng.next()), clean_line(), 0);
       wait_quiet();
+      if (per_set <= BURST_LINES)
+        return;
+      start = edge_index + 4;
+      for (int round = BURST_LINES; round < per_set; round++)
+        for (int set = 0; set < SETS; set++)
+          push_evict(fresh_line(set), 5'(rng.next()), clean_line(), start + 2 * ((round - BURST_LINES) * SETS + set));
+      wait_quiet();
     endtask
+
 
     // Reads or snoops every line the block holds
     task automatic drain();
@@ -963,10 +978,14 @@ module lewis_rvc_tb;
       err_bank = -1;
     endtask
 
-    // Asserts the core reset for the given number of cycles
+    // Asserts the core reset for the given number of cycles. rst_n falls 0.3 of a clk period
+    // after a clk edge, which is never a reg_clk edge, so the copy of the reset taken into the
+    // register domain falls between that domain's edges.
     task automatic core_reset_for(int count);
       @(posedge clk);
+      #(period_ns * 0.3ns);
       core_reset = 1'b1;
+      rst_n = 1'b0;
       cycles(count);
       core_reset = 1'b0;
       @(posedge clk);
@@ -1109,6 +1128,49 @@ module lewis_rvc_tb;
       if (worst > 11)
         fail($sformatf("read hit latency %0d exceeds 11", worst));
       check_registers();
+      reads_after_fill();
+    endtask
+
+    // Reads right behind a fill, into a set that no bank holds any more, must be taken at one per
+    // cycle. Fills far apart into an empty cache take the banks in turn from bank 0 after a core
+    // reset, so every set in turn has its line parked in bank 0 and read back, and then meets ten
+    // reads right behind the next fill into bank 0.
+    task automatic reads_after_fill();
+      addr_t parked;
+      addr_t reads [10];
+      longint unsigned t;
+      int slow;
+      core_reset_for(30);
+      cycles(30);
+      slow = 0;
+      t = edge_index + 4;
+      for (int set = 0; set <= SETS; set++) begin
+        parked = fresh_line(set % SETS);
+        push_evict(parked, 5'(set), clean_line(), t);
+        if (set > 0)
+          foreach (reads[i]) begin
+            reads[i] = fresh_line(set - 1);
+            push_read(reads[i], t + 1 + i);
+          end
+        if (set < SETS)
+          push_read(parked, t + 30);
+        for (int k = 1; k < 4; k++)
+          push_evict(fresh_line((set + 32 * k) % SETS), 5'(k), clean_line(), t + 40 + 10 * k);
+        while (edge_index < t + 40)
+          cycles(1);
+        if (set > 0 && read_edge_of[reads[9]] - read_edge_of[reads[0]] != 9) begin
+          slow++;
+          fail($sformatf("ten reads of set %0d behind a fill took %0d cycles", set - 1,
+                         read_edge_of[reads[9]] - read_edge_of[reads[0]] + 1));
+        end
+        t += 80;
+        while (edge_index < t - 4)
+          cycles(1);
+      end
+      wait_quiet();
+      $display("reads after a fill: %0d of %0d groups of ten reads lost a cycle", slow, SETS);
+      check_registers();
+      drain();
     endtask
 
     task automatic test_streams();
@@ -1143,6 +1205,130 @@ module lewis_rvc_tb;
           fail($sformatf("%s stream below 0.95 lines per cycle", pass == 0 ? "read-hit" : "snoop"));
       end
       check_registers();
+      group_stream();
+      check_registers();
+      drain();
+      one_free_way_stream();
+      check_registers();
+      drain();
+    endtask
+
+    // Waits until the directed requests of one link have all transferred
+    task automatic wait_sent(bit reads, int limit, string what);
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s not taken within %0d cycles (%0d still offered)", what, limit,
+                         reads ? read_queue.size() + read_loaded : evict_queue.size() + evict_loaded));
+          finish_run(1'b0);
+        end
+      end while (reads ? (read_queue.size() > 0 || read_loaded) : (evict_queue.size() > 0 || evict_loaded));
+    endtask
+
+    // Eight evictions then eight read hits, over and over, in a full cache (R14 of the review).
+    // Each group is offered once the last one has transferred, so a lost cycle shows as a
+    // later start. Counted from the second group to the start of the last.
+    task automatic group_stream();
+      localparam int GROUPS = 136;
+      addr_t group_first;
+      longint unsigned first_edge;
+      longint unsigned last_edge;
+      int requests;
+      int rate;
+      fill(CACHE_WAYS);
+      first_edge = 0;
+      last_edge = 0;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_first = fresh_line(int'(rng.below(SETS)));
+        push_evict(group_first, 5'(rng.next()), clean_line(), 0);
+        for (int i = 1; i < 8; i++)
+          push_evict(fresh_line(int'(rng.below(SETS))), 5'(rng.next()), clean_line(), 0);
+        wait_sent(1'b0, 100, "a group of eight evictions");
+        if (group == 1)
+          first_edge = evict_edge_of[group_first];
+        if (group == GROUPS - 1)
+          last_edge = evict_edge_of[group_first];
+        for (int i = 0; i < 8; i++)
+          push_read(pool_take(), 0);
+        wait_sent(1'b1, 100, "a group of eight reads");
+      end
+      wait_quiet();
+      requests = 16 * (GROUPS - 2);
+      rate = int'(requests * 100 / (last_edge - first_edge));
+      $display("groups of eight: %0d requests in %0d cycles, %0d per 100 cycles", requests, last_edge - first_edge,
+               rate);
+      if (rate < 100)
+        fail($sformatf("groups of eight evictions and eight read hits moved %0d lines per 100 cycles, expected 100",
+                       rate));
+    endtask
+
+    // A full cache with one line read from each of 64 sets, so each of those sets has its one
+    // free way in whichever bank held that line (R16 of the review). Evictions into those sets
+    // back to back, and then alternating with read hits, must go at one request per cycle.
+    task automatic one_free_way_stream();
+      addr_t first_line;
+      addr_t last_line;
+      addr_t line;
+      addr_t evicted [$];
+      addr_t read_lines [$];
+      longint unsigned first_edge;
+      longint unsigned last_edge;
+      int early;
+      fill(CACHE_WAYS);
+      for (int set = 0; set < 64; set++) begin
+        line = held_in_set(set);
+        pool_remove(line);
+        push_read(line, 0);
+      end
+      wait_quiet();
+
+      early = model.early_spills;
+      first_line = fresh_line(0);
+      push_evict(first_line, 5'h0, clean_line(), 0);
+      for (int set = 1; set < 64; set++) begin
+        last_line = fresh_line(set);
+        push_evict(last_line, 5'(set), clean_line(), 0);
+      end
+      wait_quiet();
+      $display("one free way: 64 evictions in %0d cycles, %0d spills from sets with a free way",
+               evict_edge_of[last_line] - evict_edge_of[first_line] + 1, model.early_spills - early);
+      if (evict_edge_of[last_line] - evict_edge_of[first_line] + 1 > 66)
+        fail($sformatf("64 evictions into sets with one free way took %0d cycles, limit 66",
+                       evict_edge_of[last_line] - evict_edge_of[first_line] + 1));
+
+      for (int set = 64; set < SETS; set++) begin
+        line = held_in_set(set);
+        pool_remove(line);
+        push_read(line, 0);
+      end
+      wait_quiet();
+      early = model.early_spills;
+      evicted.delete();
+      read_lines.delete();
+      for (int i = 0; i < 32; i++) begin
+        evicted.push_back(fresh_line(64 + i));
+        push_evict(evicted[i], 5'(i), clean_line(), 0);
+        read_lines.push_back(held_in_set(96 + i));
+        pool_remove(read_lines[i]);
+        push_read(read_lines[i], 0);
+      end
+      wait_quiet();
+      first_edge = evict_edge_of[evicted[0]];
+      last_edge = first_edge;
+      for (int i = 0; i < 32; i++) begin
+        first_edge = evict_edge_of[evicted[i]] < first_edge ? evict_edge_of[evicted[i]] : first_edge;
+        first_edge = read_edge_of[read_lines[i]] < first_edge ? read_edge_of[read_lines[i]] : first_edge;
+        last_edge = evict_edge_of[evicted[i]] > last_edge ? evict_edge_of[evicted[i]] : last_edge;
+        last_edge = read_edge_of[read_lines[i]] > last_edge ? read_edge_of[read_lines[i]] : last_edge;
+      end
+      $display("one free way, alternating with reads: 64 requests in %0d cycles, %0d spills from sets with a free way",
+               last_edge - first_edge + 1, model.early_spills - early);
+      if (last_edge - first_edge + 1 > 66)
+        fail($sformatf("32 evictions into sets with one free way and 32 read hits took %0d cycles, limit 66",
+                       last_edge - first_edge + 1));
     endtask
 
     task automatic test_ordering();
@@ -1315,14 +1501,90 @@ module lewis_rvc_tb;
       check_capacity();
       check_registers();
       drain();
+      read_then_fill();
+      check_registers();
+      drain();
+    endtask
+
+    // Lines of a set, oldest eviction first
+    function automatic void lines_by_age(int set, ref addr_t lines [$]);
+      addr_t line;
+      lines.delete();
+      foreach (model.held[held_line])
+        if (set_of(held_line) == set)
+          lines.push_back(held_line);
+      for (int i = 1; i < lines.size(); i++)
+        for (int k = i; k > 0 && model.held[lines[k]].arrival0 < model.held[lines[k - 1]].arrival0; k--) begin
+          line = lines[k];
+          lines[k] = lines[k - 1];
+          lines[k - 1] = line;
+        end
+    endfunction
+
+    // Read hit of A and, one to three cycles later, an eviction into A's full set (R12 of the
+    // review). Every bank is full there, so the fill goes to the banks in turn. When it reaches
+    // A's bank it must take the way that the read freed and spill nothing; A leaves once, on rdrsp.
+    task automatic read_then_fill();
+      addr_t lines [$];
+      addr_t a;
+      addr_t d;
+      longint unsigned t;
+      int gap;
+      int set;
+      int read_index;
+      int writebacks;
+      int quiet_fills;
+      fill(CACHE_WAYS);
+      quiet_fills = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        set = 5 * trial + 2;
+        gap = 1 + trial % 3;
+        lines_by_age(set, lines);
+        a = lines[trial % lines.size()];
+        pool_remove(a);
+        d = fresh_line(set);
+        t = edge_index + 4;
+        deliveries.delete();
+        push_read(a, t);
+        push_evict(d, 5'(trial), clean_line(), t + gap);
+        wait_quiet();
+        if (read_edge_of[a] != t || evict_edge_of[d] != t + gap)
+          fail($sformatf("read of %h and eviction of %h transferred at edges %0d and %0d, wanted %0d and %0d", a, d,
+                         read_edge_of[a], evict_edge_of[d], t, t + gap));
+        read_index = find_delivery(a, t - 1, 1'b0);
+        if (read_index < 0 || deliveries[read_index].hdr[HDR_HIT] !== 1'b1)
+          fail($sformatf("read of %h followed by a fill into its set did not hit", a));
+        if (find_delivery(a, t - 1, 1'b1) >= 0)
+          fail($sformatf("line %h left on wb as well as on rdrsp", a));
+        writebacks = 0;
+        foreach (deliveries[k])
+          if (deliveries[k].wb && deliveries[k].hdr[HDR_KIND] === 1'b0)
+            writebacks++;
+        if (writebacks == 0)
+          quiet_fills++;
+      end
+      $display("read then fill: %0d of 24 fills took the way freed by the read just ahead", quiet_fills);
+      if (quiet_fills == 0)
+        fail("no fill behind a read reached the bank of the line read, so the freed way was never tried");
     endtask
 
     task automatic test_backpressure();
       logic [31:0] status;
       int unsigned accepted;
       longint unsigned hold_start;
+      longint unsigned start;
       start_run();
       fill(4);
+      start = edge_index + 4;
+      for (int round = 0; round < 4; round++)
+        for (int set = 120; set < 126; set++)
+          push_evict(fresh_line(set), 5'(round), clean_line(), start + (FILL_LAG + 1) * round);
+      wait_quiet();
+      foreach (model.held[line])
+        if (set_of(line) >= 120 && set_of(line) < 126)
+          pool_remove(line);
+
+      // Reads may hold all recall entries but two
       read_hit_pct = 100;
       rdrsp_ready_pct = 0;
       accepted = read_transfers;
@@ -1330,12 +1592,14 @@ module lewis_rvc_tb;
       set_traffic(0, 100, 0);
       cycles(400);
       reg_read(REG_STATUS, status);
-      if (status !== 32'(RECALL_ENTRIES))
-        fail($sformatf("STATUS reads %0d with rdrsp held back, expected %0d entries in use", status, RECALL_ENTRIES));
+      if (status !== 32'(RECALL_ENTRIES - 2))
+        fail($sformatf("STATUS reads %0d with rdrsp held back and only reads offered, expected %0d entries in use",
+                       status, RECALL_ENTRIES - 2));
+      if (read_transfers - accepted < RECALL_ENTRIES - 2)
+        fail($sformatf("only %0d reads taken while rdrsp was held back", read_transfers - accepted));
+      held_read_lines();
       while (edge_index < hold_start + 1000)
         cycles(1);
-      if (read_transfers - accepted < RECALL_ENTRIES)
-        fail($sformatf("only %0d reads taken while rdrsp was held back", read_transfers - accepted));
       rdrsp_ready_pct = 50;
       wb_ready_pct = 50;
       snoop_hit_pct = 50;
@@ -1345,6 +1609,87 @@ module lewis_rvc_tb;
       stop_traffic();
       check_registers();
       drain();
+    endtask
+
+    // With rdrsp held back and read lines waiting inside, evictions, their spills and snoops of
+    // other lines must still go through (R15 of the review). A snoop of a waiting read line is
+    // answered, with a miss, only after that line has left on rdrsp.
+    task automatic held_read_lines();
+      addr_t line;
+      addr_t waiting;
+      int set;
+      int waited;
+      int spills_before;
+      int index;
+      int read_index;
+      longint unsigned offered;
+
+      // Evictions, half of them into full sets
+      for (int i = 0; i < 12; i++) begin
+        set = i % 2 == 0 ? 120 + i / 2 : 10 + i;
+        line = fresh_line(set);
+        spills_before = model.spills;
+        offered = edge_index + 1;
+        push_evict(line, 5'(i), clean_line(), 0);
+        waited = 0;
+        while (!evict_edge_of.exists(line)) begin
+          cycles(1);
+          if (++waited > 100) begin
+            fail($sformatf("eviction %0d of %h not taken within 100 cycles while rdrsp was held back (evict_ready %b)",
+                           i, line, evict_ready));
+            finish_run(1'b0);
+          end
+        end
+        if (model.set_count[set] > CACHE_WAYS) begin
+          waited = 0;
+          while (model.spills == spills_before) begin
+            cycles(1);
+            if (++waited > 100) begin
+              fail($sformatf("spill of the eviction of %h into the full set %0d not on wb within 100 cycles while rdrsp was held back",
+                             line, set));
+              finish_run(1'b0);
+            end
+          end
+        end
+      end
+
+      // Snoop of a line that no read holds
+      line = pool_take();
+      push_snoop(line, 0);
+      waited = 0;
+      while (find_delivery(line, offered, 1'b1) < 0) begin
+        cycles(1);
+        if (++waited > 100) begin
+          fail($sformatf("snoop of %h not answered within 100 cycles while rdrsp was held back", line));
+          finish_run(1'b0);
+        end
+      end
+      if (deliveries[find_delivery(line, offered, 1'b1)].hdr[HDR_HIT] !== 1'b1)
+        fail($sformatf("snoop of the held line %h missed", line));
+
+      // Snoop of a read line waiting for rdrsp
+      waiting = model.reads[0].line;
+      push_snoop(waiting, 0);
+      cycles(100);
+      if (find_delivery(waiting, offered, 1'b1) >= 0)
+        fail($sformatf("snoop of %h answered before that line left on rdrsp", waiting));
+      rdrsp_ready_pct = 100;
+      waited = 0;
+      while (find_delivery(waiting, offered, 1'b1) < 0) begin
+        cycles(1);
+        if (++waited > 200) begin
+          fail($sformatf("snoop of %h not answered within 200 cycles of rdrsp_ready rising", waiting));
+          finish_run(1'b0);
+        end
+      end
+      index = find_delivery(waiting, offered, 1'b1);
+      read_index = find_delivery(waiting, 0, 1'b0);
+      if (read_index < 0 || deliveries[read_index].edge_index >= deliveries[index].edge_index)
+        fail($sformatf("snoop of %h answered before its read line left on rdrsp", waiting));
+      if (deliveries[index].hdr[HDR_HIT] !== 1'b0)
+        fail($sformatf("snoop of %h, whose read line had left on rdrsp, hit", waiting));
+      $display("held read lines: 12 evictions, their spills and a snoop went through with rdrsp held back");
+      rdrsp_ready_pct = 0;
     endtask
 
     task automatic test_spills();
@@ -1357,9 +1702,10 @@ module lewis_rvc_tb;
       while (evict_budget != 0)
         cycles(1);
       stop_traffic();
-      $display("spills: %0d writebacks after 768 evictions, eight-way LRU reference %0d", model.spills, lru.spills);
-      if (model.spills != lru.spills)
-        fail("the spill count differs from the eight-way LRU reference");
+      $display("spills: %0d writebacks after 768 evictions, eight-way LRU reference %0d, %0d from sets with a free way behind another fill",
+               model.spills, lru.spills, model.burst_spills);
+      if (model.spills < lru.spills || model.spills > lru.spills + model.burst_spills)
+        fail("the spill count differs from the eight-way LRU reference by more than the spills behind another fill");
 
       // Hot sets with wb held back half the time
       set_spacing = 0;
@@ -1375,6 +1721,7 @@ module lewis_rvc_tb;
       check_registers();
       drain();
     endtask
+
 
     // Long enough that an access performed before the reset is acknowledged while the reset is still on
     localparam int RESET_HOLD = 128;
@@ -1498,7 +1845,10 @@ module lewis_rvc_tb;
           reg_access(trial[0], REG_SCRATCH, written, result, ack_time, abandoned);
           begin
             wait (reg_req === 1'b1);
+            // Fall 0.3 of a period after a clk edge, between the edges of the core domain
             repeat (trial / 2) @(negedge reg_clk);
+            @(posedge clk);
+            #(period_ns * 0.3ns);
             reg_rst_n = 1'b0;
             repeat (5) @(negedge reg_clk);
             reg_rst_n = 1'b1;
@@ -1609,6 +1959,8 @@ module lewis_rvc_tb;
       wait_quiet();
       check_registers();
       read_set(30);
+
+      tag_error_lookups();
 
       // Tag errors: corrected on a lone line, on a full set, in one bank, on a fill's victim
       x = fresh_line(100);
@@ -1764,6 +2116,108 @@ module lewis_rvc_tb;
       check_registers();
     endtask
 
+    // Dirty lines whose stored tag word has one or two bits flipped (R13 of the review). A
+    // corrected tag gives a normal hit with the stored home, state and dirty; an uncorrectable
+    // one gives a plain miss, TAG_UE and a captured tag error. A victim's corrected tag gives
+    // the spill its true address.
+    task automatic tag_error_lookups();
+      int positions [4];
+      addr_t x;
+      addr_t set_lines [$];
+      meta_t meta;
+      int set;
+      int index;
+      int writebacks;
+      bit found;
+      positions = '{5, 37, 40, 44};              // tag bit, dirty bit, Hamming bit, parity bit
+      reg_write(REG_ERR_INFO, 32'h0);
+      model.clear_error();
+      err_bank = -1;
+
+      // Single errors, by read and by snoop
+      foreach (positions[p])
+        for (int kind = 0; kind < 2; kind++) begin
+          set = 108 + 2 * p + kind;
+          meta = 5'h10 | 5'(2 * p + kind);
+          x = fresh_line(set);
+          push_evict(x, meta, clean_line(), 0);
+          wait_quiet();
+          pool_remove(x);
+          tag_fault(1'b1, set, 64'h1 << positions[p], "");
+          deliveries.delete();
+          if (kind == 0)
+            push_read(x, 0);
+          else
+            push_snoop(x, 0);
+          wait_quiet();
+          tag_fault(1'b0, 0, '0, "");
+          model.counter[CNT_TAG_CE] += 1;
+          index = find_delivery(x, 0, kind[0]);
+          if (index < 0 || deliveries[index].hdr[HDR_HIT] !== 1'b1 || deliveries[index].hdr[44:40] !== meta ||
+              deliveries[index].hdr[HDR_UE] !== 1'b0)
+            fail($sformatf("%s of %h with tag bit %0d flipped: header %h, expected a hit with meta %h",
+                           kind == 0 ? "read" : "snoop", x, positions[p], index < 0 ? '0 : deliveries[index].hdr, meta));
+          expect_reg(REG_TAG_CE, 32'(model.counter[CNT_TAG_CE]), '1, "TAG_CE after a lookup through a corrected tag");
+        end
+
+      // Double errors, by read and by snoop
+      for (int kind = 0; kind < 2; kind++) begin
+        set = 116 + kind;
+        x = fresh_line(set);
+        push_evict(x, 5'h1F, clean_line(), 0);
+        wait_quiet();
+        pool_remove(x);
+        tag_fault(1'b1, set, TAG_DOUBLE, "");
+        model.mark_maybe_lost(set);
+        deliveries.delete();
+        if (kind == 0)
+          push_read(x, 0);
+        else
+          push_snoop(x, 0);
+        wait_quiet();
+        tag_fault(1'b0, 0, '0, "");
+        model.counter[CNT_TAG_UE] += 1;
+        model.capture(x, 1'b1);
+        index = find_delivery(x, 0, kind[0]);
+        if (index < 0 || deliveries[index].hdr[HDR_HIT] !== 1'b0 || deliveries[index].hdr[HDR_UE] !== 1'b0)
+          fail($sformatf("%s of %h through an uncorrectable tag: header %h, expected a plain miss",
+                         kind == 0 ? "read" : "snoop", x, index < 0 ? '0 : deliveries[index].hdr));
+        expect_reg(REG_TAG_UE, 32'(model.counter[CNT_TAG_UE]), '1, "TAG_UE after a lookup through an uncorrectable tag");
+        expect_reg(REG_ERR_INFO, {1'b1, 20'h0, 1'b1, 2'b00, x[39:32]}, 32'hFFFF_FCFF, "ERR_INFO after an uncorrectable tag");
+        expect_reg(REG_ERR_LINE, x[31:0], '1, "ERR_LINE after an uncorrectable tag");
+        reg_write(REG_ERR_INFO, 32'h0);
+        model.clear_error();
+      end
+
+      // Single error in the tag address bits of a fill's victim
+      fill_set(118, CACHE_WAYS);
+      set_lines.delete();
+      foreach (model.held[line])
+        if (set_of(line) == 118)
+          set_lines.push_back(line);
+      tag_fault(1'b1, 118, 64'h1, "");
+      deliveries.delete();
+      push_evict(fresh_line(118), 5'h15, clean_line(), 0);
+      wait_quiet();
+      tag_fault(1'b0, 0, '0, "");
+      model.counter[CNT_TAG_CE] += 1;
+      writebacks = 0;
+      foreach (deliveries[k])
+        if (deliveries[k].wb && deliveries[k].hdr[HDR_KIND] === 1'b0) begin
+          writebacks++;
+          found = 0;
+          foreach (set_lines[i])
+            if (set_lines[i] == deliveries[k].hdr[39:0])
+              found = 1;
+          if (!found)
+            fail($sformatf("spill of a victim with a corrected tag carries line %h, which set 118 did not hold",
+                           deliveries[k].hdr[39:0]));
+        end
+      if (writebacks != 1)
+        fail($sformatf("eviction into the full set 118 with a corrected victim tag gave %0d writebacks", writebacks));
+      check_registers();
+    endtask
+
     task automatic test_duplicate();
       addr_t x;
       longint unsigned t;
@@ -1839,6 +2293,7 @@ module lewis_rvc_tb;
       end
       reg_write(REG_STATUS, '1);
       check_registers();
+      bank_turns();
 
       // Traffic that leaves a different count in every counter
       fill_set(1, 10);
@@ -1926,6 +2381,31 @@ module lewis_rvc_tb;
       wait_quiet();
       check_registers();
       drain();
+    endtask
+
+    // Fills into an empty cache, far apart, take the banks in turn from bank 0 after a core
+    // reset, whatever the gaps between them. An uncorrectable line shows its bank in ERR_INFO,
+    // so each of eight such lines is read back alone and its bank checked. The gaps alternate
+    // between even and odd numbers of cycles.
+    task automatic bank_turns();
+      addr_t lines [8];
+      longint unsigned start;
+      start = edge_index + 4;
+      foreach (lines[i]) begin
+        lines[i] = fresh_line(64 + i);
+        push_evict(lines[i], 5'(i), flip(flip(clean_line(), i, 3), i, 11), start + 20 * i + i / 2);
+      end
+      wait_quiet();
+      foreach (lines[i]) begin
+        reg_write(REG_ERR_INFO, 32'h0);
+        model.clear_error();
+        pool_remove(lines[i]);
+        push_read(lines[i], 0);
+        wait_quiet();
+        expect_reg(REG_ERR_INFO, {1'b1, 20'h0, 1'b0, 2'(i % 4), lines[i][39:32]}, '1,
+                   $sformatf("ERR_INFO after the uncorrectable line of fill %0d", i));
+      end
+      clear_counters();
     endtask
 
     task automatic test_random();

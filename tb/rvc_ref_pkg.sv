@@ -345,6 +345,7 @@ package rvc_ref_pkg;
   } request_t;
 
   localparam int FILL_LAG = 16;                 // edges within which a fill may see a set as full early
+  localparam int BURST_LINES = CACHE_WAYS - 2;  // fewest lines in a set whose free ways can all be in one bank
   localparam int LOOKUP_LAG = 64;               // edges after a lookup's response within which its removal may lag
 
   class rvc_model;
@@ -364,9 +365,16 @@ package rvc_ref_pkg;
     addr_t err_line;
     bit err_tag;
 
+    int unsigned burst_credit [SETS];
+    bit evicted_any;
+    longint unsigned last_any_evict;
+    bit held_back_any;
+    longint unsigned last_held_back;            // last edge at which rdrsp or wb was offered and not taken
+
     bit strict_spills;                          // no reads or snoops since reset
     int unsigned spills;
     int unsigned early_spills;                  // spills allowed only by the fill lag
+    int unsigned burst_spills;                  // early spills of a fill that could not follow the last one into its bank
     int unsigned lost;                          // lines that missed after a tag error
     int unsigned ue_held;                       // held lines that will come out with ue 1
 
@@ -384,6 +392,7 @@ package rvc_ref_pkg;
       foreach (set_count[s]) begin
         set_count[s] = 0;
         spill_credit[s] = 0;
+        burst_credit[s] = 0;
         last_evict[s] = 0;
         last_lookup[s] = 0;
         forced_spill[s].delete();
@@ -396,6 +405,11 @@ package rvc_ref_pkg;
       strict_spills = 1;
       spills = 0;
       early_spills = 0;
+      burst_spills = 0;
+      evicted_any = 0;
+      last_any_evict = 0;
+      held_back_any = 0;
+      last_held_back = 0;
       last_cause = 0;
       lost = 0;
       ue_held = 0;
@@ -447,11 +461,29 @@ package rvc_ref_pkg;
       return 0;
     endfunction
 
+    function void note_held_back(longint unsigned edge_index);
+      held_back_any = 1;
+      last_held_back = edge_index;
+    endfunction
+
+    // The banks never take fills in consecutive cycles. When the only free ways of a set are in
+    // the bank that took the fill just before, the block spills from another bank instead of
+    // stalling, so an eviction into a set of six or seven lines may spill while evictions come
+    // close together or an output is held back.
+    function bit burst_possible(int set, longint unsigned edge_index);
+      if (set_count[set] < BURST_LINES || set_count[set] >= CACHE_WAYS)
+        return 0;
+      return (evicted_any && edge_index - last_any_evict <= FILL_LAG) ||
+             (held_back_any && edge_index - last_held_back <= FILL_LAG);
+    endfunction
+
     // REQUESTS
     function void evict(addr_t line, meta_t meta, line_t raw, longint unsigned edge_index);
       held_t entry;
       int set;
+      bit burst;
       set = set_of(line);
+      burst = burst_possible(set, edge_index);
       if (held.exists(line)) begin
         entry = held[line];
         entry.copies = 2;
@@ -474,14 +506,20 @@ package rvc_ref_pkg;
       set_count[set]++;
       counter[CNT_EVICTIONS]++;
       if (set_count[set] > CACHE_WAYS || (evicted_once[set] && edge_index - last_evict[set] <= FILL_LAG) ||
-          (!strict_spills && lookup_recent(set, edge_index)))
+          (!strict_spills && lookup_recent(set, edge_index))) begin
         spill_credit[set]++;
+      end else if (burst) begin
+        spill_credit[set]++;
+        burst_credit[set]++;
+      end
       if (strict_spills && set_count[set] > CACHE_WAYS)
         forced_spill[set].push_back(edge_index);
       else if (spill_credit[set] > forced_spill[set].size())
         spill_order_known[set] = 0;
       last_evict[set] = edge_index;
       evicted_once[set] = 1;
+      last_any_evict = edge_index;
+      evicted_any = 1;
     endfunction
 
     function void read(addr_t line, logic [7:0] id, longint unsigned edge_index);
@@ -700,6 +738,10 @@ package rvc_ref_pkg;
         counter[CNT_WRITEBACKS]++;
         if (set_count[set] <= CACHE_WAYS)
           early_spills++;
+        if (set_count[set] <= CACHE_WAYS && burst_credit[set] > 0) begin
+          burst_spills++;
+          burst_credit[set]--;
+        end
         spill_credit[set]--;
         spills++;
         remove_copy(line, copy);
