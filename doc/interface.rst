@@ -280,6 +280,11 @@ Apart from these two cases, evictions into a cache that has seen no reads or
 snoops give the same spill count as an eight-way set-associative cache with 128
 sets.
 
+Banks that can take a fill are chosen in turn, starting after the bank that
+took the previous fill. After a core reset the first fill goes to bank 0, so
+fills into an empty cache, each to a set with room in every bank, go to banks
+0, 1, 2, 3, 0 and so on. The bank appears only in ``ERR_INFO``.
+
 Reads and snoops
 ----------------
 
