@@ -52,3 +52,10 @@ top-cts-sink-slew,7b6a014+,lewis_rvc,signoff slack electrical clocks routing,,,,
 bank-signoff,a10f1c5,rvc_bank,signoff,40.5,0.0,13.7,,2,19011,2338.2,53.2,whole sign-off run: open on electrical (44 slew pins), routing (2 markers), structure (scan ports) and record; IR 0.81%; 52.4 mW
 own-checks-first,f4a95eb+,lewis_rvc,flat timing SS,40.6,0.0,17.5,,,,,,flat across both levels on top-cts-sink-slew with bank-trunk-name; func and shift; boundary setup +104.0 and hold +160.4; bank flops 42.3 to 59.7 ps ahead of the top flops (bound 62)
 own-checks-first,f4a95eb+,lewis_rvc,flat timing FF,262.5,0.0,6.6,,,,,,as above at FF; boundary hold +74.8; bank flops 15.2 to 33.8 ps ahead of the top flops against a bound of 26: skew check fails; four-state reset check passes on the RTL
+bank-gaps-low-trunk,f4a95eb+,rvc_bank,route,32.95,0.0,,,0,18913,2334.8,52.7,pin gaps 13.82 and 17.65 and 7.00 um under soft blockages; tag column macros 0.096 um apart; SRAM clock trunk below the band; 13 slew violations all on the SRAM clock branch (81 to 123 ps); detailed route 46 s
+bank-gaps-low-trunk,f4a95eb+,rvc_bank,signoff electrical routing slack clocks,36.7,,11.4,,0,18913,2334.8,52.7,slack and routing and clocks pass; electrical: 5 pins over 120 ps at SS (SRAM clock buffer inputs up to 140 ps); taken back
+bank-gaps-clock-mouth,f4a95eb+,rvc_bank,route,35.44,0.0,,,0,18798,2334.2,52.7,SRAM clock buffers at the gap mouths: SRAM clock pins at 123 to 130 ps; sign-off stopped; taken back
+bank-gaps,f4a95eb+,rvc_bank,cts,9.02,0.0,14.79,,,,,,pin gaps 13.82 and 17.65 and 7.00 um under soft blockages; SRAM clock branch as before; 1337 hold buffers
+bank-gaps,f4a95eb+,rvc_bank,global_route,12.8,0.0,,4,,,,,4 gcell edges over the adjusted capacity (318 before) and all with free tracks; 880 hold buffers (BUFx2 and BUFx4) for 227 endpoints inside the 15 ps margin
+bank-gaps,f4a95eb+,rvc_bank,route,26.76,0.0,,,0,18995,2348.0,52.8,detailed route 29 s; 13 clock slew violations on the SRAM branch and its feed (trunk input 92 ps; SRAM buffer inputs 62 to 67 ps); no signal pin over 120 ps; 2217 hold buffers
+bank-gaps,f4a95eb+,rvc_bank,signoff electrical routing slack clocks,42.0,,14.2,,0,18995,2348.0,52.8,electrical and routing clean (their pending rows removed); slack and clocks pass; utilization still over 52%

@@ -50,7 +50,12 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export PIN_LAYERS = M3 M5
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_BACK_GAP = 0.9
-export MACRO_MIN_GAP = 10
+
+# M3 and M5 give about 48 upright tracks per um. The shared gaps face 534
+# and 682 SRAM pins and the east gap 267, so a 7 um east gap leaves each of
+# the three at about 80% of its tracks at the mouth.
+export MACRO_MIN_GAP = 7
+export MACRO_STACK_GAP = 0.096
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -82,22 +82,50 @@ set gaps_after [list [lindex $gaps 0] $back_gap [lindex $gaps 1] $back_gap [lind
 
 # PLACEMENT
 # Columns hang from the core's north edge, each on the manufacturing grid.
-# Macros of one column abut, which the placer would count as an overlap.
+# Every macro's y is a whole number of M4 pitches, which keeps its M4 pins on
+# the M4 tracks. Macros of one column stand MACRO_STACK_GAP apart, because
+# the upper macro's lowest pin lies 48 nm above its edge and a wire to it
+# breaks the 72 nm spacing to the wide M4 obstruction of an abutting macro.
 proc on_grid {value grid} {
   expr {round($value / $grid) * $grid}
 }
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set stack_gap $::env(MACRO_STACK_GAP)
 set x $core_left
-set top [expr {[$core yMax] / double($dbu)}]
+set top [expr {floor([$core yMax] / double($dbu) / $m4_pitch + 1e-6) * $m4_pitch}]
+set column_boxes {}
 foreach column $columns width $column_widths gap $gaps_after {
   set orientation [lindex $column 0]
-  set y $top
+  set y [expr {$top + $stack_gap}]
   foreach inst [lrange $column 1 end] {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {$y - $height}]
+    set y [expr {floor(($y - $stack_gap - $height) / $m4_pitch + 1e-6) * $m4_pitch}]
     place_macro -macro_name [$inst getName] -location [list [on_grid $x $grid] [on_grid $y $grid]] \
       -orientation $orientation -exact -allow_overlap
     $inst setPlacementStatus LOCKED
   }
+  lappend column_boxes [list [on_grid $x $grid] [on_grid $y $grid] [on_grid [expr {$x + $width}] $grid]]
   set x [expr {$x + $width + $gap}]
 }
 puts "Macro gaps: [lmap gap $gaps {format %.2f $gap}] um"
+
+# PIN GAPS
+# Every net of an SRAM pin leaves its gap through the mouth on M3 and M5, and
+# the gaps are sized for those nets alone. Soft blockages keep the global
+# placer's logic out of them. Hold and clock buffers that belong beside the
+# SRAM pins are still legalized into the gap rows.
+set core_right [expr {[$core xMax] / double($dbu)}]
+set pin_gaps [list \
+  [list [lindex $column_boxes 0] [lindex $column_boxes 1]] \
+  [list [lindex $column_boxes 2] [lindex $column_boxes 3]] \
+  [list [lindex $column_boxes 4] [list $core_right 0.0 $core_right]]]
+foreach pair $pin_gaps {
+  lassign $pair west east
+  set x0 [lindex $west 2]
+  set x1 [lindex $east 0]
+  set y0 [expr {max([lindex $west 1], [lindex $east 1])}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [$core yMax]]
+  $blockage setSoft
+  puts [format "Soft blockage over the pin gap from %.3f to %.3f um, above %.3f um" $x0 $x1 $y0]
+}
