@@ -5,7 +5,8 @@ Lewis-RVC protocol models
 The ordering rules of the router, the banks and the recall table are checked in
 two small Murphi models before the router and the recall engine are written.
 ``model/messages.m`` follows the messages between the ports and the units, with
-the eviction queue and the recall table. ``model/pipeline.m`` follows the
+the eviction queue and the recall table, and is checked with two queue
+depths. ``model/pipeline.m`` follows the
 router, the presence filter and the bank pipelines cycle by cycle, with the
 posted fill, and is checked at two sizes. Both are checked with Rumur.
 ``make model`` builds and runs them outside CI (``model/model.mk``, build folder
@@ -13,7 +14,8 @@ posted fill, and is checked at two sizes. Both are checked with Rumur.
 
 Both models use the smallest size at which requests collide: three line
 addresses in one set and two banks of one way, so that every line can be
-displaced by the other two. The rules checked are those of "Lewis-RVC
+displaced by the other two. Lines and banks are scalarsets in the message
+model, so Rumur's symmetry reduction counts each state once up to renaming. The rules checked are those of "Lewis-RVC
 architecture", sections Organization and units and Pipeline, with the decisions
 listed below wherever those sections leave a choice.
 
@@ -33,14 +35,18 @@ The model contains:
   snoops any line,
 * the ``evict``, ``rdreq`` and ``snp`` input registers and the queue of
   accepted, unsent evictions (two entries),
-* the router: snoops first, then reads and evictions in turn, and no snoop or
-  read is sent while an accepted eviction of its line is still queued,
+* the router: snoops first, then reads and evictions in turn, no snoop or read
+  is sent while an accepted eviction of its line is still queued, reads hold
+  at most ``ENTRY_COUNT - 2`` entries (one of three), and a snoop is not sent
+  while a read of its line holds an entry,
 * two banks of one way. A fill may go to either bank, so every placement that
   stale full bits allow is covered, and takes an invalid way before a valid one,
 * the recall table (three entries) in allocation order. Every lookup and fill
   takes an entry when it is sent. Bank responses return in the order sent,
   after any delay,
-* ``rdrsp`` and ``wb`` with ready chosen freely in every state.
+* ``rdrsp`` and ``wb`` with ready chosen freely in every state, except that
+  the local side may at any time, while it holds a line, keep ``rdrsp_ready``
+  low until one of its evictions has been accepted.
 
 An entry moves through these states:
 
@@ -52,7 +58,7 @@ State                   Meaning
 ``READ_WAIT``           read miss behind a line of its address waiting for ``wb``
 ``READ_MISS``           read miss, ready to answer
 ``SNOOP_LINE``          snoop hit, line waits for ``wb``
-``SNOOP_WAIT``          snoop miss behind a read line of its address
+``SNOOP_WAIT``          snoop miss behind a read line (only with the old rule)
 ``SNOOP_MISS``          snoop miss, ready to answer
 ``SPILL_LINE``          capacity spill, line waits for ``wb``
 ======================= ====================================================
@@ -69,8 +75,15 @@ expect stops the check with an error. The model checks:
   snoop answers miss only if its line was not inside the block when the snoop
   transferred or has left since,
 * no lookup hits a bank and matches a recall entry at once,
+* reads never hold more than their share of entries, and a snoop never meets
+  a read line in the table,
 * deadlock: from every reachable state the block can drain (no entry, no queued
-  eviction, no request waiting) when the outputs become ready.
+  eviction, no request waiting, and the local side no longer holding
+  ``rdrsp_ready``), and no state has every rule disabled.
+
+The second run has an eviction queue of one entry. With three lines, a full
+queue, a local side that holds a line for eviction and a line in the table
+can then all occur at once, which the wait of ``rdrsp`` on ``evict`` needs.
 
 Pipeline model
 ==============
@@ -92,14 +105,21 @@ I+6   report applied to the presence and full bits, line in the recall table
 
 The model contains the router's rules for fills (placement by full bits,
 write-through into a bank with a posted fill and a free way, spills only to a
-bank without a posted fill, no fills to one bank in consecutive cycles), its
-count of the slots a posted write has waited and the withheld cycle after four,
-the presence and full bits of each set with the report drop rule, the bank
-ways, the posted fill and its compare, the posted tag and data writes, and the
-recall entries (six, taken when a request is sent and freed when its line has
-left). Six entries still let the router send to one bank in six cycles running,
-which the withheld cycle needs. Lines leave the recall table at any time after
-they reach it.
+bank without a posted fill, no fills to one bank in consecutive cycles, and the
+early spill when the only free ways are in the bank of last cycle's fill), its
+view of each bank's posted fill, which stays posted until the bank gets a cycle
+without a command, the presence and full bits of each set with the report drop
+rule, the bank ways, the posted fill and its compare, the posted tag and data
+writes, the valid bypass from one slot to the next, and the recall entries.
+Lookups are reads or snoops. There are four entries, taken when a request is
+sent and freed when its line has left, and reads may hold two of them
+(``ENTRY_COUNT - 2``). A read of a line is not sent while another read of it
+holds an entry, and a snoop of that line waits as well. Lines leave the recall
+table at any time after they reach it.
+
+The router sends an early spill only in a cycle that no lookup can use. The
+model has no lookup queue and allows it in any cycle, which includes that
+case.
 
 It checks that:
 
@@ -116,38 +136,44 @@ It checks that:
   duplicated,
 * a full bit of 0 leaves a way free in its bank and set, counting valid ways,
   the posted fill and fills before their slot,
-* a posted write waits at most five slots, counting its fill's own slot, and a
-  bank is withheld for one cycle at a time.
+* at most one bank holds a posted fill, and reads hold at most two entries.
+
+The constant ``CLEAR_BYPASS`` set to 0 makes a fill choose its victim from the
+valid bits as read in its slot, without the clears of the command one slot
+ahead. That variant is not part of ``make model``.
 
 Results
 =======
 
 Runs of ``make model`` with four threads:
 
-============== ============================== ============ ============ ========
-Model          Size                           States       Rules fired  Time
-============== ============================== ============ ============ ========
-messages       3 lines, 2 banks x 1 way,      4,490,624    20,143,728   133 s
-               3 entries, 2 queued evictions
-pipeline       3 lines in 1 set, 2 banks x    3,446,267    16,791,020   115 s
-               1 way, 6 entries
-pipeline_sets  3 lines in 2 sets, 1 bank x    667,424      3,317,041    18 s
-               1 way, 6 entries
-============== ============================== ============ ============ ========
+==================== ============================ ========= =========== ======
+Model                Size                         States    Rules fired Time
+==================== ============================ ========= =========== ======
+messages             3 lines, 2 banks x 1 way,    551,742   2,737,446   21 s
+                     3 entries, 2 queued
+                     evictions
+messages_short_queue as above, 1 queued eviction  495,518   2,374,638   19 s
+pipeline             3 lines in 1 set, 2 banks x  2,068,745 5,245,571   48 s
+                     1 way, 4 entries
+pipeline_sets        3 lines in 2 sets, 1 bank x  494,898   1,286,622   9 s
+                     1 way, 4 entries
+==================== ============================ ========= =========== ======
 
-Neither model finds an error against the rules as stated with the decisions
-below. The whole target took 4 min 46 s. The message model spends about 55 s of
-its time on the drain check. The one-set pipeline run has the same state count
-as before the write-through rule, as expected, since in one set a fill never
-meets a posted fill with a free way.
+No run finds an error. The whole target took 1 min 54 s with the builds, on a
+machine shared with other jobs. The log rule stops a run after five minutes
+and fails it.
 
-We also ran the pipeline model once with two ways per bank in one set (full
-bits then differ from presence bits): 18,368,216 states in 804 s on three
-threads with the write-through rule, the same count as without it, and no
-error. Runs with two banks and two sets did not finish, with three lines in 15
-minutes on one thread and with four lines in 20 minutes on three threads. These
-sizes are past the five-minute limit of ``make model``, so they are not part of
-the target.
+The pipeline model had six entries before. With the read and snoop kinds it
+did not finish at six entries (11.3 million states in 320 s, no error up to
+then) or at five (8.5 million in 233 s), so we cut it to four. Four entries
+still cover a command and a fill six cycles later, which is the far end of the
+drop window, but no longer five or six commands in flight at once.
+
+We tried the message model with four lines and the short queue. Its
+exploration ended at about 5.1 million states in 160 s, but the drain check did
+not finish within five minutes, so it is not part of the target and the new
+rules are not shown deadlock-free at that size.
 
 Decisions for the specification
 ===============================
@@ -169,16 +195,13 @@ Router and presence filter
 * A fill goes to a bank whose full bit is 0 in the set, also one with a
   posted fill, which the new fill then writes through (case 9). When every
   full bit is 1 it goes to a bank without a posted fill, and if there is none
-  it waits. It does not spill into a bank that the full bits show to have room
-  elsewhere. A bank that took a fill in the previous cycle takes no fill.
-* The router counts, for each bank with a posted fill, the cycles after the
-  fill in which it sends that bank a lookup. After four such cycles it sends
-  that bank no lookup in the next cycle. A lookup that needs the bank waits for
-  that cycle, while a fill or a lookup whose presence bits exclude the bank may
-  be sent (case 7). A fill to the bank restarts the count.
-* The router considers a posted fill written after the first cycle in which it
-  sends its bank no command, or a new fill. Its slot then directly follows the
-  posted tag write, or is the slot of that write.
+  it waits. A bank that took a fill in the previous cycle takes no fill. If
+  that bank holds every free way of the set, the fill may spill into a full
+  bank without a posted fill, in a cycle that no lookup can use.
+* A posted fill waits for a cycle in which its bank gets no command, however
+  long lookups keep the bank busy. No lookup is held for it. The router
+  considers it written after that cycle, or after a new fill to the bank, and
+  at most one bank holds a posted fill.
 * A snoop or read is compared, in the cycle it would be sent, with every
   accepted eviction not yet sent, including one accepted in that cycle's edge.
   An eviction accepted after the snoop or read but before it is sent is
@@ -215,12 +238,16 @@ Recall table and ports
 * A read that matches a line waiting for ``wb`` answers miss only after that
   line has transferred on ``wb`` (case 2). Until then it holds every later
   read response.
-* A snoop that matches a read line still inside answers miss only after that
-  line has transferred on ``rdrsp`` (case 3). Until then it holds every later
-  writeback and snoop response.
-* Because of the two rules above, ``wb`` can wait for ``rdrsp_ready`` and
-  ``rdrsp`` for ``wb_ready``. The drain check holds only if each ready is
-  eventually 1 without depending on a transfer on the other link.
+* A snoop is not sent while a read of its line holds an entry, in flight or
+  with its response not yet sent on ``rdrsp`` (case 3). It waits at the
+  router, and reads and evictions go ahead of it. It then answers miss.
+* Reads hold at most ``ENTRIES - 2`` entries, so two are always left to
+  evictions and snoops.
+* With the two rules above, ``evict`` and ``wb`` never wait for
+  ``rdrsp_ready``, so a local side may hold ``rdrsp_ready`` low until it has
+  evicted (case 10). ``rdrsp`` can still wait for ``wb_ready``, so the drain
+  check needs ``wb_ready`` to be 1 eventually without a transfer on
+  ``rdrsp``.
 * Under legal input no lookup finds its line both in a bank and in the recall
   table. "The bank hit wins" applies only after an illegal duplicate eviction.
 
@@ -232,8 +259,9 @@ Counterexamples and testbench cases
 ===================================
 
 No counterexample was found against the architecture's rules. We then removed
-ten of the rules that the models rely on, one at a time, and every such change
-failed.
+the rules that the models rely on, one at a time, and every such change
+failed. Cases 1 to 9 were found with the earlier models, and cases 10 and 11
+with the present ones.
 Each trace below is one testbench case in ``lewis_rvc_tb +test=ordering``,
 ``+test=backpressure``, ``+test=streams`` or ``+test=spills``. Cycles are port
 transfer cycles with no other traffic, and D1 is data that differs from the
@@ -252,8 +280,8 @@ home's copy.
 3. Snoop does not wait for a read line (snoop answers miss for a line inside).
    Hold ``rdrsp_ready`` at 0. With A parked, send ``rdreq`` A in cycle 0 and
    ``snp`` A in cycle 2. No ``wb`` response for A may appear until A's read
-   line has transferred on ``rdrsp``, and then it has ``hit`` 0. A spill queued
-   behind it on ``wb`` must wait as well.
+   line has transferred on ``rdrsp``, and then it has ``hit`` 0. The snoop now
+   waits at the router, so a spill sent after it must still leave on ``wb``.
 4. No presence bypass (lookup skips the bank that holds its line). In an empty
    set, evict A and read A in the same cycle, and read A one cycle after the
    eviction. The read must hit. The model's trace is a fill of A followed in
@@ -265,10 +293,11 @@ home's copy.
 6. Drop window ends one cycle early (same failure). As case 5 with the eviction
    of C in cycle 5 after the read of A. The testbench sweeps the distance from
    1 to 6 cycles to cover the whole window.
-7. No withheld cycle (the posted write waits without bound). In a full cache,
-   evict A and then send five or more reads back to back into sets held in A's
-   bank. A must be readable afterwards, and the read stream loses one cycle per
-   such eviction.
+7. Posted write waiting for a free slot. This case checked the withheld cycle,
+   which is gone. A posted write may now wait for any number of lookups, and
+   the model finds no fault with that. The test stays: in a full cache, evict
+   A and then send five or more reads back to back into sets held in A's bank.
+   A must be readable afterwards, and the read stream must lose no cycle.
 8. Snoop priority on any waiting snoop (deadlock). With A held by the local
    side, evict A and send ``snp`` A in the next cycle, then evict B. The snoop
    must not block the eviction. It must answer with A (``hit`` 1) and the
@@ -286,6 +315,34 @@ home's copy.
    lookup and a second fill of the same set to the same bank, which then finds
    no free way. A router that does not set the full bit when it sends a fill
    fails the full-bit check at once.
+10. Reads take every entry, or a snoop waits in the table behind a read line
+    (deadlock with a local cache that holds ``rdrsp_ready`` low until it has
+    evicted). With the snoop waiting in the table, the short-queue run fails in
+    3 s after 180,520 states with every rule disabled. A is parked and B is
+    held by the local side. The eviction of C takes the queue, a read of A
+    hits, a snoop of A waits behind the read line, and a snoop of B answers
+    miss behind that snoop on ``wb``. The table is full, C cannot be sent, and
+    the local side waits to evict B before it takes A on ``rdrsp``. Reads
+    taking every entry need five lines at this size (three reads, a queued
+    eviction and the line held for eviction). That run fails in 24 s after
+    756,735 states with three read misses in the table and the same wait. With
+    two queued evictions and three lines neither old rule can close the loop,
+    and the main run with both old rules finds no error (675,448 states). The
+    old rules are ``READ_LIMIT`` 3 and ``SNOOP_HOLD`` 0 in the message model.
+    The test: hold ``rdrsp_ready``
+    at 0, send more read hits than the table holds, and keep offering
+    evictions, some into full sets. Each must be accepted within 100 cycles
+    and its spill must leave on ``wb``. A snoop of a held read line gets no
+    response until that line has left on ``rdrsp`` and then answers miss, and
+    a snoop of another line is answered while ``rdrsp_ready`` is still 0.
+11. No valid bypass in the bank (a line is read and spilled at once). With
+    ``CLEAR_BYPASS`` at 0 the pipeline run fails in 2 s after 143,641 states.
+    A goes to bank 0 and B to bank 1, a read of A hits bank 0, and a fill of C
+    to bank 0 is sent in the next cycle while every full bit is still 1. The
+    fill's slot still sees A valid and spills it, and A also returns on the
+    read. The test: in a full cache, read A and in the next cycle evict into
+    A's set, over several sets so that the fill meets A's bank. A must appear
+    once, on ``rdrsp``, and never on ``wb``.
 
 The first runs of the pipeline model also failed, because its local side could
 evict a line again while the first fill of it had not reached its slot. That is
@@ -316,3 +373,12 @@ What the models leave out
   arbiter and the throughput runs.
 * Table sizes are far below the design's 13 entries. Stalls on a full table
   only remove behaviour from the models, so they do not hide an ordering fault.
+  They can hide a deadlock that needs more lines than the model has. The rule
+  that reads take every entry shows this, because it fails only with five
+  lines, which is past the five-minute limit with the new rules.
+* The pipeline model's four entries limit it to four commands in flight, and
+  its reads to two.
+* The early spill is allowed in any cycle of the model, not only in cycles
+  without a lookup. The round-robin preference for free banks without a posted
+  fill is not modelled either, so the model allows more placements than the
+  router makes.

@@ -4,11 +4,13 @@ const
   BANK_COUNT: 2;
   WAY_COUNT: 1;
   ENTRY_COUNT: 3;  -- recall table
+  READ_LIMIT: 1;   -- entries that reads may hold, ENTRY_COUNT - 2
   EVICT_DEPTH: 2;  -- accepted, unissued evictions
+  SNOOP_HOLD: 1;   -- 0 lets a snoop wait in the table behind a read line instead of at the router
 
 type
-  line_t: 0..LINE_COUNT-1;
-  bank_t: 0..BANK_COUNT-1;
+  line_t: scalarset(LINE_COUNT);
+  bank_t: scalarset(BANK_COUNT);
   way_t: 0..WAY_COUNT-1;
   entry_count_t: 0..ENTRY_COUNT;
   entry_index_t: 0..ENTRY_COUNT-1;
@@ -68,6 +70,7 @@ var
   read_port: request_t;
   snoop_port: request_t;
   round_robin: pick_t;
+  rdrsp_held: boolean;   -- local side holds rdrsp_ready low until it can evict
 
   -- outside world
   place: array [line_t] of place_t;
@@ -100,6 +103,29 @@ begin
     end;
   end;
   return false;
+end;
+
+function read_holds_entry(l: line_t): boolean;
+begin
+  for i: entry_index_t do
+    if i < used & table[i].command = READ & table[i].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function reads_held(): entry_count_t;
+var
+  count: entry_count_t;
+begin
+  count := 0;
+  for i: entry_index_t do
+    if i < used & table[i].command = READ then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function table_holds(l: line_t): boolean;
@@ -156,12 +182,21 @@ end;
 
 function snoop_eligible(): boolean;
 begin
-  return snoop_port.valid & used < ENTRY_COUNT & !evict_match(snoop_port.line);
+  if !snoop_port.valid | used = ENTRY_COUNT then
+    return false;
+  end;
+  if SNOOP_HOLD = 1 & read_holds_entry(snoop_port.line) then
+    return false;
+  end;
+  return !evict_match(snoop_port.line);
 end;
 
 function read_eligible(): boolean;
 begin
-  return read_port.valid & used < ENTRY_COUNT & !evict_match(read_port.line);
+  if !read_port.valid | used = ENTRY_COUNT | reads_held() >= READ_LIMIT then
+    return false;
+  end;
+  return !evict_match(read_port.line);
 end;
 
 function evict_eligible(): boolean;
@@ -256,6 +291,7 @@ begin
   read_port.valid := false;
   snoop_port.valid := false;
   round_robin := PICK_READ;
+  rdrsp_held := false;
   for l: line_t do
     place[l] := HOME;
     latest[l] := 0;
@@ -292,6 +328,15 @@ ruleset l: line_t do
     snoop_out[l] := true;
     snoop_owed[l] := place[l] = INSIDE;
   end;
+
+  -- The local cache may stop taking read responses until it has room, which
+  -- an eviction of its own makes.
+  rule "local cache holds rdrsp for an eviction"
+    place[l] = LOCAL & !rdrsp_held
+  ==>
+  begin
+    rdrsp_held := true;
+  end;
 end;
 
 ruleset l: line_t; d: data_t do
@@ -304,6 +349,7 @@ ruleset l: line_t; d: data_t do
     evict_count := evict_count + 1;
     latest[l] := d;
     place[l] := INSIDE;
+    rdrsp_held := false;
   end;
 end;
 
@@ -401,6 +447,7 @@ begin
       table[index].data := table[index].response_data;
     case RSP_MISS:
       if read_line_inside(index, l) then
+        assert SNOOP_HOLD = 0 "snoop meets a read line in the table";
         table[index].state := SNOOP_WAIT;
       else
         -- allocation order already puts a matching writeback ahead
@@ -434,7 +481,7 @@ end;
 
 -- OUTPUT PORTS
 rule "rdrsp transfer"
-  oldest_of(READ, READ) < used
+  !rdrsp_held & oldest_of(READ, READ) < used
 ==>
 var
   index: entry_index_t;
@@ -577,5 +624,8 @@ invariant "responses return in issue order"
   end;
 
 -- DEADLOCK
+invariant "reads within their share of entries"
+  reads_held() <= READ_LIMIT;
+
 liveness "block drains"
-  used = 0 & evict_count = 0 & !read_port.valid & !snoop_port.valid;
+  used = 0 & evict_count = 0 & !read_port.valid & !snoop_port.valid & !rdrsp_held;

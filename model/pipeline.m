@@ -4,11 +4,12 @@ const
   SET_COUNT: 1;     -- the last SET_COUNT-1 lines have a set each, the others share set 0
   BANK_COUNT: 2;
   WAY_COUNT: 1;
-  ENTRY_COUNT: 6;   -- recall table
-  WAIT_LIMIT: 4;    -- slots a posted write may wait before the router frees one
+  ENTRY_COUNT: 4;   -- recall table
+  READ_LIMIT: 2;    -- entries that reads may hold, ENTRY_COUNT - 2
   SLOT_AGE: 2;      -- issue to the command's slot in its bank
   REPORT_AGE: 6;    -- issue to the presence report being applied
   PIPE_DEPTH: 6;
+  CLEAR_BYPASS: 1;  -- 0 lets a fill choose its victim without the clears of the slot ahead
 
 type
   line_t: 0..LINE_COUNT-1;
@@ -17,9 +18,7 @@ type
   way_t: 0..WAY_COUNT-1;
   count_t: 0..WAY_COUNT;
   age_t: 1..PIPE_DEPTH;
-  wait_t: 0..WAIT_LIMIT;
-  posted_age_t: 0..WAIT_LIMIT+2;
-  kind_t: enum { IDLE, LOOKUP, FILL };
+  kind_t: enum { IDLE, READ, SNOOP, FILL };
 
   stage_t: record
     kind: kind_t;
@@ -41,7 +40,10 @@ type
     posted: boolean;
     posted_line: line_t;
     posted_way: way_t;
-    posted_age: posted_age_t;
+    cleared: boolean;      -- way cleared by the last slot, without the bypass
+    cleared_set: set_t;
+    cleared_way: way_t;
+    cleared_line: line_t;
     data_read: boolean;    -- data array read due in this cycle
     data_write: boolean;   -- posted data write due in this cycle
   end;
@@ -53,8 +55,8 @@ var
   presence: array [bank_t] of array [set_t] of boolean;
   full: array [bank_t] of array [set_t] of boolean;
   router_posted: array [bank_t] of boolean;
-  router_wait: array [bank_t] of wait_t;
   table_line: array [line_t] of boolean;   -- line back in the top, not yet left
+  table_read: array [line_t] of boolean;   -- that line waits for rdrsp
 
 -- HELPERS
 function line_set(l: line_t): set_t;
@@ -185,47 +187,79 @@ begin
   return count;
 end;
 
-function withheld(b: bank_t): boolean;
+-- a read holds its entry until its line, if any, has left on rdrsp
+function reading(l: line_t): boolean;
 begin
-  return router_posted[b] & router_wait[b] = WAIT_LIMIT;
-end;
-
-function lookup_allowed(l: line_t): boolean;
-begin
-  for b: bank_t do
-    if presence[b][line_set(l)] & withheld(b) then
-      return false;
+  for k: age_t do
+    if pipe[k].kind = READ then
+      if pipe[k].line = l then
+        return true;
+      end;
     end;
   end;
-  return entries_used() < ENTRY_COUNT;
+  return table_line[l] & table_read[l];
+end;
+
+function reads_held(): 0..PIPE_DEPTH + LINE_COUNT;
+var
+  count: 0..PIPE_DEPTH + LINE_COUNT;
+begin
+  count := 0;
+  for k: age_t do
+    if pipe[k].kind = READ then
+      count := count + 1;
+    end;
+  end;
+  for l: line_t do
+    if table_line[l] & table_read[l] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- At most one read of a line is outstanding, and a snoop waits at the router
+-- while a read of its line holds an entry.
+function lookup_allowed(kind: kind_t; l: line_t): boolean;
+begin
+  if entries_used() >= ENTRY_COUNT | reading(l) then
+    return false;
+  end;
+  if kind = READ then
+    return reads_held() < READ_LIMIT;
+  end;
+  return true;
 end;
 
 -- A fill goes to a bank with a free way when the full bits show one, even if
 -- that bank still has a posted fill, since the fill's slot then writes it. A
--- spill waits for a bank without a posted fill. The fill data bus carries the
+-- spill goes to a bank without a posted fill. The fill data bus carries the
 -- second beat in the cycle after a fill, so no bank takes fills back to back.
+-- When the only free ways are in the bank of last cycle's fill, the fill may
+-- spill elsewhere. The router does that only in a cycle that no lookup can
+-- use, which the model does not restrict.
 function fill_allowed(l: line_t; b: bank_t): boolean;
 var
-  room: boolean;
+  open: boolean;
+  last: boolean;
 begin
   if copies(l) != 0 | entries_used() >= ENTRY_COUNT then
     return false;
   end;
-  room := false;
+  open := false;
   for c: bank_t do
-    if !full[c][line_set(l)] then
-      room := true;
-    end;
-  end;
-  if room then
+    last := false;
     if pipe[1].kind = FILL then
-      if pipe[1].target[b] then
-        return false;
+      last := pipe[1].target[c];
+    end;
+    if !full[c][line_set(l)] & !last then
+      open := true;
+      if c = b then
+        return true;
       end;
     end;
-    return !full[b][line_set(l)];
   end;
-  return !router_posted[b];
+  return !open & full[b][line_set(l)] & !router_posted[b];
 end;
 
 -- POSTED WRITE
@@ -243,7 +277,6 @@ begin
   bank[b].posted := false;
   undefine bank[b].posted_line;
   undefine bank[b].posted_way;
-  bank[b].posted_age := 0;
 end;
 
 -- BANK SLOT
@@ -254,10 +287,16 @@ var
   hits: 0..WAY_COUNT + 1;
   busy: boolean;
   through: boolean;
+  stale: boolean;
+  seen_valid: boolean;
 begin
   assert !(bank[b].data_read & bank[b].data_write) "data array accessed twice in one cycle";
   bank[b].data_read := false;
   bank[b].data_write := false;
+
+  -- a clear of the slot ahead, only kept when the bypass is left out
+  stale := bank[b].cleared;
+  bank[b].cleared := false;
 
   busy := false;
   if stage.kind != IDLE then
@@ -266,7 +305,7 @@ begin
 
   if busy then
     s := line_set(stage.line);
-    if stage.kind = LOOKUP then
+    if stage.kind != FILL then
       hits := 0;
       for w: way_t do
         if bank[b].way[s][w].valid then
@@ -274,6 +313,12 @@ begin
             hits := hits + 1;
             bank[b].way[s][w].valid := false;
             undefine bank[b].way[s][w].line;
+            if CLEAR_BYPASS = 0 then
+              bank[b].cleared := true;
+              bank[b].cleared_set := s;
+              bank[b].cleared_way := w;
+              bank[b].cleared_line := stage.line;
+            end;
           end;
         end;
       end;
@@ -283,7 +328,6 @@ begin
           bank[b].posted := false;
           undefine bank[b].posted_line;
           undefine bank[b].posted_way;
-          bank[b].posted_age := 0;
         end;
       end;
       assert hits <= 1 "lookup hits twice in one bank";
@@ -301,11 +345,24 @@ begin
       end;
       victim := bank[b].lru[s];
       for w: way_t do
-        if !bank[b].way[s][WAY_COUNT - 1 - w].valid then
+        seen_valid := bank[b].way[s][WAY_COUNT - 1 - w].valid;
+        if stale then
+          if bank[b].cleared_set = s & bank[b].cleared_way = WAY_COUNT - 1 - w then
+            seen_valid := true;
+          end;
+        end;
+        if !seen_valid then
           victim := WAY_COUNT - 1 - w;
         end;
       end;
-      if bank[b].way[s][victim].valid then
+      seen_valid := bank[b].way[s][victim].valid;
+      if stale & !seen_valid then
+        if bank[b].cleared_set = s & bank[b].cleared_way = victim then
+          seen_valid := true;
+          bank[b].way[s][victim].line := bank[b].cleared_line;
+        end;
+      end;
+      if seen_valid then
         assert !through "write-through fill finds no free way";
         stage.returns := true;
         stage.result := bank[b].way[s][victim].line;
@@ -316,15 +373,16 @@ begin
       bank[b].posted := true;
       bank[b].posted_line := stage.line;
       bank[b].posted_way := victim;
-      bank[b].posted_age := 0;
     end;
     stage.count[b] := valid_count(b, s);
-    if bank[b].posted then
-      bank[b].posted_age := bank[b].posted_age + 1;
-      assert bank[b].posted_age <= WAIT_LIMIT + 1 "posted write starves";
-    end;
   elsif bank[b].posted then
     write_posted(b);
+  end;
+
+  if !bank[b].cleared then
+    undefine bank[b].cleared_set;
+    undefine bank[b].cleared_way;
+    undefine bank[b].cleared_line;
   end;
 end;
 
@@ -339,7 +397,7 @@ begin
   -- router decision on the state at the start of the cycle
   undefine issue;
   issue.kind := kind;
-  if kind = LOOKUP then
+  if kind = READ | kind = SNOOP then
     issue.line := l;
     for b: bank_t do
       issue.target[b] := presence[b][line_set(l)];
@@ -355,7 +413,7 @@ begin
 
   -- bank slots
   slot := pipe[SLOT_AGE];
-  if slot.kind = LOOKUP then
+  if slot.kind = READ | slot.kind = SNOOP then
     for b: bank_t do
       if !slot.target[b] then
         assert !in_bank(b, slot.line) "lookup skips a bank that holds its line";
@@ -381,22 +439,17 @@ begin
     end;
     if report.returns then
       table_line[report.result] := true;
+      table_read[report.result] := report.kind = READ;
     end;
   end;
 
-  -- router bookkeeping; a fill restarts its bank's wait count
+  -- posted fills as the router sees them: a fill stays posted until its bank
+  -- gets no command, and a fill to the bank posts the new one
   for b: bank_t do
     if kind = FILL & fill_bank = b then
       router_posted[b] := true;
-      router_wait[b] := 0;
-    elsif router_posted[b] then
-      if kind != IDLE & issue.target[b] then
-        assert router_wait[b] < WAIT_LIMIT "command sent to a withheld bank";
-        router_wait[b] := router_wait[b] + 1;
-      else
-        router_posted[b] := false;
-        router_wait[b] := 0;
-      end;
+    elsif router_posted[b] & (kind = IDLE | !issue.target[b]) then
+      router_posted[b] := false;
     end;
   end;
   if kind = FILL then
@@ -407,6 +460,7 @@ begin
   -- lines leaving the block
   if leave < LINE_COUNT then
     table_line[leave] := false;
+    undefine table_read[leave];
   end;
 
   -- advance
@@ -436,14 +490,14 @@ begin
       full[b][s] := false;
     end;
     bank[b].posted := false;
-    bank[b].posted_age := 0;
+    bank[b].cleared := false;
     bank[b].data_read := false;
     bank[b].data_write := false;
     router_posted[b] := false;
-    router_wait[b] := 0;
   end;
   for l: line_t do
     table_line[l] := false;
+    undefine table_read[l];
   end;
 end;
 
@@ -457,11 +511,18 @@ ruleset leave: 0..LINE_COUNT do
   end;
 
   ruleset l: line_t do
-    rule "lookup"
-      (leave = LINE_COUNT | table_line[leave]) & lookup_allowed(l)
+    rule "read"
+      (leave = LINE_COUNT | table_line[leave]) & lookup_allowed(READ, l)
     ==>
     begin
-      cycle(LOOKUP, l, 0, leave);
+      cycle(READ, l, 0, leave);
+    end;
+
+    rule "snoop"
+      (leave = LINE_COUNT | table_line[leave]) & lookup_allowed(SNOOP, l)
+    ==>
+    begin
+      cycle(SNOOP, l, 0, leave);
     end;
 
     ruleset b: bank_t do
@@ -499,3 +560,13 @@ invariant "full bit 0 only where a way is free"
       !full[b][s] -> occupied(b, s) < WAY_COUNT
     end
   end;
+
+invariant "posted fills in at most one bank"
+  forall b: bank_t do
+    forall c: bank_t do
+      (b != c & router_posted[b]) -> !router_posted[c]
+    end
+  end;
+
+invariant "reads within their share of entries"
+  reads_held() <= READ_LIMIT;
