@@ -7,9 +7,9 @@ check:
 	scripts/check.sh $(CHECK_STEPS)
 
 # The function group of sign-off: lock, the design's sources, every bench
-# run, and the mutants.
+# run, the mutants and, since the RTL freeze, coverage.
 function-bank:
-	signoff run signoff/rvc_bank.toml --only lock,design,bench,mutants --out build/check/signoff/rvc_bank
+	signoff run signoff/rvc_bank.toml --only lock,design,bench,mutants,coverage --out build/check/signoff/rvc_bank
 
 function-top:
-	signoff run signoff/lewis_rvc.toml --only lock,design,bench,mutants --out build/check/signoff/lewis_rvc
+	signoff run signoff/lewis_rvc.toml --only lock,design,bench,mutants,coverage --out build/check/signoff/lewis_rvc

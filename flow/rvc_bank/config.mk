@@ -41,8 +41,9 @@ export FLOORPLAN_UTILIZATION = 52
 # the bank's cells came to 23% over the synthesized estimate and filled
 # 53.1% of its free core. Routed with 30%, they came to about 38% over it
 # (52.8% of the free core), most of the rest being hold buffers at the SRAM
-# inputs, so the allowance is 34%.
-export FLOORPLAN_GROWTH = 34
+# inputs. With 34% and the scan chains stitched they filled 52.3%, so the
+# allowance is 38%.
+export FLOORPLAN_GROWTH = 38
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0.54 1.08 0.54 0.54
 -include $(WORK_HOME)/outline.mk
