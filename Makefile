@@ -4,6 +4,7 @@ NUM_CORES := 8
 export NUM_CORES
 
 include tools/flow.mk
+include tools/top_cts.mk
 -include tools/sim.mk
 -include model/model.mk
 include scripts/check.mk
@@ -107,7 +108,7 @@ route-top: $(TOP_WORK)/route.stamp
 final-top: $(TOP_WORK)/final.stamp
 
 $(TOP_WORK)/cts.stamp: $(TOP_WORK)/route_global.stamp FORCE
-	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(BANK_VIEWS)/rvc_bank_slow.lib $(BANK_VIEWS)/rvc_bank_fast.lib $(TOP_LEVEL) $(FLOW_INPUTS),do-cts-top)
+	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(BANK_VIEWS)/rvc_bank_slow.lib $(BANK_VIEWS)/rvc_bank_fast.lib $(TOP_LEVEL) $(FLOW_INPUTS) tools/top_cts.mk,do-cts-top)
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
 	$(call stage,$@,$(TOP_RESULTS)/4_cts.def $(TOP_LEVEL) $(FLOW_INPUTS),do-grt-top)
@@ -207,9 +208,15 @@ do-final-top:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final/lewis_rvc.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final/lewis_rvc.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final/lewis_rvc.v
-	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/report_clocks.tcl,report_clocks_final,CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef)
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_routed,EXTRACT_DEF=$(TOP_WORK)/final/lewis_rvc.def EXTRACT_SPEF=$(TOP_EXTRACTED_SPEF))
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/lewis_rvc/report_electrical.tcl,report_electrical,EXTRACT_SPEF=$(TOP_EXTRACTED_SPEF))
+	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/report_clocks.tcl,report_clocks_final,CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SPEF=$(TOP_EXTRACTED_SPEF))
 	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,routed_picture,PICTURE_DEF=$(TOP_WORK)/final/lewis_rvc.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_routed)
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_routed.png)
+
+# The routed top is extracted again as sign-off extracts it, and its slew
+# and the clock report are read from that extraction.
+TOP_EXTRACTED_SPEF = $(TOP_RESULTS)/6_final_extracted.spef
 
 # The congestion picture shows the spine and the banks' pin edges beside it,
 # with every overflowing gcell of the global route marked.

@@ -59,3 +59,10 @@ bank-gaps,f4a95eb+,rvc_bank,cts,9.02,0.0,14.79,,,,,,pin gaps 13.82 and 17.65 and
 bank-gaps,f4a95eb+,rvc_bank,global_route,12.8,0.0,,4,,,,,4 gcell edges over the adjusted capacity (318 before) and all with free tracks; 880 hold buffers (BUFx2 and BUFx4) for 227 endpoints inside the 15 ps margin
 bank-gaps,f4a95eb+,rvc_bank,route,26.76,0.0,,,0,18995,2348.0,52.8,detailed route 29 s; 13 clock slew violations on the SRAM branch and its feed (trunk input 92 ps; SRAM buffer inputs 62 to 67 ps); no signal pin over 120 ps; 2217 hold buffers
 bank-gaps,f4a95eb+,rvc_bank,signoff electrical routing slack clocks,42.0,,14.2,,0,18995,2348.0,52.8,electrical and routing clean (their pending rows removed); slack and clocks pass; utilization still over 52%
+top-slew-extraction,f4a95eb+,lewis_rvc,route,,,,,,55252,,51.2,layout of top-cts-sink-slew; sign-off's parasitics in the router's timer give sign-off's 1039 signal pins over 120 ps exactly (flow extraction 142); sign-off's extraction puts each straight piece's coupling at its far end; 1036 of the nets cross a bank on M7; 1975 clock pins over 60 ps
+top-cts-leaf-32,f4a95eb+,lewis_rvc,cts,9.9,0.0,15.1,,,,,,leaves of 32 registers; a trunk for each register-file row; 1004 clock pins over 60 ps on estimates; top flops skew 48 ps slow; 1622 hold cells
+top-cts-leaf-32,f4a95eb+,lewis_rvc,global_route,66.4,0.0,20.2,53,,,,51.5,after repair 53 gcell edges over the adjusted capacity and none over the real one; 6102 hold cells; not routed
+top-cts-skew-bound,f4a95eb+,lewis_rvc,cts,19.8,0.0,15.0,,,,,,leaves of 32 and skew bound 20 ps; 107 clock pins over 60 ps on estimates (worst 92 ps on a net across a bank); top flops 652 to 673 ps (skew 21 ps) slow; 2093 hold cells
+top-cts-skew-bound,f4a95eb+,lewis_rvc,global_route,44.8,0.0,15.9,116,,,,52.1,after repair 116 gcell edges over the adjusted capacity and none over the real one; 7262 hold cells
+top-cts-skew-bound,f4a95eb+,lewis_rvc,route,42.0,0.0,18.6,,0,55447,7742.8,51.6,extracted as sign-off extracts; 76 clock pins over 60 ps (worst 117 ps at clkbuf_leaf_0_clk/A across u_bank2; the router wrote the crossing nets' double-width rule at least width) and 1042 signal pins over 120 ps; register-file pins 44 to 45 ps; top flops skew 26 ps slow; SLVT 1.7%
+top-cts-skew-bound,f4a95eb+,lewis_rvc,signoff electrical,,,,,0,55447,7742.8,51.6,electrical fails with 1041 pins over 120 ps at SS (worst load_slew20723/A 205 ps) and 792 at FF; clocks not run on this layout

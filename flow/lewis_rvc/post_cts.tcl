@@ -1,0 +1,155 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# REGISTER FILE BRANCHES
+# The register files' clock pins hang on one branch for each row of files,
+# where a single trunk buffer for both rows drove 18 buffers across the
+# spine and left 114 ps at their inputs. Each row's trunk is fed one level
+# above the leaf nearest to the row, never behind a clock gate, and drives a
+# buffer beside each pin. The cells are fixed, since leaves of 32 registers
+# are as small as BUFx2, which left 198 ps at the files' pins, and repair
+# must not size them down either.
+proc feeds_ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  if {[lsearch -exact $leaves [$driver getInst]] < 0 && [feeds_ungated [$clock_pin getNet]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+
+set rows [dict create]
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name
+  set macro [$block findInst $inst_name]
+  dict lappend rows [[$macro getBBox] yMin] [$macro findITerm $pin_name]
+}
+
+set trunk_master [[ord::get_db] findMaster $::env(SRAM_TRUNK_CELL)]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_BUFFER_CELL)]
+set index 0
+set row_index 0
+dict for {row_bottom pins} $rows {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
+
+  set leaf ""
+  set best 1e18
+  foreach inst $leaves {
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set leaf $inst
+    }
+  }
+  set feed [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+  set feed [$feed getNet]
+
+  # A netlist reader refuses a cell and a wire of one name.
+  set trunk [odb::dbInst_create $block $trunk_master sram_clock_trunk_$row_index]
+  set trunk_net [odb::dbNet_create $block sram_clock_branch_$row_index]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $feed
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation $centre_x $centre_y
+  $trunk setPlacementStatus PLACED
+  set_dont_touch [get_cells [$trunk getName]]
+  puts "sram_clock_trunk_$row_index drives [llength $pins] pins and is fed from [$feed getName]"
+
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set macro [$pin getInst]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # Beside the pin edge, clear of the halo; legalization finds the row.
+    set box [$macro getBBox]
+    set gap [expr {2 * $dbu}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set buffer_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+    } else {
+      set buffer_x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr index
+  }
+  incr row_index
+}
+global_connect
+unset ::detached_clock_pins
+
+# CLOCK NETS ACROSS A BANK
+# No cell can stand on a bank, so a clock net that crosses one runs about
+# 150 um of M7 without a buffer, and sign-off's extraction puts the piece's
+# coupling at its far end. The router keeps no wider M7 than the least, so
+# these nets get six times the spacing, which leaves them about a third of
+# their coupling at minimum spacing.
+create_ndr -name clock_crossing -spacing {M7 *6}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rvc_bank"} {
+    set box [$inst getBBox]
+    lappend banks [list [$box yMin] [$box yMax]]
+  }
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set heights {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend heights $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend heights $y
+  }
+  if {[llength $heights] < 2} continue
+  set low [tcl::mathfunc::min {*}$heights]
+  set high [tcl::mathfunc::max {*}$heights]
+  foreach bank $banks {
+    lassign $bank bottom top
+    if {$low < $bottom && $high > $top} {
+      assign_ndr -ndr clock_crossing -net [$net getName]
+      incr crossing
+      break
+    }
+  }
+}
+puts "$crossing clock nets cross a bank"
+
+source [file dirname [info script]]/../scripts/post_cts.tcl
