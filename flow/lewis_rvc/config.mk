@@ -46,8 +46,10 @@ export FLOORPLAN_UTILIZATION = 50
 # estimate: port buffers, and repeaters that timing-driven placement puts on
 # the far banks' buses and the long spine nets. The clock tree and hold
 # buffers are expected to add about 6% more. With 15% the spine ran out of
-# room, and its logic spilled into the channels.
-export FLOORPLAN_GROWTH = 56
+# room, and its logic spilled into the channels. Routed with 56% and the
+# chains stitched, the 13-entry top filled 52.3% of the core that the banks
+# leave, so the allowance is 63%.
+export FLOORPLAN_GROWTH = 63
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0 0.54 0 0.54
 export FLOORPLAN_SOUTH_STRIP = 6
