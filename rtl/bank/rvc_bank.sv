@@ -403,25 +403,36 @@ module rvc_bank
     .pres_count         (pres_count)
   );
 
+`ifndef SYNTHESIS
   // ASSERTIONS
-  // Checked only once the bank's reset has been released, because the reset
-  // pipeline in the top holds no known value before its first edges.
+  // Checked only after the bank has seen its reset and while it is out of
+  // it. In a netlist simulation of the top, the reset pipeline can start at 1
+  // while the bank's own state is still arbitrary.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_access
     tag_single_access: assert property (@(posedge clk)
-      disable iff (rst_n !== 1'b1 || $isunknown({tag_read[w], tag_write[w]}))
+      disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({tag_read[w], tag_write[w]}))
       !(tag_read[w] && tag_write[w]));
   end
 
   data_single_access: assert property (@(posedge clk)
-    disable iff (rst_n !== 1'b1 || $isunknown({data_read, posted_data_write}))
+    disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({data_read, posted_data_write}))
     !(data_read && posted_data_write));
 
   fill_after_fill: assert property (@(posedge clk)
-    disable iff (rst_n !== 1'b1 || $isunknown({slot_valid, slot_fill, compare_valid, compare_fill}))
+    disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({slot_valid, slot_fill, compare_valid, compare_fill}))
     !(slot_valid && slot_fill && compare_valid && compare_fill));
 
   fill_while_posted: assert property (@(posedge clk)
-    disable iff (rst_n !== 1'b1 || $isunknown({compare_valid, replaced, compare_ways_valid}))
+    disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({compare_valid, replaced, compare_ways_valid}))
     !(compare_valid && replaced && compare_ways_valid == '1));
+`endif
 
 endmodule
