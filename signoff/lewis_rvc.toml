@@ -38,9 +38,56 @@ model = ["tb/rvc_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# ALLOWED
+[[allow]]
+what = "unread_input"
+names = ["evict_hdr[45]", "evict_hdr[46]", "evict_hdr[47]", "evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "rdreq_hdr[40]", "rdreq_hdr[41]", "rdreq_hdr[42]", "rdreq_hdr[43]", "rdreq_hdr[44]", "rdreq_hdr[45]", "rdreq_hdr[46]", "rdreq_hdr[47]", "rdreq_hdr[56]", "rdreq_hdr[57]", "rdreq_hdr[58]", "rdreq_hdr[59]", "rdreq_hdr[60]", "rdreq_hdr[61]", "rdreq_hdr[62]", "rdreq_hdr[63]", "snp_hdr[40]", "snp_hdr[41]", "snp_hdr[42]", "snp_hdr[43]", "snp_hdr[44]", "snp_hdr[45]", "snp_hdr[46]", "snp_hdr[47]", "snp_hdr[56]", "snp_hdr[57]", "snp_hdr[58]", "snp_hdr[59]", "snp_hdr[60]", "snp_hdr[61]", "snp_hdr[62]", "snp_hdr[63]", "reg_addr[0]", "reg_addr[1]"]
+reason = "an eviction header carries only line, home, state and dirty, a read or snoop header only line and identifier, and register addresses are word aligned, so the other bits are ignored as the header format says"
+
+[[allow]]
+what = "constant_output"
+names = ["rdrsp_hdr[45]", "rdrsp_hdr[46]", "rdrsp_hdr[47]", "rdrsp_hdr[58]", "rdrsp_hdr[59]", "rdrsp_hdr[60]", "rdrsp_hdr[61]", "rdrsp_hdr[62]", "rdrsp_hdr[63]", "wb_hdr[45]", "wb_hdr[46]", "wb_hdr[47]", "wb_hdr[59]", "wb_hdr[60]", "wb_hdr[61]", "wb_hdr[62]", "wb_hdr[63]"]
+reason = "the header format fixes the spare bits at zero, and a read response never carries the kind bit"
+
+# CROSSINGS
+# The register port crosses by a four-phase request and acknowledge, each
+# into a two-flop synchronizer, with address, write data and read data held
+# stable while a request is outstanding. Both resets enter through reset
+# synchronizers; only the functional mode is searched.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge", "u_register_port.request"]
+reason = "request and acknowledge of the four-phase register port handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_cross_reset.rst_n", "u_cross_reset.stage", "u_port_reset.rst_n", "u_port_reset.stage"]
+modes = ["func"]
+reason = "the register-port reset enters through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.rst_n", "u_core_reset.stage", "u_port_core_reset.rst_n", "u_port_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset enters through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_address", "u_register_port.hold_wdata", "u_register_port.hold_write"]
+reason = "held stable from before the request rises until the acknowledge has been seen, and used in the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.rdata_hold"]
+reason = "read data held stable in the core from before the acknowledge rises until the request falls, and taken on reg_clk only after the synchronized acknowledge"
+
 # SCAN
+# The top's chains run through the banks' chains, so the banks' scan inputs
+# are rewired too.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
