@@ -611,7 +611,10 @@ after ``rst_n`` rises transfers when its ready rises and is served normally.
 The register port stops forwarding new accesses to the core from the third
 rising edge of ``reg_clk`` after ``rst_n`` falls, and forwards them again from
 the fifth (at most the sixth) edge at which ``rst_n`` is sampled at 1. An
-access that was forwarded before that third edge waits in the core domain.
+access that was forwarded before that third edge waits in the core domain. An
+access whose ``reg_req`` is first sampled at 1 after that third edge and before
+the release is held back, so its ``reg_ack`` rises no earlier than the sixth
+edge at which ``rst_n`` is sampled at 1.
 
 During a core reset the register port keeps running:
 

@@ -880,16 +880,20 @@ and run records are kept in runs/.
      - ``rdrsp_ready`` low for 1,000 cycles in a read-hit stream, then random,
        ``wb_ready`` random, delivery exactly once
    * - ``lewis_rvc_tb +test=spills``
-     - spill count from an empty cache against an eight-way LRU reference
+     - spill count from an empty cache against an eight-way LRU reference,
+       and no spill after a core reset when fills find the bank at the head
+       of the turn order holding two lines of their set
    * - ``lewis_rvc_tb +test=reset_core``
      - ``rst_n`` alone in mid-traffic and across register accesses, a request
-       in the first cycle after release
+       in the first cycle after release, register accesses raised during the
+       reset and not acknowledged before the port forwards again
    * - ``lewis_rvc_tb +test=reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, an access in the first ``reg_clk``
        cycle after release
    * - ``lewis_rvc_tb +test=ecc``
      - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
-       in the counters
+       in the counters, every uncorrectable syndrome with odd parity, and lone
+       single errors in the top data bits and check byte of every word
    * - ``lewis_rvc_tb +test=duplicate``
      - eviction of a line already held
    * - ``lewis_rvc_tb +test=registers``
@@ -918,6 +922,64 @@ utilization, SLVT share and hold-buffer share of each level. The macros are
 simulated with the project's own models, because the installed ones either OR a
 write into the old word, have other ports than their LEF and Liberty views, or
 are missing.
+
+Mutants
+-------
+
+The sign-off mutant run on this RTL left eight survivors. We added tests for
+four of them, and each new check was seen to fail on its mutant with
+``+signoff_mutant=N`` in the sign-off's bench build and to pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Test that kills it
+   * - 4, ``syndrome[6]`` stuck at 0 in the compare for data bit 37 of
+       word 2 in ``u_bank3``
+     - ``ecc``: every uncorrectable syndrome with ``p`` = 1 is made in the
+       check byte alone. The mutant matches syndrome 108 and flips data bit
+       37 of a word that must come back as stored.
+   * - 14, ``u_port_core_retime`` output stuck at 1
+     - ``reset_core``: the register side never sees the core reset, so an
+       access raised during the reset is forwarded at once and acknowledged
+       three or four ``reg_clk`` edges after the release. The interface
+       holds it back until the fifth edge, so ``reg_ack`` must not rise
+       before the sixth.
+   * - 31, the limit 71 of ``correctable`` read as 69 in word 6 of
+       ``u_bank2``
+     - ``ecc``: lines with one single error each, in data bits 56 to 63 or
+       the check byte of one word. Errors in data bits 62 and 63 are still
+       corrected but no longer counted in ``LINE_CE``.
+   * - 101, the report update of ``full`` for bank 0, set 38 enabled in
+       every cycle but its own
+     - ``spills``: a fill no longer sets the bit, so bank 0 takes a third
+       line of set 38 and spills while other banks have room. The bench
+       follows the placement rule to send fills to a set whose bank at the
+       head of the turn order holds two lines, 382 times over all sets.
+
+The other four cannot be seen at the ports by our reasoning below. The
+sign-off's proof did not decide them within its time, so they stay survivors
+and are not counted as proved.
+
+* Mutant 9 (``count[0]`` stuck at 0 in ``count == 2'd2`` of the eviction
+  buffer) changes nothing, because a push needs ``in_ready`` and a pop needs
+  ``head_valid``, so ``count`` only takes 0, 1 and 2, and for those values
+  the compare depends on ``count[1]`` alone.
+* Mutant 95 (``!rst_n`` stuck at 1 in ``line_enable`` of ``u_bank0``) only
+  clocks the line registers in every cycle. They load the line on a hit and
+  0 otherwise, and the unmutated enable also writes 0 in the cycle after a
+  hit and during reset, so they hold the same values and only the clock
+  gate's activity changes.
+* Mutants 98 (``fill_here`` of bank 0, set 106 inverted) and 105 (reports
+  never applied to ``present`` of bank 0, set 69 after reset) leave a
+  presence bit at 1 for a bank that holds no line of the set. That bank gets
+  an extra lookup and answers miss. It reads no valid tag, so no tag error
+  is counted. The extra command can keep the bank's posted fill waiting,
+  which the bank handles without a limit, and the router's posted bank is
+  always the bank that took the last fill, which is already last in the turn
+  order, so placement and spills do not change either.
 
 Flat timing, skew and reset
 ---------------------------

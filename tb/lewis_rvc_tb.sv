@@ -179,6 +179,9 @@ module lewis_rvc_tb;
   logic [31:0] reg_rdata_before = '0;
   bit reg_checking = 1'b0;
   logic [31:0] scratch_value = '0;
+  int unsigned core_low_reg_edges = 0;          // reg_clk edges since rst_n was last sampled at 1
+  int unsigned core_high_reg_edges = 0;         // reg_clk edges since rst_n was last sampled at 0
+  bit reg_raised_in_reset = 1'b0;               // the open access was raised after forwarding stopped
   int err_bank = -1;                            // bank expected in ERR_INFO, -1 when unknown
 
   // REPORTING
@@ -727,8 +730,21 @@ module lewis_rvc_tb;
   endfunction
 
   // REGISTER PORT MONITOR
+  always @(posedge reg_clk) begin
+    if (rst_n === 1'b1) begin
+      core_high_reg_edges++;
+      core_low_reg_edges = 0;
+    end else begin
+      core_low_reg_edges++;
+      core_high_reg_edges = 0;
+    end
+  end
+
   always @(negedge reg_clk) begin
     if (reg_checking && !finished) begin
+      if (reg_raised_in_reset && reg_ack === 1'b1 && core_high_reg_edges <= 5)
+        fail($sformatf("reg_ack rose %0d reg_clk edges after the core reset for an access that the port held back",
+                       core_high_reg_edges));
       if (!reg_rst_n && !reg_reset_before && reg_ack !== 1'b0)
         fail("reg_ack is not 0 during the register port reset");
       if ($isunknown(reg_ack))
@@ -1046,6 +1062,16 @@ module lewis_rvc_tb;
     // p = 1 with syndrome 79, which is no code of a data bit
     function automatic line_t bad_syndrome(line_t raw, int word);
       return flip(flip(flip(raw, word, 70), word, 4), word, 2);
+    endfunction
+
+    // Check bits flipped to give the syndrome, and c[7] as well when needed for p = 1
+    function automatic line_t odd_syndrome(line_t raw, int word, int syndrome);
+      for (int i = 0; i < 7; i++)
+        if (syndrome[i])
+          raw = flip(raw, word, 64 + i);
+      if ($countones(7'(syndrome)) % 2 == 0)
+        raw = flip(raw, word, 71);
+      return raw;
     endfunction
 
     // TESTS
@@ -1720,6 +1746,72 @@ module lewis_rvc_tb;
                model.spills, lru.spills, model.early_spills);
       check_registers();
       drain();
+      full_bank_turns();
+    endtask
+
+    // After a core reset, fills are offered so that the bank at the head of the turn order
+    // often holds two lines of the fill's set already, while the set has room elsewhere. The
+    // bench follows the placement rule of the interface to find such fills. The evictions are
+    // far enough apart that no spill is allowed before a set holds eight lines.
+    task automatic full_bank_turns();
+      int lines_in [SETS][4];
+      bit tested [SETS][4];
+      int next;
+      int chosen;
+      int set;
+      int held;
+      int fewest;
+      int tests;
+      longint unsigned start;
+      core_reset_for(30);
+      cycles(30);
+      foreach (lines_in[s, b]) begin
+        lines_in[s][b] = 0;
+        tested[s][b] = 1'b0;
+      end
+      next = 0;
+      tests = 0;
+      start = edge_index + 4;
+      for (int n = 0; n < SETS * CACHE_WAYS; n++) begin
+        set = -1;
+        for (int s = 0; s < SETS && set < 0; s++) begin
+          held = lines_in[s][0] + lines_in[s][1] + lines_in[s][2] + lines_in[s][3];
+          if (!tested[s][next] && lines_in[s][next] == 2 && held < CACHE_WAYS)
+            set = s;
+        end
+        if (set >= 0) begin
+          tested[set][next] = 1'b1;
+          tests++;
+        end
+        // Otherwise the emptiest set with one line in that bank, then the emptiest with none
+        for (int count = 1; count >= 0 && set < 0; count--) begin
+          fewest = CACHE_WAYS;
+          for (int s = 0; s < SETS; s++) begin
+            held = lines_in[s][0] + lines_in[s][1] + lines_in[s][2] + lines_in[s][3];
+            if (lines_in[s][next] == count && held < fewest) begin
+              set = s;
+              fewest = held;
+            end
+          end
+        end
+        if (set < 0)
+          break;
+
+        // Placement
+        chosen = next;
+        for (int k = 3; k >= 0; k--)
+          if (lines_in[set][(next + k) % 4] < 2)
+            chosen = (next + k) % 4;
+        lines_in[set][chosen]++;
+        next = (chosen + 1) % 4;
+        push_evict(fresh_line(set), 5'(n), clean_line(), start + (FILL_LAG + 1) * n);
+      end
+      wait_quiet();
+      $display("spills: %0d writebacks after %0d fills into a bank that the bench counts as full", model.spills, tests);
+      if (model.spills != 0)
+        fail($sformatf("%0d spills while every set had room and no eviction came close to another", model.spills));
+      check_registers();
+      drain();
     endtask
 
 
@@ -1792,6 +1884,26 @@ module lewis_rvc_tb;
           join
         end
         fill_set(int'(rng.below(SETS)), 4);
+      end
+
+      // Accesses raised while the port holds new accesses back for the core reset
+      for (int trial = 0; trial < 4; trial++) begin
+        written = rng.next()[31:0] | 32'h1;
+        fork
+          core_reset_for(RESET_HOLD);
+          begin
+            wait (core_reset == 1'b1);
+            wait (core_low_reg_edges >= 3 + trial);
+            reg_raised_in_reset = 1'b1;
+            reg_access(trial[0], REG_SCRATCH, written, result, ack_time, abandoned);
+            reg_raised_in_reset = 1'b0;
+          end
+        join
+        if (!trial[0] && result !== 32'h0)
+          fail($sformatf("read held back by the core reset returned %h, expected the reset value 0", result));
+        if (trial[0])
+          scratch_value = written;
+        expect_reg(REG_SCRATCH, scratch_value, '1, "SCRATCH after an access held back by the core reset");
       end
 
       // Counters hold only what came after a reset in mid-traffic
@@ -2096,6 +2208,37 @@ module lewis_rvc_tb;
       wait_quiet();
       foreach (model.held[line])
         push_read(line, 0);
+      wait_quiet();
+      check_registers();
+
+      // Every uncorrectable syndrome with odd parity, in every word of every bank. The errors
+      // are in the check byte alone, so a decoder that flips a data bit for such a syndrome
+      // changes the returned word, and one that also flags it as correctable moves LINE_CE.
+      for (int round = 0; round < CACHE_WAYS; round++)
+        for (int set = 0; set < 56; set++) begin
+          raw = clean_line();
+          for (int w = 0; w < 8; w++)
+            raw = odd_syndrome(raw, w, 72 + set);
+          push_evict(fresh_line(set), 5'(round), raw, 0);
+        end
+      wait_quiet();
+      foreach (model.held[line])
+        push_read(line, 0);
+      wait_quiet();
+      check_registers();
+
+      // One single error per line, in the top eight data bits or the check byte of one word.
+      // The other words are clean, so LINE_CE sees each decoder's own flag for the largest
+      // syndromes. Set k holds word k / 16 and position 56 + k mod 16.
+      for (int round = 0; round < CACHE_WAYS; round++)
+        for (int set = 0; set < SETS; set++)
+          push_evict(fresh_line(set), 5'(round), flip(clean_line(), set / 16, 56 + set % 16), 0);
+      wait_quiet();
+      foreach (model.held[line])
+        if (line[7])
+          push_read(line, 0);
+        else
+          push_snoop(line, 0);
       wait_quiet();
       check_registers();
 
