@@ -389,6 +389,10 @@ foreach chain $plan {
   dict set lengths_by_domain [dict get $chain domain] $index $length
 }
 
+# The port buffers join the supply nets now, as the placed cells did at the
+# floorplan.
+global_connect
+
 # REPORT
 set report_file $::env(REPORTS_DIR)/scan_chains.rpt
 set report [open $report_file w]
