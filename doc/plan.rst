@@ -436,9 +436,12 @@ Clocks and resets
 trunk on M7, at double width and spacing, to the centre of the spine. There it
 branches north and south to each bank's clock pin and to the top's own trees.
 Trunk buffers sit only in top area (south strip, channels, spine). Each bank's
-pin is reached earlier by the bank's own insertion delay, so that bank and spine
-registers are balanced. Inter-level skew is measured by the project's flat
-timing script.
+pin is reached earlier by the mean clock latency of the bank's flops (242 ps at
+SS and 109 ps at FF on the routed bank), so that bank and spine registers are
+balanced. The tree builder reaches the pin earlier by the bank's latest path,
+which ends at its SRAMs about 60 ps (SS) later than its flops, so a chain of
+one or two buffers in front of each pin makes up the difference. Inter-level
+skew is measured by the project's flat timing script.
 
 Both levels budget the boundary from their own mean clock arrival and give the
 other side no hold time, since every ``-min`` delay is 0, while setup keeps

@@ -66,3 +66,11 @@ top-cts-skew-bound,f4a95eb+,lewis_rvc,cts,19.8,0.0,15.0,,,,,,leaves of 32 and sk
 top-cts-skew-bound,f4a95eb+,lewis_rvc,global_route,44.8,0.0,15.9,116,,,,52.1,after repair 116 gcell edges over the adjusted capacity and none over the real one; 7262 hold cells
 top-cts-skew-bound,f4a95eb+,lewis_rvc,route,42.0,0.0,18.6,,0,55447,7742.8,51.6,extracted as sign-off extracts; 76 clock pins over 60 ps (worst 117 ps at clkbuf_leaf_0_clk/A across u_bank2; the router wrote the crossing nets' double-width rule at least width) and 1042 signal pins over 120 ps; register-file pins 44 to 45 ps; top flops skew 26 ps slow; SLVT 1.7%
 top-cts-skew-bound,f4a95eb+,lewis_rvc,signoff electrical,,,,,0,55447,7742.8,51.6,electrical fails with 1041 pins over 120 ps at SS (worst load_slew20723/A 205 ps) and 792 at FF; clocks not run on this layout
+top-bank-clock-delay,d8f91ae+,lewis_rvc,cts,9.5,0.0,15.0,,,,,,each bank clock pin behind BUFx4 cells until its flops' mean meets the top flops' mean (one for u_bank0 and u_bank3 and two for u_bank1 and u_bank2); on estimates the banks' flops within 23 ps (SS) and 1 ps (FF) of the top's; no D pin fed by a bank left under the 15 ps margin; 3908 hold cells
+top-bank-clock-delay,d8f91ae+,lewis_rvc,global_route,,,15.0,,,,,,600 ends under the margin (worst -17.1 ps) took 4633 hold cells; 1859 of them padded paths from u_bank1 and u_bank2 into u_response to +74 ps: the repair pads ends that already meet the margin
+top-hold-missed-only,d8f91ae+,lewis_rvc,global_route,,,15.0,,,,,,same tree with the repair keeping nothing in hand at ends that meet the margin: 597 hold cells for the same 600 ends and the same hold WNS; placed utilization 52.1% against 53.9%
+top-hold-closure,d8f91ae+,lewis_rvc,cts,11.5,0.0,15.0,,,,,,bank clock delay and hold repair of missed ends only from synthesis on; 3829 hold cells; 1727 clock pins over 60 ps on estimates (tree built for 1.6 times its limits)
+top-hold-closure,d8f91ae+,lewis_rvc,global_route,2.0,0.0,15.0,,,,,,394 ends under the margin and 389 hold cells; worst setup from rdrsp_ready to the clock gate of u_west.u_rdrsp; M7 53.6% used with 761 of 906 congested edges
+top-hold-closure,d8f91ae+,lewis_rvc,route,67.6,0.0,14.7,,0,55105,7487.4,48.7,hold-buffer share 3.9% (4218 cells); SLVT 4.4%; sign-off style extraction 1356 signal pins over 120 ps (worst load_slew20458/A 218.8 ps) and 1387 clock pins over 60 ps (1342 under 65); flow extraction 473 and 2236; banks minus top flops -7.0 to -40.2 ps SS and -4.8 to -13.0 ps FF; flat hold +8.8 ps FF
+top-crossing-spacing,d8f91ae+,lewis_rvc,global_route,,,,,,,,,M7 spacing twice the least on 1074 signal nets across a bank (438 of 1106 over u_bank1; 452 of 1092 over u_bank2; 184 of 184 over u_bank3); overflow 216301 tracks after five extra iterations against 5115 without the rule; stopped; slew not measured
+top-hold-closure,d8f91ae+,lewis_rvc,signoff electrical,,,,,0,55105,7487.4,48.7,electrical fails with 1358 pins over 120 ps at SS (worst load_slew20458/A 219 ps) and 1132 at TT and 1020 at FF; the final report's extraction counted 1356 signal pins; clocks not run

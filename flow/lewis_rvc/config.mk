@@ -101,7 +101,16 @@ export SRAM_MASTERS = $(MACRO_MASTERS)
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/hold_repair.tcl
 export SRAM_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export SRAM_BUFFER_CELL = BUFx8_ASAP7_75t_R
+
+# Mean clock arrival at the bank's flops behind its clock pin, measured on the
+# routed bank at SS and FF. The tree balances the pins by the SRAMs' later
+# path, so each pin is delayed after the tree until its flops meet the top's,
+# weighed by the inter-level skew bounds that the Makefile passes on.
+export BANK_FLOP_LATENCY_SLOW = 242
+export BANK_FLOP_LATENCY_FAST = 109
+export BANK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15

@@ -112,6 +112,80 @@ dict for {row_bottom pins} $rows {
 global_connect
 unset ::detached_clock_pins
 
+# BANK CLOCK DELAY
+# The tree builder reaches each bank's clock pin early by max_clock_tree_path
+# of the bank's view, which is the path to the bank's SRAMs. The bank's flops
+# are clocked 62 ps (SS) and 39 ps (FF) before its SRAMs, so they ran ahead of
+# the top's flops and hold repair padded the paths out of the banks. Each pin
+# gets a chain of buffers for as long as a buffer brings the mean of the
+# bank's flops nearer to the mean of the top's flops, each corner weighed by
+# its bound on inter-level skew.
+proc mean_top_arrival {property} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[get_name [get_property $pin clocks]] ne "clk"} continue
+    lappend arrivals [get_property $pin $property]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc bank_skew_cost {bank slow_target fast_target} {
+  set pin [get_pins $bank/clk]
+  set slow [expr {abs([get_property $pin arrival_max_rise] - $slow_target) / $::env(BANK_SKEW_BOUND_SLOW)}]
+  set fast [expr {abs([get_property $pin arrival_min_rise] - $fast_target) / $::env(BANK_SKEW_BOUND_FAST)}]
+  return [expr {max($slow, $fast)}]
+}
+
+estimate_parasitics -placement
+set slow_target [expr {[mean_top_arrival arrival_max_rise] - $::env(BANK_FLOP_LATENCY_SLOW)}]
+set fast_target [expr {[mean_top_arrival arrival_min_rise] - $::env(BANK_FLOP_LATENCY_FAST)}]
+set delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set macro [$block findInst $bank]
+  set clock_pin [$macro findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set buffer_y [expr {[$box yMin] - 2 * $dbu}]
+  } else {
+    set buffer_y [expr {[$box yMax] + 2 * $dbu}]
+  }
+
+  set cost [bank_skew_cost $bank $slow_target $fast_target]
+  set count 0
+  while {$count < 8} {
+    set feed [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master ${bank}_clock_delay_$count]
+    set net [odb::dbNet_create $block ${bank}_clock_$count]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation $pin_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set new_cost [bank_skew_cost $bank $slow_target $fast_target]
+    if {$new_cost >= $cost} {
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    set cost $new_cost
+    incr count
+  }
+  set pin [get_pins $bank/clk]
+  puts [format "%s clock pin at %.1f ps (SS) and %.1f ps (FF) behind %d buffers, aim %.1f and %.1f ps" \
+    $bank [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $count $slow_target $fast_target]
+}
+
 # CLOCK NETS ACROSS A BANK
 # No cell can stand on a bank, so a clock net that crosses one runs about
 # 150 um of M7 without a buffer, and sign-off's extraction puts the piece's

@@ -3,3 +3,5 @@
 unset_clock_latency [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 
 source [file dirname [info script]]/../scripts/detach_sram_clocks.tcl
+
+source [file dirname [info script]]/hold_repair.tcl
