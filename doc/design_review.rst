@@ -85,8 +85,10 @@ record in runs/ yet.
      - Five columns, the tag column (check-bit and both tag macros, 85.2 um) in
        the middle, mirrored pairs with 12 um common gaps.
      - floorplan script placing macros by query and the CI floorplan check,
-       runs/ bank global route record with no overflow in the gaps (not yet
-       run), runs/ bank hold repair record at FF (not yet run)
+       run record "Bank: room in the SRAM gaps" (the gaps widened once the
+       routed bank showed detours, 4 gcell edges over the adjusted capacity
+       at global route), bank sign-off hold at FF +12.8 ps (run record
+       "Bank: whole sign-off passes")
    * - R8
      - The outline was too small. The bank came to 53% without the 15% for the
        tree and repair, and the top's flops at scan-flop area pushed it past
@@ -95,9 +97,11 @@ record in runs/ yet.
      - Outline from cell area with flops at 0.3645 um2, first estimate 125 x
        715 um with 125 x 157 um banks, writeback buffer as two rows in the
        spine's east half, west pins over 86 um on M4 and M6.
-     - runs/ trial synthesis record of both levels with area by cell class (not
-       yet run), CI utilization check, runs/ trial placement record (top global
-       route, not yet run), CI pin check (side, middle half, order, layers)
+     - run record of the first synthesis (area by cell class at both levels),
+       the share check (``make check-shares-bank``, ``check-shares-top``),
+       run records "Top: outline" and "Top: hold cells, utilization and skew
+       between the levels" (global route and routed utilization), CI
+       floorplan check (pin side, middle half, order, layers)
    * - R9
      - Hold buffers at the macro inputs (772 in a bank, 702 in the top, 50 ps
        at every corner) built from ``BUFx2`` would pass 10% of cell area.
@@ -105,8 +109,9 @@ record in runs/ yet.
      - ``HB1xp67`` to ``HB4xp67`` allowed, macro clock pins on the register
        tree, macro-input hold repaired in the base revision with margin for the
        ECO.
-     - hold-buffer share script on both revisions and both levels, sign-off
-       hold and flat timing at FF (not yet run)
+     - hold-buffer share script at both levels (bank 7.4%, top 3.9% in the
+       base revision), sign-off hold at FF, flat timing at FF
+       (``make flat-timing``); the ECO revision is not built yet
    * - R10
      - The full-width return buses of R1 raise a far bank's nets over the near
        bank to about 1,000 and M7 use there to 65 to 80%.
@@ -114,8 +119,12 @@ record in runs/ yet.
      - Far-bank buses on M7 over the near bank with repeaters in the channel.
        If the top's global route overflows, the far banks' buses are narrowed
        and the throughput cost is shown.
-     - runs/ trial placement record (top global route with the banks as
-       blocks, congestion and overflow) (not yet run)
+     - run records "Top: outline" (global route with the banks as blocks,
+       no overflow on real capacity) and "Top: slew over the banks and the
+       clock leaves". The routes fit, but the far banks' buses cross a near
+       bank on M7 for about 145 um with no room for repeaters, and sign-off
+       reads their slew at up to 219 ps against 120 ps. This stays open:
+       the far banks' buses need fewer nets or a path beside the near banks
    * - R11
      - The first workload runs of the RTL reached 97 requests per 100 cycles
        against one per cycle. The full bits often forced two fills a few cycles
