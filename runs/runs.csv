@@ -74,3 +74,5 @@ top-hold-closure,d8f91ae+,lewis_rvc,global_route,2.0,0.0,15.0,,,,,,394 ends unde
 top-hold-closure,d8f91ae+,lewis_rvc,route,67.6,0.0,14.7,,0,55105,7487.4,48.7,hold-buffer share 3.9% (4218 cells); SLVT 4.4%; sign-off style extraction 1356 signal pins over 120 ps (worst load_slew20458/A 218.8 ps) and 1387 clock pins over 60 ps (1342 under 65); flow extraction 473 and 2236; banks minus top flops -7.0 to -40.2 ps SS and -4.8 to -13.0 ps FF; flat hold +8.8 ps FF
 top-crossing-spacing,d8f91ae+,lewis_rvc,global_route,,,,,,,,,M7 spacing twice the least on 1074 signal nets across a bank (438 of 1106 over u_bank1; 452 of 1092 over u_bank2; 184 of 184 over u_bank3); overflow 216301 tracks after five extra iterations against 5115 without the rule; stopped; slew not measured
 top-hold-closure,d8f91ae+,lewis_rvc,signoff electrical,,,,,0,55105,7487.4,48.7,electrical fails with 1358 pins over 120 ps at SS (worst load_slew20458/A 219 ps) and 1132 at TT and 1020 at FF; the final report's extraction counted 1356 signal pins; clocks not run
+top-grid-band,9198bda+,lewis_rvc,route,24.0,0.0,13.4,,0,62285,7910.2,,M6 band of 12 straps a net at 0.768 um across the banks' pin middle; banks 12.2 mV VDD and 11.8 mV VSS in the trial analysis (before 79.7 and 77.5); global route ended at overflow 416
+top-grid-band,9198bda+,lewis_rvc,signoff grid ir,,,,,,62285,7910.2,,grid passes; ir fails 6.57% VDD and 6.84% VSS at the register files (46.0 and 47.9 mV); banks counted at 0 W because this build's bank sign-off folder has no report.json

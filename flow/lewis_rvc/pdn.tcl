@@ -20,8 +20,16 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # BANKS
-# Each bank's M5 straps are its supply pins; the M6 straps drop onto them.
+# Each bank's M5 straps are its supply pins. The IR analysis feeds a bank's
+# whole current into the middle of every pin strap, and an M5 strap of 0.12 um
+# has 3.9 ohm/um, so a via 5 um away cost 80 mV. Over each bank the M6 straps
+# are therefore packed at 0.768 um in a band across the pins' middle (73.98 um
+# above the lower edge of a bank facing north, 73.44 um for a flipped one).
+# The core grid joins the band to M7. Do not join M6 to M7 here as well: the
+# second via array breaks the V6 cut spacing.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells rvc_bank
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 68.142 \
+  -number_of_straps 12
 add_pdn_connect -grid banks -layers {M5 M6}
 
 # REGISTER FILES
