@@ -128,3 +128,56 @@ Open
 * The flow's own final IR report is not comparable with sign-off's. It
   feeds the grid as bumps at the slow corner and read 61.8 mV on VDD
   before and 61.9 mV after.
+
+Register files: M5 band (stopped)
+---------------------------------
+
+Run ``top-grid-files``, top level from the floorplan, with an M5 band over
+each register file in the ``register_files`` grid: eight straps a net at
+0.384 um pitch, 0.12 um wide, centred on the pins' middle at 4.18 um from the
+file's west edge. The band was placed where intended (over
+``g_slice[1]`` its VDD straps ran from 74.59 to 77.28 um, centred at
+75.93 um against the pins' middle at 75.90 um), and the 36 missing M4 to M5
+vias were gone.
+
+The change was taken out again, because it breaks the banks' supply. With
+any strap in the ``register_files`` grid, the band of M6 straps over each
+bank lost its vias, and pdngen reported every bank as cut off:
+
+.. code-block:: text
+
+   [INFO PDN-0251] Building again: parts of the grid are cut off.
+   [WARNING PSM-0039] Unconnected instance u_bank2/VDD at location (62.832um, 235.400um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+A first try with the band alone left the register files cut off as well,
+because the core's M5 to M6 connection does not reach a macro grid's
+straps. With ``add_pdn_connect -layers {M5 M6}`` added to the
+``register_files`` grid, the files were joined but the banks stayed cut off.
+The router still finished with 0 markers, and global routing ended at an
+overflow of 1,682 tracks. The flow stopped in its final report on the
+connectivity error, so no timing and no sign-off figures were taken.
+
+=============================  ==============  ================
+Figure                         top-grid-band   top-grid-files
+=============================  ==============  ================
+Missing M4 to M5 vias          36              0
+Banks joined to the grid       yes             no (PSM-0069)
+Router markers                 0               0
+Sign-off VDD                   6.57%           not run
+Sign-off VSS                   6.84%           not run
+=============================  ==============  ================
+
+Open
+~~~~
+
+* The ir check still fails at 6.57% on VDD and 6.84% on VSS, as in
+  ``top-grid-band``. ``flow/lewis_rvc/pdn.tcl`` is unchanged.
+* Why a strap in the ``register_files`` grid takes the vias off the banks'
+  M6 band is not known. pdngen's second build after PDN-0251 is the first
+  place to look, and the order of the ``banks`` and ``register_files``
+  grids a second.
+* The build holds the failed run's routed database up to the final report.
+  The final DEF and GDS in ``build/lewis_rvc/final`` are still those of
+  ``top-grid-band``, and the next ``make views-top`` reruns from the
+  floorplan.

@@ -76,3 +76,5 @@ top-crossing-spacing,d8f91ae+,lewis_rvc,global_route,,,,,,,,,M7 spacing twice th
 top-hold-closure,d8f91ae+,lewis_rvc,signoff electrical,,,,,0,55105,7487.4,48.7,electrical fails with 1358 pins over 120 ps at SS (worst load_slew20458/A 219 ps) and 1132 at TT and 1020 at FF; the final report's extraction counted 1356 signal pins; clocks not run
 top-grid-band,9198bda+,lewis_rvc,route,24.0,0.0,13.4,,0,62285,7910.2,,M6 band of 12 straps a net at 0.768 um across the banks' pin middle; banks 12.2 mV VDD and 11.8 mV VSS in the trial analysis (before 79.7 and 77.5); global route ended at overflow 416
 top-grid-band,9198bda+,lewis_rvc,signoff grid ir,,,,,,62285,7910.2,,grid passes; ir fails 6.57% VDD and 6.84% VSS at the register files (46.0 and 47.9 mV); banks counted at 0 W because this build's bank sign-off folder has no report.json
+top-grid-files,781afb4+,lewis_rvc,route,,,,1682,0,,,,M5 band of 8 straps a net at 0.384 um over each register file's pin middle with M5-M6 vias in the register_files grid; 36 missing M4-M5 vias gone but the banks' M6 band lost its vias (PSM-0069); final report stopped; change reverted
+top-grid-files,781afb4+,lewis_rvc,signoff grid ir,,,,,,,,,not run because the layout failed the flow's connectivity check
