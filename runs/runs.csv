@@ -78,3 +78,6 @@ top-grid-band,9198bda+,lewis_rvc,route,24.0,0.0,13.4,,0,62285,7910.2,,M6 band of
 top-grid-band,9198bda+,lewis_rvc,signoff grid ir,,,,,,62285,7910.2,,grid passes; ir fails 6.57% VDD and 6.84% VSS at the register files (46.0 and 47.9 mV); banks counted at 0 W because this build's bank sign-off folder has no report.json
 top-grid-files,781afb4+,lewis_rvc,route,,,,1682,0,,,,M5 band of 8 straps a net at 0.384 um over each register file's pin middle with M5-M6 vias in the register_files grid; 36 missing M4-M5 vias gone but the banks' M6 band lost its vias (PSM-0069); final report stopped; change reverted
 top-grid-files,781afb4+,lewis_rvc,signoff grid ir,,,,,,,,,not run because the layout failed the flow's connectivity check
+top-clock-sizing,ce1f6de+,lewis_rvc,cts,4.1,,15.0,,,,,,tree buffers raised by slew after the tree (174 cells); reg_clk flops in a south-strip region; tree builder kept root of clk and all of reg_clk's tree in the channel north of u_bank3; 89 clock pins over 60 ps estimated (worst clkbuf_0_reg_clk/A 166.5 ps); 10 clock nets across a bank; top flops skew 37.7 ps SS; stopped
+top-clock-slew,ce1f6de+,lewis_rvc,cts,21.0,,15.0,,,,,,175 tree buffers raised; root of clk and reg_clk's tree moved into the strip; estimated clock load pins over 60 ps 7 SS / 5 TT / 4 FF (worst clkbuf_1_0_0_clk/A 114.3 ps); reg_clk flops y 1.1 to 5.1 um and no reg_clk net across a bank; 4 clock nets across a bank; top flops skew 37.6 ps SS and 17.3 ps FF
+top-clock-slew,ce1f6de+,lewis_rvc,global_route,,,,76186,,,,,GRT-0232; overflow 35420 tracks after the first pass and 76186 after repair; 6049 nets across the south half up to y 318 um; not routed; cause not separated between the region and the scripts changed since the base

@@ -112,5 +112,11 @@ export SRAM_BUFFER_CELL = BUFx8_ASAP7_75t_R
 export BANK_FLOP_LATENCY_SLOW = 242
 export BANK_FLOP_LATENCY_FAST = 109
 export BANK_DELAY_CELL = BUFx4_ASAP7_75t_R
+
+# Slew on estimated wires above which a tree buffer is raised one size, 10 ps
+# under the limit. In run top-hold-closure the routed leaves, read on the
+# extraction that sign-off uses, came out no slower than estimated after the
+# tree (1,436 clock pins over 60 ps against 1,727).
+export CLOCK_SIZING_SLEW = 50
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15

@@ -112,6 +112,49 @@ dict for {row_bottom pins} $rows {
 global_connect
 unset ::detached_clock_pins
 
+# CLOCK BUFFER SIZES
+# The tree builder eases its slew aim to 1.6 times the limit (CTS-0914), so
+# its leaves of about 30 registers came out as BUFx5 and read 62 to 67 ps on
+# the routed top. A tree buffer whose loads read over CLOCK_SIZING_SLEW at
+# either corner is raised one size a round, and a larger cell loads the level
+# above it, so the rounds go on until no buffer changes. Cells that the steps
+# above fixed keep their size.
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set resized [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set changes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
+    if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavor]} continue
+    set step [lsearch -exact $sizes $size]
+    if {$step < 0 || $step == [llength $sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::env(CLOCK_SIZING_SLEW)} {
+      lappend changes [list [$inst getName] [lindex $sizes [expr {$step + 1}]]_$flavor]
+    }
+  }
+  if {![llength $changes]} break
+  foreach change $changes {
+    lassign $change name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    dict incr resized $name
+  }
+  puts "clock buffer sizes, round $round: [llength $changes] cells raised"
+}
+puts "[dict size $resized] clock buffers raised in all"
+
 # BANK CLOCK DELAY
 # The tree builder reaches each bank's clock pin early by max_clock_tree_path
 # of the bank's view, which is the path to the bank's SRAMs. The bank's flops
