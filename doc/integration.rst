@@ -2,9 +2,9 @@
 Lewis-RVC integration notes
 ===========================
 
-Lewis-RVC (``lewis_rvc``) is a hard block of 125 x 715 um (estimate, replaced
-after first synthesis) in ASAP7, placed in the strip between the mesh stop on
-the west and the link controller on the east. It contains four instances of the
+Lewis-RVC (``lewis_rvc``) is a hard block of 124.956 x 748.44 um in ASAP7,
+placed in the strip between the mesh stop on the west and the link controller
+on the east. It contains four instances of the
 hardened bank ``rvc_bank``. The behaviour at its ports is specified in the
 interface document.
 
@@ -104,13 +104,16 @@ View       Content
 GDS        layout, the top's GDS with the four banks merged in
 LEF        abstract with pins, blockages up to the top routing layer, and
            supply pins
-Liberty    timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-           corner (FF)
+Liberty    timing model at the slow corner (SS, 0.63 V, 100 C), the typical
+           corner (TT) and the fast corner (FF), each written in a session of
+           its own
 netlist    final Verilog netlist with scan stitched
-SPEF       extracted parasitics of the routed design, per RC corner
+SPEF       extracted parasitics of the routed design (the kit's one set of
+           RC rules serves every corner)
 SDC        constraints for the ``func`` and ``shift`` modes
 ========== ==================================================================
 
-The chip needs the top's views. The bank's views are for flat timing and for
-checking the top. For the ECO revision the same set is built again from the ECO
+``make`` collects them under ``build/handoff/rvc_bank`` and
+``build/handoff/lewis_rvc``. The chip needs the top's views. The bank's views
+are for flat timing and for checking the top. For the ECO revision the same set is built again from the ECO
 database.
