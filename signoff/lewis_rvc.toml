@@ -84,10 +84,12 @@ from = ["u_register_port.rdata_hold"]
 reason = "read data held stable in the core from before the acknowledge rises until the request falls, and taken on reg_clk only after the synchronized acknowledge"
 
 # SCAN
-# The top's chains run through the banks' chains, so the banks' scan inputs
-# are rewired too.
+# The top's chains run through the banks' chains. The RTL ties the banks'
+# scan inputs low, and the stitched netlist drives them from the chains, so
+# they are held low for the comparison, where scan_en is 0 and a bank ignores
+# them.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
