@@ -81,3 +81,7 @@ top-grid-files,781afb4+,lewis_rvc,signoff grid ir,,,,,,,,,not run because the la
 top-clock-sizing,ce1f6de+,lewis_rvc,cts,4.1,,15.0,,,,,,tree buffers raised by slew after the tree (174 cells); reg_clk flops in a south-strip region; tree builder kept root of clk and all of reg_clk's tree in the channel north of u_bank3; 89 clock pins over 60 ps estimated (worst clkbuf_0_reg_clk/A 166.5 ps); 10 clock nets across a bank; top flops skew 37.7 ps SS; stopped
 top-clock-slew,ce1f6de+,lewis_rvc,cts,21.0,,15.0,,,,,,175 tree buffers raised; root of clk and reg_clk's tree moved into the strip; estimated clock load pins over 60 ps 7 SS / 5 TT / 4 FF (worst clkbuf_1_0_0_clk/A 114.3 ps); reg_clk flops y 1.1 to 5.1 um and no reg_clk net across a bank; 4 clock nets across a bank; top flops skew 37.6 ps SS and 17.3 ps FF
 top-clock-slew,ce1f6de+,lewis_rvc,global_route,,,,76186,,,,,GRT-0232; overflow 35420 tracks after the first pass and 76186 after repair; 6049 nets across the south half up to y 318 um; not routed; cause not separated between the region and the scripts changed since the base
+bank-final,b069f2c,rvc_bank,route,49.1,0.0,11.8,,0,18957,2323.0,51.9,chains stitched; gaps widened; 38% allowance; die 124.956 x 147.42 um; hold-buffer share 7.4%; SLVT 6.1%
+bank-final,b069f2c,rvc_bank,signoff,51.9,0.0,12.8,,0,18957,2323.0,51.9,whole sign-off run: SIGNOFF PASS; IR 0.33%; 52.3 mW; clock skew 26 ps; recorded in runs/signoff.csv
+top-final,5896557,lewis_rvc,route,29.7,0.0,11.6,,0,55276,7492.2,48.7,clock buffers raised by slew after the tree (115); 24 clock pins and 1250 signal pins over their limits on sign-off's extraction; hold-buffer share 3.9%; SLVT 6.0%; die 124.956 x 748.44 um
+top-final,5896557,lewis_rvc,flat timing,29.3,0.0,11.6,,,,,,flat across both levels with bank-final; setup at SS and hold at FF in both modes; banks minus top flops -22.5 to +39.5 ps SS and -10.8 to +52.1 ps FF (u_bank0 over the 26 ps FF bound)
