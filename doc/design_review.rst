@@ -10,8 +10,8 @@ Severity is that of the plan before the fix. R12 to R17 came from a second
 review of the plan. R12 and R13 were already handled by the design, and the
 plan now states how.
 
-Bench runs report in the runs table. Layout runs marked "not yet run" have no
-record in runs/ yet.
+Bench runs report in the runs table. Layout runs are named by their record in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ record in runs/ yet.
        brought into ``clk``, and ``rst_n`` is brought into ``reg_clk``.
        ``reg_ack`` rises only for an access performed out of reset.
      - ``lewis_rvc_tb +test=reset_core`` (reset stepped across a read and a
-       write, access in the first cycle after), sign-off crossings check (not
-       yet run)
+       write, access in the first cycle after), sign-off crossings check (passes
+       at both levels, runs bank-final and top-final)
    * - R7
      - Seven 16.72 um macros side by side in a 120 um bank left 0.42 um of pin
        gap per macro for 266 M4 pins and their hold buffers.
@@ -223,7 +223,8 @@ record in runs/ yet.
        clock, and fires on the earlier RTL in both reset runs.
      - ``lewis_rvc_tb +test=reset_core`` and ``+test=reset_reg`` (resets
        asserted between the other domain's clock edges) with the top's check,
-       sign-off crossings check (not yet run)
+       sign-off crossings check (passes at both levels, runs
+       bank-final and top-final)
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's
