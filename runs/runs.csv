@@ -85,3 +85,4 @@ bank-final,b069f2c,rvc_bank,route,49.1,0.0,11.8,,0,18957,2323.0,51.9,chains stit
 bank-final,b069f2c,rvc_bank,signoff,51.9,0.0,12.8,,0,18957,2323.0,51.9,whole sign-off run: SIGNOFF PASS; IR 0.33%; 52.3 mW; clock skew 26 ps; recorded in runs/signoff.csv
 top-final,5896557,lewis_rvc,route,29.7,0.0,11.6,,0,55276,7492.2,48.7,clock buffers raised by slew after the tree (115); 24 clock pins and 1250 signal pins over their limits on sign-off's extraction; hold-buffer share 3.9%; SLVT 6.0%; die 124.956 x 748.44 um
 top-final,5896557,lewis_rvc,flat timing,29.3,0.0,11.6,,,,,,flat across both levels with bank-final; setup at SS and hold at FF in both modes; banks minus top flops -22.5 to +39.5 ps SS and -10.8 to +52.1 ps FF (u_bank0 over the 26 ps FF bound)
+top-final,6e305de,lewis_rvc,signoff,101.6,,9.2,,0,55276,7492.2,48.7,every check but clocks: open on electrical (1229 pins over 120 ps at SS) and ir (6.56% and 6.84%); sdc constrained and exceptions did not finish (per-port search at 331 of 2158 ports after 40 minutes); drc lvs equiv rtl crossings gatesim pass; levels and goals pass in build/so_top_rest
