@@ -79,7 +79,7 @@ var
   snoop_out: array [line_t] of boolean;
   snoop_owed: array [line_t] of boolean;  -- line was inside when its snoop arrived
 
--- TABLE HELPERS
+-- TABLE FUNCTIONS
 function holds_line(e: recall_t): boolean;
 begin
   return e.state = READ_LINE | e.state = SNOOP_LINE | e.state = SPILL_LINE;
@@ -169,7 +169,7 @@ begin
   return used;
 end;
 
--- ROUTER HELPERS
+-- ROUTER FUNCTIONS
 function evict_match(l: line_t): boolean;
 begin
   for i: evict_index_t do

@@ -58,7 +58,7 @@ var
   table_line: array [line_t] of boolean;   -- line back in the top, not yet left
   table_read: array [line_t] of boolean;   -- that line waits for rdrsp
 
--- HELPERS
+-- FUNCTIONS
 function line_set(l: line_t): set_t;
 begin
   if l > LINE_COUNT - SET_COUNT then
