@@ -6,6 +6,10 @@ RTL of commit ``0d948e8`` (the bank's RTL is unchanged since the first
 session) with the chains stitched, the widened SRAM gaps and an outline
 allowance of 38%. Then ``signoff run signoff/rvc_bank.toml --record`` in
 full into ``build/signoff/rvc_bank``, which wrote ``runs/signoff.csv``.
+The routed bank is drawn in ``doc/images/rvc_bank_routed.png``. The layout
+was built again twice since with the same DEF and views (after an assertion
+fix in the bank's RTL and the supply connection of the scan port buffers),
+and the whole run was repeated on each, with the same verdict and figures.
 
 What changed since the first whole run
 --------------------------------------

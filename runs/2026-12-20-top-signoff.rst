@@ -7,7 +7,9 @@ commit ``5896557`` with the bank of run ``bank-final``. Sign-off ran into
 does not finish on this top (below), and with the configuration of commit
 ``6e305de``, which holds the banks' rewired scan inputs low in the
 comparisons. The bank's whole run in ``build/signoff/rvc_bank`` on the same
-GDS and RTL ends in ``SIGNOFF PASS``.
+GDS and RTL ends in ``SIGNOFF PASS``. The routed top is drawn in
+``doc/images/lewis_rvc_routed.png`` and its global route's congestion in
+``doc/images/lewis_rvc_congestion.png``, both from this run.
 
 Verdicts
 --------
