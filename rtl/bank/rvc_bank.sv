@@ -24,6 +24,12 @@ module rvc_bank
   output logic [SET_BITS-1:0]       pres_set,
   output logic [1:0]                pres_count,
 
+  // REPEATER SET
+  input  logic [THRU_AWAY_BITS-1:0]   thru_away_in,
+  output logic [THRU_AWAY_BITS-1:0]   thru_away_out,
+  input  logic [THRU_TOWARD_BITS-1:0] thru_toward_in,
+  output logic [THRU_TOWARD_BITS-1:0] thru_toward_out,
+
   // SCAN
   input  logic                      scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -401,6 +407,17 @@ module rvc_bank
     .pres_valid         (pres_valid),
     .pres_set           (pres_set),
     .pres_count         (pres_count)
+  );
+
+  // REPEATER SET
+  rvc_repeater #(.BITS(THRU_AWAY_BITS)) u_away (
+    .in  (thru_away_in),
+    .out (thru_away_out)
+  );
+
+  rvc_repeater #(.BITS(THRU_TOWARD_BITS)) u_toward (
+    .in  (thru_toward_in),
+    .out (thru_toward_out)
   );
 
 `ifndef SYNTHESIS
