@@ -7,11 +7,13 @@ FLOW_HOME ?= /opt/orfs/flow
 BENCH_DIR := build/bench
 
 # SOURCES
-# Packages first; the clock-gate cell comes from the kit by path.
+# Packages first. The clock gate and the banks' repeater cell come from the
+# kit's models by path.
 SIM_PACKAGES := rtl/common/rvc_pkg.sv $(filter-out rtl/common/rvc_pkg.sv,$(sort $(shell find rtl -name '*_pkg.sv')))
 SIM_RTL := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 SIM_MODELS := $(sort $(wildcard models/*.sv))
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 TOP_BENCH := tb/rvc_fault_pkg.sv tb/rvc_ref_pkg.sv tb/lewis_rvc_tb.sv
 BANK_BENCH := tb/rvc_fault_pkg.sv tb/rvc_bank_ref_pkg.sv tb/rvc_bank_tb.sv
 
@@ -21,7 +23,7 @@ BANK_BENCH := tb/rvc_fault_pkg.sv tb/rvc_bank_ref_pkg.sv tb/rvc_bank_tb.sv
 # of the design or the bench was reported ("ERROR:" from Poppy, "%Error" from
 # Verilator).
 TOP_RUNS := workload latency streams ordering backpressure spills reset_core reset_reg ecc duplicate registers random+1
-BANK_RUNS := pairs tag_ecc posted random+1 random+2
+BANK_RUNS := pairs tag_ecc posted thru random+1 random+2
 PERIOD_NS ?= 1.0
 TEST ?= workload
 SEED ?= 1
@@ -34,7 +36,7 @@ bench_files = $(if $(filter rvc_bank_tb,$(1)),$(BANK_BENCH),$(TOP_BENCH))
 # $(call poppy_run,TOP,RUN)
 poppy_run = mkdir -p $(BENCH_DIR)/$(1) && \
 	$(POPPY_EXE) sim --timescale 1ns/1ps --top $(1) --seed $(call run_seed,$(2)) --cache $(BENCH_DIR)/cache/$(1) \
-	  $(SIM_RTL) $(SIM_MODELS) -v $(SIM_CELLS) $(call bench_files,$(1)) $(call run_plusargs,$(2)) \
+	  $(SIM_RTL) $(SIM_MODELS) $(addprefix -v ,$(SIM_CELLS)) $(call bench_files,$(1)) $(call run_plusargs,$(2)) \
 	  > $(BENCH_DIR)/$(1)/$(2).log 2>&1; \
 	last=$$(grep -v '^\s*$$' $(BENCH_DIR)/$(1)/$(2).log | tail -n 1); \
 	if grep -q -e '^ERROR:' -e '^FATAL:' $(BENCH_DIR)/$(1)/$(2).log; then last="assertion or error reported"; fi; \
@@ -108,7 +110,7 @@ RESET_X_BENCH := tb/rvc_fault_pkg.sv tb/lewis_rvc_reset_x_tb.sv
 # $(call reset_x_sim,RTL_ROOT,CACHE NAME,LOG)
 reset_x_sim = mkdir -p $(BENCH_DIR)/cache $(dir $(3)) && \
 	$(POPPY_EXE) sim --timescale 1ns/1ps --top lewis_rvc_reset_x_tb --seed 1 --cache $(BENCH_DIR)/cache/reset_x_$(2) \
-	  $(patsubst rtl/%,$(1)/%,$(SIM_RTL)) $(SIM_MODELS) -v $(SIM_CELLS) $(RESET_X_BENCH) > $(3) 2>&1
+	  $(patsubst rtl/%,$(1)/%,$(SIM_RTL)) $(SIM_MODELS) $(addprefix -v ,$(SIM_CELLS)) $(RESET_X_BENCH) > $(3) 2>&1
 
 # SCAN SHIFT
 # The routed netlist shifts a random pattern through every chain with
