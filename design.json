@@ -24,6 +24,7 @@
     "rtl/bank/rvc_bank_state.sv",
     "rtl/bank/rvc_bank_tag_compare.sv",
     "rtl/bank/rvc_bank_way_select.sv",
+    "rtl/bank/rvc_repeater.sv",
     "rtl/top/lewis_rvc.sv",
     "rtl/top/rvc_bank_command.sv",
     "rtl/top/rvc_east_port.sv",

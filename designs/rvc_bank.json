@@ -23,7 +23,8 @@
     "rtl/bank/rvc_bank_posted.sv",
     "rtl/bank/rvc_bank_state.sv",
     "rtl/bank/rvc_bank_tag_compare.sv",
-    "rtl/bank/rvc_bank_way_select.sv"
+    "rtl/bank/rvc_bank_way_select.sv",
+    "rtl/bank/rvc_repeater.sv"
   ],
   "inc": [],
   "clocks": [

@@ -653,3 +653,87 @@ the handshake counted from the rise of ``reg_rst_n``.
 After either reset, ``reg_ack``, every ``*_valid`` and every ``*_ready`` output
 has a known value (0 or 1) in a four-state simulation. The headers, lines and
 ``reg_rdata`` may be unknown while their valid or acknowledge is 0.
+
+
+Bank repeater ports
+===================
+
+Every bank partition (``rvc_bank``) carries a set of repeaters for nets of the
+top that cross it. These ports are inside ``lewis_rvc``, and they are given
+here because the bank testbench drives them and the top connects them by the
+rules below.
+
+================ ========= ===== ==============================================
+Name             Direction Width Meaning
+================ ========= ===== ==============================================
+thru_away_in     in        379   nets heading away from the spine
+thru_away_out    out       379   ``thru_away_in``, one buffer per bit
+thru_toward_in   in        709   nets heading towards the spine
+thru_toward_out  out       709   ``thru_toward_in``, one buffer per bit
+================ ========= ===== ==============================================
+
+Each output bit is its input bit of the same index, through one buffer, with
+no register and no logic. The paths are combinational, so they belong to no
+clock of the bank.
+
+Away fields (``thru_away_*``):
+
+========= ================== =================================================
+Bits      Field              Carries
+========= ================== =================================================
+[0]       far ``cmd_valid``  the far bank's command
+[1]       far ``cmd_fill``
+[41:2]    far ``cmd_line``
+[46:42]   far ``cmd_meta``
+[334:47]  far ``cmd_data``
+[335]     far ``rst_n``      the far bank's copy of the core reset
+[337:336] far ``scan_in``    the far bank's scan chain inputs
+[338]     register ack       the register port's acknowledge, spine to south
+[370:339] register rdata     the held read data, spine to south
+[378:371] top ``scan_out``   top chains 0 to 7, towards ``scan_out[7:0]``
+========= ================== =================================================
+
+Toward fields (``thru_toward_*``):
+
+========= ================== =================================================
+Bits      Field              Carries
+========= ================== =================================================
+[0]       far ``rsp_valid``  the far bank's response
+[1]       far ``rsp_hit``
+[65:2]    far ``rsp_hdr``
+[641:66]  far ``rsp_line``
+[646:642] far ``rsp_status``
+[647]     far ``pres_valid`` the far bank's presence report
+[654:648] far ``pres_set``
+[656:655] far ``pres_count``
+[658:657] far ``scan_out``   the far bank's scan chain outputs
+[659]     register request   the register port's request, south to spine
+[660]     register write     the held write flag
+[668:661] register address   the held address
+[700:669] register wdata     the held write data
+[708:701] top ``scan_in``    top chains 0 to 7, from ``scan_in[7:0]``
+========= ================== =================================================
+
+The far fields ([337:0] away, [658:0] toward) carry a far bank's ports across
+its near bank, and the south fields carry the register crossing and the scan
+nets between the south edge and the spine.
+
+============ ============================ =====================================
+Instance     Far fields                   South fields
+============ ============================ =====================================
+``u_bank0``  unused                       unused
+``u_bank1``  ports of ``u_bank0``         unused
+``u_bank2``  ports of ``u_bank3``         second crossing, next to the spine
+``u_bank3``  unused                       first crossing, next to the south
+                                          edge
+============ ============================ =====================================
+
+The top ties every input bit that it does not use to 0 and leaves the matching
+output open, so no input floats. The RTL also ties the scan inputs of the set,
+which are the far banks' ``scan_in`` at the near bank's
+``thru_away_in[337:336]`` and the ends of top chains 0 to 7 at ``u_bank2``
+``thru_away_in[378:371]``. The chains are stitched after placement, which
+drives these inputs from the last flop of each chain and starts chain ``k``
+from ``u_bank2`` ``thru_toward_out[701+k]``. The far banks' ``scan_out`` enter
+``thru_toward_in[658:657]`` of the near bank, whose outputs stay open in the
+RTL. Chain 8 does not cross a bank.

@@ -387,8 +387,9 @@ deadlock.
 Bank interface
 ==============
 
-All bank ports are on ``clk`` except the scan ports, and every one is
-registered on the bank side.
+All bank ports are on ``clk`` except the scan ports and the repeater set
+(``thru_*``, under "Partitions and budgets"), and every port but the repeater
+set's is registered on the bank side.
 
 ============= ========= ===== ===========================================================
 Name          Direction Width Meaning
@@ -509,13 +510,16 @@ a buffer tree at both levels.
 * The chains of one domain are balanced within 10%. Chain 8 is the only chain on
   ``reg_clk``, so it is far shorter than the others.
 
-The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps
-every plain flop for its scan twin after the floorplan and stitches the chains
-by location right after global placement, at both levels, with one script. A
-flop's domain is the clock port that its clock pin reaches back through clock
-gates and buffers. The script replaces the tie on each ``scan_out`` by the
-chain's last flop, gives every scan port a buffer and writes the chain report
-(length, domain, first and last flop) to the level's reports.
+The RTL ties the end of each chain to 0 and leaves its start unread. In a
+bank and for chain 8 these are ``scan_out`` and ``scan_in``. Top chains 0 to 7
+cross ``u_bank3`` and ``u_bank2`` in the repeater set, so they end at a tied
+``thru_away_in`` bit of ``u_bank2`` and start at a ``thru_toward_out`` bit of
+it. The flow swaps every plain flop for its scan twin after the floorplan and
+stitches the chains by location right after global placement, at both levels,
+with one script. A flop's domain is the clock port that its clock pin reaches
+back through clock gates and buffers. The script replaces the tie at each
+chain's end by the chain's last flop, gives every scan port a buffer and writes
+the chain report (length, domain, first and last flop) to the level's reports.
 
 Within a domain the flops are cut into one band per chain, so that the chains
 come out equal with the bank chains counted in. Each band is threaded as a
@@ -608,6 +612,57 @@ channel. Inside the bank every input goes straight to a register and every
 output leaves one, so 450 ps less the 30 ps uncertainty is ample there. These
 budgets stand in the bank's own sign-off file and are revised from placed
 timing. Timing is also checked flat across both levels.
+
+Repeater set
+------------
+
+A far bank's buses cannot cross its near bank as bare wire, so every bank
+carries a set of repeaters for the nets that cross it, and one bank master
+serves all four instances. Each bit is one ``BUFx16f`` behind a repeater
+wrapper that synthesis keeps, and nothing else. The fields and the tie-off
+rule are given in the interface document.
+
+============= ===== ============================================ ======================
+Part          Bits  Nets                                         Used in
+============= ===== ============================================ ======================
+away, far     338   a far bank's command, reset and scan inputs  ``u_bank1``, ``u_bank2``
+away, south   41    register acknowledge and read data, ends of  ``u_bank2``, ``u_bank3``
+                    top scan chains 0 to 7
+toward, far   659   a far bank's response, presence report and   ``u_bank1``, ``u_bank2``
+                    scan outputs
+toward, south 50    register request, write flag, address and    ``u_bank2``, ``u_bank3``
+                    write data, starts of top scan chains 0 to 7
+============= ===== ============================================ ======================
+
+The set has 1,088 bits. The top reaches a far bank in two pieces, about 60 um
+over the near bank's logic rows to the ``thru_*`` pins and about 95 um over the
+macro band and the channel to a repeater in the channel and the far bank's
+pins. The register port's ``reg_clk`` flops stay in the south strip, so that
+tree crosses no bank, and only the nets to its core side in the spine use the
+set. The clock trunks, the scan enable and the two resets from the south strip
+cross as single nets and do not use it.
+
+The cell is strong and fixed in the base revision. It drives about 95 um of M7
+(about 22 fF), and the ECO cannot upsize a thousand cells. The bank's
+constraints give the ``thru_*`` outputs that load and the inputs the slew that
+the top delivers, so that the bank's own repair and its timing views see the
+real case.
+
+The paths are combinational in the bank and get budgets of their own, in the
+same terms as the registered ports (input after the clock edge, output before
+the next one):
+
+======= ============ ============= ===================================
+Set     Input        Output        Left for the buffer and bank wire
+======= ============ ============= ===================================
+away    250 ps       550 ps        200 ps
+toward  550 ps       250 ps        200 ps
+======= ============ ============= ===================================
+
+The top's wire on each side and the buffer fit in the cycle with the far
+bank's own 550 ps budget. Each ``-min`` input delay is the top's shortest
+wire, so hold repair does not pad these paths. Flat timing checks the whole
+path from the spine to a far bank and back.
 
 Bank critical cycles
 --------------------
@@ -915,6 +970,10 @@ and run records are kept in runs/.
      - posted fill, its compare, write-through fills (same set and other set,
        and a lookup that hits the old posted fill in the new fill's slot), and
        a posted fill that waits behind 40 lookups in a row
+   * - ``rvc_bank_tb +test=thru``
+     - every bit of both repeater sets, with a walking one and a walking zero
+       over each set and 256 random words, with the bank idle. Every other
+       run also compares each repeater output with its input in every cycle
    * - ``rvc_bank_tb +test=random``
      - random bank commands against a bank model
 

@@ -87,9 +87,11 @@ reason = "read data held stable in the core from before the acknowledge rises un
 # The top's chains run through the banks' chains. The RTL ties the banks'
 # scan inputs low, and the stitched netlist drives them from the chains, so
 # they are held low for the comparison, where scan_en is 0 and a bank ignores
-# them.
+# them. The same holds for the repeater inputs that carry scan nets: the far
+# banks' scan inputs at the near banks, and the ends of chains 0 to 7 at
+# u_bank2, which reach scan_out through the repeaters.
 [[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_bank1/thru_away_in[336]" = 0, "u_bank1/thru_away_in[337]" = 0, "u_bank2/thru_away_in[336]" = 0, "u_bank2/thru_away_in[337]" = 0, "u_bank2/thru_away_in[371]" = 0, "u_bank2/thru_away_in[372]" = 0, "u_bank2/thru_away_in[373]" = 0, "u_bank2/thru_away_in[374]" = 0, "u_bank2/thru_away_in[375]" = 0, "u_bank2/thru_away_in[376]" = 0, "u_bank2/thru_away_in[377]" = 0, "u_bank2/thru_away_in[378]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -21,29 +21,37 @@ module rvc_bank_tb;
   logic                      pres_valid;
   logic [SET_BITS-1:0]       pres_set;
   logic [1:0]                pres_count;
+  logic [THRU_AWAY_BITS-1:0]   thru_away_in = '0;
+  logic [THRU_AWAY_BITS-1:0]   thru_away_out;
+  logic [THRU_TOWARD_BITS-1:0] thru_toward_in = '0;
+  logic [THRU_TOWARD_BITS-1:0] thru_toward_out;
   logic                      scan_en = 1'b0;
   logic [1:0]                scan_in = '0;
   logic [1:0]                scan_out;
 
   rvc_bank dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cmd_valid  (cmd_valid),
-    .cmd_fill   (cmd_fill),
-    .cmd_line   (cmd_line),
-    .cmd_meta   (cmd_meta),
-    .cmd_data   (cmd_data),
-    .rsp_valid  (rsp_valid),
-    .rsp_hit    (rsp_hit),
-    .rsp_hdr    (rsp_hdr),
-    .rsp_line   (rsp_line),
-    .rsp_status (rsp_status),
-    .pres_valid (pres_valid),
-    .pres_set   (pres_set),
-    .pres_count (pres_count),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_fill        (cmd_fill),
+    .cmd_line        (cmd_line),
+    .cmd_meta        (cmd_meta),
+    .cmd_data        (cmd_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_hit         (rsp_hit),
+    .rsp_hdr         (rsp_hdr),
+    .rsp_line        (rsp_line),
+    .rsp_status      (rsp_status),
+    .pres_valid      (pres_valid),
+    .pres_set        (pres_set),
+    .pres_count      (pres_count),
+    .thru_away_in    (thru_away_in),
+    .thru_away_out   (thru_away_out),
+    .thru_toward_in  (thru_toward_in),
+    .thru_toward_out (thru_toward_out),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
   );
 
   // BENCH STATE
@@ -68,6 +76,7 @@ module rvc_bank_tb;
   int        errors = 0;
   int        responses = 0;
   int        line_responses = 0;
+  int        thru_words = 0;
   bit        checking = 0;
 
   localparam int MAX_REPORTED = 10;
@@ -78,6 +87,7 @@ module rvc_bank_tb;
     $display("  hits %0d (posted %0d), misses %0d, spills %0d, duplicates %0d, write-through fills %0d",
              model.hits, model.posted_hits, model.misses, model.spills, model.duplicates, model.through_fills);
     $display("  tag CE %0d, tag UE %0d, line CE %0d, line UE %0d", model.tag_ce, model.tag_ue, model.line_ce, model.line_ue);
+    $display("  repeater words %0d", thru_words);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -148,6 +158,24 @@ module rvc_bank_tb;
     end
   endfunction
 
+  // REPEATER CHECK
+  // Each output bit must equal its input bit, named by the first bit that differs.
+  function automatic void check_thru();
+    for (int i = 0; i < THRU_AWAY_BITS; i++) begin
+      if (thru_away_out[i] !== thru_away_in[i]) begin
+        mismatch("thru_away_out", $sformatf("bit %0d: expected %b, seen %b", i, thru_away_in[i], thru_away_out[i]));
+        break;
+      end
+    end
+    for (int i = 0; i < THRU_TOWARD_BITS; i++) begin
+      if (thru_toward_out[i] !== thru_toward_in[i]) begin
+        mismatch("thru_toward_out", $sformatf("bit %0d: expected %b, seen %b", i, thru_toward_in[i], thru_toward_out[i]));
+        break;
+      end
+    end
+    thru_words++;
+  endfunction
+
   // CYCLE STEP
   // One process owns the clock edges: it compares outputs at the falling edge, then drives the
   // command queued by the test. Tests only queue, which keeps the step in one place.
@@ -167,6 +195,7 @@ module rvc_bank_tb;
       response = pipe.pop_front();
       if (checking) check_outputs(response);
     end
+    check_thru();
 
     if (command.valid && command.fill && !rules.fill_allowed(model.has_free_way(command.line[SET_BITS-1:0]))) begin
       bench_bug("fill not allowed here");
@@ -1188,6 +1217,46 @@ module rvc_bank_tb;
     drain();
   endtask
 
+  // REPEATER SET
+  // One word a cycle on both sets, with the bank idle: a walking one and a
+  // walking zero over each set, the other set at the opposite level, then
+  // random words. The cycle step compares the outputs.
+  task automatic thru_word(logic [THRU_AWAY_BITS-1:0] away, logic [THRU_TOWARD_BITS-1:0] toward);
+    thru_away_in = away;
+    thru_toward_in = toward;
+    idle();
+  endtask
+
+  task automatic run_thru();
+    logic [THRU_AWAY_BITS-1:0]   away;
+    logic [THRU_TOWARD_BITS-1:0] toward;
+
+    reset_bank();
+    idle();
+
+    for (int i = 0; i < THRU_AWAY_BITS; i++) begin
+      away = '0;
+      away[i] = 1'b1;
+      thru_word(away, '0);
+      thru_word(~away, '1);
+    end
+
+    for (int i = 0; i < THRU_TOWARD_BITS; i++) begin
+      toward = '0;
+      toward[i] = 1'b1;
+      thru_word('0, toward);
+      thru_word('1, ~toward);
+    end
+
+    for (int n = 0; n < 256; n++) begin
+      for (int i = 0; i < THRU_AWAY_BITS; i += 32) away = (away << 32) | THRU_AWAY_BITS'($urandom);
+      for (int i = 0; i < THRU_TOWARD_BITS; i += 32) toward = (toward << 32) | THRU_TOWARD_BITS'($urandom);
+      thru_word(away, toward);
+    end
+
+    thru_word('0, '0);
+  endtask
+
   // CLOCK AND WATCHDOG
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1226,6 +1295,7 @@ module rvc_bank_tb;
         run_posted();
         run_long_waits();
       end
+      "thru":    run_thru();
       "random":  run_random(30000);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);

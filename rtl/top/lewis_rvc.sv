@@ -45,9 +45,6 @@ module lewis_rvc
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
-  // Chains are stitched after synthesis.
-  assign scan_out = '0;
-
   // RESET SYNCHRONIZERS
   logic core_rst_n;               // rst_n in clk
   logic cross_async_rst_n;        // reg_rst_n in clk, asserted at any time
@@ -387,98 +384,204 @@ module lewis_rvc
     );
   end
 
+  // REGISTER PORT CROSSING
+  // Flops of the register port whose nets cross u_bank3 and u_bank2 between
+  // the south strip and the spine.
+  logic        port_request;
+  logic        port_write;
+  logic [7:0]  port_address;
+  logic [31:0] port_wdata;
+  logic        core_acknowledge;
+  logic [31:0] core_rdata;
+
+  // REPEATER SETS
+  // u_bank1 carries the ports of u_bank0, and u_bank2 those of u_bank3. The
+  // south strip's nets cross u_bank3 and then u_bank2. u_bank0 carries
+  // nothing. Every input that the top does not use is tied low, and unused
+  // outputs are left open.
+  logic [THRU_AWAY_BITS-1:0]   bank1_away_in;
+  logic [THRU_TOWARD_BITS-1:0] bank1_toward_in;
+  logic [THRU_AWAY_BITS-1:0]   bank2_away_in;
+  logic [THRU_TOWARD_BITS-1:0] bank2_toward_in;
+  logic [THRU_AWAY_BITS-1:0]   bank3_away_in;
+  logic [THRU_TOWARD_BITS-1:0] bank3_toward_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [THRU_AWAY_BITS-1:0]   bank1_away_out;     // south bits unused
+  logic [THRU_TOWARD_BITS-1:0] bank1_toward_out;   // scan and south bits unused
+  logic [THRU_AWAY_BITS-1:0]   bank2_away_out;
+  logic [THRU_TOWARD_BITS-1:0] bank2_toward_out;   // far scan and south scan bits unused
+  logic [THRU_AWAY_BITS-1:0]   bank3_away_out;     // far bits unused
+  logic [THRU_TOWARD_BITS-1:0] bank3_toward_out;   // far bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // u_bank0 over u_bank1
+  assign bank1_away_in[AWAY_CMD_VALID] = cmd_valid[0];
+  assign bank1_away_in[AWAY_CMD_FILL] = cmd_fill[0];
+  assign bank1_away_in[AWAY_CMD_LINE_LSB +: LINE_ADDR_BITS] = cmd_line[0];
+  assign bank1_away_in[AWAY_CMD_META_LSB +: META_BITS] = cmd_meta[0];
+  assign bank1_away_in[AWAY_CMD_DATA_LSB +: BEAT_BITS] = cmd_data[0];
+  assign bank1_away_in[AWAY_RST_N] = bank_rst_n[0];
+  assign bank1_away_in[AWAY_SCAN_IN_LSB +: 2] = 2'b00;
+  assign bank1_away_in[THRU_AWAY_BITS-1:FAR_AWAY_BITS] = '0;
+  assign bank1_toward_in[THRU_TOWARD_BITS-1:FAR_TOWARD_BITS] = '0;
+
+  // u_bank3 over u_bank2, and the south strip's nets on to the spine
+  assign bank2_away_in[AWAY_CMD_VALID] = cmd_valid[3];
+  assign bank2_away_in[AWAY_CMD_FILL] = cmd_fill[3];
+  assign bank2_away_in[AWAY_CMD_LINE_LSB +: LINE_ADDR_BITS] = cmd_line[3];
+  assign bank2_away_in[AWAY_CMD_META_LSB +: META_BITS] = cmd_meta[3];
+  assign bank2_away_in[AWAY_CMD_DATA_LSB +: BEAT_BITS] = cmd_data[3];
+  assign bank2_away_in[AWAY_RST_N] = bank_rst_n[3];
+  assign bank2_away_in[AWAY_SCAN_IN_LSB +: 2] = 2'b00;
+  assign bank2_away_in[AWAY_REG_ACK] = core_acknowledge;
+  assign bank2_away_in[AWAY_REG_RDATA_LSB +: 32] = core_rdata;
+  assign bank2_away_in[AWAY_SCAN_OUT_LSB +: 8] = 8'd0;
+  assign bank2_toward_in[THRU_TOWARD_BITS-1:FAR_TOWARD_BITS] = bank3_toward_out[THRU_TOWARD_BITS-1:FAR_TOWARD_BITS];
+
+  // South strip's nets over u_bank3
+  assign bank3_away_in[FAR_AWAY_BITS-1:0] = '0;
+  assign bank3_away_in[THRU_AWAY_BITS-1:FAR_AWAY_BITS] = bank2_away_out[THRU_AWAY_BITS-1:FAR_AWAY_BITS];
+  assign bank3_toward_in[FAR_TOWARD_BITS-1:0] = '0;
+  assign bank3_toward_in[TOWARD_REG_REQUEST] = port_request;
+  assign bank3_toward_in[TOWARD_REG_WRITE] = port_write;
+  assign bank3_toward_in[TOWARD_REG_ADDR_LSB +: 8] = port_address;
+  assign bank3_toward_in[TOWARD_REG_WDATA_LSB +: 32] = port_wdata;
+  assign bank3_toward_in[TOWARD_SCAN_IN_LSB +: 8] = scan_in[7:0];
+
+  // Chains 0 to 7 leave through the repeaters. The stitcher starts chain k
+  // from bank2_toward_out[TOWARD_SCAN_IN_LSB + k] and ends it at
+  // bank2_away_in[AWAY_SCAN_OUT_LSB + k], tied low here. Chain 8 stays in
+  // the south strip.
+  assign scan_out[7:0] = bank3_away_out[AWAY_SCAN_OUT_LSB +: 8];
+  assign scan_out[8] = 1'b0;
+
   // BANKS
+  // The spine sees each far bank's outputs after the near bank's repeaters.
   logic [BANKS-1:0]       rsp_valid;
   logic [BANKS-1:0]       rsp_hit;
   logic [HDR_BITS-1:0]    rsp_hdr [BANKS];
   logic [LINE_BITS-1:0]   rsp_line [BANKS];
   logic [STATUS_BITS-1:0] rsp_status [BANKS];
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]             bank_scan_out [BANKS];
+  logic [1:0]             bank_scan_out [1:2];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign rsp_valid[0] = bank1_toward_out[TOWARD_RSP_VALID];
+  assign rsp_hit[0] = bank1_toward_out[TOWARD_RSP_HIT];
+  assign rsp_hdr[0] = bank1_toward_out[TOWARD_RSP_HDR_LSB +: HDR_BITS];
+  assign rsp_line[0] = bank1_toward_out[TOWARD_RSP_LINE_LSB +: LINE_BITS];
+  assign rsp_status[0] = bank1_toward_out[TOWARD_RSP_STATUS_LSB +: STATUS_BITS];
+  assign pres_valid[0] = bank1_toward_out[TOWARD_PRES_VALID];
+  assign pres_set[0] = bank1_toward_out[TOWARD_PRES_SET_LSB +: SET_BITS];
+  assign pres_count[0] = bank1_toward_out[TOWARD_PRES_COUNT_LSB +: 2];
+
+  assign rsp_valid[3] = bank2_toward_out[TOWARD_RSP_VALID];
+  assign rsp_hit[3] = bank2_toward_out[TOWARD_RSP_HIT];
+  assign rsp_hdr[3] = bank2_toward_out[TOWARD_RSP_HDR_LSB +: HDR_BITS];
+  assign rsp_line[3] = bank2_toward_out[TOWARD_RSP_LINE_LSB +: LINE_BITS];
+  assign rsp_status[3] = bank2_toward_out[TOWARD_RSP_STATUS_LSB +: STATUS_BITS];
+  assign pres_valid[3] = bank2_toward_out[TOWARD_PRES_VALID];
+  assign pres_set[3] = bank2_toward_out[TOWARD_PRES_SET_LSB +: SET_BITS];
+  assign pres_count[3] = bank2_toward_out[TOWARD_PRES_COUNT_LSB +: 2];
+
   rvc_bank u_bank0 (
-    .clk        (clk),
-    .rst_n      (bank_rst_n[0]),
-    .cmd_valid  (cmd_valid[0]),
-    .cmd_fill   (cmd_fill[0]),
-    .cmd_line   (cmd_line[0]),
-    .cmd_meta   (cmd_meta[0]),
-    .cmd_data   (cmd_data[0]),
-    .rsp_valid  (rsp_valid[0]),
-    .rsp_hit    (rsp_hit[0]),
-    .rsp_hdr    (rsp_hdr[0]),
-    .rsp_line   (rsp_line[0]),
-    .rsp_status (rsp_status[0]),
-    .pres_valid (pres_valid[0]),
-    .pres_set   (pres_set[0]),
-    .pres_count (pres_count[0]),
-    .scan_en    (scan_en),
-    .scan_in    (2'b00),
-    .scan_out   (bank_scan_out[0])
+    .clk             (clk),
+    .rst_n           (bank1_away_out[AWAY_RST_N]),
+    .cmd_valid       (bank1_away_out[AWAY_CMD_VALID]),
+    .cmd_fill        (bank1_away_out[AWAY_CMD_FILL]),
+    .cmd_line        (bank1_away_out[AWAY_CMD_LINE_LSB +: LINE_ADDR_BITS]),
+    .cmd_meta        (bank1_away_out[AWAY_CMD_META_LSB +: META_BITS]),
+    .cmd_data        (bank1_away_out[AWAY_CMD_DATA_LSB +: BEAT_BITS]),
+    .rsp_valid       (bank1_toward_in[TOWARD_RSP_VALID]),
+    .rsp_hit         (bank1_toward_in[TOWARD_RSP_HIT]),
+    .rsp_hdr         (bank1_toward_in[TOWARD_RSP_HDR_LSB +: HDR_BITS]),
+    .rsp_line        (bank1_toward_in[TOWARD_RSP_LINE_LSB +: LINE_BITS]),
+    .rsp_status      (bank1_toward_in[TOWARD_RSP_STATUS_LSB +: STATUS_BITS]),
+    .pres_valid      (bank1_toward_in[TOWARD_PRES_VALID]),
+    .pres_set        (bank1_toward_in[TOWARD_PRES_SET_LSB +: SET_BITS]),
+    .pres_count      (bank1_toward_in[TOWARD_PRES_COUNT_LSB +: 2]),
+    .thru_away_in    ('0),
+    .thru_away_out   (),
+    .thru_toward_in  ('0),
+    .thru_toward_out (),
+    .scan_en         (scan_en),
+    .scan_in         (bank1_away_out[AWAY_SCAN_IN_LSB +: 2]),
+    .scan_out        (bank1_toward_in[TOWARD_SCAN_OUT_LSB +: 2])
   );
 
   rvc_bank u_bank1 (
-    .clk        (clk),
-    .rst_n      (bank_rst_n[1]),
-    .cmd_valid  (cmd_valid[1]),
-    .cmd_fill   (cmd_fill[1]),
-    .cmd_line   (cmd_line[1]),
-    .cmd_meta   (cmd_meta[1]),
-    .cmd_data   (cmd_data[1]),
-    .rsp_valid  (rsp_valid[1]),
-    .rsp_hit    (rsp_hit[1]),
-    .rsp_hdr    (rsp_hdr[1]),
-    .rsp_line   (rsp_line[1]),
-    .rsp_status (rsp_status[1]),
-    .pres_valid (pres_valid[1]),
-    .pres_set   (pres_set[1]),
-    .pres_count (pres_count[1]),
-    .scan_en    (scan_en),
-    .scan_in    (2'b00),
-    .scan_out   (bank_scan_out[1])
+    .clk             (clk),
+    .rst_n           (bank_rst_n[1]),
+    .cmd_valid       (cmd_valid[1]),
+    .cmd_fill        (cmd_fill[1]),
+    .cmd_line        (cmd_line[1]),
+    .cmd_meta        (cmd_meta[1]),
+    .cmd_data        (cmd_data[1]),
+    .rsp_valid       (rsp_valid[1]),
+    .rsp_hit         (rsp_hit[1]),
+    .rsp_hdr         (rsp_hdr[1]),
+    .rsp_line        (rsp_line[1]),
+    .rsp_status      (rsp_status[1]),
+    .pres_valid      (pres_valid[1]),
+    .pres_set        (pres_set[1]),
+    .pres_count      (pres_count[1]),
+    .thru_away_in    (bank1_away_in),
+    .thru_away_out   (bank1_away_out),
+    .thru_toward_in  (bank1_toward_in),
+    .thru_toward_out (bank1_toward_out),
+    .scan_en         (scan_en),
+    .scan_in         (2'b00),
+    .scan_out        (bank_scan_out[1])
   );
 
   rvc_bank u_bank2 (
-    .clk        (clk),
-    .rst_n      (bank_rst_n[2]),
-    .cmd_valid  (cmd_valid[2]),
-    .cmd_fill   (cmd_fill[2]),
-    .cmd_line   (cmd_line[2]),
-    .cmd_meta   (cmd_meta[2]),
-    .cmd_data   (cmd_data[2]),
-    .rsp_valid  (rsp_valid[2]),
-    .rsp_hit    (rsp_hit[2]),
-    .rsp_hdr    (rsp_hdr[2]),
-    .rsp_line   (rsp_line[2]),
-    .rsp_status (rsp_status[2]),
-    .pres_valid (pres_valid[2]),
-    .pres_set   (pres_set[2]),
-    .pres_count (pres_count[2]),
-    .scan_en    (scan_en),
-    .scan_in    (2'b00),
-    .scan_out   (bank_scan_out[2])
+    .clk             (clk),
+    .rst_n           (bank_rst_n[2]),
+    .cmd_valid       (cmd_valid[2]),
+    .cmd_fill        (cmd_fill[2]),
+    .cmd_line        (cmd_line[2]),
+    .cmd_meta        (cmd_meta[2]),
+    .cmd_data        (cmd_data[2]),
+    .rsp_valid       (rsp_valid[2]),
+    .rsp_hit         (rsp_hit[2]),
+    .rsp_hdr         (rsp_hdr[2]),
+    .rsp_line        (rsp_line[2]),
+    .rsp_status      (rsp_status[2]),
+    .pres_valid      (pres_valid[2]),
+    .pres_set        (pres_set[2]),
+    .pres_count      (pres_count[2]),
+    .thru_away_in    (bank2_away_in),
+    .thru_away_out   (bank2_away_out),
+    .thru_toward_in  (bank2_toward_in),
+    .thru_toward_out (bank2_toward_out),
+    .scan_en         (scan_en),
+    .scan_in         (2'b00),
+    .scan_out        (bank_scan_out[2])
   );
 
   rvc_bank u_bank3 (
-    .clk        (clk),
-    .rst_n      (bank_rst_n[3]),
-    .cmd_valid  (cmd_valid[3]),
-    .cmd_fill   (cmd_fill[3]),
-    .cmd_line   (cmd_line[3]),
-    .cmd_meta   (cmd_meta[3]),
-    .cmd_data   (cmd_data[3]),
-    .rsp_valid  (rsp_valid[3]),
-    .rsp_hit    (rsp_hit[3]),
-    .rsp_hdr    (rsp_hdr[3]),
-    .rsp_line   (rsp_line[3]),
-    .rsp_status (rsp_status[3]),
-    .pres_valid (pres_valid[3]),
-    .pres_set   (pres_set[3]),
-    .pres_count (pres_count[3]),
-    .scan_en    (scan_en),
-    .scan_in    (2'b00),
-    .scan_out   (bank_scan_out[3])
+    .clk             (clk),
+    .rst_n           (bank2_away_out[AWAY_RST_N]),
+    .cmd_valid       (bank2_away_out[AWAY_CMD_VALID]),
+    .cmd_fill        (bank2_away_out[AWAY_CMD_FILL]),
+    .cmd_line        (bank2_away_out[AWAY_CMD_LINE_LSB +: LINE_ADDR_BITS]),
+    .cmd_meta        (bank2_away_out[AWAY_CMD_META_LSB +: META_BITS]),
+    .cmd_data        (bank2_away_out[AWAY_CMD_DATA_LSB +: BEAT_BITS]),
+    .rsp_valid       (bank2_toward_in[TOWARD_RSP_VALID]),
+    .rsp_hit         (bank2_toward_in[TOWARD_RSP_HIT]),
+    .rsp_hdr         (bank2_toward_in[TOWARD_RSP_HDR_LSB +: HDR_BITS]),
+    .rsp_line        (bank2_toward_in[TOWARD_RSP_LINE_LSB +: LINE_BITS]),
+    .rsp_status      (bank2_toward_in[TOWARD_RSP_STATUS_LSB +: STATUS_BITS]),
+    .pres_valid      (bank2_toward_in[TOWARD_PRES_VALID]),
+    .pres_set        (bank2_toward_in[TOWARD_PRES_SET_LSB +: SET_BITS]),
+    .pres_count      (bank2_toward_in[TOWARD_PRES_COUNT_LSB +: 2]),
+    .thru_away_in    (bank3_away_in),
+    .thru_away_out   (bank3_away_out),
+    .thru_toward_in  (bank3_toward_in),
+    .thru_toward_out (bank3_toward_out),
+    .scan_en         (scan_en),
+    .scan_in         (bank2_away_out[AWAY_SCAN_IN_LSB +: 2]),
+    .scan_out        (bank2_toward_in[TOWARD_SCAN_OUT_LSB +: 2])
   );
 
   // RECALL ENGINE
@@ -659,23 +762,35 @@ module lewis_rvc
   );
 
   rvc_register_port u_register_port (
-    .reg_clk         (reg_clk),
-    .port_rst_n      (port_rst_n),
-    .port_core_rst_n (port_core_rst_n),
-    .reg_req         (reg_req),
-    .reg_ack         (reg_ack),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_rdata       (reg_rdata),
-    .clk             (clk),
-    .cross_rst_n     (cross_rst_n),
-    .core_rst_n      (core_rst_n),
-    .access          (access),
-    .access_write    (access_write),
-    .access_address  (access_address),
-    .access_wdata    (access_wdata),
-    .access_rdata    (access_rdata)
+    .reg_clk          (reg_clk),
+    .port_rst_n       (port_rst_n),
+    .port_core_rst_n  (port_core_rst_n),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .clk              (clk),
+    .cross_rst_n      (cross_rst_n),
+    .core_rst_n       (core_rst_n),
+    .access           (access),
+    .access_write     (access_write),
+    .access_address   (access_address),
+    .access_wdata     (access_wdata),
+    .access_rdata     (access_rdata),
+    .request          (port_request),
+    .hold_write       (port_write),
+    .hold_address     (port_address),
+    .hold_wdata       (port_wdata),
+    .core_request     (bank2_toward_out[TOWARD_REG_REQUEST]),
+    .core_write       (bank2_toward_out[TOWARD_REG_WRITE]),
+    .core_address     (bank2_toward_out[TOWARD_REG_ADDR_LSB +: 8]),
+    .core_wdata       (bank2_toward_out[TOWARD_REG_WDATA_LSB +: 32]),
+    .acknowledge      (core_acknowledge),
+    .rdata_hold       (core_rdata),
+    .port_acknowledge (bank3_away_out[AWAY_REG_ACK]),
+    .port_rdata       (bank3_away_out[AWAY_REG_RDATA_LSB +: 32])
   );
 
 endmodule

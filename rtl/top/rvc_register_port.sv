@@ -19,24 +19,34 @@ module rvc_register_port (
   output logic        access_write,
   output logic [7:0]  access_address,
   output logic [31:0] access_wdata,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+
+  // CROSSING TOWARD THE CORE
+  output logic        request,          // reg_clk flops in the south strip
+  output logic        hold_write,
+  output logic [7:0]  hold_address,
+  output logic [31:0] hold_wdata,
+  input  logic        core_request,     // the same nets where they reach the spine
+  input  logic        core_write,
+  input  logic [7:0]  core_address,
+  input  logic [31:0] core_wdata,
+
+  // CROSSING TOWARD THE PORT
+  output logic        acknowledge,      // clk flops in the spine
+  output logic [31:0] rdata_hold,
+  input  logic        port_acknowledge, // the same nets where they reach the south strip
+  input  logic [31:0] port_rdata
 );
 
   // REQUEST TOWARD THE CORE
   // The held write, address and data stay stable from the request's rise
   // until the acknowledge has been seen low again.
-  logic        request;
-  logic        hold_write;
-  logic [7:0]  hold_address;
-  logic [31:0] hold_wdata;
-  logic        ack_seen;
-  logic        acknowledge;
-  logic [31:0] rdata_hold;
+  logic ack_seen;
 
   rvc_sync u_ack_sync (
     .clk      (reg_clk),
     .rst_n    (port_rst_n),
-    .data_in  (acknowledge),
+    .data_in  (port_acknowledge),
     .data_out (ack_seen)
   );
 
@@ -60,7 +70,7 @@ module rvc_register_port (
 
       if (request && ack_seen) begin
         reg_ack <= 1'b1;
-        reg_rdata <= rdata_hold;
+        reg_rdata <= port_rdata;
       end else if (reg_ack && !reg_req) begin
         reg_ack <= 1'b0;
       end
@@ -76,7 +86,7 @@ module rvc_register_port (
   rvc_sync u_request_sync (
     .clk      (clk),
     .rst_n    (cross_rst_n),
-    .data_in  (request),
+    .data_in  (core_request),
     .data_out (request_seen)
   );
 
@@ -99,8 +109,8 @@ module rvc_register_port (
   end
 
   assign access = perform;
-  assign access_write = hold_write;
-  assign access_address = hold_address;
-  assign access_wdata = hold_wdata;
+  assign access_write = core_write;
+  assign access_address = core_address;
+  assign access_wdata = core_wdata;
 
 endmodule
