@@ -44,6 +44,9 @@ proc next_stops {net} {
         lappend stops [list flop $inst $inversions]
       } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} $pin]} {
         lappend stops [list block $iterm $inversions]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^thru_(away|toward)_in(\[\d+\])$} $pin -> side bit]} {
+        # A bank's repeater bit is one buffer from its input to its output.
+        lappend pending [list [[$inst findITerm "thru_${side}_out$bit"] getNet] $inversions]
       } elseif {[llength [set pins [scan::repeater_pins $inst]]] == 2} {
         lappend pending [list [[lindex $pins 1] getNet] [expr {$inversions + [scan::is_inverter $inst]}]]
       }

@@ -83,15 +83,50 @@ export MAX_ROUTING_LAYER = M7
 # The reset synchronizers' flops have an asynchronous reset, which no scan
 # flop has, and stay off the chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/channel_repeaters.tcl
 export SCAN_CHAINS = 0 clk u_bank0 0, 1 clk u_bank0 1, 2 clk u_bank1 0, 3 clk u_bank1 1, \
                      4 clk u_bank2 0, 5 clk u_bank2 1, 6 clk u_bank3 0, 7 clk u_bank3 1, \
                      8 reg_clk
 export SCAN_BLOCK_REPORT = $(PROJECT_DIR)/build/rvc_bank/reports/asap7/rvc_bank/base/scan_chains.rpt
+# Chains 0 to 7 reach the spine from the south edge through the repeaters of
+# u_bank3 and u_bank2, and the far banks' chains through their near bank's.
+# Each entry names the repeater pin that stands in for a scan port or for a
+# far bank's scan pin (the bit positions are the repeater set's fields).
+export SCAN_STAND_INS = scan_in[0] u_bank2/thru_toward_out[701], \
+                        scan_in[1] u_bank2/thru_toward_out[702], \
+                        scan_in[2] u_bank2/thru_toward_out[703], \
+                        scan_in[3] u_bank2/thru_toward_out[704], \
+                        scan_in[4] u_bank2/thru_toward_out[705], \
+                        scan_in[5] u_bank2/thru_toward_out[706], \
+                        scan_in[6] u_bank2/thru_toward_out[707], \
+                        scan_in[7] u_bank2/thru_toward_out[708], \
+                        scan_out[0] u_bank2/thru_away_in[371], \
+                        scan_out[1] u_bank2/thru_away_in[372], \
+                        scan_out[2] u_bank2/thru_away_in[373], \
+                        scan_out[3] u_bank2/thru_away_in[374], \
+                        scan_out[4] u_bank2/thru_away_in[375], \
+                        scan_out[5] u_bank2/thru_away_in[376], \
+                        scan_out[6] u_bank2/thru_away_in[377], \
+                        scan_out[7] u_bank2/thru_away_in[378], \
+                        u_bank0/scan_in[0] u_bank1/thru_away_in[336], \
+                        u_bank0/scan_out[0] u_bank1/thru_toward_out[657], \
+                        u_bank0/scan_in[1] u_bank1/thru_away_in[337], \
+                        u_bank0/scan_out[1] u_bank1/thru_toward_out[658], \
+                        u_bank3/scan_in[0] u_bank2/thru_away_in[336], \
+                        u_bank3/scan_out[0] u_bank2/thru_toward_out[657], \
+                        u_bank3/scan_in[1] u_bank2/thru_away_in[337], \
+                        u_bank3/scan_out[1] u_bank2/thru_toward_out[658]
 export SCAN_EXCLUDED = *_reset.stage* *_reset.rst_n*
 export SCAN_SYNC_FIRST = *_sync.stage*
 export SCAN_GROUP_AXIS = y
 export SCAN_ROW_PITCH = 4.32
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# CHANNEL REPEATERS
+# One strong buffer in the channel on every net between two banks. The far
+# bank's own output drivers are sized for a short pin load, and the piece on
+# from the channel over the next bank is about 95 um of M7.
+export CHANNEL_REPEATER_CELL = BUFx12f_ASAP7_75t_R
 
 # CLOCK TREE AND REPAIR
 # The banks' views give the tree each bank's insertion delay, so their clock

@@ -128,6 +128,45 @@ proc scan::block_lengths {} {
   return $lengths
 }
 
+# SCAN_STAND_INS names a pin that takes the place of a scan port or of a
+# block's scan pin, where the chain reaches it through a hardened block's
+# repeaters: an output pin for a chain's or a block chain's input side, an
+# input pin for its output side.
+proc scan::stand_in {name} {
+  if {![info exists ::env(SCAN_STAND_INS)]} {
+    return NULL
+  }
+  foreach entry [split [string trim $::env(SCAN_STAND_INS)] ","] {
+    lassign [string trim $entry] key pin
+    if {$key ne $name} continue
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the scan stand-in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "no pin $pin for the scan stand-in of $name"
+    }
+    return $iterm
+  }
+  return NULL
+}
+
+# A scan port or a block's scan pin, or the pin that stands in for it.
+proc scan::end_pin {name} {
+  set iterm [stand_in $name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return [$block findBTerm $name]
+  }
+  return [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
 proc scan::excluded {name} {
   foreach pattern [split [string trim [expr {[info exists ::env(SCAN_EXCLUDED)] ? $::env(SCAN_EXCLUDED) : ""}]]] {
     if {[string match $pattern $name]} {

@@ -207,10 +207,9 @@ dict for {domain domain_chains} $chains_by_domain {
     set block_name [dict get $chain block]
     if {$block_name ne ""} {
       incr share -[dict get $block_lengths [dict get $chain block_chain]]
-      set block_inst [$block findInst $block_name]
-      set anchor [scan::pin_point [$block_inst findITerm "scan_in\[[dict get $chain block_chain]\]"]]
+      set anchor [scan::pin_point [scan::end_pin "$block_name/scan_in\[[dict get $chain block_chain]\]"]]
     } else {
-      set anchor [scan::pin_point [$block findBTerm "scan_in\[[dict get $chain index]\]"]]
+      set anchor [scan::pin_point [scan::end_pin "scan_in\[[dict get $chain index]\]"]]
     }
     if {$share < 0} {
       set share 0
@@ -262,16 +261,16 @@ set slot 0
 foreach chain $plan {
   set index [dict get $chain index]
   set group [dict get $chain flops]
-  set scan_in [scan::pin_point [$block findBTerm "scan_in\[$index\]"]]
-  set scan_out [scan::pin_point [$block findBTerm "scan_out\[$index\]"]]
+  set scan_in [scan::pin_point [scan::end_pin "scan_in\[$index\]"]]
+  set scan_out [scan::pin_point [scan::end_pin "scan_out\[$index\]"]]
   set block_name [dict get $chain block]
   if {$block_name eq ""} {
     set order [scan::order_segment $group $scan_in $scan_out $row_pitch]
   } else {
     set block_inst [$block findInst $block_name]
     set block_chain [dict get $chain block_chain]
-    set block_in [scan::pin_point [$block_inst findITerm "scan_in\[$block_chain\]"]]
-    set block_out [scan::pin_point [$block_inst findITerm "scan_out\[$block_chain\]"]]
+    set block_in [scan::pin_point [scan::end_pin "$block_name/scan_in\[$block_chain\]"]]
+    set block_out [scan::pin_point [scan::end_pin "$block_name/scan_out\[$block_chain\]"]]
     set keyed {}
     foreach flop $group {
       lappend keyed [list [lindex [scan::inst_point $flop] 0] $flop]
@@ -318,38 +317,44 @@ foreach chain $plan {
   set in_port [$block findBTerm "scan_in\[$index\]"]
   set out_port [$block findBTerm "scan_out\[$index\]"]
 
-  lassign [scan::port_buffer $in_port scan_in_buffer_$index] buffer_in buffer_out
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $in_port connect $in_net
+  # A chain that reaches the spine through the banks' repeaters starts at
+  # the last repeater's output, and the port keeps its own connection.
+  set in_stand_in [scan::stand_in "scan_in\[$index\]"]
+  if {$in_stand_in ne "NULL"} {
+    set previous [scan::output_net $in_stand_in scan_in_thru_$index]
+  } else {
+    lassign [scan::port_buffer $in_port scan_in_buffer_$index] buffer_in buffer_out
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $in_port connect $in_net
+    }
+    $buffer_in connect $in_net
+    set previous [scan::output_net $buffer_out scan_in_buffered_$index]
   }
-  $buffer_in connect $in_net
-  set previous [scan::output_net $buffer_out scan_in_buffered_$index]
 
   set length 0
   set first ""
   set last ""
   set wire 0
-  set point [scan::pin_point $in_port]
+  set point [scan::pin_point [scan::end_pin "scan_in\[$index\]"]]
   foreach element [dict get $chain order] {
     set next_point [scan::pin_point $element]
     if {[[$element getMaster] isBlock]} {
-      set next_point [scan::pin_point [$element findITerm "scan_in\[[dict get $chain block_chain]\]"]]
+      set block_chain [dict get $chain block_chain]
+      set pin_in [scan::end_pin "[$element getName]/scan_in\[$block_chain\]"]
+      set pin_out [scan::end_pin "[$element getName]/scan_out\[$block_chain\]"]
+      set next_point [scan::pin_point $pin_in]
     }
     incr wire [expr {abs([lindex $next_point 0] - [lindex $point 0]) + abs([lindex $next_point 1] - [lindex $point 1])}]
     set point $next_point
     if {[[$element getMaster] isBlock]} {
-      set point [scan::pin_point [$element findITerm "scan_out\[[dict get $chain block_chain]\]"]]
-    }
-    if {[[$element getMaster] isBlock]} {
-      set block_chain [dict get $chain block_chain]
-      set pin_in [$element findITerm "scan_in\[$block_chain\]"]
+      set point [scan::pin_point $pin_out]
       set tie_net [$pin_in getNet]
       $pin_in disconnect
       scan::drop_tie $tie_net
       $pin_in connect $previous
-      set previous [scan::output_net [$element findITerm "scan_out\[$block_chain\]"] "[$element getName]_scan_out_$block_chain"]
+      set previous [scan::output_net $pin_out "[$element getName]_scan_out_$block_chain"]
       incr length [dict get $block_lengths $block_chain]
       continue
     }
@@ -365,24 +370,32 @@ foreach chain $plan {
   }
 
   # The tie that held the port low gives way to the chain's last flop,
-  # through the port's buffer.
-  lassign [scan::port_buffer $out_port scan_out_buffer_$index] buffer_in buffer_out
-  $buffer_in connect $previous
-  set tie_net [$out_port getNet]
-  $out_port disconnect
-  if {$tie_net ne "NULL"} {
-    foreach iterm [$tie_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
+  # through the port's buffer, or at the first repeater on the way out.
+  set out_stand_in [scan::stand_in "scan_out\[$index\]"]
+  if {$out_stand_in ne "NULL"} {
+    set tie_net [$out_stand_in getNet]
+    $out_stand_in disconnect
+    scan::drop_tie $tie_net
+    $out_stand_in connect $previous
+  } else {
+    lassign [scan::port_buffer $out_port scan_out_buffer_$index] buffer_in buffer_out
+    $buffer_in connect $previous
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    if {$tie_net ne "NULL"} {
+      foreach iterm [$tie_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
       }
+      odb::dbNet_destroy $tie_net
     }
-    odb::dbNet_destroy $tie_net
+    set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
+    $out_port connect $out_net
+    $buffer_out connect $out_net
   }
-  set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
-  $out_port connect $out_net
-  $buffer_out connect $out_net
 
-  set out_point [scan::pin_point $out_port]
+  set out_point [scan::pin_point [scan::end_pin "scan_out\[$index\]"]]
   incr wire [expr {abs([lindex $out_point 0] - [lindex $point 0]) + abs([lindex $out_point 1] - [lindex $point 1])}]
   lappend report_lines [format "chain %-3d %-8s %6d %6d %8.0f  %s  %s" $index [dict get $chain domain] $length \
     [llength [dict get $chain flops]] [expr {double($wire) / $dbu}] [expr {$first eq "" ? "-" : $first}] [expr {$last eq "" ? "-" : $last}]]
