@@ -25,7 +25,7 @@ TOP_SCAN_REPORT := $(TOP_WORK)/reports/asap7/lewis_rvc/base/scan_chains.rpt
 
 bank_flow = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
 top_flow = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CTS_ARGS="$(TOP_CTS_ARGS)" \
-           HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)" \
+           HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)" CROSSING_ROUTE_TCL=$(TOP_CROSSING_ROUTE_TCL) \
            BANK_SKEW_BOUND_SLOW=$(SKEW_BOUND_SS) BANK_SKEW_BOUND_FAST=$(SKEW_BOUND_FF)
 
 # STAMPS
@@ -113,10 +113,10 @@ $(TOP_WORK)/cts.stamp: $(TOP_WORK)/route_global.stamp FORCE
 	$(call stage,$@,$(TOP_RESULTS)/3_place.def $(BANK_VIEWS)/rvc_bank_slow.lib $(BANK_VIEWS)/rvc_bank_fast.lib $(TOP_LEVEL) $(FLOW_INPUTS) tools/top_cts.mk,do-cts-top)
 
 $(TOP_WORK)/grt.stamp: $(TOP_WORK)/cts.stamp FORCE
-	$(call stage,$@,$(TOP_RESULTS)/4_cts.def $(TOP_LEVEL) $(FLOW_INPUTS) tools/top_cts.mk,do-grt-top)
+	$(call stage,$@,$(TOP_RESULTS)/4_cts.def $(TOP_LEVEL) $(FLOW_INPUTS) tools/top_cts.mk $(TOP_CROSSING_ROUTE_TCL),do-grt-top)
 
 $(TOP_WORK)/route.stamp: $(TOP_WORK)/grt.stamp FORCE
-	$(call stage,$@,$(TOP_RESULTS)/5_1_grt.def $(TOP_LEVEL) $(FLOW_INPUTS),do-route-top)
+	$(call stage,$@,$(TOP_RESULTS)/5_1_grt.def $(TOP_LEVEL) $(FLOW_INPUTS) $(TOP_CROSSING_ROUTE_TCL),do-route-top)
 
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(BANK_WORK)/final.stamp FORCE
 	$(call stage,$@,$(TOP_RESULTS)/5_route.def $(BANK_WORK)/final/rvc_bank.gds $(TOP_LEVEL) $(FLOW_INPUTS),do-final-top)

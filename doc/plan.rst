@@ -434,15 +434,28 @@ Clocks and resets
 =================
 
 ``clk`` enters on the south edge. A root buffer in the south strip drives a
-trunk on M7, at double width and spacing, to the centre of the spine. There it
-branches north and south to each bank's clock pin and to the top's own trees.
-Trunk buffers sit only in top area (south strip, channels, spine). Each bank's
-pin is reached earlier by the mean clock latency of the bank's flops (242 ps at
-SS and 109 ps at FF on the routed bank), so that bank and spine registers are
-balanced. The tree builder reaches the pin earlier by the bank's latest path,
-which ends at its SRAMs about 60 ps (SS) later than its flops, so a chain of
-one or two buffers in front of each pin makes up the difference. Inter-level
+trunk on M7 over ``u_bank3`` to the channel and over ``u_bank2`` into the
+spine, where it branches to the near banks' clock pins and to the top's own
+trees. Trunk buffers sit only in top area (south strip, channels, spine). Each
+bank's pin is reached earlier by the mean clock latency of the bank's flops
+(242 ps at SS and 109 ps at FF on the routed bank), so that bank and spine
+registers are balanced. The tree builder reaches the pin earlier by the bank's
+latest path, which ends at its SRAMs about 60 ps (SS) later than its flops, so
+a chain of buffers in front of each pin makes up the difference. Inter-level
 skew is measured by the project's flat timing script.
+
+The far banks' clock pins are left out of the tree while it is built. A sink
+that stands alone across a bank from the rest of its clock made the tree
+builder ease its slew limits for the whole tree. The pin of ``u_bank3`` then
+hangs on the trunk in its channel, behind a delay of about six buffers, and the
+pin of ``u_bank0`` is fed from the trunk's entry into the spine by a branch
+across ``u_bank1``. For the same reason the reset synchronizers on ``clk``
+stay in the spine.
+
+Every clock or control net that crosses a bank (the trunk, the branch to
+``u_bank0``, ``scan_en`` and both reset inputs) does so as one straight piece
+of M7 from a BUFx24 just short of the bank to a BUFx8 just past it, with five
+times the least spacing, so that the wire and its spacing take six tracks.
 
 Both levels budget the boundary from their own mean clock arrival and give the
 other side no hold time, since every ``-min`` delay is 0, while setup keeps
@@ -452,8 +465,9 @@ so we bound the difference between the mean arrival at each bank's flops and at
 the top's flops by the scan flop's fastest clock-to-output, early-derated, less
 the 5 ps hold uncertainty: 62 ps at SS (70.9 ps) and 26 ps at FF (33.3 ps).
 
-``reg_clk`` serves only the register-port logic in the south strip. The request
-and the acknowledge cross on two-flop synchronizers (``rvc_sync``), and the
+``reg_clk`` serves only the register-port logic in the south strip, whose
+flops are fenced in the middle of the strip, so its tree crosses no bank. The
+request and the acknowledge cross on two-flop synchronizers (``rvc_sync``), and the
 address and data are held stable while a request is outstanding. The core-side
 crossing registers are cleared only by ``reg_rst_n`` brought into ``clk``, never
 by ``rst_n``. ``rst_n`` is also brought into ``reg_clk``, so no new access is
@@ -536,6 +550,11 @@ other, so it ends near where it leaves.
   ``scan_out``.
 * A synchronizer's first stage is always followed by its own second stage,
   so it never ends a chain and feeds no other flop.
+
+At the top, once the clock tree is built, each stretch of a chain between its
+ports and its bank is threaded again leaf by leaf, so that scan neighbours
+share a clock leaf and their shift paths need no hold cells. Each stretch
+keeps its flops, so the lengths below do not change.
 
 The ASAP7 scan flop has only an inverted output, so a chain of N flops
 inverts N times.
@@ -778,8 +797,8 @@ From south to north:
 ============== ======== =============== ===============================================
 Region         Height   From y (um)     Contents
 ============== ======== =============== ===============================================
-south strip    6 um     0               clock root, reset synchronizers, register port,
-                                        scan port buffers
+south strip    6 um     0               clock root, register port on ``reg_clk`` with its
+                                        reset synchronizers, port buffers
 u_bank3        157 um   6               far bank, mirrored
 channel        8 um     163             repeaters and pins of u_bank3
 u_bank2        157 um   171             near bank, mirrored

@@ -86,3 +86,6 @@ bank-final,b069f2c,rvc_bank,signoff,51.9,0.0,12.8,,0,18957,2323.0,51.9,whole sig
 top-final,5896557,lewis_rvc,route,29.7,0.0,11.6,,0,55276,7492.2,48.7,clock buffers raised by slew after the tree (115); 24 clock pins and 1250 signal pins over their limits on sign-off's extraction; hold-buffer share 3.9%; SLVT 6.0%; die 124.956 x 748.44 um
 top-final,5896557,lewis_rvc,flat timing,29.3,0.0,11.6,,,,,,flat across both levels with bank-final; setup at SS and hold at FF in both modes; banks minus top flops -22.5 to +39.5 ps SS and -10.8 to +52.1 ps FF (u_bank0 over the 26 ps FF bound)
 top-final,6e305de,lewis_rvc,signoff,101.6,,9.2,,0,55276,7492.2,48.7,every check but clocks: open on electrical (1229 pins over 120 ps at SS) and ir (6.56% and 6.84%); sdc constrained and exceptions did not finish (per-port search at 331 of 2158 ports after 40 minutes); drc lvs equiv rtl crossings gatesim pass; levels and goals pass in build/so_top_rest
+top-clock-crossings,79f4860+,lewis_rvc,global_route,6.5,0.0,12.9,53,,53152,7575.4,49.1,far banks' clock pins off the tree while it is built (no eased limits); register port fenced in the south strip; nets across the banks as single pieces; HB cells for hold only; hold-buffer share 2.0%
+top-clock-crossings,79f4860+,lewis_rvc,route,26.3,0.0,14.8,,0,53152,7575.4,49.1,3 clock pins over 60 ps at SS and 3 at FF on sign-off's extraction (the pieces over u_bank2 and u_bank1 and the trunk in the spine); 1414 signal pins over 120 ps; hold-buffer share 2.0% with every HB counted; scan chains threaded by clock leaf
+top-clock-crossings,79f4860+,lewis_rvc,flat timing,31.1,0.0,13.7,,,,,,flat across both levels with bank-final; setup at SS and hold at FF in both modes; banks minus top flops -20.4 to +22.1 ps SS and -7.6 to +13.9 ps FF (means)

@@ -100,14 +100,14 @@ foreach inst [$block getInsts] {
   if {[string match *_SL $name]} {
     incr slvt_cells
   }
-  # Hold buffers are the cells that hold repair inserted. Setup and slew
-  # repair may also pick the HB delay cells as plain buffers; those are
-  # counted apart and printed.
-  if {[string match hold* [$inst getName]]} {
+  # Hold buffers are the cells that hold repair inserted, whatever their
+  # master, and every HB delay cell, which the flow frees for hold repair
+  # alone, also where that repair resized a cell into one.
+  set delay_cell [regexp {^HB[1-4]xp67_} $name]
+  if {[string match hold* [$inst getName]] || $delay_cell} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
-  } elseif {[regexp {^HB[1-4]xp67_} $name]} {
-    incr delay_cells
+    incr delay_cells $delay_cell
   }
 }
 if {$cells == 0} {
@@ -121,9 +121,8 @@ report [expr {$slvt <= $::env(CHECK_SLVT_LIMIT)}] \
 
 set hold [expr {100.0 * $hold_area / $cell_area}]
 report [expr {$hold <= $::env(CHECK_HOLD_LIMIT)}] \
-  [format "hold-buffer share %.1f%% (%d cells, %.1f of %.1f um2), limit %s%%" \
-     $hold $hold_cells $hold_area $cell_area $::env(CHECK_HOLD_LIMIT)]
-puts [format "note: %d HB delay cells inserted by setup or slew repair are not counted as hold buffers" $delay_cells]
+  [format "hold-buffer share %.1f%% (%d cells, %d of them HB, %.1f of %.1f um2), limit %s%%" \
+     $hold $hold_cells $delay_cells $hold_area $cell_area $::env(CHECK_HOLD_LIMIT)]
 
 # The core is taken as the rows merged with the macros, because no row is
 # left over the northern bank in the top. The placement figure of sign-off

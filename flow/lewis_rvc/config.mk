@@ -70,6 +70,15 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
+# Every flop on reg_clk is fenced in the middle of the south strip, between
+# x = 32 and 93 um (south_strip.tcl), with the logic that serves it alone and
+# the buffers of the south edge's ports. The reset synchronizers on clk stay
+# in the spine: four clk flops in the strip, alone across u_bank3 from the
+# rest of clk, had the tree builder build the whole tree for 1.6 times its
+# slew limits, as the far banks' clock pins did.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/south_strip.tcl
+export SOUTH_STRIP_DOMAINS = reg_clk
+export SOUTH_STRIP_FENCE = 32 93
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
@@ -82,7 +91,7 @@ export MAX_ROUTING_LAYER = M7
 # so that the chains through the northern banks take the northern flops.
 # The reset synchronizers' flops have an asynchronous reset, which no scan
 # flop has, and stay off the chains.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/channel_repeaters.tcl
 export SCAN_CHAINS = 0 clk u_bank0 0, 1 clk u_bank0 1, 2 clk u_bank1 0, 3 clk u_bank1 1, \
                      4 clk u_bank2 0, 5 clk u_bank2 1, 6 clk u_bank3 0, 7 clk u_bank3 1, \
@@ -136,9 +145,29 @@ export SRAM_MASTERS = $(MACRO_MASTERS)
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/hold_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/pre_detail_route.tcl
 export SRAM_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export SRAM_BUFFER_CELL = BUFx8_ASAP7_75t_R
+
+# The far banks' clock pins are left out of the tree and hang on it after
+# it is built, each on a branch of its own (post_cts.tcl). A branch across a
+# near bank took 130 to 150 ps at SS, so it is fed FAR_BANK_BRANCH_SLACK
+# ahead of the pin's aim where the tree allows, and the bank's delay makes up
+# the rest, with up to BANK_DELAY_LIMIT cells, since a pin on the trunk in
+# the south channel is reached about 280 ps early.
+export FAR_BANKS = u_bank0 u_bank3
+export FAR_BANK_BRANCH_SLACK = 130
+export BANK_DELAY_LIMIT = 24
+
+# CONTROL NETS ACROSS THE BANKS
+# The clock trunk and the branch to u_bank0, the scan enable and the two reset
+# inputs, from the south edge to their synchronizers in the spine, cross each
+# bank as one straight piece from a strong driver to a small receiver
+# (crossings.tcl).
+export CROSSING_SOURCES = scan_en rst_n reg_rst_n
+export CROSSING_DRIVER_CELL = BUFx24_ASAP7_75t_R
+export CROSSING_RECEIVER_CELL = BUFx8_ASAP7_75t_R
 
 # Mean clock arrival at the bank's flops behind its clock pin, measured on the
 # routed bank at SS and FF. The tree balances the pins by the SRAMs' later
@@ -155,3 +184,9 @@ export BANK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_SIZING_SLEW = 50
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+
+# Setup repair after the tree takes out no buffers. One that did was taken
+# back whole, as it ended 263 ps short on the reset inputs' bound, which
+# crosses two banks, when timed in full. Without the move it closed setup.
+# At global route the repair keeps all its moves (hold_repair.tcl).
+export POST_CTS_SETUP_SEQUENCE = size,buffer,swap,vt_swap,remap

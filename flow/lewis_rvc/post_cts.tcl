@@ -1,6 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The pieces across the banks that came before the tree are legal now.
+source [file dirname [info script]]/crossings.tcl
+crossing::fix
+
 # REGISTER FILE BRANCHES
 # The register files' clock pins hang on one branch for each row of files,
 # where a single trunk buffer for both rows drove 18 buffers across the
@@ -112,13 +116,111 @@ dict for {row_bottom pins} $rows {
 global_connect
 unset ::detached_clock_pins
 
+# FAR BANKS' CLOCK PINS
+# The far banks' clock pins stand in the channels, across a near bank from
+# every other sink. Left on the clock net, each was a cluster of its own,
+# whose parent net had to cross the near bank with no row for a cell, and the
+# tree builder, which found no cell that keeps the slew limit over such a
+# net, built the whole tree for 1.6 times its limits. The pins came off the
+# clock net before the tree (pre_cts.tcl) and join it here. A pin whose
+# channel holds the trunk hangs on the trunk there, behind a buffer of its
+# own. Any other is fed from the spine by one straight piece across the near
+# bank. The feed is the latest ungated net that still leaves the branch
+# FAR_BANK_BRANCH_SLACK under the pin's aim at SS, or else the earliest, and
+# the bank's delay below makes up the rest.
+proc mean_top_arrival {property} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[get_name [get_property $pin clocks]] ne "clk"} continue
+    lappend arrivals [get_property $pin $property]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+set slow_target [expr {[mean_top_arrival arrival_max_rise] - $::env(BANK_FLOP_LATENCY_SLOW)}]
+set branch_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
+set reach [expr {10 * $dbu}]
+set spine_bottom [[[$block findInst u_bank2] getBBox] yMax]
+set spine_top [[[$block findInst u_bank1] getBBox] yMin]
+foreach entry $::far_bank_clock_pins {
+  lassign $entry bank clock_name
+  set clock_pin [[$block findInst $bank] findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set local {}
+  set spine {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || ![feeds_ungated $net]} continue
+    if {[get_name [get_property [get_pins [$driver getName]] clocks]] ne $clock_name} continue
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set driver_y [lindex [$driver getAvgXY] 2]
+    if {abs($driver_y - $pin_y) < $reach} {
+      lappend local [list $arrival $net]
+    } elseif {$driver_y > $spine_bottom && $driver_y < $spine_top && ![llength [crossing::crossed $net]]} {
+      lappend spine [list $arrival $net]
+    }
+  }
+  set candidates [lsort -real -index 0 [expr {[llength $local] ? $local : $spine}]]
+  if {![llength $candidates]} {
+    error "no clock net can feed the clock pin of $bank"
+  }
+  set feed [lindex $candidates 0 1]
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] <= $slow_target - $::env(FAR_BANK_BRANCH_SLACK)} {
+      set feed [lindex $candidate 1]
+    }
+  }
+
+  if {[llength $local]} {
+    set buffer [odb::dbInst_create $block $branch_master ${bank}_clock_branch]
+    set net [odb::dbNet_create $block ${bank}_clock_branch]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    set box [[$block findInst $bank] getBBox]
+    set buffer_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - 2 * $dbu - [$branch_master getHeight] : [$box yMax] + 2 * $dbu}]
+    $buffer setLocation $pin_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+  } else {
+    # The feed is early, so it stands at the far side of the spine, 130 um
+    # from the piece. A buffer half way cost 40 ps more than the bank's bound
+    # at FF allows, so the feed's driver is raised to the piece's driver and
+    # its net is held like a piece.
+    $clock_pin connect $feed
+    crossing::split $feed [crossing::crossed $feed] 1
+    set driver [[$feed getFirstOutput] getInst]
+    if {![$driver isDoNotTouch] && [string match BUF* [[$driver getMaster] getName]]} {
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::env(CROSSING_DRIVER_CELL)] 0]
+      set_dont_touch [get_cells [$driver getName]]
+    }
+    crossing::keep $feed 1
+  }
+  puts "$bank clock pin fed from [$feed getName] ([expr {[llength $local] ? "in its channel" : "across the near bank"}])"
+}
+unset ::far_bank_clock_pins
+
+# CLOCK NETS ACROSS A BANK
+# The trunk crosses u_bank3 and u_bank2 and the branch to u_bank0 crosses
+# u_bank1, each as one straight piece (crossings.tcl).
+foreach port {clk reg_clk} {
+  set pieces [crossing::tree [[$block findBTerm $port] getNet]]
+  puts "$pieces nets of $port cross a bank"
+}
+
 # CLOCK BUFFER SIZES
-# The tree builder eases its slew aim to 1.6 times the limit (CTS-0914), so
-# its leaves of about 30 registers came out as BUFx5 and read 62 to 67 ps on
-# the routed top. A tree buffer whose loads read over CLOCK_SIZING_SLEW at
-# either corner is raised one size a round, and a larger cell loads the level
-# above it, so the rounds go on until no buffer changes. Cells that the steps
-# above fixed keep their size.
+# While the tree was built for 1.6 times its limits, its leaves of about 30
+# registers came out as BUFx5 and read 62 to 67 ps on the routed top. A tree
+# buffer whose loads read over CLOCK_SIZING_SLEW at either corner is raised
+# one size a round, and a larger cell loads the level above it, so the rounds
+# go on until no buffer changes. Cells that the steps above fixed keep their
+# size.
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set resized [dict create]
 for {set round 0} {$round < 8} {incr round} {
@@ -163,18 +265,6 @@ puts "[dict size $resized] clock buffers raised in all"
 # gets a chain of buffers for as long as a buffer brings the mean of the
 # bank's flops nearer to the mean of the top's flops, each corner weighed by
 # its bound on inter-level skew.
-proc mean_top_arrival {property} {
-  set block [ord::get_db_block]
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[get_name [get_property $pin clocks]] ne "clk"} continue
-    lappend arrivals [get_property $pin $property]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 proc bank_skew_cost {bank slow_target fast_target} {
   set pin [get_pins $bank/clk]
   set slow [expr {abs([get_property $pin arrival_max_rise] - $slow_target) / $::env(BANK_SKEW_BOUND_SLOW)}]
@@ -199,7 +289,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 
   set cost [bank_skew_cost $bank $slow_target $fast_target]
   set count 0
-  while {$count < 8} {
+  while {$count < $::env(BANK_DELAY_LIMIT)} {
     set feed [$clock_pin getNet]
     set buffer [odb::dbInst_create $block $delay_master ${bank}_clock_delay_$count]
     set net [odb::dbNet_create $block ${bank}_clock_$count]
@@ -229,44 +319,11 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     $bank [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $count $slow_target $fast_target]
 }
 
-# CLOCK NETS ACROSS A BANK
-# No cell can stand on a bank, so a clock net that crosses one runs about
-# 150 um of M7 without a buffer, and sign-off's extraction puts the piece's
-# coupling at its far end. The router keeps no wider M7 than the least, so
-# these nets get six times the spacing, which leaves them about a third of
-# their coupling at minimum spacing.
-create_ndr -name clock_crossing -spacing {M7 *6}
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rvc_bank"} {
-    set box [$inst getBBox]
-    lappend banks [list [$box yMin] [$box yMax]]
-  }
-}
-set crossing 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set heights {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend heights $y
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    lappend heights $y
-  }
-  if {[llength $heights] < 2} continue
-  set low [tcl::mathfunc::min {*}$heights]
-  set high [tcl::mathfunc::max {*}$heights]
-  foreach bank $banks {
-    lassign $bank bottom top
-    if {$low < $bottom && $high > $top} {
-      assign_ndr -ndr clock_crossing -net [$net getName]
-      incr crossing
-      break
-    }
-  }
-}
-puts "$crossing clock nets cross a bank"
+# The new pieces' cells are legalized and fixed ahead of repair.
+detailed_placement
+crossing::fix
 
+source [file dirname [info script]]/scan_reorder.tcl
+
+set ::post_cts_setup_sequence $::env(POST_CTS_SETUP_SEQUENCE)
 source [file dirname [info script]]/../scripts/post_cts.tcl

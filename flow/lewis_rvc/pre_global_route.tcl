@@ -1,0 +1,8 @@
+source [file dirname [info script]]/hold_repair.tcl
+
+# CROSSING ROUTES
+# The nets across a bank are held to a straight run by the router's own
+# command, which stands in the tools' hook.
+if {[info exists ::env(CROSSING_ROUTE_TCL)] && $::env(CROSSING_ROUTE_TCL) ne ""} {
+  source $::env(CROSSING_ROUTE_TCL)
+}
