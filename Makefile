@@ -369,7 +369,7 @@ check-floorplan-top:
 check-floorplan-fails:
 	$(call openroad_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan_bad,CHECK_DEF=$(BANK_RESULTS)/3_place.def CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_bad_bank.tcl) \
 	  > $(BANK_WORK)/check_floorplan_bad.log 2>&1 || true
-	for fault in "pins on the south edge" "macro columns" "scan flops" "no cell in a macro halo"; do \
+	for fault in "pins on the south edge" "repeater pin pairs" "macro columns" "scan flops" "no cell in a macro halo"; do \
 	  grep "^FAIL.*$$fault" $(BANK_WORK)/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; \
 	done
 	echo "the floorplan check rejected every fault of the broken floorplan"

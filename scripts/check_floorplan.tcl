@@ -237,8 +237,38 @@ proc check_order {bus direction} {
   report [expr {$wrong == 0}] "$bus in ascending bit order towards the $direction ($wrong out of order)"
 }
 
+# The repeater pins stand inside the bank, in a band within 8 um under the
+# macros (16 rows and the macros' halo), each input on the track beside its
+# output.
+proc check_repeater_band {macros} {
+  global buses dbu
+  set band_top [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+  set band_bottom [expr {$band_top - round(8.0 * $dbu)}]
+  set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+  set wrong {}
+  set pairs 0
+  dict for {bus bits} $buses {
+    if {![regexp {^thru_(away|toward)_in$} $bus -> side]} continue
+    dict for {bit box} $bits {
+      set partner [dict get $buses thru_${side}_out $bit]
+      lassign $box x0 y0 x1 y1 layer
+      lassign $partner px0 py0 px1 py1 partner_layer
+      if {$layer ne "M5" || $partner_layer ne "M5" || $y0 != $py0 || abs($px0 - $x0) != $pitch
+          || $y0 < $band_bottom || $y1 > $band_top} {
+        lappend wrong "$bus\[$bit\]"
+      }
+      incr pairs
+    }
+  }
+  report [expr {$pairs > 0 && [llength $wrong] == 0}] \
+    "$pairs repeater pin pairs on M5, side by side in the band under the macros ([llength $wrong] wrong: [lrange $wrong 0 3])"
+}
+
 if {$level eq "rvc_bank"} {
-  check_side * south $::env(PIN_LAYERS)
+  foreach pattern {clk rst_n cmd_* rsp_* pres_* scan_*} {
+    check_side $pattern south $::env(PIN_LAYERS)
+  }
+  check_repeater_band $macros
   foreach bus {cmd_data rsp_line} {
     check_order $bus east
   }
@@ -249,7 +279,9 @@ if {$level eq "rvc_bank"} {
 # MACRO ARRANGEMENT
 if {$level eq "rvc_bank"} {
   # Columns from west to east: data, data, check over both tags, data, data,
-  # alternately MY and R0 and all hanging from the core's north edge.
+  # alternately MY and R0 and all hanging from the core's north edge, or from
+  # the last M4 track below it, where the edge is off the track grid.
+  set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
   set columns [dict create]
   foreach macro $macros {
     dict lappend columns [[$macro getBBox] xMin] $macro
@@ -260,7 +292,7 @@ if {$level eq "rvc_bank"} {
     set masters [lsort [lmap macro $column {[$macro getMaster] getName}]]
     set orients [lsort -unique [lmap macro $column {$macro getOrient}]]
     set top [tcl::mathfunc::max {*}[lmap macro $column {[$macro getBBox] yMax}]]
-    lappend arrangement [list $masters $orients [expr {$top == round($core_y1 * $dbu)}]]
+    lappend arrangement [list $masters $orients [expr {round($core_y1 * $dbu) - $top < $m4_pitch}]]
   }
   set expected [list \
     [list fakeram_256x128 MY 1] \

@@ -50,19 +50,77 @@ proc taken_in_row {row} {
   return [lsort -integer -index 0 $taken]
 }
 
-proc first_free {taken x width row_box} {
+# The free site nearest to x in a row, or -1.
+proc first_free {taken x width row_box site_width} {
+  set candidates [list $x]
   foreach span $taken {
     lassign $span from to
-    if {$x + $width <= $from} break
-    if {$x < $to} {
-      set x $to
+    lappend candidates $to [expr {$from - $width}]
+  }
+  set best -1
+  foreach candidate $candidates {
+    set candidate [expr {[$row_box xMin] + int(ceil(double($candidate - [$row_box xMin]) / $site_width)) * $site_width}]
+    if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+    set clear 1
+    foreach span $taken {
+      lassign $span from to
+      if {$candidate < $to && $candidate + $width > $from} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best < 0 || abs($candidate - $x) < abs($best - $x))} {
+      set best $candidate
     }
   }
-  if {$x + $width > [$row_box xMax]} {
-    return -1
-  }
-  return $x
+  return $best
 }
+
+# TIES OF UNUSED REPEATER INPUTS
+# The floorplan gave every tied repeater input its own tie cell, and each of
+# these nets then ran from the channel to the repeater band, about 1,000 of
+# them over the logic of a far bank, more than its M7 tracks hold. Inputs
+# that lie side by side in the band share one tie cell instead, so one wire
+# reaches the band and runs along it. A tie cell has no timing arc, so the
+# shared net sets no slew or load limit.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[[[$load getInst] getMaster] getName] ne "rvc_bank" || ![string match thru_* [[$load getMTerm] getName]]} continue
+  lassign [pin_centre $load] x y
+  dict lappend groups [list [[$load getInst] getName] [[$inst getMaster] getName]] [list $x $y $inst $load]
+}
+set ties_before 0
+set ties_after 0
+dict for {key members} $groups {
+  set members [lsort -integer -index 0 $members]
+  incr ties_before [llength $members]
+  for {set first 0} {$first < [llength $members]} {incr first $::env(TIE_GROUP_SIZE)} {
+    set group [lrange $members $first [expr {$first + $::env(TIE_GROUP_SIZE) - 1}]]
+    set kept [lindex $group 0 2]
+    set kept_net [[lindex $group 0 3] getNet]
+    foreach member [lrange $group 1 end] {
+      lassign $member x y inst load
+      set net [$load getNet]
+      $load disconnect
+      $load connect $kept_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    incr ties_after
+  }
+}
+puts "Tied repeater inputs share $ties_after tie cells, from $ties_before"
 
 # NETS BETWEEN BANKS
 set requests [dict create]
@@ -100,6 +158,32 @@ foreach net [$block getNets] {
   dict lappend requests $channel [list [expr {($driver_x + $load_x) / 2}] $net $load]
 }
 
+# NETS FROM THE SOUTH STRIP
+# The register port's crossing nets and the scan inputs run from the south
+# strip over u_bank3's macros to its repeater pins. Repair found no row on
+# the way and buffered them in the channel beyond u_bank3, so they crossed
+# it twice. Each gets its strong driver in the strip under its pin.
+set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "rvc_bank" ? [[$inst getBBox] yMin] : 1e18}
+}]]
+set strip [list [[$block getCoreArea] yMin] $lowest]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {$driver_master eq "rvc_bank" || [string match TIE* $driver_master]} continue
+  } elseif {[llength [$net getBTerms]] != 1} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "rvc_bank"
+        && [[[$iterm getInst] getBBox] yMin] == $lowest && [string match thru_* [[$iterm getMTerm] getName]]} {
+      dict lappend requests $strip [list [lindex [pin_centre $iterm] 0] $net $iterm]
+    }
+  }
+}
+
 # INSERTION
 set added 0
 set repeaters {}
@@ -124,7 +208,7 @@ dict for {channel wanted} $requests {
       set row [lindex $rows [expr {($turn + $tries) % [llength $rows]}]]
       set row_box [$row getBBox]
       set snapped [expr {[$row_box xMin] + max(0, round(double($x - [$row_box xMin]) / $site_width)) * $site_width}]
-      set free [first_free [dict get $taken $row] $snapped $width $row_box]
+      set free [first_free [dict get $taken $row] $snapped $width $row_box $site_width]
       if {$free < 0} continue
       set turn [expr {($turn + $tries + 1) % [llength $rows]}]
       set placed 1

@@ -84,6 +84,7 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # SCAN
 # Chains 0 to 7 on clk each pass through one bank chain, and chain 8 holds
@@ -136,6 +137,10 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # bank's own output drivers are sized for a short pin load, and the piece on
 # from the channel over the next bank is about 95 um of M7.
 export CHANNEL_REPEATER_CELL = BUFx12f_ASAP7_75t_R
+
+# Tied repeater inputs that lie side by side share one tie cell. A group of
+# 32 spans about 1.5 um of the band.
+export TIE_GROUP_SIZE = 32
 
 # CLOCK TREE AND REPAIR
 # The banks' views give the tree each bank's insertion delay, so their clock

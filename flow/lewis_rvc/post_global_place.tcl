@@ -15,7 +15,7 @@ foreach port [$block getBTerms] {
   set pin_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
   foreach iterm [[$port getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[llength [scan::repeater_pins $inst]] == 2 && [$inst getGroup] eq "NULL"} {
+    if {[llength [scan::repeater_pins $inst]] == 2 && [$inst getGroup] eq "NULL" && ![$inst isFixed]} {
       $group addInst $inst
       $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $row_bottom
       incr joined

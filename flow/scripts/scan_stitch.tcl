@@ -84,31 +84,29 @@ proc scan::order_segment {flops start end row_pitch} {
 }
 
 # A synchronizer's first stage is followed by the flop that its output
-# reaches through at most one gate, which is its second stage.
+# reaches through at most one gate, which is its second stage. Buffers and
+# inverters that placement put between them do not count.
 proc scan::next_stage {flop} {
-  set net [[$flop findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-      return $inst
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set gate [$iterm getInst]
-    if {[is_flop $gate] || [[$gate getMaster] getType] ne "CORE"} continue
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [is_scan_flop [$load getInst]]} {
-          return [$load getInst]
+  set pending [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[is_flop $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set pending $next
   }
   return NULL
 }

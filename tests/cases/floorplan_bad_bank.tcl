@@ -1,11 +1,13 @@
-# A bank floorplan with four faults, applied to the placed bank before the
-# floorplan check: a pin on the north edge, a data macro turned to face the
-# wrong way, a plain flop in place of a scan flop and a cell inside a halo.
+# A bank floorplan with five faults, applied to the placed bank before the
+# floorplan check: a pin on the north edge, a repeater pin moved to the south
+# edge, a data macro turned to face the wrong way, a plain flop in place of a
+# scan flop and a cell inside a halo.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 
 place_pin -pin_name {rsp_line[0]} -layer M5 -location [list 10.0 [expr {[$die yMax] / double($dbu)}]] -force_to_die_boundary
+place_pin -pin_name {thru_away_in[0]} -layer M5 -location [list 20.0 0.0] -force_to_die_boundary
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
