@@ -80,8 +80,12 @@ module rvc_register_port (
   // CORE SIDE
   // These registers are cleared only by reg_rst_n, so a core reset never
   // disturbs an acknowledge or its read data once the access is performed.
-  logic request_seen;
-  logic perform;
+  logic        request_seen;
+  logic        perform;
+  logic        start;
+  logic        access_write_q;
+  logic [7:0]  access_address_q;
+  logic [31:0] access_wdata_q;
 
   rvc_sync u_request_sync (
     .clk      (clk),
@@ -98,7 +102,7 @@ module rvc_register_port (
       acknowledge <= 1'b0;
       rdata_hold <= 32'd0;
     end else begin
-      perform <= request_seen && !acknowledge && !perform && core_rst_n;
+      perform <= start;
       if (perform) begin
         acknowledge <= 1'b1;
         rdata_hold <= access_rdata;
@@ -108,9 +112,23 @@ module rvc_register_port (
     end
   end
 
+  assign start = request_seen && !acknowledge && !perform && core_rst_n;
+
+  // The held fields arrive from the south strip through two banks. They are
+  // taken into the core clock in the cycle that decides the access, when
+  // they have been stable for at least two cycles, so the crossing ends at
+  // these flops and the register decode runs from them.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_write_q <= core_write;
+      access_address_q <= core_address;
+      access_wdata_q <= core_wdata;
+    end
+  end
+
   assign access = perform;
-  assign access_write = core_write;
-  assign access_address = core_address;
-  assign access_wdata = core_wdata;
+  assign access_write = access_write_q;
+  assign access_address = access_address_q;
+  assign access_wdata = access_wdata_q;
 
 endmodule
