@@ -30,6 +30,14 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# The repeater set's buffers stay as instantiated, one BUFx16f a bit, and
+# their nets get no buffers.
+set repeaters [get_cells -quiet -hierarchical *u_repeater]
+if {[llength $repeaters]} {
+  set_dont_touch $repeaters
+  set_dont_touch [get_nets -quiet {thru_*}]
+}
+
 # SYNTHESIS
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 synthesize -stages $::env(RESULTS_DIR)/1_2_stages
