@@ -51,7 +51,24 @@ set_load 5 [all_outputs]
 # The block's timing views are written without the driver, or every arc would
 # include the clock port's driving cell.
 if {![info exists ::env(BLOCK_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n cmd_* scan_en scan_in*}]
+}
+
+# REPEATER SET ENVIRONMENT
+# A thru output drives about 95 um of the top's M7 (22 fF) and the next
+# repeater's input (2.6 fF at FF). A thru input is reached over at least
+# 60 um of M7 from the top's BUFx16f, which delivers 31 ps of slew at SS.
+set_load 24.6 [get_ports {thru_away_out* thru_toward_out*}]
+set thru_inputs [get_ports {thru_away_in* thru_toward_in*}]
+set_input_transition 31 $thru_inputs
+
+# Sign-off wants a mid-size driving cell on every input, and the timer lets
+# it override the transition. A BUFx8 driving the wire's 13.9 fF gives
+# 39 ps at SS and 19 ps at FF against the 31 ps and 22 ps that the top
+# delivers, so each corner errs on its own safe side.
+if {![info exists ::env(BLOCK_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $thru_inputs
+  set_load 13.9 $thru_inputs
 }
 
 source /opt/signoff/sdc.tcl
@@ -76,6 +93,39 @@ set_input_delay {*}$outside -min 0 $command_inputs
 set response_outputs [get_ports {rsp_* pres_*}]
 set_output_delay {*}$outside -max $spine_budget $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
+
+# THROUGH THE BANK
+# Each thru path is one repeater between two pieces of the top's wire, and
+# its budgets are the far bank's own at the far side of the bank. The early
+# input bound is the top's shortest piece, 60 um of M7 behind a BUFx16f
+# (20 ps at FF), so that hold repair leaves these paths alone. While
+# shifting they take the scan budget, as every port does.
+set away_input_budget $scan_budget
+set away_output_budget $scan_budget
+set toward_input_budget $scan_budget
+set toward_output_budget $scan_budget
+set thru_early 0
+if {$mode eq "func"} {
+  set away_input_budget 250
+  set away_output_budget 550
+  set toward_input_budget 550
+  set toward_output_budget 250
+  set thru_early 20
+}
+
+set away_inputs [get_ports thru_away_in*]
+set_input_delay {*}$outside -max $away_input_budget $away_inputs
+set_input_delay {*}$outside -min $thru_early $away_inputs
+set away_outputs [get_ports thru_away_out*]
+set_output_delay {*}$outside -max $away_output_budget $away_outputs
+set_output_delay {*}$outside -min 0 $away_outputs
+
+set toward_inputs [get_ports thru_toward_in*]
+set_input_delay {*}$outside -max $toward_input_budget $toward_inputs
+set_input_delay {*}$outside -min $thru_early $toward_inputs
+set toward_outputs [get_ports thru_toward_out*]
+set_output_delay {*}$outside -max $toward_output_budget $toward_outputs
+set_output_delay {*}$outside -min 0 $toward_outputs
 
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in*}]

@@ -89,3 +89,7 @@ top-final,6e305de,lewis_rvc,signoff,101.6,,9.2,,0,55276,7492.2,48.7,every check 
 top-clock-crossings,79f4860+,lewis_rvc,global_route,6.5,0.0,12.9,53,,53152,7575.4,49.1,far banks' clock pins off the tree while it is built (no eased limits); register port fenced in the south strip; nets across the banks as single pieces; HB cells for hold only; hold-buffer share 2.0%
 top-clock-crossings,79f4860+,lewis_rvc,route,26.3,0.0,14.8,,0,53152,7575.4,49.1,3 clock pins over 60 ps at SS and 3 at FF on sign-off's extraction (the pieces over u_bank2 and u_bank1 and the trunk in the spine); 1414 signal pins over 120 ps; hold-buffer share 2.0% with every HB counted; scan chains threaded by clock leaf
 top-clock-crossings,79f4860+,lewis_rvc,flat timing,31.1,0.0,13.7,,,,,,flat across both levels with bank-final; setup at SS and hold at FF in both modes; banks minus top flops -20.4 to +22.1 ps SS and -7.6 to +13.9 ps FF (means)
+bank-repeaters,a1222e9+,rvc_bank,global_route,29.8,0.0,,0,,,,,repeater set: 1088 fixed BUFx16f in 16 rows under the macro columns; 0.6% of the die over 100%; 701 hold buffers after the tree and global route
+bank-repeaters,a1222e9+,rvc_bank,route,54.6,0.0,,,0,18316,2598.7,51.5,die 124.956 x 152.82 um; 9 clock slew violations in the flow's report all on the SRAM clock branch (trunk input 109 ps)
+bank-repeaters,a1222e9+,rvc_bank,signoff,59.8,0.0,10.7,,0,18316,2598.7,51.5,whole run: all checks pass but mutants (4 survivors on thru bits that the bank bench does not drive yet); IR 0.70%; recorded in runs/signoff.csv
+bank-repeaters-full-band,a1222e9+,rvc_bank,global_route,9.8,0.0,,1,,,,,trial: band of 11 rows across the whole width; 1.2% of the die over 100%; 2639 hold buffers; taken back

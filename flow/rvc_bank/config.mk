@@ -34,8 +34,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 # FLOORPLAN
-# The outline is derived from the synthesized netlist (outline.tcl).
+# The outline is derived from the synthesized netlist (outline.tcl), and may
+# not pass the locked ceiling of the die area.
 export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_DIE_AREA_LIMIT = 19100
 
 # The allowance for repair and the clock tree is measured. Placed with 15%,
 # the bank's cells came to 23% over the synthesized estimate and filled
@@ -64,6 +66,16 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# REPEATER SET
+# One fixed BUFx16f a bit under its two pins, in a band of whole rows below
+# the macro columns (repeaters.tcl), placed before global placement. Three
+# rows of pins share the band's depth.
+export REPEATER_CELLS = *.u_repeater
+export REPEATER_PORTS = thru_*
+export REPEATER_PIN_LAYER = M5
+export REPEATER_PIN_ROWS = 3
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/repeaters.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -97,3 +109,8 @@ export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
+# VIEWS
+# The abstract gives each supply strap as touching pieces of a quarter of
+# the strap pitch (write_views.tcl).
+export VIEW_SUPPLY_PIECE = 2.7

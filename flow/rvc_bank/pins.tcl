@@ -23,6 +23,7 @@ set keyed_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[string match $::env(REPEATER_PORTS) $name]} continue
   if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && $bus in $spread_buses} {
     lappend keyed_pins [list [expr {($bit + 0.5) / [dict get $widths $bus]}] $name]
   } else {
@@ -41,9 +42,10 @@ foreach name $middle_pins {
 set keyed_pins [lsort -real -index 0 $keyed_pins]
 
 # SOUTH EDGE
-# Every pin lies on the south edge, which faces the spine in u_bank0 and
-# u_bank1 and, mirrored, in u_bank2 and u_bank3. Slots alternate between the
-# layers, so each layer carries a pin on every fourth track or wider.
+# Every pin but the repeater set's lies on the south edge, which faces the
+# spine in u_bank0 and u_bank1 and, mirrored, in u_bank2 and u_bank3. Slots
+# alternate between the layers, so each layer carries a pin on every fourth
+# track or wider.
 set layers $::env(PIN_LAYERS)
 set left [expr {[$core xMin] / double($dbu) + 0.5}]
 set right [expr {[$core xMax] / double($dbu) - 0.5}]
@@ -58,3 +60,12 @@ foreach entry $keyed_pins {
   incr slot
 }
 puts "Placed $total_count pins on the south edge at a pitch of [format %.3f $pitch] um"
+
+# REPEATER SET
+# The repeaters and their nets are kept out of every repair from here on,
+# the floorplan's own included. Their pins are placed with the cells once
+# the macros and the supply straps stand (repeaters.tcl).
+set repeaters [get_cells $::env(REPEATER_CELLS)]
+set_dont_touch $repeaters
+set_dont_touch [get_nets $::env(REPEATER_PORTS)]
+puts "Kept [llength $repeaters] repeaters and their nets as they are"

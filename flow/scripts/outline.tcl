@@ -12,17 +12,24 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 
 # CELL AREA
 # Flops are counted at the scan flop's area because every flop becomes one
-# after the floorplan.
+# after the floorplan. The repeater set's cells are fixed and never repaired,
+# so they are counted at their own area, without the growth allowance.
 set scan_flop_area 0.3645
 set flops 0
 set other_cells 0
 set other_area 0.0
 set macro_area 0.0
+set repeaters 0
+set repeater_area 0.0
+set repeater_pattern [expr {[info exists ::env(REPEATER_CELLS)] ? $::env(REPEATER_CELLS) : ""}]
 set blocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  if {[$master isBlock]} {
+  if {$repeater_pattern ne "" && [string match $repeater_pattern [$inst getName]]} {
+    incr repeaters
+    set repeater_area [expr {$repeater_area + $area}]
+  } elseif {[$master isBlock]} {
     if {[$master getName] eq "rvc_bank"} {
       lappend blocks $inst
     } else {
@@ -38,7 +45,7 @@ foreach inst [$block getInsts] {
 set average_other [expr {$other_cells ? $other_area / $other_cells : 0.0}]
 set cell_area [expr {$flops * $scan_flop_area + $other_cells * $average_other}]
 set grown_area [expr {$cell_area * (1.0 + $::env(FLOORPLAN_GROWTH) / 100.0)}]
-set free_area [expr {($grown_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
+set free_area [expr {($grown_area + $repeater_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 
 # OUTLINE
 lassign $::env(FLOORPLAN_MARGINS) margin_left margin_bottom margin_right margin_top
@@ -85,17 +92,28 @@ if {[llength $blocks]} {
   }
 }
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+set die_area [expr {$die_width * $die_height}]
+if {[info exists ::env(FLOORPLAN_DIE_AREA_LIMIT)] && $die_area > $::env(FLOORPLAN_DIE_AREA_LIMIT)} {
+  error [format "the outline of %.1f um2 is over the ceiling of %s um2" $die_area $::env(FLOORPLAN_DIE_AREA_LIMIT)]
+}
 
 set core_x1 [expr {$margin_left + $core_width}]
 set core_y1 [expr {$margin_bottom + $core_height}]
 
 puts [format "OUTLINE flops %d, other cells %d (average %.4f um2), cell area %.1f um2, grown %.1f um2, macros %.1f um2" \
   $flops $other_cells $average_other $cell_area $grown_area $macro_area]
-puts [format "OUTLINE die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+if {$repeaters} {
+  puts [format "OUTLINE repeaters %d, %.1f um2" $repeaters $repeater_area]
+}
+puts [format "OUTLINE die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um" $die_width $die_height $die_area \
+  $core_width $core_height]
 
 set outline [open $::env(WORK_HOME)/outline.mk w]
 puts $outline [format "# %d flops, %d other cells of %.4f um2 on average, %.1f um2 of macros" \
   $flops $other_cells $average_other $macro_area]
+if {$repeaters} {
+  puts $outline [format "# %d repeaters, %.1f um2" $repeaters $repeater_area]
+}
 puts $outline [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 puts $outline [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_left $margin_bottom $core_x1 $core_y1]
 close $outline
