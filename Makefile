@@ -5,6 +5,7 @@ export NUM_CORES
 
 include tools/flow.mk
 include tools/top_cts.mk
+include tools/eco.mk
 -include tools/sim.mk
 -include model/model.mk
 include scripts/check.mk
@@ -234,7 +235,7 @@ TOP_VIEWS := $(TOP_WORK)/views
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: all handoff views-top do-views-top
-all: handoff
+all: handoff eco
 
 views-top: $(TOP_WORK)/views.stamp
 
@@ -260,6 +261,101 @@ handoff: views-bank views-top
 	$(call collect,lewis_rvc,$(TOP_WORK),$(TOP_RESULTS),$(TOP_VIEWS))
 	ls -l $(HANDOFF)/*
 
+# ECO REVISION
+# After the base revision closes, hold uncertainty rises to 10 ps and the
+# data slew limit falls to 90 ps. Each level is repaired from its routed
+# database in a work folder of its own, the bank once for all four
+# instances and the top with the repaired bank's views and GDS. Each
+# stage extracts its start and its result as sign-off does and reports
+# both, in sign-off's two modes, under reports/.
+BANK_ECO_CONFIG := $(CURDIR)/flow/eco/rvc_bank.mk
+TOP_ECO_CONFIG := $(CURDIR)/flow/eco/lewis_rvc.mk
+BANK_ECO_WORK := $(CURDIR)/build/rvc_bank_eco
+TOP_ECO_WORK := $(CURDIR)/build/lewis_rvc_eco
+BANK_ECO_RESULTS := $(BANK_ECO_WORK)/results/asap7/rvc_bank/eco
+TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/lewis_rvc/eco
+BANK_ECO_VIEWS := $(BANK_ECO_WORK)/views
+TOP_ECO_VIEWS := $(TOP_ECO_WORK)/views
+ECO_INPUTS := $(wildcard flow/eco/*) flow/lewis_rvc/extract_routed.tcl tools/eco.mk $(FLOW_INPUTS)
+BANK_ECO_LEVEL := $(BANK_LEVEL) constraints/rvc_bank_eco.sdc
+TOP_ECO_LEVEL := $(TOP_LEVEL) constraints/lewis_rvc_eco.sdc
+
+bank_eco_flow = $(ORFS) DESIGN_CONFIG=$(BANK_ECO_CONFIG) WORK_HOME=$(BANK_ECO_WORK)
+top_eco_flow = $(ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) WORK_HOME=$(TOP_ECO_WORK)
+
+# Hold is repaired 5 ps past the ECO's 10 ps in the bank, as flat timing
+# loses a few ps against the bank alone, and 2 ps past it in the top.
+# Slew is repaired with 10% in hand, because the repair times the nets that
+# it changes on estimates.
+ECO_SETTINGS_rvc_bank := ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+ECO_SETTINGS_lewis_rvc := ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=10
+ECO_LIMITS := ECO_DATA_SLEW=90 ECO_CLOCK_SLEW=60
+
+.PHONY: eco eco-bank views-bank-eco eco-top views-top-eco
+eco: views-bank-eco views-top-eco
+eco-bank: $(BANK_ECO_WORK)/eco.stamp
+views-bank-eco: $(BANK_ECO_WORK)/views.stamp
+eco-top: $(TOP_ECO_WORK)/eco.stamp
+views-top-eco: $(TOP_ECO_WORK)/views.stamp
+
+$(BANK_ECO_WORK)/eco.stamp: $(BANK_WORK)/views.stamp FORCE
+	$(call stage,$@,$(BANK_RESULTS)/6_final.def $(BANK_ECO_LEVEL) $(ECO_INPUTS),do-eco-bank)
+
+$(BANK_ECO_WORK)/views.stamp: $(BANK_ECO_WORK)/eco.stamp FORCE
+	$(call stage,$@,$(BANK_ECO_RESULTS)/6_final.def $(BANK_ECO_RESULTS)/6_final.spef $(BANK_ECO_LEVEL) $(ECO_INPUTS),do-views-bank-eco)
+
+$(TOP_ECO_WORK)/eco.stamp: $(TOP_WORK)/views.stamp $(BANK_ECO_WORK)/views.stamp FORCE
+	$(call stage,$@,$(TOP_RESULTS)/6_final.def $(BANK_ECO_VIEWS)/rvc_bank_slow.lib $(BANK_ECO_VIEWS)/rvc_bank_fast.lib $(BANK_ECO_WORK)/final/rvc_bank.gds $(TOP_ECO_LEVEL) $(ECO_INPUTS),do-eco-top)
+
+$(TOP_ECO_WORK)/views.stamp: $(TOP_ECO_WORK)/eco.stamp FORCE
+	$(call stage,$@,$(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_LEVEL) $(ECO_INPUTS),do-views-top-eco)
+
+# $(call eco_report,FLOW,WORK,DATABASE,SPEF,STEM)
+define eco_report
+	for mode in func shift; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/report_limits.tcl RUN_LOG_NAME_STEM=report_$(5)_$$mode \
+	    ECO_REPORT_DB=$(3) ECO_REPORT_SPEF=$(4) ECO_REPORT_STEM=$(2)/reports/$(5) \
+	    ECO_REPORT_MODE=$$mode $(ECO_LIMITS) || exit 1; \
+	done
+endef
+
+# $(call eco_round,LEVEL,CONFIG,WORK,RESULTS,FLOW,START WORK,START RESULTS)
+define eco_round
+	rm -rf $(3) && mkdir -p $(4) $(3)/reports $(3)/final
+	cp $(6)/outline.mk $(3)/
+	$(call openroad_script,$(2),$(3),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_start,EXTRACT_DEF=$(6)/final/$(1).def EXTRACT_SPEF=$(4)/start_extracted.spef)
+	$(call eco_report,$(5),$(3),$(7)/6_final.odb,$(4)/start_extracted.spef,start)
+	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START_SPEF=$(4)/start_extracted.spef HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1))
+	$(5) do-6_report do-gds
+	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
+	cp $(4)/6_final.def $(3)/final/$(1).def
+	cp $(4)/6_final.gds $(3)/final/$(1).gds
+	cp $(4)/6_final.v $(3)/final/$(1).v
+	$(call openroad_script,$(2),$(3),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_final,EXTRACT_DEF=$(3)/final/$(1).def EXTRACT_SPEF=$(4)/6_final_extracted.spef)
+	$(call eco_report,$(5),$(3),$(4)/6_final.odb,$(4)/6_final_extracted.spef,final)
+endef
+
+.PHONY: do-eco-bank do-views-bank-eco do-eco-top do-views-top-eco
+do-eco-bank:
+	$(call eco_round,rvc_bank,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(BANK_ECO_RESULTS),$(bank_eco_flow),$(BANK_WORK),$(BANK_RESULTS))
+
+do-views-bank-eco:
+	mkdir -p $(BANK_ECO_VIEWS)
+	$(call pnr_script,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(BANK_ECO_VIEWS))
+	$(call pnr_script,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(BANK_ECO_VIEWS))
+	$(call pnr_script,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(BANK_ECO_VIEWS))
+
+do-eco-top:
+	$(call eco_round,lewis_rvc,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(TOP_ECO_RESULTS),$(top_eco_flow),$(TOP_WORK),$(TOP_RESULTS))
+	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/report_clocks.tcl,report_clocks_final,CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SPEF=$(TOP_ECO_RESULTS)/6_final_extracted.spef)
+
+do-views-top-eco:
+	mkdir -p $(TOP_ECO_VIEWS)
+	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(TOP_ECO_VIEWS))
+	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(TOP_ECO_VIEWS))
+	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(TOP_ECO_VIEWS))
+
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time because a
 # run of the top needs most of the machine's memory, then our own checks.
@@ -273,6 +369,18 @@ signoff: handoff
 	  tail -n 1 $(SIGNOFF_OUT)-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The ECO revision's levels, the bank first, since the top's levels check
+# reads the bank's run.
+.PHONY: signoff-eco
+signoff-eco: eco
+	status=0; \
+	for level in rvc_bank_eco lewis_rvc_eco; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
+	  tail -n 1 $(SIGNOFF_OUT)-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # PICTURES

@@ -93,3 +93,8 @@ bank-repeaters,a1222e9+,rvc_bank,global_route,29.8,0.0,,0,,,,,repeater set: 1088
 bank-repeaters,a1222e9+,rvc_bank,route,54.6,0.0,,,0,18316,2598.7,51.5,die 124.956 x 152.82 um; 9 clock slew violations in the flow's report all on the SRAM clock branch (trunk input 109 ps)
 bank-repeaters,a1222e9+,rvc_bank,signoff,59.8,0.0,10.7,,0,18316,2598.7,51.5,whole run: all checks pass but mutants (4 survivors on thru bits that the bank bench does not drive yet); IR 0.70%; recorded in runs/signoff.csv
 bank-repeaters-full-band,a1222e9+,rvc_bank,global_route,9.8,0.0,,1,,,,,trial: band of 11 rows across the whole width; 1.2% of the die over 100%; 2639 hold buffers; taken back
+crossing-first,79f4860+,lewis_rvc,crossing length,,,,,,,,,main's base build of the top (before the repeater set): 6117 signal nets with wire over a bank; 554 with a straight piece over 100 um (200 over u_bank1; 257 over u_bank2; 97 over u_bank3); 358 of them 140 to 147.4 um; longest 147.4 um on M7
+eco-first,79f4860+,rvc_bank,eco,49.7,0.0,7.0,,0,18973,2323.8,51.9,ECO from main's base build with 10 ps hold uncertainty and 90 ps slew; start hold +7.8 ps and 26 signal pins over 90 ps on 9 nets (sign-off style extraction); 16 cells added and 16 resized (0.17% of 18964); no signal pin left over 90 ps; 5 SRAM branch clock pins at 60 to 72 ps at SS as in the base; equivalent to the base netlist
+eco-first,79f4860+,rvc_bank,signoff sdc slack electrical clocks frozen equiv,51.9,,7.0,,,18973,2323.8,51.9,all six checks pass
+eco-first,79f4860+,lewis_rvc,eco,36.8,0.0,4.2,,0,55474,7508.1,48.8,ECO with the bank's ECO views; start hold +1.1 ps and 1953 signal pins over 90 ps (1904 on wires across a bank) and 24 clock pins over 60 ps; 198 cells added and 299 resized and 1 moved (0.90% of 55289); 1894 signal pins left over 90 ps (1892 across a bank); equivalent to the base netlist; flat timing +31.5 ps setup SS and +5.0 ps hold FF
+eco-first,79f4860+,lewis_rvc,signoff slack electrical frozen equiv,35.3,,4.2,,,55474,7508.1,48.8,electrical fails with 1900 pins over 90 ps at SS (worst clkbuf_leaf_1_clk/A 226 ps and load_slew18618/A 214 ps); slack frozen and equiv pass

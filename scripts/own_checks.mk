@@ -1,7 +1,8 @@
 # OWN CHECKS
 # Flat timing across both levels, the clock skew between them, the
-# four-state reset simulation, the scan chains and their shift, and the
-# shares of utilization, SLVT and hold cells, which sign-off does not cover.
+# four-state reset simulation, the scan chains and their shift, the
+# shares of utilization, SLVT and hold cells, and the top's straight wires
+# over the banks, which sign-off does not cover.
 .PHONY: own-checks own-checks-fails
 
 own-checks:
@@ -13,6 +14,7 @@ own-checks:
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory check-shares-bank || failed=1; \
 	$(MAKE) --no-print-directory check-shares-top || failed=1; \
+	$(MAKE) --no-print-directory crossing-length || failed=1; \
 	exit $$failed
 
 own-checks-fails:
@@ -20,6 +22,8 @@ own-checks-fails:
 	$(MAKE) --no-print-directory flat-timing-fails || failed=1; \
 	$(MAKE) --no-print-directory inter-level-skew-fails || failed=1; \
 	$(MAKE) --no-print-directory reset-x-fails || failed=1; \
+	$(MAKE) --no-print-directory crossing-length-fails || failed=1; \
+	$(MAKE) --no-print-directory eco-changes-fails || failed=1; \
 	exit $$failed
 
 # FLAT TIMING
@@ -30,6 +34,7 @@ FLAT_TOP_NETLIST = $(TOP_WORK)/final/lewis_rvc.v
 FLAT_BANK_NETLIST = $(BANK_WORK)/final/rvc_bank.v
 FLAT_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
 FLAT_BANK_SPEF = $(BANK_RESULTS)/6_final.spef
+FLAT_SDC = $(CURDIR)/constraints/lewis_rvc.sdc
 FLAT_THREADS := 4
 
 # Cells and macros of both levels at one corner, without the bank's views.
@@ -40,7 +45,7 @@ flat_libraries = $$({ $(bank_flow) print-$(1)_LIB_FILES; $(top_flow) print-$(1)_
 # $(call flat_session,CORNER,MODE,LOG,VARIABLES), with FLAT_LIBS among the variables
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
-	FLAT_SDC=$(CURDIR)/constraints/lewis_rvc.sdc FLAT_OUT=$(FLAT_WORK) $(4) \
+	FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_WORK) $(4) \
 	$(call timing_session,$(CURDIR)/scripts/flat_timing.tcl,$(FLAT_THREADS)) > $(3) 2>&1
 
 .PHONY: flat-timing flat-timing-fails
@@ -142,3 +147,99 @@ reset-x-fails:
 	grep -E '^RESET_X port rdrsp_valid samples [0-9]+ unknown [1-9]' $(RESET_X_WORK)/bad/reset_x.log
 	grep -E '^RESET_X port wb_valid samples [0-9]+ unknown [1-9]' $(RESET_X_WORK)/bad/reset_x.log
 	echo "the reset check rejected the unreset valid"
+
+# CROSSINGS OVER THE BANKS
+# Sign-off's extraction puts the coupling of a straight piece of wire at its
+# far end, so a long piece over a bank reads far more slew than its driver
+# suggests. Every signal net of the routed top is measured by its longest
+# straight piece inside a bank's outline.
+CROSSING_WORK = $(CURDIR)/build/check/crossing
+CROSSING_DEF ?= $(TOP_WORK)/final/lewis_rvc.def
+CROSSING_BANK_LEF ?= $(BANK_VIEWS)/rvc_bank.lef
+CROSSING_LIMIT := 100
+
+# $(call crossing_length,DEF,BANK LEF,REPORT)
+crossing_length = FLOW_HOME=$(FLOW_HOME) CROSSING_DEF=$(1) CROSSING_BANK_LEF=$(2) CROSSING_LIMIT=$(CROSSING_LIMIT) \
+	CROSSING_REPORT=$(3) openroad -exit -no_init -threads 2 $(CURDIR)/scripts/crossing_length.tcl
+
+.PHONY: crossing-length crossing-length-fails
+
+crossing-length:
+	@mkdir -p $(CROSSING_WORK)
+	$(call crossing_length,$(CROSSING_DEF),$(CROSSING_BANK_LEF),$(CROSSING_WORK)/crossing_length.csv) > $(CROSSING_WORK)/crossing_length.log 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e 'licensed' -e '^Features' $(CROSSING_WORK)/crossing_length.log; exit $$status
+
+# The bad top has a 150 um piece of M7 over u_bank1, collinear segments
+# joined, beside a 90 um piece that ends in a via. A missing layout must fail
+# as well.
+crossing-length-fails:
+	@mkdir -p $(CROSSING_WORK)/bad
+	if $(call crossing_length,$(CURDIR)/tests/cases/crossing_long_top.def,$(CURDIR)/tests/cases/crossing_bank.lef,$(CROSSING_WORK)/bad/long.csv) > $(CROSSING_WORK)/bad/long.log 2>&1; then \
+	  echo "the crossing check passed the long piece"; exit 1; \
+	fi
+	grep '^FAIL signal nets with a straight piece over a bank longer than 100 um: 1$$' $(CROSSING_WORK)/bad/long.log
+	grep '^far_bus,150.00,M7,u_bank1$$' $(CROSSING_WORK)/bad/long.csv
+	grep '^near_bus,90.00,M7,u_bank1$$' $(CROSSING_WORK)/bad/long.csv
+	if $(call crossing_length,$(CROSSING_WORK)/bad/missing.def,$(CURDIR)/tests/cases/crossing_bank.lef,$(CROSSING_WORK)/bad/missing.csv) > $(CROSSING_WORK)/bad/missing.log 2>&1; then \
+	  echo "the crossing check passed without a layout"; exit 1; \
+	fi
+	grep '^FAIL cannot read' $(CROSSING_WORK)/bad/missing.log
+	echo "the crossing check rejected the long piece and the missing layout"
+
+# ECO CHANGES
+# An ECO may add, remove, resize or move at most 3% of its level's
+# instances, counted against the base revision's routed layout. Fill, taps
+# and decaps are left out.
+ECO_CHANGES_LIMIT := 3
+ECO_CHANGES_WORK = $(CURDIR)/build/check/eco_changes
+
+# $(call count_changes,START,FINAL,LIST)
+count_changes = python3 $(CURDIR)/scripts/count_changes.py --start $(1) --final $(2) --limit $(ECO_CHANGES_LIMIT) --out $(3)
+
+.PHONY: eco-changes-bank eco-changes-top eco-changes-fails own-checks-eco
+
+eco-changes-bank:
+	@mkdir -p $(ECO_CHANGES_WORK)
+	$(call count_changes,$(BANK_WORK)/final/rvc_bank.def,$(BANK_ECO_WORK)/final/rvc_bank.def,$(ECO_CHANGES_WORK)/rvc_bank.txt)
+
+eco-changes-top:
+	@mkdir -p $(ECO_CHANGES_WORK)
+	$(call count_changes,$(TOP_WORK)/final/lewis_rvc.def,$(TOP_ECO_WORK)/final/lewis_rvc.def,$(ECO_CHANGES_WORK)/lewis_rvc.txt)
+
+# The bad layout has one cell added, one removed, one resized and one moved
+# out of ten, and a moved filler that must not count. A missing layout must
+# fail as well.
+eco-changes-fails:
+	@mkdir -p $(ECO_CHANGES_WORK)/bad
+	if $(call count_changes,$(CURDIR)/tests/cases/eco_changes_start.def,$(CURDIR)/tests/cases/eco_changes_bad.def,$(ECO_CHANGES_WORK)/bad/list.txt) > $(ECO_CHANGES_WORK)/bad/bad.log 2>&1; then \
+	  echo "the change count passed the bad layout"; exit 1; \
+	fi
+	grep -F 'FAIL 4 of 10 instances changed (40.00%)' $(ECO_CHANGES_WORK)/bad/bad.log
+	for kind in added removed resized moved; do \
+	  grep -x "$$kind 1" $(ECO_CHANGES_WORK)/bad/bad.log || { echo "the change count missed: $$kind"; exit 1; }; \
+	done
+	if $(call count_changes,$(CURDIR)/tests/cases/eco_changes_start.def,$(ECO_CHANGES_WORK)/bad/missing.def,$(ECO_CHANGES_WORK)/bad/missing.txt) > $(ECO_CHANGES_WORK)/bad/missing.log 2>&1; then \
+	  echo "the change count passed without a layout"; exit 1; \
+	fi
+	grep '^FAIL cannot read' $(ECO_CHANGES_WORK)/bad/missing.log
+	echo "the change count rejected the bad layout and the missing layout"
+
+# Flat timing of both ECO netlists with the ECO's constraints.
+ECO_FLAT = FLAT_TOP_NETLIST=$(TOP_ECO_WORK)/final/lewis_rvc.v FLAT_BANK_NETLIST=$(BANK_ECO_WORK)/final/rvc_bank.v \
+	FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef FLAT_BANK_SPEF=$(BANK_ECO_RESULTS)/6_final.spef \
+	FLAT_SDC=$(CURDIR)/constraints/lewis_rvc_eco.sdc FLAT_WORK=$(CURDIR)/build/check/flat_timing_eco
+
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)
+
+# The ECO's own checks: the change count, equivalence with the base netlist,
+# the shares of both levels, flat timing and the top's crossings.
+own-checks-eco:
+	@failed=0; \
+	for target in eco-changes-bank eco-changes-top equiv-bank-eco equiv-top-eco check-shares-bank-eco check-shares-top-eco flat-timing-eco; do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory crossing-length CROSSING_DEF=$(TOP_ECO_WORK)/final/lewis_rvc.def \
+	  CROSSING_BANK_LEF=$(BANK_ECO_VIEWS)/rvc_bank.lef CROSSING_WORK=$(CURDIR)/build/check/crossing_eco || failed=1; \
+	exit $$failed

@@ -9,13 +9,19 @@ SHARES_LOGS := $(CURDIR)/build/check/shares
 check_shares = FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(1) CHECK_DEF=$(2) $(SHARES_LIMITS_$(1)) \
                openroad -exit -no_init -threads 2 $(CURDIR)/scripts/check_shares.tcl
 
-.PHONY: check-shares-bank check-shares-top check-shares-fails
+.PHONY: check-shares-bank check-shares-top check-shares-fails check-shares-bank-eco check-shares-top-eco
 
 check-shares-bank:
 	$(call check_shares,rvc_bank,$(CURDIR)/build/rvc_bank/final/rvc_bank.def)
 
 check-shares-top:
 	$(call check_shares,lewis_rvc,$(CURDIR)/build/lewis_rvc/final/lewis_rvc.def)
+
+check-shares-bank-eco:
+	$(call check_shares,rvc_bank,$(CURDIR)/build/rvc_bank_eco/final/rvc_bank.def)
+
+check-shares-top-eco:
+	$(call check_shares,lewis_rvc,$(CURDIR)/build/lewis_rvc_eco/final/lewis_rvc.def)
 
 # The bad bank has three SLVT cells out of five, one hold buffer at 22% of
 # the cell area and 75% utilization, with a tap and a decap cell that must

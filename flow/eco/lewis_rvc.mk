@@ -1,0 +1,10 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../lewis_rvc/config.mk
+
+# The ECO keeps the base revision's settings and reads its routed database,
+# with the banks' views and GDS from the bank's ECO.
+export FLOW_VARIANT = eco
+export SDC_FILE = $(PROJECT_DIR)/constraints/lewis_rvc_eco.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ECO_START_DB = $(PROJECT_DIR)/build/lewis_rvc/results/asap7/lewis_rvc/base/6_final.odb
+BANK_VIEWS := $(PROJECT_DIR)/build/rvc_bank_eco/views
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rvc_bank_eco/final/rvc_bank.gds

@@ -135,11 +135,13 @@ when the content of its inputs changes.
 |---|---|
 | `make` | both levels from RTL to GDS, and the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) under `build/handoff/` |
 | `make signoff` | `make`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (the top's run does not end while its per-port search runs, see above) |
-| `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, and the utilization, SLVT and hold-buffer shares |
+| `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
 | `make model` | the Murphi models of the protocol (outside CI, about 2 minutes) |
 | `make views-bank`, `make views-top` | one level to routed GDS and its views |
+| `make eco` | the ECO revision of both levels from their routed layouts, with its views (under `build/rvc_bank_eco/` and `build/lewis_rvc_eco/`); `make` runs it after the base revision |
+| `make signoff-eco` | `make eco`, then the whole sign-off of both ECO levels, then `make own-checks-eco` (instances changed against the base layout, at most 3%; equivalence with the base netlists; shares; flat timing; wires over the banks) |
 | `make pictures` | layout pictures into `doc/images/` |
 
 `make check` runs, each step with its own log under `build/check/`: sign-off's
@@ -150,5 +152,6 @@ placed bank and its planted broken chain; the equivalence proof of that placed
 netlist against the RTL; `signoff run --early` at both levels; the floorplan
 check and its planted failing case; the planted failing case of the share check;
 the four-state reset simulation and its planted failing case; and the planted
-failing case of the inter-level skew check. It ends with the line
+failing cases of the inter-level skew check, the check of wires over the banks
+and the count of the instances that an ECO changes. It ends with the line
 `checks: N passed, N failed`.
