@@ -23,26 +23,28 @@ proc scan::pin_point {iterm} {
 }
 
 # A synchronizer's second stage is the flop whose D its first stage reaches,
-# straight or through one gate.
+# straight or through one gate, and through any buffers placed between.
 proc scan::second_stage {flop} {
-  set net [[$flop findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
-      return [$iterm getInst]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set gate [$iterm getInst]
-    if {[is_flop $gate] || [[$gate getMaster] getType] ne "CORE"} continue
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [is_scan_flop [$load getInst]]} {
-          return [$load getInst]
+  set pending [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $inst]} {
+          return $inst
+        }
+        if {[is_flop $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set pending $next
   }
   error "no second stage behind synchronizer [$flop getName]"
 }
@@ -64,7 +66,7 @@ proc scan::next_input {net} {
       set first [expr {$entry eq "" ? $iterm : $entry}]
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])
+      if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [regexp {^(scan|thru_\w+)_in} $pin])
           || [string match scan_out_buffer_* [$inst getName]]} {
         return [list $iterm $first]
       }
@@ -173,8 +175,18 @@ set hops_before 0
 set hops_after 0
 foreach chain [scan::chains] {
   set index [dict get $chain index]
-  set source_net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
-  set end_input [[$block findInst scan_out_buffer_$index] findITerm A]
+  # A chain that reaches the spine through the banks' repeaters starts and
+  # ends at the repeater pins that stand in for its ports.
+  set in_stand_in [scan::stand_in "scan_in\[$index\]"]
+  if {$in_stand_in ne "NULL"} {
+    set source_net [$in_stand_in getNet]
+  } else {
+    set source_net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+  }
+  set end_input [scan::stand_in "scan_out\[$index\]"]
+  if {$end_input eq "NULL"} {
+    set end_input [[$block findInst scan_out_buffer_$index] findITerm A]
+  }
 
   # The stretches as they stand: each its flops in order and the input on
   # the last flop's output that leads on, to the bank or the scan output.
@@ -192,8 +204,8 @@ foreach chain [scan::chains] {
       lappend stretches [list $flops $entry]
       set flops {}
       if {$input eq $end_input} break
-      set block_chain [regsub {^scan_in\[(\d+)\]$} [[$input getMTerm] getName] {\1}]
-      set net [[$inst findITerm "scan_out\[$block_chain\]"] getNet]
+      set block_chain [dict get $chain block_chain]
+      set net [[scan::end_pin "[dict get $chain block]/scan_out\[$block_chain\]"] getNet]
       continue
     }
     lappend flops $inst
