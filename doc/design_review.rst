@@ -8,7 +8,9 @@ floorplan, timing budgets, clock and power plans, and the design's own hazards.
 Each finding below has a failing case, and the plan was changed for each.
 Severity is that of the plan before the fix. R12 to R17 came from a second
 review of the plan. R12 and R13 were already handled by the design, and the
-plan now states how.
+plan now states how. R18 to R22 came from the review of revision 2 (the
+repeater set across the near banks), which followed the first full pass of
+the top.
 
 Bench runs report in the runs table. Layout runs are named by their record in
 runs/.
@@ -225,6 +227,64 @@ runs/.
        asserted between the other domain's clock edges) with the top's check,
        sign-off crossings check (passes at both levels, runs
        bank-final and top-final)
+   * - R18
+     - A repeater of the size first planned (BUFx4 class) driving about
+       95 um of M7 (about 1.14 kohm and 22 fF) reads 83 to 91 ps at its own
+       pin at SS before the wire adds its part, so the far end misses 90 ps
+       and likely 120 ps. The bank would judge the pin at 5 fF and see nothing
+       to fix, the top's ECO cannot change a cell inside a bank, and upsizing
+       about 1,010 used bits is over the ECO's 3% of a bank's cells.
+     - high
+     - Every repeater bit is a fixed BUFx16f, kept from synthesis to the ECO.
+       The bank's constraints give the thru outputs 24.6 fF and the inputs
+       the top's 31 ps slew. The outline grows by the set's own area (bank
+       19,096 um2, die 96,154 um2).
+     - Bank sign-off electrical (run bank-repeaters: 0 pins over 120 ps, thru
+       outputs at most 36 ps at SS), top sign-off electrical and the count
+       over 90 ps (run top-repeaters), ``make crossing-length``
+   * - R19
+     - Every clock crossing spans a whole bank (147 um) between two top
+       areas, so no clock piece of at most 95 um exists without a cell inside
+       a bank. A clock buffer inside the bank would be data to the bank's own
+       constraints, and a timing model drops arcs from clock inputs.
+     - high
+     - The clock trunk, the branch to ``u_bank0``, the scan enable and both
+       reset inputs cross as single straight pieces with a BUFx24 driver and
+       five-fold M7 spacing. A dedicated clock repeater bit in the bank is
+       the fix if a crossing clock reads above about 55 ps.
+     - Flow clock report on sign-off's extraction (run top-clock-crossings:
+       trunk over ``u_bank2`` 80.7 ps, branch over ``u_bank1`` 66.5 ps), top
+       sign-off clocks check; the clock repeater bit is open
+   * - R20
+     - The top fed each bank's M5 supply straps from one M6 band at
+       mid-height, while the bank's own check fed them along their whole
+       length, so neither level saw the drop along a strap.
+     - high
+     - The top's M6 straps cover every bank, joined to every M5 strap pin, and
+       the bank's abstract gives each strap as touching pieces of 2.7 um, so
+       the top takes the bank's current where it flows.
+     - Sign-off ir at both levels, and the flat sum per rail against 3% in the
+       README
+   * - R21
+     - Thru paths under the bank's registered budgets (550 ps in, 550 ps
+       out) have -130 ps before the buffer's own delay, and with zero -min
+       delays hold repair pads them.
+     - medium
+     - The thru ports have their own budgets (away 250 ps in and 550 ps out,
+       toward 550 ps in and 250 ps out) and a -min input delay of 20 ps, the
+       top's shortest wire at FF.
+     - Bank sign-off timing (run bank-repeaters: thru setup +59.9 ps, hold
+       +21.9 ps), flat timing of the far-bank paths at SS and FF in both
+       modes (``make flat-timing``)
+   * - R22
+     - If the scan enable or a scan net passes a repeater inside a bank, case
+       analysis on the port stops at the bank's timing view and the
+       equivalence holds cannot pass a black-box bank.
+     - medium
+     - The scan enable crosses as a spaced single net. The thru inputs that
+       the scan stitch drives (the far banks' scan inputs at the near bank,
+       and the chain ends at ``u_bank2``) are held at 0 under ``[[inserted]]``.
+     - Sign-off equiv and slack in both modes at the top
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's
