@@ -16,7 +16,51 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+
+# The M7 pairs keep clear of the banks' repeater pins, which the top's nets
+# reach straight down from M7: with pairs at every 10.8 um over them, the
+# pins under each pair were reached by jogs on M6 under it, and the router
+# found more nets than M6 tracks there (251 markers, run top-repeaters).
+# The pairs stand between the pin stretches read from the bank's abstract,
+# at most 5.4 um apart and 1 um clear of the pins.
+set bank_master [[ord::get_db] findMaster rvc_bank]
+set pin_xs {}
+foreach mterm [$bank_master getMTerms] {
+  if {![string match thru_* [$mterm getName]]} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_xs [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
+    }
+  }
+}
+set pin_xs [lsort -real $pin_xs]
+set free {}
+set previous [expr {[[$block getCoreArea] xMin] / $dbu}]
+foreach x $pin_xs {
+  if {$x - $previous > 1.0} {
+    lappend free [list $previous $x]
+  }
+  set previous [expr {max($previous, $x)}]
+}
+lappend free [list $previous [expr {[[$block getCoreArea] xMax] / $dbu}]]
+set pair_left 0.272
+set pair_right 0.944
+set m7_offsets {}
+foreach span $free {
+  lassign $span low high
+  set first [expr {$low + 1.0 + $pair_left}]
+  set last [expr {$high - 1.0 - $pair_right}]
+  if {$last < $first} continue
+  set count [expr {int(ceil(($last - $first) / 5.4)) + 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend m7_offsets [expr {$count == 1 ? $first : $first + ($last - $first) * $index / ($count - 1)}]
+  }
+}
+foreach offset $m7_offsets {
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset [format %.3f $offset] \
+    -number_of_straps 1
+}
+puts "M7 supply pairs at [lmap offset $m7_offsets {format %.2f $offset}] um"
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

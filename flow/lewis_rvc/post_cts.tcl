@@ -294,19 +294,27 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     set buffer [odb::dbInst_create $block $delay_master ${bank}_clock_delay_$count]
     set net [odb::dbNet_create $block ${bank}_clock_$count]
     $net setSigType CLOCK
+
+    # The feed may be the kept piece that also crosses to the far bank; the
+    # pin leaves it, and the piece keeps its hold.
+    set kept [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     $clock_pin disconnect
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
+    $feed setDoNotTouch $kept
     $buffer setLocation $pin_x $buffer_y
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set new_cost [bank_skew_cost $bank $slow_target $fast_target]
     if {$new_cost >= $cost} {
+      $feed setDoNotTouch 0
       $clock_pin disconnect
       $clock_pin connect $feed
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
+      $feed setDoNotTouch $kept
       estimate_parasitics -placement
       break
     }

@@ -36,7 +36,11 @@ foreach corner {slow fast} {
       dict set worst $kind [list $slew $pin]
     }
     if {$kind eq "clock"} {
-      puts $clock_list [format "%-5s %-48s %6.1f ps  net %s" $corner $pin $slew [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      set object [get_pins -quiet $pin]
+      if {[llength $object] == 0} {
+        set object [get_ports $pin]
+      }
+      puts $clock_list [format "%-5s %-48s %6.1f ps  net %s" $corner $pin $slew [get_full_name [get_nets -of_objects $object]]]
     }
   }
   foreach kind {signal clock} {
