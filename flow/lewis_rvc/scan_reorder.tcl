@@ -49,6 +49,21 @@ proc scan::second_stage {flop} {
   error "no second stage behind synchronizer [$flop getName]"
 }
 
+# The repeater pins that stand in for scan ports or a far bank's scan pins.
+proc scan::is_stand_in {iterm} {
+  variable stand_ins
+  if {![info exists stand_ins]} {
+    set stand_ins [dict create]
+    foreach entry [split [string trim [expr {[info exists ::env(SCAN_STAND_INS)] ? $::env(SCAN_STAND_INS) : ""}]] ","] {
+      set name [lindex [string trim $entry] 0]
+      if {$name ne ""} {
+        dict set stand_ins [stand_in $name] 1
+      }
+    }
+  }
+  return [dict exists $stand_ins $iterm]
+}
+
 proc scan::distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -66,8 +81,8 @@ proc scan::next_input {net} {
       set first [expr {$entry eq "" ? $iterm : $entry}]
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [regexp {^(scan|thru_\w+)_in} $pin])
-          || [string match scan_out_buffer_* [$inst getName]]} {
+      if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])
+          || [string match scan_out_buffer_* [$inst getName]] || [is_stand_in $iterm]} {
         return [list $iterm $first]
       }
       set pins [repeater_pins $inst]
