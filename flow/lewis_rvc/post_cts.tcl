@@ -178,7 +178,7 @@ foreach entry $::far_bank_clock_pins {
 
   if {[llength $local]} {
     set buffer [odb::dbInst_create $block $branch_master ${bank}_clock_branch]
-    set net [odb::dbNet_create $block ${bank}_clock_branch]
+    set net [odb::dbNet_create $block ${bank}_clock_feed]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
