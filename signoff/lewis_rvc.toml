@@ -41,7 +41,7 @@ model = ["models/fakeregfile_64x64.sv"]
 # ALLOWED
 [[allow]]
 what = "unread_input"
-names = ["evict_hdr[45]", "evict_hdr[46]", "evict_hdr[47]", "evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "rdreq_hdr[40]", "rdreq_hdr[41]", "rdreq_hdr[42]", "rdreq_hdr[43]", "rdreq_hdr[44]", "rdreq_hdr[45]", "rdreq_hdr[46]", "rdreq_hdr[47]", "rdreq_hdr[56]", "rdreq_hdr[57]", "rdreq_hdr[58]", "rdreq_hdr[59]", "rdreq_hdr[60]", "rdreq_hdr[61]", "rdreq_hdr[62]", "rdreq_hdr[63]", "snp_hdr[40]", "snp_hdr[41]", "snp_hdr[42]", "snp_hdr[43]", "snp_hdr[44]", "snp_hdr[45]", "snp_hdr[46]", "snp_hdr[47]", "snp_hdr[56]", "snp_hdr[57]", "snp_hdr[58]", "snp_hdr[59]", "snp_hdr[60]", "snp_hdr[61]", "snp_hdr[62]", "snp_hdr[63]", "reg_addr[0]", "reg_addr[1]"]
+names = ["evict_hdr[45]", "evict_hdr[46]", "evict_hdr[47]", "evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "rdreq_hdr[40]", "rdreq_hdr[41]", "rdreq_hdr[42]", "rdreq_hdr[43]", "rdreq_hdr[44]", "rdreq_hdr[45]", "rdreq_hdr[46]", "rdreq_hdr[47]", "rdreq_hdr[56]", "rdreq_hdr[57]", "rdreq_hdr[58]", "rdreq_hdr[59]", "rdreq_hdr[60]", "rdreq_hdr[61]", "rdreq_hdr[62]", "rdreq_hdr[63]", "snp_hdr[40]", "snp_hdr[41]", "snp_hdr[42]", "snp_hdr[43]", "snp_hdr[44]", "snp_hdr[45]", "snp_hdr[46]", "snp_hdr[47]", "snp_hdr[56]", "snp_hdr[57]", "snp_hdr[58]", "snp_hdr[59]", "snp_hdr[60]", "snp_hdr[61]", "snp_hdr[62]", "snp_hdr[63]"]
 reason = "an eviction header carries only line, home, state and dirty, a read or snoop header only line and identifier, and register addresses are word aligned, so the other bits are ignored as the header format says"
 
 [[allow]]
