@@ -163,15 +163,26 @@ if {$routed == 0} {
 set results [lsort -real -decreasing -index 1 $results]
 set report [open $::env(CROSSING_REPORT) w]
 puts $report "net,longest_um,layer,bank"
+# The scan enable and the reset inputs cross a whole bank as single spaced
+# pieces by design. They carry the bank_crossing rule and are listed apart.
 set over {}
+set single {}
 foreach result $results {
   lassign $result name length layer bank
   puts $report [format "%s,%.2f,%s,%s" $name $length $layer $bank]
-  if {$length > $limit} {
+  if {$length <= $limit} continue
+  set rule [[$block findNet $name] getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "bank_crossing"} {
+    lappend single $result
+  } else {
     lappend over $result
   }
 }
 close $report
+foreach result $single {
+  lassign $result name length layer bank
+  puts [format "single-piece crossing with the bank_crossing rule: %.1f um  %s  %s over %s" $length $name $layer $bank]
+}
 
 puts [format "%d routed signal nets, %d with wire over a bank, report %s" \
   $routed [llength $results] $::env(CROSSING_REPORT)]
