@@ -331,7 +331,15 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 detailed_placement
 crossing::fix
 
-source [file dirname [info script]]/scan_reorder.tcl
+# SCAN ORDER
+# The chains keep the stitch's order. Threading them again by clock leaf
+# (scan_reorder.tcl) took a functional input off its driver in the
+# revision-2 top: gate-level simulation failed on every run, with the read
+# path of u_register_port.rdata_hold[21] driven from u_response.line_q[529]
+# after the tree. The cause was not found, so the step is left out.
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source [file dirname [info script]]/scan_reorder.tcl
+}
 
 set ::post_cts_setup_sequence $::env(POST_CTS_SETUP_SEQUENCE)
 source [file dirname [info script]]/../scripts/post_cts.tcl
