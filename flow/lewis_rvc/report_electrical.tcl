@@ -29,18 +29,14 @@ foreach corner {slow fast} {
   file delete $stem.$corner.violators.txt
   foreach line $lines {
     if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
-    if {[get_property [get_pins $pin] direction] ne "input"} continue
+    if {[llength [get_pins -quiet $pin]] == 0 || [get_property [get_pins $pin] direction] ne "input"} continue
     set kind [expr {$limit <= 60.0 ? "clock" : "signal"}]
     dict incr counts $kind
     if {$slew > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $slew $pin]
     }
     if {$kind eq "clock"} {
-      set object [get_pins -quiet $pin]
-      if {[llength $object] == 0} {
-        set object [get_ports $pin]
-      }
-      puts $clock_list [format "%-5s %-48s %6.1f ps  net %s" $corner $pin $slew [get_full_name [get_nets -of_objects $object]]]
+      puts $clock_list [format "%-5s %-48s %6.1f ps  net %s" $corner $pin $slew [get_full_name [get_nets -of_objects [get_pins $pin]]]]
     }
   }
   foreach kind {signal clock} {
