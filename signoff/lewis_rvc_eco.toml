@@ -147,7 +147,7 @@ model = ["models/fakeregfile_64x64.sv"]
 # ALLOWED
 [[allow]]
 what = "unread_input"
-names = ["evict_hdr[45]", "evict_hdr[46]", "evict_hdr[47]", "evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "rdreq_hdr[40]", "rdreq_hdr[41]", "rdreq_hdr[42]", "rdreq_hdr[43]", "rdreq_hdr[44]", "rdreq_hdr[45]", "rdreq_hdr[46]", "rdreq_hdr[47]", "rdreq_hdr[56]", "rdreq_hdr[57]", "rdreq_hdr[58]", "rdreq_hdr[59]", "rdreq_hdr[60]", "rdreq_hdr[61]", "rdreq_hdr[62]", "rdreq_hdr[63]", "snp_hdr[40]", "snp_hdr[41]", "snp_hdr[42]", "snp_hdr[43]", "snp_hdr[44]", "snp_hdr[45]", "snp_hdr[46]", "snp_hdr[47]", "snp_hdr[56]", "snp_hdr[57]", "snp_hdr[58]", "snp_hdr[59]", "snp_hdr[60]", "snp_hdr[61]", "snp_hdr[62]", "snp_hdr[63]", "reg_addr[0]", "reg_addr[1]"]
+names = ["evict_hdr[45]", "evict_hdr[46]", "evict_hdr[47]", "evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "rdreq_hdr[40]", "rdreq_hdr[41]", "rdreq_hdr[42]", "rdreq_hdr[43]", "rdreq_hdr[44]", "rdreq_hdr[45]", "rdreq_hdr[46]", "rdreq_hdr[47]", "rdreq_hdr[56]", "rdreq_hdr[57]", "rdreq_hdr[58]", "rdreq_hdr[59]", "rdreq_hdr[60]", "rdreq_hdr[61]", "rdreq_hdr[62]", "rdreq_hdr[63]", "snp_hdr[40]", "snp_hdr[41]", "snp_hdr[42]", "snp_hdr[43]", "snp_hdr[44]", "snp_hdr[45]", "snp_hdr[46]", "snp_hdr[47]", "snp_hdr[56]", "snp_hdr[57]", "snp_hdr[58]", "snp_hdr[59]", "snp_hdr[60]", "snp_hdr[61]", "snp_hdr[62]", "snp_hdr[63]"]
 reason = "an eviction header carries only line, home, state and dirty, a read or snoop header only line and identifier, and register addresses are word aligned, so the other bits are ignored as the header format says"
 
 [[allow]]
@@ -193,9 +193,11 @@ reason = "read data held stable in the core from before the acknowledge rises un
 # The top's chains run through the banks' chains. The RTL ties the banks'
 # scan inputs low, and the stitched netlist drives them from the chains, so
 # they are held low for the comparison, where scan_en is 0 and a bank ignores
-# them.
+# them. The same holds for the repeater inputs that carry scan nets: the far
+# banks' scan inputs at the near banks, and the ends of chains 0 to 7 at
+# u_bank2, which reach scan_out through the repeaters.
 [[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_bank1/thru_away_in[336]" = 0, "u_bank1/thru_away_in[337]" = 0, "u_bank2/thru_away_in[336]" = 0, "u_bank2/thru_away_in[337]" = 0, "u_bank2/thru_away_in[371]" = 0, "u_bank2/thru_away_in[372]" = 0, "u_bank2/thru_away_in[373]" = 0, "u_bank2/thru_away_in[374]" = 0, "u_bank2/thru_away_in[375]" = 0, "u_bank2/thru_away_in[376]" = 0, "u_bank2/thru_away_in[377]" = 0, "u_bank2/thru_away_in[378]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -82,6 +82,40 @@ name = ["rsp_*", "pres_*"]
 modes = ["func"]
 output_ns = [0.0, 0.550]
 
+# The repeater set: one buffer between two pieces of the top's wire, with
+# the far bank's own budget at the far side. The early input bound is the
+# top's shortest piece, 60 um of M7 behind a BUFx16f. A thru input is driven
+# by a BUFx8 with that wire's capacitance, which bounds the slew that the
+# top delivers, and a thru output drives about 95 um of M7 and the next
+# repeater.
+[[timing.port]]
+name = ["thru_away_in*"]
+modes = ["func"]
+input_ns = [0.020, 0.250]
+
+[[timing.port]]
+name = ["thru_away_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["thru_toward_in*"]
+modes = ["func"]
+input_ns = [0.020, 0.550]
+
+[[timing.port]]
+name = ["thru_toward_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["thru_away_in*", "thru_toward_in*"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["thru_away_out*", "thru_toward_out*"]
+load_ff = 24.6
+
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "shift"]
@@ -94,8 +128,10 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Every port of the bank's own logic has the specification's driver and
+# load.
 [[timing.port]]
-name = ["*"]
+name = ["clk", "rst_n", "cmd_*", "rsp_*", "pres_*", "scan_*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
