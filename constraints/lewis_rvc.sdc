@@ -127,6 +127,15 @@ set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register_outside -max $register_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 
+# Before the chains are stitched, the far banks' scan inputs hang behind
+# their near bank's repeaters from a tied input, and a bank's timing model
+# carries no constant through a repeater, so sign-off would take them for
+# unconstrained ends. They are held at the tie's 0 until the stitch has added
+# the scan port buffers, and are timed as chain ends after it.
+if {$signoff_mode && [llength [get_cells -quiet scan_in_buffer_8]] == 0} {
+  set_case_analysis 0 [get_pins {u_bank0/scan_in[0] u_bank0/scan_in[1] u_bank3/scan_in[0] u_bank3/scan_in[1]}]
+}
+
 # ASYNCHRONOUS RESETS
 # Both resets assert asynchronously into their reset synchronizers and may be
 # released at any time against the clock, which the synchronizers' two stages
