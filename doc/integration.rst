@@ -2,7 +2,7 @@
 Lewis-RVC integration notes
 ===========================
 
-Lewis-RVC (``lewis_rvc``) is a hard block of 124.956 x 748.44 um in ASAP7,
+Lewis-RVC (``lewis_rvc``) is a hard block of 124.956 x 773.28 um in ASAP7,
 placed in the strip between the mesh stop on the west and the link controller
 on the east. It contains four instances of the
 hardened bank ``rvc_bank``. The behaviour at its ports is specified in the
@@ -88,10 +88,27 @@ line, in ascending bit order. Pins beside the spine alternate on M4 and M6, one
 every other track, and pins beyond it are on M6 only.
 
 The block routes signals up to M7 and leaves nothing above M7 for its own use.
-Its supply pins are the M7 straps over the whole die, which are fed from the
-chip grid above. The block's share of the static IR drop is 3% per rail, split
-2.0% in the banks and 1.0% in the top, so the chip grid is measured to the M7
-straps.
+Its supply pins are ten pairs of M7 straps (VSS then VDD, 0.544 um each, 0.128
+um apart) that run the whole height of the die. They stand only between the
+x ranges where the banks' repeater pins lie (1.2 to 16.2, 31.6 to 64.5 and
+83.7 to 116.8 um), since the top's nets reach those pins straight down from
+M7, so the pairs are not evenly spaced: they lie at x = 17.5, 21.6, 25.6,
+29.7, 65.8, 71.1, 76.4, 81.7, 118.0 and 123.0 um (VSS strap centre). The chip
+grid feeds them from above. The block's share of the static IR drop is 3% per
+rail, split 1.0% in the banks and 2.0% in the top, so the chip grid is
+measured to the M7 straps.
+
+Repeater set
+============
+
+Every bank carries 1,088 fixed BUFx16f repeaters (ports ``thru_away_*``,
+379 bits, and ``thru_toward_*``, 709 bits) for the nets of the top that cross
+it. The top routes a far bank's whole interface and the south strip's
+register and scan nets through its near bank's set, puts a BUFx12f in the
+channel on every net between two banks, and ties every unused repeater input
+low. The set is internal to the block; the chip sees none of it, but its
+pins sit inside the banks on M5, so nothing of the chip may route over the
+banks on M6 or M7.
 
 Views
 =====

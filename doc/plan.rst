@@ -873,11 +873,11 @@ clock branch (double width and spacing), scan enable about 6
 total                                                about 1,075
 ==================================================== ==========
 
-That is about 65% of the tracks. The first architecture count was 1,320 (80%),
-and we keep that as the planning limit, because repeater columns in an 8 um
-channel force detours. The top's first global route, with the banks as blocks,
-must confirm it. If it overflows, the far banks' fill and response buses are
-narrowed first, and the throughput cost is then shown against the target.
+That is about 65% of the tracks. With the repeater set these nets no longer
+run the whole bank: each meets its near bank's repeater pins, which lie in
+three stretches of about 85 um in all, so close to the band the nets need
+about 93% of the M7 tracks above those stretches. The top's M7 supply pairs
+therefore stand only between the stretches.
 
 
 Power
@@ -900,14 +900,16 @@ the two levels add. We split it as follows, at the 0.63 V of the slow corner:
 ========= ====== ======= =================================================
 Level     Share  Drop    Measured from
 ========= ====== ======= =================================================
-rvc_bank  2.0%   12.6 mV its M5 supply pins to its cells and macros
-lewis_rvc 1.0%   6.3 mV  its M7 supply pins to its cells and the bank pins
+rvc_bank  1.0%   6.3 mV  its M5 supply pins to its cells and macros
+lewis_rvc 2.0%   12.6 mV its M7 supply pins to its cells and the bank pins
 total     3.0%   18.9 mV
 ========= ====== ======= =================================================
 
-The top's share is the smaller one even though its grid carries the current of
-all four banks. Its M6 and M7 straps are thick upper metal, fed from directly
-above.
+The top's share is the larger one, since its grid carries the current of all
+four banks and feeds each bank's M5 straps along their whole length (M6
+straps over every bank at 10.8 um or closer), and the bank's abstract gives
+each strap as touching pin pieces, so that the top takes a bank's current
+where it flows.
 
 Macro power
 -----------

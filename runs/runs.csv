@@ -98,3 +98,14 @@ eco-first,79f4860+,rvc_bank,eco,49.7,0.0,7.0,,0,18973,2323.8,51.9,ECO from main'
 eco-first,79f4860+,rvc_bank,signoff sdc slack electrical clocks frozen equiv,51.9,,7.0,,,18973,2323.8,51.9,all six checks pass
 eco-first,79f4860+,lewis_rvc,eco,36.8,0.0,4.2,,0,55474,7508.1,48.8,ECO with the bank's ECO views; start hold +1.1 ps and 1953 signal pins over 90 ps (1904 on wires across a bank) and 24 clock pins over 60 ps; 198 cells added and 299 resized and 1 moved (0.90% of 55289); 1894 signal pins left over 90 ps (1892 across a bank); equivalent to the base netlist; flat timing +31.5 ps setup SS and +5.0 ps hold FF
 eco-first,79f4860+,lewis_rvc,signoff slack electrical frozen equiv,35.3,,4.2,,,55474,7508.1,48.8,electrical fails with 1900 pins over 90 ps at SS (worst clkbuf_leaf_1_clk/A 226 ps and load_slew18618/A 214 ps); slack frozen and equiv pass
+bank-repeaters,00271f7,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,whole run with the top's thru wiring and the bank bench's thru run: SIGNOFF PASS with 29 checks; IR 0.70% VDD and 0.68% VSS; 52.3 mW; recorded
+top-repeaters-grt,9281f19,lewis_rvc,global_route,-381.2,-1469.7,,43,,,,,placed top with channel repeaters, shared ties, strip drivers and 10% held back on M6 and M7; 153012 edges short at first; worst path the register port's held address into rdata_hold (fixed in RTL)
+top-repeaters-route,78b4a2d,lewis_rvc,route,,,,,288,,,,M7 supply pairs every 10.8 um; all markers on M6 beside the near banks' repeater bands; 251 with half of M6 held back there
+top-repeaters,f367426,lewis_rvc,route,,,,,0,54968,7673.5,48.6,M7 pairs between the repeater pin stretches; die 124.956 x 773.28 um (96626.0 um2); flow on sign-off's extraction: 75 signal pins over 120 ps and 13 clock pins over 60 ps at SS
+top-repeaters,f367426,lewis_rvc,flat timing,9.6,0.0,11.9,,,,,,flat across both levels with bank-repeaters; u_bank0 flops 102.5 ps (SS) and 77.8 ps (FF) after the top's flops
+top-repeaters,f367426,lewis_rvc,signoff subsets,34.3,,12.3,,,54968,7673.5,48.6,layout and function checks without drc and the per-port search: pass but electrical (76 pins over 120 ps at SS) and ir (3.63% VDD and 3.32% VSS at the register files)
+top-clocks-rate,79f4860,lewis_rvc,signoff clocks,,,,,,,,,revision-1 top with patience 24: the per-port search's first pass over 2158 ports took about 70 minutes and its second ran at about 15 ports a minute
+bank-eco,00271f7,rvc_bank,eco,58.9,0.0,5.9,,0,18346,2600.9,51.5,ECO of bank-repeaters: 49 of 18323 instances changed (0.27%); signal pins over 90 ps 13 -> 0; 9 clock pins over 60 ps on the SRAM clock trunk stay
+top-eco,f367426,lewis_rvc,eco,7.6,0.0,3.5,,0,55371,,,ECO of top-repeaters with bank-eco: 813 of 54981 instances changed (1.48%); pins over 90 or 60 ps 281 -> 183 (130 on wires across a bank)
+bank-eco,00271f7,rvc_bank,signoff,,,,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml: SIGNOFF FAIL with 28 passed; electrical fails on sram_clock_trunk/A at 114.7 ps against 90 ps; record has no row
+top-eco,f367426,lewis_rvc,signoff subset,33.7,,3.5,,,55371,,,placement size structure grid equiv frozen parasitics slack corners routing pass; electrical fails with 202 pins over 90 ps at SS
