@@ -20,11 +20,12 @@ just below them, logic towards the pins on the south edge. The whole die (125 x
 crosses it) is built at both levels. The bank partition is signed off: its
 whole run of the installed `signoff` command ends in `SIGNOFF PASS` and is
 recorded. The top is routed to GDS with no router marker and is not signed
-off. Its sign-off checks were run as subsets (below), and signal slew, clock
-slew, inter-level skew and the per-port search of four timing checks stay
-open. The ECO revision is built at both levels; the bank's is signed off and
-the top's is open on slew. Every open item stands in `signoff/pending` with
-its figure and cause.
+off. Its sign-off checks were run as subsets (below), and signal and clock
+slew, static IR drop, the die-area ceiling, inter-level skew and the per-port
+search of four timing checks stay open. The ECO revision is built at both
+levels: the bank's passes every sign-off check but electrical, on one pin of
+its frozen SRAM clock trunk, and the top's is open on slew. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
