@@ -1,4 +1,5 @@
 include = "signoff/lewis_rvc.limits.toml"
+patience = 6
 design = "design.json"
 
 [files]
