@@ -3,6 +3,10 @@ SHELL := /bin/bash
 NUM_CORES := 8
 export NUM_CORES
 
+# Runs repeat exactly only at one thread count, so the bank keeps the count
+# that its layout of record was built at.
+BANK_CORES := 4
+
 include tools/flow.mk
 include tools/top_cts.mk
 include tools/eco.mk
@@ -125,6 +129,7 @@ $(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(BANK_WORK)/final.stamp FORCE
 # STAGES
 # Each runs in full when called; the targets above decide whether to call it.
 .PHONY: do-synth-bank do-place-bank do-views-bank do-cts-bank do-route-bank do-final-bank
+do-synth-bank do-place-bank do-views-bank do-cts-bank do-route-bank do-final-bank: NUM_CORES := $(BANK_CORES)
 .PHONY: do-synth-top do-place-top do-route-top-global
 
 do-synth-bank:

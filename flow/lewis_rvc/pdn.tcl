@@ -15,7 +15,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+set strap_offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $strap_offset
 
 # The M7 pairs keep clear of the banks' repeater pins, which the top's nets
 # reach straight down from M7: with pairs at every 10.8 um over them, the
@@ -192,8 +193,17 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakereg
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $file_strap_pitch \
   -offset [expr {$file_halo + ($file_width - $file_band) / 2 + 0.06}] -number_of_straps $file_strap_pairs \
   -starts_with POWER
+
+# The files between the M7 pairs read 3.6% of drop with the nearest pair up
+# to 18 um away (run top-repeaters), so each file gets an M7 pair of its own
+# over its middle, made supply pins like the die's pairs (post_pdn.tcl).
+# These stand in the spine only, where no bank pin lies under them.
+set file_pair_width [expr {2 * 0.544 + 0.128}]
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch $file_width \
+  -offset [expr {$file_halo + ($file_width - $file_pair_width) / 2 + 0.272}] -number_of_straps 1
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Rows of files as placed, each with its halo
 set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
@@ -208,8 +218,8 @@ foreach inst [$block getInsts] {
 # falls on a core strap.
 set row_strap_pitch 3.6
 dict for {low high} $file_rows {
-  set first [expr {int(ceil(($low - $core_bottom - 2.7) / $row_strap_pitch))}]
-  set last [expr {int(floor(($high - $core_bottom - 2.7) / $row_strap_pitch))}]
+  set first [expr {int(ceil(($low - $core_bottom - $strap_offset) / $row_strap_pitch))}]
+  set last [expr {int(floor(($high - $core_bottom - $strap_offset) / $row_strap_pitch))}]
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $row_strap_pitch \
-    -offset [expr {2.7 + $first * $row_strap_pitch}] -number_of_straps [expr {$last - $first + 1}]
+    -offset [expr {$strap_offset + $first * $row_strap_pitch}] -number_of_straps [expr {$last - $first + 1}]
 }

@@ -64,31 +64,41 @@ set core_height [expr {$fixed_height + $free_area / $core_width}]
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
 
-# The top's M6 supply straps run in pairs (pdn.tcl: offset 2.7 um, pitch
-# 10.8 um, two straps of 0.288 um with 0.096 um between). The two northern
-# banks hang from the core's top edge, so their pin edges move with the
-# outline. A pair that lies across a pin edge shorted the nets that drop onto
-# the pins, so the core grows by row pairs until every such pair keeps 0.1 um
-# below the edge and 0.4 um above it.
+# The top's M6 supply straps run in pairs (pdn.tcl: pitch 10.8 um, two
+# straps of 0.288 um with 0.096 um between). A pair that lies across a bank's
+# pin edge shorted the nets that drop onto the pins, so every pair must keep
+# 0.1 um below each pin edge and 0.4 um above it. The core once grew by row
+# pairs until the pairs at a fixed offset of 2.7 um cleared the two northern
+# edges, which took 2.7 um of height and put the die over its ceiling. The
+# pairs' offset is chosen instead, in row pairs from 2.7 um, so that they
+# clear all four edges.
+set strap_offset 2.7
 if {[llength $blocks]} {
   set strap_pitch 10.8
-  set pair_start [expr {$margin_bottom + 2.7 - 0.144}]
   set pair_height 0.672
+  set core_top [expr {$margin_bottom + $core_height}]
+  set south_strip $::env(FLOORPLAN_SOUTH_STRIP)
+  set channel $::env(FLOORPLAN_CHANNEL)
+  set pin_edges [list \
+    [expr {$margin_bottom + $south_strip + $bank_height}] \
+    [expr {$margin_bottom + $south_strip + 2 * $bank_height + $channel}] \
+    [expr {$core_top - 2 * $bank_height - $channel}] \
+    [expr {$core_top - $bank_height}]]
+  set clear 0
   for {set step 0} {$step < 20} {incr step} {
-    set core_top [expr {$margin_bottom + $core_height}]
+    set strap_offset [expr {2.7 + $step * $row_pair}]
+    set pair_start [expr {$margin_bottom + $strap_offset - 0.144}]
     set clear 1
-    foreach edge [list [expr {$core_top - $bank_height}] \
-                       [expr {$core_top - 2 * $bank_height - $::env(FLOORPLAN_CHANNEL)}]] {
-      set phase [expr {fmod($edge - $pair_start, $strap_pitch)}]
+    foreach edge $pin_edges {
+      set phase [expr {fmod($edge - $pair_start + 10 * $strap_pitch, $strap_pitch)}]
       if {$phase < $pair_height + 0.1 || $phase > $strap_pitch - 0.4} {
         set clear 0
       }
     }
     if {$clear} break
-    set core_height [expr {$core_height + $row_pair}]
   }
   if {!$clear} {
-    error "no core height within 20 row pairs keeps the M6 strap pairs off the banks' pin edges"
+    error "no offset of the M6 strap pairs keeps them off the banks' pin edges"
   }
 }
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
@@ -105,8 +115,8 @@ puts [format "OUTLINE flops %d, other cells %d (average %.4f um2), cell area %.1
 if {$repeaters} {
   puts [format "OUTLINE repeaters %d, %.1f um2" $repeaters $repeater_area]
 }
-puts [format "OUTLINE die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um" $die_width $die_height $die_area \
-  $core_width $core_height]
+puts [format "OUTLINE die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, M6 strap offset %.3f um" \
+  $die_width $die_height $die_area $core_width $core_height $strap_offset]
 
 set outline [open $::env(WORK_HOME)/outline.mk w]
 puts $outline [format "# %d flops, %d other cells of %.4f um2 on average, %.1f um2 of macros" \
@@ -115,5 +125,6 @@ if {$repeaters} {
   puts $outline [format "# %d repeaters, %.1f um2" $repeaters $repeater_area]
 }
 puts $outline [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+puts $outline [format "export STRAP_OFFSET = %.3f" $strap_offset]
 puts $outline [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_left $margin_bottom $core_x1 $core_y1]
 close $outline
