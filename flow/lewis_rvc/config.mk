@@ -54,6 +54,7 @@ export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0 0.54 0 0.54
 export FLOORPLAN_SOUTH_STRIP = 6
 export FLOORPLAN_CHANNEL = 8
+export FLOORPLAN_DIE_AREA_LIMIT = 96400
 -include $(WORK_HOME)/outline.mk
 
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -67,6 +68,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
@@ -75,8 +77,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # the buffers of the south edge's ports. The reset synchronizers on clk stay
 # in the spine: four clk flops in the strip, alone across u_bank3 from the
 # rest of clk, had the tree builder build the whole tree for 1.6 times its
-# slew limits, as the far banks' clock pins did.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/south_strip.tcl
+# slew limits, as the far banks' clock pins did. The two channels between
+# the banks get soft blockages, so that only the channel repeaters, the
+# crossing cells and the tree stand there.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/pre_global_place.tcl
 export SOUTH_STRIP_DOMAINS = reg_clk
 export SOUTH_STRIP_FENCE = 32 93
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
@@ -173,6 +177,7 @@ export BANK_DELAY_LIMIT = 24
 export CROSSING_SOURCES = scan_en rst_n reg_rst_n
 export CROSSING_DRIVER_CELL = BUFx24_ASAP7_75t_R
 export CROSSING_RECEIVER_CELL = BUFx8_ASAP7_75t_R
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
 
 # Mean clock arrival at the bank's flops behind its clock pin, measured on the
 # routed bank at SS and FF. The tree balances the pins by the SRAMs' later

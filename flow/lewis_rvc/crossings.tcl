@@ -119,13 +119,21 @@ proc crossing::fix {} {
   }
 }
 
-# Whether the net is already one piece: a buffer near one edge of the bank,
-# some load near the other edge and none elsewhere, each within reach of the
-# bank. Loads beside the driver cost the piece next to nothing.
+# Whether the net is already one piece: a crossing driver near one edge of
+# the bank, some load near the other edge and none elsewhere, each within
+# reach of the bank. Loads beside the driver cost the piece next to nothing.
+# On a control net a receiver of the piece before is no driver for the next
+# bank: one BUFx8 in the southern channel took the scan enable on across
+# u_bank2 to 28 loads and read 184 ps (run top-repeaters). A clock piece
+# keeps the tree's own buffer.
 proc crossing::is_piece {net bank reach} {
   lassign $bank name bottom top
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getBTerms]] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver_cell [[[$driver getInst] getMaster] getName]
+  if {[$net getSigType] eq "CLOCK" ? ![string match BUF* $driver_cell] : $driver_cell ne $::env(CROSSING_DRIVER_CELL)} {
     return 0
   }
   set driver_y [lindex [point $driver] 1]

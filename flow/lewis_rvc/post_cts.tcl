@@ -214,6 +214,44 @@ foreach port {clk reg_clk} {
   puts "$pieces nets of $port cross a bank"
 }
 
+# SIGNAL NETS ACROSS A BANK
+# Some nets of the register decode and the resets still run between the
+# south strip and the spine outside the repeater set, and repair drove each
+# piece across a bank with a BUFx12f or BUFx16f from the channel: 28 pins
+# read 130 to 147 ps at SS (run top-channels). Every such net is made pieces
+# like the control nets, with the same spacing: without it the receivers
+# read up to 181 ps (run top-signal-pieces).
+set signal_pieces 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || ![llength [crossing::crossed $net]]} continue
+  incr signal_pieces [crossing::tree $net 1]
+}
+puts "$signal_pieces signal nets across a bank made pieces"
+
+# REGISTER PORT CLOCK ROOT
+# The tree builder hung the five first buffers of reg_clk on the port
+# itself, whose assumed BUFx4 reached the far ones at 64 ps (run
+# top-channels), so the port gets a root buffer at its pin.
+set port [$block findBTerm reg_clk]
+set port_net [$port getNet]
+if {[llength [$port_net getITerms]] > 1} {
+  set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
+  set root [odb::dbInst_create $block $root_master reg_clk_root]
+  set root_net [odb::dbNet_create $block reg_clk_root_out]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set pin_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
+  $root setLocation [expr {$pin_x - [$root_master getWidth] / 2}] [[$block getCoreArea] yMin]
+  $root setPlacementStatus PLACED
+  crossing::join_fence $root
+  set_dont_touch [get_cells reg_clk_root]
+}
+
 # CLOCK BUFFER SIZES
 # While the tree was built for 1.6 times its limits, its leaves of about 30
 # registers came out as BUFx5 and read 62 to 67 ps on the routed top. A tree
@@ -221,7 +259,7 @@ foreach port {clk reg_clk} {
 # one size a round, and a larger cell loads the level above it, so the rounds
 # go on until no buffer changes. Cells that the steps above fixed keep their
 # size.
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set resized [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement

@@ -91,6 +91,15 @@ foreach net [concat $control [dict keys $data]] {
       }
       if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL" || [$inst isDoNotTouch]
           || [$output getNet] eq "NULL"} continue
+      # A buffer that feeds a kept cell (a strip driver) stays, since its
+      # removal would reconnect that cell.
+      set feeds_kept 0
+      foreach load [[$output getNet] getITerms] {
+        if {$load ne $output && [[$load getInst] isDoNotTouch]} {
+          set feeds_kept 1
+        }
+      }
+      if {$feeds_kept} continue
       set y [lindex [$inst getLocation] 1]
       if {$y < $spine_bottom || $y > $spine_top || [llength [crossing::crossed $net]]
           || [llength [crossing::crossed [$output getNet]]]} {

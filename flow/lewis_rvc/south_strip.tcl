@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 set flops [dict size $members]
 
 # Logic that serves the fenced flops alone goes with them: every cell whose
-# loads are all fenced, or are ports on the south edge, taken until no cell is
-# added.
+# loads are all fenced, or are ports on the south edge or u_bank3's repeater
+# inputs (whose drivers stand in the strip), taken until no cell is added.
+# Left out, the inverters of the register write data found no room in the
+# strip beside the fence and were legalized into the channel beyond u_bank3.
 proc serves_members {inst members die_bottom} {
   set loads 0
   foreach iterm [$inst getITerms] {
@@ -33,6 +35,10 @@ proc serves_members {inst members die_bottom} {
     }
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
+      if {[[$load getInst] getName] eq "u_bank3" && [string match thru_toward_in* [[$load getMTerm] getName]]} {
+        incr loads
+        continue
+      }
       if {![dict exists $members [$load getInst]]} {
         return 0
       }
