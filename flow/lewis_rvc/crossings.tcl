@@ -56,7 +56,9 @@ proc crossing::driver {net} {
 }
 
 # The bank nearest to the driver among those that the net crosses, or
-# nothing.
+# nothing. A pin on the bank's own far edge counts as beyond it: the scan
+# enable of u_bank3 ran 152.8 um from the strip to u_bank3's pin edge from a
+# repair buffer (run top-spine).
 proc crossing::crossed {net} {
   set heights {}
   foreach iterm [$net getITerms] {
@@ -72,11 +74,12 @@ proc crossing::crossed {net} {
   set low [tcl::mathfunc::min {*}$heights]
   set high [tcl::mathfunc::max {*}$heights]
   set driver_y [lindex [point $driver] 1]
+  set edge [[ord::get_db_block] getDefUnits]
   set nearest {}
   set distance 1e18
   foreach bank [banks] {
     lassign $bank name bottom top
-    if {$low < $bottom && $high > $top} {
+    if {$low < $bottom + $edge && $high > $top - $edge} {
       set gap [expr {min(abs($bottom - $driver_y), abs($top - $driver_y))}]
       if {$gap < $distance} {
         set distance $gap
@@ -171,7 +174,7 @@ proc crossing::split {net bank spaced} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set y [lindex [point $iterm] 1]
-    if {($below && $y > $top) || (!$below && $y < $bottom)} {
+    if {($below && $y > $top - $dbu) || (!$below && $y < $bottom + $dbu)} {
       lappend far $iterm
       incr sum_x [lindex [point $iterm] 0]
     }

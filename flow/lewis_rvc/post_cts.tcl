@@ -201,6 +201,35 @@ foreach entry $::far_bank_clock_pins {
       set_dont_touch [get_cells [$driver getName]]
     }
     crossing::keep $feed 1
+
+    # The branch takes about 160 ps at SS from the trunk's first net in the
+    # spine, which is the earliest there, and u_bank0's flops still came 31 ps
+    # after the top's at FF against a bound of 26 (run top-spine). The rest
+    # of the tree behind that tap waits one cell, and the other banks' pins
+    # are balanced to it below.
+    set sender ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal] && [string match crossing_*_driver [[$iterm getInst] getName]]} {
+        set sender [$iterm getInst]
+      }
+    }
+    set delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
+    set delay [odb::dbInst_create $block $delay_master ${bank}_tap_delay]
+    set delayed [odb::dbNet_create $block ${bank}_tap_delayed]
+    $delayed setSigType CLOCK
+    $feed setDoNotTouch 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $sender} continue
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $feed setDoNotTouch 1
+    lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+    $delay setLocation $driver_x $driver_y
+    $delay setPlacementStatus PLACED
+    set_dont_touch [get_cells [$delay getName]]
   }
   puts "$bank clock pin fed from [$feed getName] ([expr {[llength $local] ? "in its channel" : "across the near bank"}])"
 }
