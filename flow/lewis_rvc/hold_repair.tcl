@@ -25,6 +25,11 @@ if {[info commands repair_timing_stock_helper] eq ""} {
         set sequence [list -sequence $::post_cts_setup_sequence]
       }
       repair_timing_stock_helper -setup {*}$common {*}$sequence
+
+      # The setup repair sizes cells together at its end and can leave a small
+      # driver on a large input (an INVx1 on a CKINVDCx20 read 171 ps at SS,
+      # run top-tap-delay), so slew is repaired once more after it.
+      repair_design_helper
     }
     if {$hold} {
       unset_dont_use $::env(HOLD_BUFFER_CELLS)
