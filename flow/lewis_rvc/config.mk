@@ -178,6 +178,7 @@ export CROSSING_SOURCES = scan_en rst_n reg_rst_n
 export CROSSING_DRIVER_CELL = BUFx24_ASAP7_75t_R
 export CROSSING_RECEIVER_CELL = BUFx8_ASAP7_75t_R
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # Mean clock arrival at the bank's flops behind its clock pin, measured on the
 # routed bank at SS and FF. The tree balances the pins by the SRAMs' later

@@ -394,6 +394,41 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     $bank [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $count $slow_target $fast_target]
 }
 
+# PORT BUFFERS
+# Every signal port meets one buffer before any logic. Placement's port
+# buffering left rdrsp_ready on two gates, which sign-off's port check failed
+# once hold repair no longer put a buffer there (run top-slew-repair).
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ni {INPUT OUTPUT}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block $port_master port_buffer_[incr port_buffers]]
+  set inner [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  crossing::join_fence $buffer
+}
+puts "$port_buffers ports given a buffer"
+
 # The new pieces' cells are legalized and fixed ahead of repair.
 detailed_placement
 crossing::fix
