@@ -234,12 +234,13 @@ CONGESTION_PICTURE = PICTURE_DEF=$(TOP_RESULTS)/5_1_global_route.def \
                      PICTURE_AREA=spine
 
 # HAND-OFF VIEWS
-# make builds both levels to GDS and collects what chip integration reads:
-# GDS, abstract LEF, Liberty for each corner, netlist, parasitics and SDC.
+# make builds both levels of both revisions to GDS and collects what chip
+# integration reads under build/handoff/REVISION/LEVEL (HAND-OFF
+# COLLECTION, after the ECO revision).
 TOP_VIEWS := $(TOP_WORK)/views
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: all handoff views-top do-views-top
+.PHONY: all views-top do-views-top
 all: handoff eco
 
 views-top: $(TOP_WORK)/views.stamp
@@ -252,19 +253,6 @@ do-views-top:
 	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_slow,VIEW_CORNER=slow VIEW_DIR=$(TOP_VIEWS))
 	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(TOP_VIEWS))
 	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(TOP_VIEWS))
-
-# $(call collect,LEVEL,WORK,RESULTS,VIEWS)
-define collect
-	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/final/$(1).gds $(2)/final/$(1).v $(3)/6_final.spef $(HANDOFF)/$(1)/
-	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_fast.lib $(4)/$(1)_typical.lib $(HANDOFF)/$(1)/
-	cp constraints/$(1).sdc $(HANDOFF)/$(1)/
-endef
-
-handoff: views-bank views-top
-	$(call collect,rvc_bank,$(BANK_WORK),$(BANK_RESULTS),$(BANK_VIEWS))
-	$(call collect,lewis_rvc,$(TOP_WORK),$(TOP_RESULTS),$(TOP_VIEWS))
-	ls -l $(HANDOFF)/*
 
 # ECO REVISION
 # After the base revision closes, hold uncertainty rises to 10 ps and the
@@ -361,13 +349,159 @@ do-views-top-eco:
 	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_fast,VIEW_CORNER=fast VIEW_DIR=$(TOP_ECO_VIEWS))
 	$(call pnr_script,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(CURDIR)/flow/scripts/write_views.tcl,views_typical,VIEW_CORNER=typical VIEW_DIR=$(TOP_ECO_VIEWS))
 
+# HAND-OFF COLLECTION
+# One folder for each revision and level, build/handoff/REVISION/LEVEL
+# (base or eco, rvc_bank or lewis_rvc), with
+#   LEVEL.odb and LEVEL.def     the routed layout after the final stage
+#   LEVEL.gds                   its GDS, the top's with the banks merged in
+#   LEVEL.v                     the final netlist
+#   LEVEL_CORNER.spef           parasitics for slow, typical and fast
+#   LEVEL_MODE.sdc              the constraints of func and shift
+#   LEVEL.lef, LEVEL_CORNER.lib the abstract and the timing models
+#   LEVEL_func.clocks.txt       clock arrival at the port registers
+#   MANIFEST.txt                each file, what it is and its stage
+# make handoff collects all four; handoff-base and handoff-eco one revision.
+#
+# PARASITICS
+# Each routed level is extracted as sign-off extracts it
+# (flow/lewis_rvc/extract_routed.tcl, the kit's rcx_patterns.rules). Those
+# rules hold a single process corner, and the kit has no other, so the
+# three corners' SPEF are one extraction under three names (hard links).
+# The base top and both ECO levels are extracted by their own stages; the
+# base bank's extraction is the stage below.
+#
+# CONSTRAINTS
+# flow/handoff/write_sdc.tcl reads a level's constraints as sign-off does,
+# once for each mode (SIGNOFF_MODE), on the routed layout and that
+# extraction with the clocks propagated, and writes what the timer holds.
+include tools/handoff.mk
+
+BANK_EXTRACTED_SPEF = $(BANK_RESULTS)/6_final_extracted.spef
+BANK_ECO_EXTRACTED_SPEF = $(BANK_ECO_RESULTS)/6_final_extracted.spef
+TOP_ECO_EXTRACTED_SPEF = $(TOP_ECO_RESULTS)/6_final_extracted.spef
+HANDOFF_SDC_SCRIPT := flow/handoff/write_sdc.tcl
+HANDOFF_SDC_INPUTS := $(HANDOFF_SDC_SCRIPT) $(wildcard /opt/signoff/sdc.tcl)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-base handoff-eco extract-bank do-extract-bank
+.PHONY: handoff-sdc-bank handoff-sdc-top handoff-sdc-bank-eco handoff-sdc-top-eco
+.PHONY: do-handoff-sdc-bank do-handoff-sdc-top do-handoff-sdc-bank-eco do-handoff-sdc-top-eco
+handoff: handoff-base handoff-eco
+extract-bank: $(BANK_WORK)/extract.stamp
+handoff-sdc-bank: $(BANK_WORK)/handoff_sdc.stamp
+handoff-sdc-top: $(TOP_WORK)/handoff_sdc.stamp
+handoff-sdc-bank-eco: $(BANK_ECO_WORK)/handoff_sdc.stamp
+handoff-sdc-top-eco: $(TOP_ECO_WORK)/handoff_sdc.stamp
+
+$(BANK_WORK)/extract.stamp: $(BANK_WORK)/final.stamp FORCE
+	$(call stage,$@,$(BANK_WORK)/final/rvc_bank.def flow/lewis_rvc/extract_routed.tcl,do-extract-bank)
+
+do-extract-bank:
+	$(call openroad_script,$(BANK_CONFIG),$(BANK_WORK),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_routed,EXTRACT_DEF=$(BANK_WORK)/final/rvc_bank.def EXTRACT_SPEF=$(BANK_EXTRACTED_SPEF))
+
+# $(call handoff_sdc,LEVEL,CONFIG,WORK,SPEF,CONSTRAINTS)
+define handoff_sdc
+	rm -rf $(3)/handoff && mkdir -p $(3)/handoff
+	for mode in $(HANDOFF_MODES); do \
+	  $(call openroad_script,$(2),$(3),$(CURDIR)/$(HANDOFF_SDC_SCRIPT),handoff_sdc_$$mode,HANDOFF_DEF=$(3)/final/$(1).def HANDOFF_SPEF=$(4) HANDOFF_CONSTRAINTS=$(CURDIR)/$(5) HANDOFF_MODE=$$mode HANDOFF_SDC=$(3)/handoff/$(1)_$$mode.sdc HANDOFF_CLOCKS=$(3)/handoff/$(1)_$$mode.clocks.txt HANDOFF_SOURCE=$(HANDOFF_SDC_SCRIPT)) || exit 1; \
+	done
+endef
+
+$(BANK_WORK)/handoff_sdc.stamp: $(BANK_WORK)/extract.stamp FORCE
+	$(call stage,$@,$(BANK_WORK)/final/rvc_bank.def $(BANK_EXTRACTED_SPEF) $(BANK_LEVEL) $(HANDOFF_SDC_INPUTS),do-handoff-sdc-bank)
+
+$(TOP_WORK)/handoff_sdc.stamp: $(TOP_WORK)/final.stamp $(BANK_WORK)/views.stamp FORCE
+	$(call stage,$@,$(TOP_WORK)/final/lewis_rvc.def $(TOP_EXTRACTED_SPEF) $(BANK_VIEWS)/rvc_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/rvc_bank_$(corner).lib) $(TOP_LEVEL) $(HANDOFF_SDC_INPUTS),do-handoff-sdc-top)
+
+$(BANK_ECO_WORK)/handoff_sdc.stamp: $(BANK_ECO_WORK)/eco.stamp FORCE
+	$(call stage,$@,$(BANK_ECO_WORK)/final/rvc_bank.def $(BANK_ECO_EXTRACTED_SPEF) $(BANK_ECO_LEVEL) $(HANDOFF_SDC_INPUTS),do-handoff-sdc-bank-eco)
+
+$(TOP_ECO_WORK)/handoff_sdc.stamp: $(TOP_ECO_WORK)/eco.stamp $(BANK_ECO_WORK)/views.stamp FORCE
+	$(call stage,$@,$(TOP_ECO_WORK)/final/lewis_rvc.def $(TOP_ECO_EXTRACTED_SPEF) $(BANK_ECO_VIEWS)/rvc_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_ECO_VIEWS)/rvc_bank_$(corner).lib) $(TOP_ECO_LEVEL) $(HANDOFF_SDC_INPUTS),do-handoff-sdc-top-eco)
+
+do-handoff-sdc-bank:
+	$(call handoff_sdc,rvc_bank,$(BANK_CONFIG),$(BANK_WORK),$(BANK_EXTRACTED_SPEF),constraints/rvc_bank.sdc)
+
+do-handoff-sdc-top:
+	$(call handoff_sdc,lewis_rvc,$(TOP_CONFIG),$(TOP_WORK),$(TOP_EXTRACTED_SPEF),constraints/lewis_rvc.sdc)
+
+do-handoff-sdc-bank-eco:
+	$(call handoff_sdc,rvc_bank,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(BANK_ECO_EXTRACTED_SPEF),constraints/rvc_bank_eco.sdc)
+
+do-handoff-sdc-top-eco:
+	$(call handoff_sdc,lewis_rvc,$(TOP_ECO_CONFIG),$(TOP_ECO_WORK),$(TOP_ECO_EXTRACTED_SPEF),constraints/lewis_rvc_eco.sdc)
+
+# $(call handoff_collect,REVISION,LEVEL,WORK,RESULTS,VIEWS,SPEF,LAYOUT STAGE,PARASITICS STAGE,SDC STAGE NAME,VIEWS STAGE)
+# A stage is TARGET:STAMP. The manifest comes last, so a folder with one is whole.
+handoff_commit = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo +)
+define handoff_collect
+	rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(4)/6_final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
+	cp $(3)/final/$(2).def $(3)/final/$(2).gds $(3)/final/$(2).v $(HANDOFF)/$(1)/$(2)/
+	cp $(6) $(HANDOFF)/$(1)/$(2)/$(2)_slow.spef
+	ln -f $(HANDOFF)/$(1)/$(2)/$(2)_slow.spef $(HANDOFF)/$(1)/$(2)/$(2)_typical.spef
+	ln -f $(HANDOFF)/$(1)/$(2)/$(2)_slow.spef $(HANDOFF)/$(1)/$(2)/$(2)_fast.spef
+	cp $(foreach mode,$(HANDOFF_MODES),$(3)/handoff/$(2)_$(mode).sdc) $(3)/handoff/$(2)_func.clocks.txt $(HANDOFF)/$(1)/$(2)/
+	cp $(5)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(5)/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/
+	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1)/$(2) --revision $(1) --level $(2) \
+	  --commit "$(handoff_commit)" --project $(CURDIR) \
+	  --stage layout=$(7) --stage parasitics=$(8) --stage constraints=handoff-sdc-$(9) --stage views=$(10) \
+	  --source layout=$(patsubst $(CURDIR)/%,%,$(3)/final) --source parasitics=$(patsubst $(CURDIR)/%,%,$(6)) \
+	  --source views=$(patsubst $(CURDIR)/%,%,$(5)) \
+	  --note "layout=$(HANDOFF_DATABASE_NOTE)" --note "views=$(HANDOFF_VIEWS_NOTE)"
+endef
+
+handoff-base: $(BANK_WORK)/views.stamp $(TOP_WORK)/views.stamp $(BANK_WORK)/handoff_sdc.stamp $(TOP_WORK)/handoff_sdc.stamp
+	$(call handoff_collect,base,rvc_bank,$(BANK_WORK),$(BANK_RESULTS),$(BANK_VIEWS),$(BANK_EXTRACTED_SPEF),final-bank:$(BANK_WORK)/final.stamp,extract-bank:$(BANK_WORK)/extract.stamp,bank:$(BANK_WORK)/handoff_sdc.stamp,views-bank:$(BANK_WORK)/views.stamp)
+	$(call handoff_collect,base,lewis_rvc,$(TOP_WORK),$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_EXTRACTED_SPEF),final-top:$(TOP_WORK)/final.stamp,final-top:$(TOP_WORK)/final.stamp,top:$(TOP_WORK)/handoff_sdc.stamp,views-top:$(TOP_WORK)/views.stamp)
+	ls -l $(HANDOFF)/base/*
+
+handoff-eco: $(BANK_ECO_WORK)/views.stamp $(TOP_ECO_WORK)/views.stamp $(BANK_ECO_WORK)/handoff_sdc.stamp $(TOP_ECO_WORK)/handoff_sdc.stamp
+	$(call handoff_collect,eco,rvc_bank,$(BANK_ECO_WORK),$(BANK_ECO_RESULTS),$(BANK_ECO_VIEWS),$(BANK_ECO_EXTRACTED_SPEF),eco-bank:$(BANK_ECO_WORK)/eco.stamp,eco-bank:$(BANK_ECO_WORK)/eco.stamp,bank-eco:$(BANK_ECO_WORK)/handoff_sdc.stamp,views-bank-eco:$(BANK_ECO_WORK)/views.stamp)
+	$(call handoff_collect,eco,lewis_rvc,$(TOP_ECO_WORK),$(TOP_ECO_RESULTS),$(TOP_ECO_VIEWS),$(TOP_ECO_EXTRACTED_SPEF),eco-top:$(TOP_ECO_WORK)/eco.stamp,eco-top:$(TOP_ECO_WORK)/eco.stamp,top-eco:$(TOP_ECO_WORK)/handoff_sdc.stamp,views-top-eco:$(TOP_ECO_WORK)/views.stamp)
+	ls -l $(HANDOFF)/eco/*
+
+# The written SDC of a folder must time the layout as the project's
+# constraints do. check-handoff-sdc times it both ways, in each mode, and
+# compares worst and total slack, check_setup's findings and the worst
+# endpoints; HANDOFF_CHECK picks the folders (REVISION/LEVEL).
+HANDOFF_CHECK ?= base/rvc_bank base/lewis_rvc eco/rvc_bank eco/lewis_rvc
+HANDOFF_CHECK_WORK = $(CURDIR)/build/check/handoff_sdc
+handoff_check_config = $(if $(filter base/rvc_bank,$(1)),$(BANK_CONFIG),$(if $(filter base/lewis_rvc,$(1)),$(TOP_CONFIG),$(if $(filter eco/rvc_bank,$(1)),$(BANK_ECO_CONFIG),$(TOP_ECO_CONFIG))))
+handoff_check_constraints = constraints/$(notdir $(1))$(if $(filter eco/%,$(1)),_eco).sdc
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_CHECK_WORK) && mkdir -p $(HANDOFF_CHECK_WORK)
+	@failed=0; \
+	$(foreach folder,$(HANDOFF_CHECK),for mode in $(HANDOFF_MODES); do \
+	  stem=$(HANDOFF_CHECK_WORK)/$(subst /,_,$(folder))_$$mode; \
+	  for sdc in $(CURDIR)/$(call handoff_check_constraints,$(folder)) $(HANDOFF)/$(folder)/$(notdir $(folder))_$$mode.sdc; do \
+	    which=$$([ $$sdc = $(CURDIR)/$(call handoff_check_constraints,$(folder)) ] && echo project || echo written); \
+	    $(call openroad_script,$(call handoff_check_config,$(folder)),$(HANDOFF_CHECK_WORK)/work,$(CURDIR)/flow/handoff/check_sdc.tcl,check_sdc,HANDOFF_DEF=$(HANDOFF)/$(folder)/$(notdir $(folder)).def HANDOFF_SPEF=$(HANDOFF)/$(folder)/$(notdir $(folder))_slow.spef HANDOFF_MODE=$$mode CHECK_SDC=$$sdc CHECK_OUT=$$stem.$$which.txt) > $$stem.$$which.log 2>&1 || failed=1; \
+	  done; \
+	  if [ -s $$stem.project.txt ] && cmp -s $$stem.project.txt $$stem.written.txt; then \
+	    echo "PASS $(folder) $$mode: the written SDC times the layout as the project's constraints do"; \
+	  else \
+	    echo "FAIL $(folder) $$mode: see $$stem.project.txt and $$stem.written.txt"; failed=1; \
+	  fi; \
+	done; ) \
+	exit $$failed
+
+# The tables of doc/integration.rst that move with the layout, read from the
+# four folders above.
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --handoff $(HANDOFF) --out doc/integration_tables.rst
+
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time because a
 # run of the top needs most of the machine's memory, then our own checks.
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
 .PHONY: signoff
-signoff: handoff
+signoff: handoff-base
 	status=0; \
 	for level in rvc_bank lewis_rvc; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
