@@ -167,7 +167,8 @@ back); the bank's own bench catches both.
   decided.
 - `doc/design_review.rst`: the review findings (R1 to R22) and the tests or runs
   that cover them.
-- `doc/integration.rst`: notes for chip integration and the hand-off views.
+- `doc/integration.rst`: notes for chip integration and the hand-off views
+  (`build/handoff/`), with tables generated from the built views.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, and their versions.
@@ -183,8 +184,10 @@ when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make` | both levels from RTL to GDS, and the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) under `build/handoff/` |
-| `make signoff` | `make`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (at the default patience the top's per-port search times out after 60 minutes, see above) |
+| `make` | both levels of both revisions from RTL to GDS, and their hand-off views (`make handoff`) |
+| `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
+| `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (at the default patience the top's per-port search times out after 60 minutes, see above) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
