@@ -74,9 +74,8 @@ corner, and the kit has no other set, so **the slow, typical and fast SPEF
 are the same file** (hard links, one extraction); the corners differ only in
 the cells' Liberty. Sign-off does the same: its ``corners`` check reads 239 pF
 of wire capacitance at SS and at FF on the top, and its three parasitic
-files of the top (run ``top-repeaters``, ``build/signoff/lewis_rvc_layout``)
-are identical to one another and, but for the date line, to
-``base/lewis_rvc/lewis_rvc_*.spef``. No RC variation over corners is
+files of each run below (SS, TT and FF) are identical to one another and,
+but for the date line, to the SPEF of the folder with the same DEF. No RC variation over corners is
 therefore in any figure of this block.
 
 Constraints
@@ -98,10 +97,27 @@ sign-off's.
 ``make check-handoff-sdc`` times each folder's layout at the three corners
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
-and the five worst endpoints of each; they must be equal. It passed on
-``base/rvc_bank`` and ``base/lewis_rvc`` in both modes (func: setup
-+59.8 ps and hold +10.7 ps for the bank, +33.7 ps and +12.3 ps for the top,
-the figures of sign-off's runs within 0.6 ps).
+and the five worst endpoints of each; they must be equal. It passed on all
+four folders in both modes (about 50 minutes). In func the layouts then
+read, at the worst corner:
+
+==============  ==============  ==============  ===============================
+Folder          Setup           Hold            Sign-off's run, setup / hold
+==============  ==============  ==============  ===============================
+base/rvc_bank   +59.8 ps        +10.7 ps        ``bank-repeaters``, +59.8 / +10.7
+base/lewis_rvc  +33.7 ps        +12.3 ps        ``top-repeaters``, +34.3 / +12.3
+eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco``, +59.8 / +5.7
+eco/lewis_rvc   +33.8 ps        +3.5 ps         ``top-eco``, +33.7 / +3.5
+==============  ==============  ==============  ===============================
+
+The hold of the ECO revision counts its 10 ps of uncertainty.
+
+In the shift mode the timer used here passes no clock edge through a clock
+gate whose test enable is held at 1, so the registers behind the gates are
+untimed with either set of constraints (check_setup lists 8,341
+unconstrained endpoints at the top and 3,691 in the bank, the same with the
+written SDC as with the project's); sign-off times them in its own runs. A
+tool that reads the shift SDC with OpenSTA meets the same limit.
 
 Which run checked each view
 ---------------------------
@@ -125,14 +141,19 @@ base/lewis_rvc     ``8297200680d0...``  two sign-off subsets of ``top-repeaters`
                                         constrained and exceptions not run
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco``: 28 checks pass,
                                         electrical fails on one clock-tree pin
-                                        (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
+                                        (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS),
+                                        and record, which writes no row for a failed run
 eco/lewis_rvc      ``1e02517d0fe4...``  sign-off subset of ``top-eco``: size, equiv, structure,
                                         frozen, placement, grid, routing, corners, parasitics and
                                         slack pass; electrical fails (202 pins over 90 ps at SS)
 =================  ===================  ============================================================
 
-The GDS, netlist and SPEF of each folder come from the same stage as its DEF
-(``MANIFEST.txt``); sign-off's drc and lvs read the GDS where they ran. The
+The GDS, netlist and SPEF of each folder are made from that layout
+(``MANIFEST.txt`` names the stage of each). The banks' GDS files are the
+very files that the runs above read; the top's base GDS has the content of
+the one that sign-off's lvs read (``strmcmp`` finds no difference; only the
+file's date differs). Each folder's SPEF equals, but for its date line, the
+parasitics that sign-off extracted for the run above. The
 bank's LEF and Liberty are the views that the top's runs read (its
 ``macros`` check found no difference between the LEF and the layout). The
 top's own LEF and Liberty, and every generated SDC, are read by no sign-off
@@ -165,6 +186,9 @@ bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
 within 6.8 ps of it). It was not run on the top (it waits on a per-port
 search of about 3.5 hours a mode, ``signoff/pending``), so the top's port
 skew in the generated table is the project's own figure, not sign-off's.
+The two count different registers (974 port registers in the bank against
+sign-off's 1,363), so on the bank they differ by a few ps (mean 241.1 ps
+and 4.5 ps off the mean at SS, against sign-off's 244.2 and 6.8 ps).
 Between the levels, the flops of ``u_bank0`` are reached 102.5 ps after the
 top's at SS and 77.8 ps at FF (``make inter-level-skew``, run
 ``top-repeaters``), an open item; flat hold across the boundary is met.
@@ -344,7 +368,7 @@ The SRAMs of the bank (``fakeram_256x128``, ``fakeram_256x64``,
 corner with a derate of 10% early and late (twice the 5% of the cells), and
 no layout. What rests on them is an estimate:
 
-- every path that starts or ends at one of them at SS and FF: the bank's
+- every path that starts or ends at one of them, above all at SS and FF: the bank's
   read and write paths, the writeback buffer in the top, and so the setup
   and hold figures of those paths in every run;
 - their power and the current they draw: the bank counts each SRAM's view

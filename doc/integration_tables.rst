@@ -1,0 +1,215 @@
+.. GENERATED FILE: written by scripts/integration_tables.py from the hand-off folders
+   (make handoff, then make integration-tables). Do not edit; change the layout or the script.
+
+Builds read
+-----------
+
+Each folder's ``MANIFEST.txt`` names the commit it was collected at and the make stage of
+each file with the hash of that stage's inputs. A DEF's SHA-256 ties the folder to the
+sign-off runs that read the same DEF (their ``report.json`` lists their inputs' SHA-256).
+
+========  =============  =======  =======================================================================  ============
+Revision  Level          Commit   Layout stage                                                             DEF SHA-256
+========  =============  =======  =======================================================================  ============
+base      ``lewis_rvc``  fa814f7  make final-top (stamp build/lewis_rvc/final.stamp, inputs 31f47cf22b8c)  8297200680d0
+base      ``rvc_bank``   fa814f7  make final-bank (stamp build/rvc_bank/final.stamp, inputs 5c23d7c06c95)  a597587a08ef
+eco       ``lewis_rvc``  fa814f7  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 92646a9901cb)  1e02517d0fe4
+eco       ``rvc_bank``   fa814f7  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs c9ae9e07c040)  a165e73a1775
+========  =============  =======  =======================================================================  ============
+
+Outline and supply pins of ``lewis_rvc``
+----------------------------------------
+
+Outline 124.956 x 773.28 um (96,626.0 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
+
+=======  =====  =========================================================================================================================================
+Net      Layer  Pin shapes
+=======  =====  =========================================================================================================================================
+``VDD``  M1     568 ends of rails or straps at the outline (abutment only)
+``VDD``  M2     568 ends of rails or straps at the outline (abutment only)
+``VDD``  M6     161 ends of rails or straps at the outline (abutment only)
+``VDD``  M7     10 upright straps, 0.544 um wide, y 0.53 to 772.75, centres at x = 18.19, 22.25, 26.30, 30.36, 66.43, 71.75, 77.07, 82.39, 118.70, 123.68
+``VSS``  M1     574 ends of rails or straps at the outline (abutment only)
+``VSS``  M2     574 ends of rails or straps at the outline (abutment only)
+``VSS``  M6     161 ends of rails or straps at the outline (abutment only)
+``VSS``  M7     10 upright straps, 0.544 um wide, y 0.53 to 772.75, centres at x = 17.52, 21.58, 25.63, 29.69, 65.76, 71.08, 76.40, 81.72, 118.03, 123.01
+=======  =====  =========================================================================================================================================
+
+Signal pins of ``lewis_rvc``
+----------------------------
+
+Positions in um along the edge: y on the west and east edges (north end first), x on the south
+edge. Groups are listed in the order in which they meet the edge, north to south or west to east.
+
+=====  ====================  ======  ======  ================  ====================
+Edge   Pins                  Dir.    Layers  Span (um)         Bit order
+=====  ====================  ======  ======  ================  ====================
+west   ``evict_valid``       input   M4      426.68 to 426.68
+west   ``evict_ready``       output  M4      426.59 to 426.59
+west   ``evict_hdr`` [64]    input   M4, M6  426.58 to 423.12  ascending southwards
+west   ``evict_line`` [576]  input   M4, M6  423.04 to 391.50  ascending southwards
+west   ``rdreq_valid``       input   M4      391.45 to 391.45
+west   ``rdreq_ready``       output  M6      391.38 to 391.38
+west   ``rdreq_hdr`` [64]    input   M4, M6  391.36 to 387.90  ascending southwards
+west   ``rdrsp_valid``       output  M4      387.80 to 387.80
+west   ``rdrsp_ready``       input   M6      387.79 to 387.79
+west   ``rdrsp_hdr`` [64]    output  M4, M6  387.71 to 384.25  ascending southwards
+west   ``rdrsp_line`` [576]  output  M4, M6  384.21 to 352.67  ascending southwards
+east   ``snp_valid``         input   M6      409.04 to 409.04
+east   ``snp_ready``         output  M4      409.02 to 409.02
+east   ``snp_hdr`` [64]      input   M4, M6  408.92 to 405.47  ascending southwards
+east   ``wb_valid``          output  M6      405.46 to 405.46
+east   ``wb_ready``          input   M4      405.37 to 405.37
+east   ``wb_hdr`` [64]       output  M4, M6  405.33 to 401.87  ascending southwards
+east   ``wb_line`` [576]     output  M4, M6  401.82 to 370.26  ascending southwards
+south  ``reg_ack``           output  M5      57.85 to 57.85
+south  ``reg_addr`` [8]      input   M5      57.95 to 58.62    ascending eastwards
+south  ``reg_clk``           input   M5      58.72 to 58.72
+south  ``reg_rdata`` [32]    output  M5      58.81 to 61.79    ascending eastwards
+south  ``reg_req``           input   M5      61.88 to 61.88
+south  ``reg_rst_n``         input   M5      61.98 to 61.98
+south  ``reg_wdata`` [32]    input   M5      62.08 to 65.15    ascending eastwards
+south  ``clk``               input   M5      62.46 to 62.46
+south  ``reg_we``            input   M5      65.24 to 65.24
+south  ``rst_n``             input   M5      65.34 to 65.34
+south  ``scan_en``           input   M5      65.44 to 65.44
+south  ``scan_in`` [9]       input   M5      65.53 to 66.30    ascending eastwards
+south  ``scan_out`` [9]      output  M5      66.40 to 67.16    ascending eastwards
+=====  ====================  ======  ======  ================  ====================
+
+Blockages
+---------
+
+Blockages of each abstract (base revision): the share of the outline that its OBS shapes cover
+on each routing layer. Pins and supply straps stand in gaps of these shapes.
+
+=============  =====  ==========  ===============
+Level          Layer  OBS shapes  Outline covered
+=============  =====  ==========  ===============
+``lewis_rvc``  M1     1           100%
+``lewis_rvc``  M2     1           100%
+``lewis_rvc``  M3     1           100%
+``lewis_rvc``  M4     1           100%
+``lewis_rvc``  M5     1           100%
+``lewis_rvc``  M6     1           100%
+``lewis_rvc``  M7     1           100%
+``rvc_bank``   M1     1           100%
+``rvc_bank``   M2     1           100%
+``rvc_bank``   M3     1           100%
+``rvc_bank``   M4     1           100%
+``rvc_bank``   M5     1           100%
+=============  =====  ==========  ===============
+
+Pins of ``rvc_bank``
+--------------------
+
+Outline 124.956 x 152.82 um, from ``rvc_bank.lef`` of the base revision; the ECO
+revision's abstract has the same outline, pins and supply pins. The repeater pins (``thru_*``) are area pins inside the outline; the others stand on the
+south edge.
+
+=====  =========================  ======  ======  ==============  ===================
+Edge   Pins                       Dir.    Layers  Span (um)       Bit order
+=====  =========================  ======  ======  ==============  ===================
+south  ``rsp_line`` [576]         output  M3, M5  1.09 to 123.85  ascending eastwards
+south  ``cmd_data`` [288]         input   M3, M5  1.21 to 123.76  ascending eastwards
+south  ``clk``                    input   M3      47.10 to 47.10
+south  ``cmd_fill``               input   M3      47.35 to 47.35
+south  ``cmd_line`` [40]          input   M3, M5  47.48 to 56.46  ascending eastwards
+south  ``cmd_meta`` [5]           input   M3, M5  56.71 to 57.68  ascending eastwards
+south  ``cmd_valid``              input   M5      57.80 to 57.80
+south  ``pres_count`` [2]         output  M5      58.04 to 58.28  ascending eastwards
+south  ``pres_set`` [7]           output  M3, M5  58.52 to 59.91  ascending eastwards
+south  ``pres_valid``             output  M3      60.13 to 60.13
+south  ``rsp_hdr`` [64]           output  M3, M5  60.38 to 74.80  ascending eastwards
+south  ``rsp_hit``                output  M5      75.04 to 75.04
+south  ``rsp_status`` [5]         output  M3, M5  75.28 to 76.15  ascending eastwards
+south  ``rsp_valid``              output  M3      76.36 to 76.36
+south  ``rst_n``                  input   M3      76.62 to 76.62
+south  ``scan_en``                input   M3      76.87 to 76.87
+south  ``scan_in`` [2]            input   M3      77.12 to 77.37  ascending eastwards
+south  ``scan_out`` [2]           output  M3, M5  77.62 to 77.72  ascending eastwards
+area   ``thru_toward_in`` [709]   input   M5      1.21 to 116.70  interleaved
+area   ``thru_toward_out`` [709]  output  M5      1.26 to 116.75  interleaved
+area   ``thru_away_in`` [379]     input   M5      1.36 to 116.56  interleaved
+area   ``thru_away_out`` [379]    output  M5      1.40 to 116.60  interleaved
+=====  =========================  ======  ======  ==============  ===================
+
+=======  =====  =========================================================================================================================================================================================
+Net      Layer  Pin shapes
+=======  =====  =========================================================================================================================================================================================
+``VDD``  M5     12 upright straps, 0.12 um wide, y 1.07 to 152.29, centres at x = 3.43, 14.23, 25.03, 35.83, 46.63, 57.43, 68.23, 79.03, 89.83, 100.63, 111.43, 122.23 (each cut into pieces, 672 in all)
+``VSS``  M5     12 upright straps, 0.12 um wide, y 1.06 to 152.30, centres at x = 3.24, 14.04, 24.84, 35.64, 46.44, 57.24, 68.04, 78.84, 89.64, 100.44, 111.24, 122.04 (each cut into pieces, 672 in all)
+=======  =====  =========================================================================================================================================================================================
+
+Clock insertion delay and skew at the ports
+-------------------------------------------
+
+Insertion delay: the clock tree path of each Liberty view (``min_clock_tree_path`` and
+``max_clock_tree_path`` of the clock pin, rising edge, at 20 ps input transition).
+Port registers: the clock arrival at the registers that a port reaches through combinational
+cells alone, midway between early and late, as the hand-off timing session of the func mode
+found it (``LEVEL_func.clocks.txt``). Spread is the latest less the earliest; off mean is the
+largest distance of one of them from the mean, which is how sign-off's port skew counts.
+All times in ps.
+
+====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
+Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
+====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  463.7     662.6     2848       539.3 / 552.6 / 577.5     38.2    24.9
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  65.4      70.8      76         105.8 / 106.8 / 107.5     1.7     1.0
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   358.6     502.2     2848       395.4 / 404.2 / 419.6     24.2    15.4
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   49.7      53.6      76         72.6 / 73.4 / 74.0        1.5     0.8
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    286.0     404.4     2848       310.4 / 316.9 / 326.8     16.4    10.0
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    39.8      43.2      76         54.0 / 54.8 / 55.5        1.5     0.8
+base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
+base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
+base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  463.8     662.6     2848       539.1 / 552.4 / 577.0     37.9    24.6
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  65.4      70.8      76         105.8 / 106.8 / 107.5     1.7     1.0
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   358.7     502.3     2848       395.2 / 404.0 / 419.2     24.0    15.2
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   49.7      53.6      76         72.6 / 73.4 / 74.0        1.5     0.8
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    286.0     404.5     2848       310.3 / 316.8 / 326.6     16.2    9.8
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    39.8      43.2      76         54.0 / 54.8 / 55.5        1.5     0.8
+eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
+eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
+eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
+====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
+
+Repeater set in the top
+-----------------------
+
+Use of each bank's repeater bits in the top's final netlist (base revision): inputs that a
+net of the top drives, inputs tied low (a tie cell, directly or through buffers), and
+outputs that reach a load of the top.
+
+The 2,176 tied inputs hang from 2,176 tie cells (each serving one input), through 2,176 ``BUFx8_ASAP7_75t_L`` between tie cell and input.
+
+===========  ===============  ====  ======  ========  ============
+Bank         Field            Bits  Driven  Tied low  Outputs used
+===========  ===============  ====  ======  ========  ============
+``u_bank0``  ``thru_away``    379   0       379       0
+``u_bank0``  ``thru_toward``  709   0       709       0
+``u_bank1``  ``thru_away``    379   338     41        338
+``u_bank1``  ``thru_toward``  709   659     50        641
+``u_bank2``  ``thru_away``    379   379     0         379
+``u_bank2``  ``thru_toward``  709   709     0         689
+``u_bank3``  ``thru_away``    379   41      338       41
+``u_bank3``  ``thru_toward``  709   50      659       50
+===========  ===============  ====  ======  ========  ============
+
+The ECO revision's netlist has the same use of every bank's repeater bits.
+
+Size of each folder
+-------------------
+
+Each folder's ``MANIFEST.txt`` lists every file with what it is, its size and its SHA-256.
+The three SPEF files of a folder are one file under three names, counted once here.
+
+====  =============  =====  =========  ======  =======  ===========
+Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
+====  =============  =====  =========  ======  =======  ===========
+base  ``lewis_rvc``  15     458        109     112      141
+base  ``rvc_bank``   15     144        25      27       44
+eco   ``lewis_rvc``  15     463        110     114      142
+eco   ``rvc_bank``   15     145        25      27       44
+====  =============  =====  =========  ======  =======  ===========
