@@ -4,8 +4,8 @@ Lewis-RVC integration notes
 
 Lewis-RVC (``lewis_rvc``) is a hard block in ASAP7 with four instances of the
 hardened bank ``rvc_bank``. It sits in the strip between the mesh stop on the
-west and the link controller on the east. Its ports are specified in
-``doc/interface.rst``. This note says what the chip must know to place,
+west and the link controller on the east. Its ports are specified in the
+interface notes. This note says what the chip must know to place,
 supply, clock and time it, and what each hand-off view is.
 
 Figures that move with the layout (outline, pin positions, supply straps,
@@ -90,7 +90,7 @@ corners, as sign-off reads them, and writes back what the timer then holds
 ``constraints/``; edit that and rebuild, never the written file. Port
 budgets in these files count from a reference register
 (``-reference_pin``): the one nearest the mean clock arrival at every
-corner (``at_mean_arrival`` of sign-off's SDC helper); sign-off picks it
+corner (``at_mean_arrival`` of sign-off's SDC procedures); sign-off picks it
 in each corner's own session, so a budget can stand a few ps apart from
 sign-off's.
 
