@@ -3,9 +3,10 @@ SHELL := /bin/bash
 NUM_CORES := 8
 export NUM_CORES
 
-# Runs repeat exactly only at one thread count, so the bank keeps the count
-# that its layout of record was built at.
+# Runs repeat exactly only at one thread count, so the bank and the ECO
+# stages keep the count that their layouts of record were built at.
 BANK_CORES := 4
+ECO_CORES := 4
 
 include tools/flow.mk
 include tools/top_cts.mk
@@ -330,6 +331,7 @@ define eco_round
 endef
 
 .PHONY: do-eco-bank do-views-bank-eco do-eco-top do-views-top-eco
+do-eco-bank do-views-bank-eco do-eco-top do-views-top-eco: NUM_CORES := $(ECO_CORES)
 do-eco-bank:
 	$(call eco_round,rvc_bank,$(BANK_ECO_CONFIG),$(BANK_ECO_WORK),$(BANK_ECO_RESULTS),$(bank_eco_flow),$(BANK_WORK),$(BANK_RESULTS))
 
