@@ -109,3 +109,16 @@ bank-eco,00271f7,rvc_bank,eco,58.9,0.0,5.9,,0,18346,2600.9,51.5,ECO of bank-repe
 top-eco,f367426,lewis_rvc,eco,7.6,0.0,3.5,,0,55371,,,ECO of top-repeaters with bank-eco: 813 of 54981 instances changed (1.48%); pins over 90 or 60 ps 281 -> 183 (130 on wires across a bank)
 bank-eco,00271f7,rvc_bank,signoff,,,,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml: SIGNOFF FAIL with 28 passed; electrical fails on sram_clock_trunk/A at 114.7 ps against 90 ps; record has no row
 top-eco,f367426,lewis_rvc,signoff subset,33.7,,3.5,,,55371,,,placement size structure grid equiv frozen parasitics slack corners routing pass; electrical fails with 202 pins over 90 ps at SS
+top-whole-repeaters,31c2866,lewis_rvc,signoff,,,,,,,,,whole run of top-repeaters with patience 6 stopped after the per-port search: it ended after about 64 minutes a mode; exceptions constrained and sdc pass; clocks fails on the port skew of u_cross_retime.stage in the strip (65.8 ps against 50 at SS); electrical and ir open as before
+bank-repeaters,a6ffeb0,rvc_bank,signoff,,,,,0,18316,2598.7,51.5,bank rebuilt at 4 threads by the flow of a6ffeb0 with a DEF LEF and Liberty identical to bank-repeaters; whole run SIGNOFF PASS (29 checks) in its build; not recorded again
+top-channels,31c2866+,lewis_rvc,final,,,,0,0,,,,soft blockages over the channels and the first move off the banks: 28 signal pins over 120 ps and 15 clock pins over 60 ps at SS (flow)
+top-signal-pieces,31c2866+,lewis_rvc,final,,,,0,0,,,,86 signal nets across a bank made unspaced pieces: 21 signal pins over 120 ps (worst 181.3 ps at a receiver) and 5 clock pins over 60 ps at SS (flow)
+top-spaced-pieces,31c2866+,lewis_rvc,final,,,,0,0,,,,the same pieces spaced: the global router detoured them (up to 450 um); 29 signal pins over 120 ps (worst 415.4 ps) and 13 clock pins over 60 ps at SS (flow)
+top-spine,f5ec9ba,lewis_rvc,final,24.5,0.0,11.3,0,0,56214,7741.1,49.8,every core cell in the spine; 0 signal pins over 120 ps and 4 clock pins over 60 ps at SS (flow); flat timing (own) setup at SS hold at FF; u_bank0 31.0 ps after the top at FF
+top-spine,f5ec9ba,lewis_rvc,signoff,,,,,,,,,whole run stopped after gatesim when a newer layout came: electrical ir slack power lvs routing pass (failing only on the stale pending rows)
+top-tap-delay,aa242f9,lewis_rvc,final,,,,0,0,,,,the spine's tree waits one BUFx4 behind u_bank0's tap; 5 signal pins over 120 ps at SS on INVx1 drivers of CKINVDCx20 (flow)
+top-slew-repair,2a16db2,lewis_rvc,final,30.8,0.0,12.3,0,0,56491,7766.7,49.9,slew repaired after each setup repair: 0 signal pins over 120 ps and 5 clock pins over 60 ps at SS (flow); inter-level skew 58.3 ps SS and 23.5 ps FF
+top-slew-repair,f6ff29d,lewis_rvc,signoff,,,,,,,,,whole run stopped after routing: electrical fails on the port check (rdrsp_ready meets two gates with no buffer); ir slack power pass
+top-port-buffers,a6ffeb0,lewis_rvc,final,10.2,0.0,11.1,0,0,56473,7770.3,50.0,layout of record: 18 ports given a buffer; 0 signal pins over 120 ps and 5 clock pins over 60 ps at SS (flow); flat timing (own) setup at SS hold at FF; u_bank3 26.8 ps after the top at FF against 26
+top-eco-spine,a6ffeb0,lewis_rvc,eco,20.0,0.0,2.9,,0,56912,7801.8,50.1,ECO of top-port-buffers with bank-eco: 831 of 56486 instances changed (1.47%); pins over 90 or 60 ps 175 -> 81 (flow); proved equivalent to the base netlist
+top-eco-spine,a6ffeb0,lewis_rvc,signoff subset,20.0,,2.9,,,56912,7801.8,50.1,placement size structure grid frozen equiv parasitics slack corners routing pass; electrical fails with 81 pins over 90 ps at SS and 5 at TT
