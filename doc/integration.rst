@@ -98,8 +98,9 @@ sign-off's.
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
 and the five worst endpoints of each; they must be equal. It passed on all
-four folders in both modes (about 50 minutes). In func the layouts then
-read, at the worst corner:
+four folders of the earlier layouts (``bank-repeaters``, ``top-repeaters``
+and their ECO runs, in both modes, about 50 minutes), where the layouts
+read, in func at the worst corner:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
@@ -109,6 +110,11 @@ base/lewis_rvc  +33.7 ps        +12.3 ps        ``top-repeaters``, +34.3 / +12.3
 eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco``, +59.8 / +5.7
 eco/lewis_rvc   +33.8 ps        +3.5 ps         ``top-eco``, +33.7 / +3.5
 ==============  ==============  ==============  ===============================
+
+On the layouts of ``top-port-buffers`` and ``top-eco-spine`` the check was
+started and stopped to give a sign-off run the machine's memory, so the SDC
+files written for these two folders are not compared; the bank's folders
+are those of the earlier layouts.
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
 
@@ -122,43 +128,48 @@ tool that reads the shift SDC with OpenSTA meets the same limit.
 Which run checked each view
 ---------------------------
 
-The hand-off DEFs built for this note are byte for byte the DEFs that these
-sign-off runs read (SHA-256 against the inputs that each run's
-``report.json`` lists). The generated table `Builds read`_ gives the SHA-256
-of the DEF in each folder now; where it differs from this table, the folder
-holds a newer layout that none of these runs checked.
+The hand-off DEFs are byte for byte the DEFs that these sign-off runs read
+(SHA-256 against the inputs that each run's ``report.json`` lists). The
+generated table `Builds read`_ gives the SHA-256 of the DEF in each folder
+now; where it differs from this table, the folder holds a newer layout that
+none of these runs checked.
 
 =================  ===================  ============================================================
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
 base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
-                                        29 checks (``build/signoff/rvc_bank``)
-base/lewis_rvc     ``8297200680d0...``  two sign-off subsets of ``top-repeaters``: design, bench,
-                                        coverage, mutants pass; placement, size, structure, grid,
-                                        macros, crossings, equiv, rtl, parasitics, slack, corners,
-                                        gatesim, routing, lvs, power and levels pass; electrical
-                                        and ir open, die-area goal failed; drc, clocks, sdc,
-                                        constrained and exceptions not run
+                                        29 checks (``build/signoff/rvc_bank``), and again on the
+                                        bank rebuilt by the flow of ``top-port-buffers``
+base/lewis_rvc     ``735678bdad99...``  whole sign-off run of ``clean-checkout`` (``make signoff``
+                                        from a clean checkout, which rebuilt
+                                        this DEF byte for byte): every check it
+                                        had finished passed, drc and lvs among
+                                        them, and its clock, SDC, constrained
+                                        and exception checks had not ended when
+                                        these notes were written; subset run of
+                                        ``top-port-buffers``: slack, ir, power
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco``: 28 checks pass,
                                         electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS),
                                         and record, which writes no row for a failed run
-eco/lewis_rvc      ``1e02517d0fe4...``  sign-off subset of ``top-eco``: size, equiv, structure,
-                                        frozen, placement, grid, routing, corners, parasitics and
-                                        slack pass; electrical fails (202 pins over 90 ps at SS)
+eco/lewis_rvc      ``c7f8b66c0e47...``  sign-off subset of ``top-eco-spine``: placement, size,
+                                        structure, grid, frozen, equiv, parasitics, slack,
+                                        corners and routing pass; electrical fails (81 pins over
+                                        90 ps at SS, 5 at TT)
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
-(``MANIFEST.txt`` names the stage of each). The banks' GDS files are the
-very files that the runs above read; the top's base GDS has the content of
-the one that sign-off's lvs read (``strmcmp`` finds no difference; only the
-file's date differs). Each folder's SPEF equals, but for its date line, the
-parasitics that sign-off extracted for the run above. The
-bank's LEF and Liberty are the views that the top's runs read (its
-``macros`` check found no difference between the LEF and the layout). The
-top's own LEF and Liberty, and every generated SDC, are read by no sign-off
-run, since the top is the last level here; they are written by the same
-scripts as the bank's views and constraints.
+(``MANIFEST.txt`` names the stage of each). The GDS files of the base
+revision are the files that the bank's rebuilt run and the top's run read;
+the bank's GDS differs from the one of ``bank-repeaters`` only in the dates
+that the merge writes into it. The SPEF of each folder was not compared
+with sign-off's own extraction of these runs (it was, but for its date
+line, on the layouts of ``top-repeaters`` and ``top-eco``). The bank's LEF
+and Liberty are the views that the top's runs read (its ``macros`` check
+found no difference between the LEF and the layout). The top's own LEF and
+Liberty, and every generated SDC, are read by no sign-off run, since the
+top is the last level here; they are written by the same scripts as the
+bank's views and constraints.
 
 
 Clocks
@@ -183,15 +194,15 @@ registers on port paths and its spread at each corner.
 
 Sign-off's clock check, which judges clock slew and port skew, passed on the
 bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
-within 6.8 ps of it). It was not run on the top (it waits on a per-port
-search of about 3.5 hours a mode, ``signoff/pending``), so the top's port
-skew in the generated table is the project's own figure, not sign-off's.
-The two count different registers (974 port registers in the bank against
-sign-off's 1,363), so on the bank they differ by a few ps (mean 241.1 ps
-and 4.5 ps off the mean at SS, against sign-off's 244.2 and 6.8 ps).
-Between the levels, the flops of ``u_bank0`` are reached 102.5 ps after the
-top's at SS and 77.8 ps at FF (``make inter-level-skew``, run
-``top-repeaters``), an open item; flat hold across the boundary is met.
+within 6.8 ps of it) and on the top its result for this layout was not in when these notes were written (on the layout of ``top-repeaters`` it failed only on the port skew of one register in the south strip, which now stands in the spine). The port figures of the generated
+table are the project's own; they count different registers from
+sign-off's (974 port registers in the bank against sign-off's 1,363), so on
+the bank they differ by a few ps (mean 241.1 ps and 4.5 ps off the mean at
+SS, against sign-off's 244.2 and 6.8 ps). Between the levels, the flops of
+``u_bank3`` are reached 61.8 ps after the top's at SS and 26.8 ps at FF
+(``make inter-level-skew``, run ``top-port-buffers``), 0.8 ps over the
+project's bound at FF, an open item; flat hold across the boundary is met
+(+11.1 ps at FF).
 
 
 Resets
@@ -292,37 +303,35 @@ edge are in the generated table `Signal pins of lewis_rvc`_.
 Supply and IR drop
 ==================
 
-The supply pins are pairs of M7 straps (``VSS`` then ``VDD``) that run the
-whole height of the die. They stand only between the x ranges of the banks'
-repeater pins, since the top's nets reach those pins straight down from M7,
-so the pairs are not evenly spaced. Their number and places are in the
-generated table `Outline and supply pins of lewis_rvc`_ (the count and the
-die height may change with the grid work now going on). The LEF also lists
-the ends of the cell rails (M1, M2) and of the M6 straps at the west and east
-edges as pin shapes; they are not feed points.
+The supply pins are pairs of M7 straps (``VSS`` then ``VDD``). Ten pairs run
+the whole height of the die. They stand only between the x ranges of the
+banks' repeater pins, since the top's nets reach those pins straight down
+from M7, so they are not evenly spaced. Each register file in the spine has
+one more pair over its middle, about 30 um long, and the whole-height pairs
+that pass over a file are cut there, so the pins come in pieces (26 a rail).
+Their places are in the generated table `Outline and supply pins of
+lewis_rvc`_. The LEF also lists the ends of the cell rails (M1, M2) and of
+the M6 straps at the west and east edges as pin shapes; they are not feed
+points.
 
 The static IR drop allowed inside the block is 3% of the supply per rail:
-2.0% in the top and 1.0% in each bank (``signoff/*.limits.toml``). Sign-off
-measures it with every point of the top's M7 straps held at the supply, so
-the chip grid must connect to every strap along its whole length (from M8)
-and keep its own drop to the straps within the chip's share, on top of the
-block's 3%. The block drew 278.8 mW at TT on the workload (sign-off's power
-check, run ``top-repeaters``), about 0.40 A a rail at 0.70 V.
+2.0% in the top and 1.0% in each bank (the limits of each level). Sign-off
+measures it with every point of the top's M7 pin shapes held at the supply,
+so the chip grid must connect to every piece along its whole length (from
+M8) and keep its own drop to the straps within the chip's share, on top of
+the block's 3%. The block drew 279.2 mW at TT on the workload (sign-off's power check, run ``top-port-buffers``), about 0.40 A a rail at 0.70 V.
 
 =========  ======  =====================  =====================  ========
 Level      Limit   VDD                    VSS                    Status
 =========  ======  =====================  =====================  ========
 bank       1.0%    0.70%                  0.68%                  met
                    (``bank-repeaters``)
-top        2.0%    3.63%                  3.32%                  open
-                   (``top-repeaters``)
+top        2.0%    1.26%              1.25%              met
+                   (``top-port-buffers``)
 =========  ======  =====================  =====================  ========
 
-The top's drop is open: its worst point is at the register files between
-x = 82 and 118 um, which lie between two strap pairs 36 um apart
-(``signoff/pending``). Until it
-is closed the block uses more than its 3%, and the chip's share shrinks by
-the excess.
+The flat sum per rail, bank and top at their worst points, is 1.96% on VDD and 1.93% on VSS
+against the block's 3%.
 
 
 Routing layers and keep-outs

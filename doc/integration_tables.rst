@@ -8,32 +8,32 @@ Each folder's ``MANIFEST.txt`` names the commit it was collected at and the make
 each file with the hash of that stage's inputs. A DEF's SHA-256 ties the folder to the
 sign-off runs that read the same DEF (their ``report.json`` lists their inputs' SHA-256).
 
-========  =============  =======  =======================================================================  ============
-Revision  Level          Commit   Layout stage                                                             DEF SHA-256
-========  =============  =======  =======================================================================  ============
-base      ``lewis_rvc``  fa814f7  make final-top (stamp build/lewis_rvc/final.stamp, inputs 31f47cf22b8c)  8297200680d0
-base      ``rvc_bank``   fa814f7  make final-bank (stamp build/rvc_bank/final.stamp, inputs 5c23d7c06c95)  a597587a08ef
-eco       ``lewis_rvc``  fa814f7  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 92646a9901cb)  1e02517d0fe4
-eco       ``rvc_bank``   fa814f7  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs c9ae9e07c040)  a165e73a1775
-========  =============  =======  =======================================================================  ============
+========  =============  ========  =======================================================================  ============
+Revision  Level          Commit    Layout stage                                                             DEF SHA-256
+========  =============  ========  =======================================================================  ============
+base      ``lewis_rvc``  bc3f034+  make final-top (stamp build/lewis_rvc/final.stamp, inputs d43a24d3b3eb)  735678bdad99
+base      ``rvc_bank``   bc3f034+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  bc3f034+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 8c5ff44cfaa6)  c7f8b66c0e47
+eco       ``rvc_bank``   bc3f034+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs c9f447b8aa6d)  a165e73a1775
+========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
 ----------------------------------------
 
-Outline 124.956 x 773.28 um (96,626.0 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
+Outline 124.956 x 770.58 um (96,288.6 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
 
-=======  =====  =========================================================================================================================================
+=======  =====  ================================================================================================================================================================================================================
 Net      Layer  Pin shapes
-=======  =====  =========================================================================================================================================
-``VDD``  M1     568 ends of rails or straps at the outline (abutment only)
-``VDD``  M2     568 ends of rails or straps at the outline (abutment only)
+=======  =====  ================================================================================================================================================================================================================
+``VDD``  M1     558 ends of rails or straps at the outline (abutment only)
+``VDD``  M2     558 ends of rails or straps at the outline (abutment only)
 ``VDD``  M6     161 ends of rails or straps at the outline (abutment only)
-``VDD``  M7     10 upright straps, 0.544 um wide, y 0.53 to 772.75, centres at x = 18.19, 22.25, 26.30, 30.36, 66.43, 71.75, 77.07, 82.39, 118.70, 123.68
-``VSS``  M1     574 ends of rails or straps at the outline (abutment only)
-``VSS``  M2     574 ends of rails or straps at the outline (abutment only)
+``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
+``VSS``  M1     564 ends of rails or straps at the outline (abutment only)
+``VSS``  M2     564 ends of rails or straps at the outline (abutment only)
 ``VSS``  M6     161 ends of rails or straps at the outline (abutment only)
-``VSS``  M7     10 upright straps, 0.544 um wide, y 0.53 to 772.75, centres at x = 17.52, 21.58, 25.63, 29.69, 65.76, 71.08, 76.40, 81.72, 118.03, 123.01
-=======  =====  =========================================================================================================================================
+``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
+=======  =====  ================================================================================================================================================================================================================
 
 Signal pins of ``lewis_rvc``
 ----------------------------
@@ -44,24 +44,24 @@ edge. Groups are listed in the order in which they meet the edge, north to south
 =====  ====================  ======  ======  ================  ====================
 Edge   Pins                  Dir.    Layers  Span (um)         Bit order
 =====  ====================  ======  ======  ================  ====================
-west   ``evict_valid``       input   M4      426.68 to 426.68
-west   ``evict_ready``       output  M4      426.59 to 426.59
-west   ``evict_hdr`` [64]    input   M4, M6  426.58 to 423.12  ascending southwards
-west   ``evict_line`` [576]  input   M4, M6  423.04 to 391.50  ascending southwards
-west   ``rdreq_valid``       input   M4      391.45 to 391.45
-west   ``rdreq_ready``       output  M6      391.38 to 391.38
-west   ``rdreq_hdr`` [64]    input   M4, M6  391.36 to 387.90  ascending southwards
-west   ``rdrsp_valid``       output  M4      387.80 to 387.80
-west   ``rdrsp_ready``       input   M6      387.79 to 387.79
-west   ``rdrsp_hdr`` [64]    output  M4, M6  387.71 to 384.25  ascending southwards
-west   ``rdrsp_line`` [576]  output  M4, M6  384.21 to 352.67  ascending southwards
-east   ``snp_valid``         input   M6      409.04 to 409.04
-east   ``snp_ready``         output  M4      409.02 to 409.02
-east   ``snp_hdr`` [64]      input   M4, M6  408.92 to 405.47  ascending southwards
-east   ``wb_valid``          output  M6      405.46 to 405.46
-east   ``wb_ready``          input   M4      405.37 to 405.37
-east   ``wb_hdr`` [64]       output  M4, M6  405.33 to 401.87  ascending southwards
-east   ``wb_line`` [576]     output  M4, M6  401.82 to 370.26  ascending southwards
+west   ``evict_valid``       input   M4      425.24 to 425.24
+west   ``evict_ready``       output  M6      425.23 to 425.23
+west   ``evict_hdr`` [64]    input   M4, M6  425.15 to 421.69  ascending southwards
+west   ``evict_line`` [576]  input   M4, M6  421.65 to 390.11  ascending southwards
+west   ``rdreq_valid``       input   M6      390.03 to 390.03
+west   ``rdreq_ready``       output  M4      390.01 to 390.01
+west   ``rdreq_hdr`` [64]    input   M4, M6  389.92 to 386.46  ascending southwards
+west   ``rdrsp_valid``       output  M6      386.45 to 386.45
+west   ``rdrsp_ready``       input   M4      386.36 to 386.36
+west   ``rdrsp_hdr`` [64]    output  M4, M6  386.32 to 382.86  ascending southwards
+west   ``rdrsp_line`` [576]  output  M4, M6  382.81 to 351.25  ascending southwards
+east   ``snp_valid``         input   M4      407.68 to 407.68
+east   ``snp_ready``         output  M4      407.58 to 407.58
+east   ``snp_hdr`` [64]      input   M4, M6  407.57 to 404.11  ascending southwards
+east   ``wb_valid``          output  M4      404.03 to 404.03
+east   ``wb_ready``          input   M6      403.98 to 403.98
+east   ``wb_hdr`` [64]       output  M4, M6  403.93 to 400.48  ascending southwards
+east   ``wb_line`` [576]     output  M4, M6  400.40 to 368.89  ascending southwards
 south  ``reg_ack``           output  M5      57.85 to 57.85
 south  ``reg_addr`` [8]      input   M5      57.95 to 58.62    ascending eastwards
 south  ``reg_clk``           input   M5      58.72 to 58.72
@@ -155,21 +155,21 @@ All times in ps.
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
-base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  463.7     662.6     2848       539.3 / 552.6 / 577.5     38.2    24.9
-base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  65.4      70.8      76         105.8 / 106.8 / 107.5     1.7     1.0
-base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   358.6     502.2     2848       395.4 / 404.2 / 419.6     24.2    15.4
-base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   49.7      53.6      76         72.6 / 73.4 / 74.0        1.5     0.8
-base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    286.0     404.4     2848       310.4 / 316.9 / 326.8     16.4    10.0
-base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    39.8      43.2      76         54.0 / 54.8 / 55.5        1.5     0.8
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  503.9     704.3     2848       634.0 / 639.3 / 647.3     13.3    7.9
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  104.5     114.0     75         120.1 / 122.6 / 124.2     4.1     2.5
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.3     501.1     2848       452.1 / 456.9 / 468.0     15.9    11.1
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.2        3.7     1.9
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    319.7     383.7     2848       347.6 / 352.4 / 364.9     17.3    12.4
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75         65.3 / 67.7 / 70.1        4.8     2.4
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  463.8     662.6     2848       539.1 / 552.4 / 577.0     37.9    24.6
-eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  65.4      70.8      76         105.8 / 106.8 / 107.5     1.7     1.0
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   358.7     502.3     2848       395.2 / 404.0 / 419.2     24.0    15.2
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   49.7      53.6      76         72.6 / 73.4 / 74.0        1.5     0.8
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    286.0     404.5     2848       310.3 / 316.8 / 326.6     16.2    9.8
-eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    39.8      43.2      76         54.0 / 54.8 / 55.5        1.5     0.8
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  503.9     704.2     2848       633.9 / 639.2 / 647.2     13.4    8.0
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  104.5     114.0     75         120.1 / 122.6 / 124.2     4.1     2.5
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.3     501.0     2848       452.1 / 456.9 / 468.0     16.0    11.1
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.2        3.7     1.9
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    319.7     383.7     2848       347.5 / 352.4 / 364.8     17.3    12.4
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75         65.3 / 67.7 / 70.1        4.8     2.4
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
 eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
@@ -208,8 +208,8 @@ The three SPEF files of a folder are one file under three names, counted once he
 ====  =============  =====  =========  ======  =======  ===========
 Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
-base  ``lewis_rvc``  15     458        109     112      141
+base  ``lewis_rvc``  15     462        110     114      142
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     463        110     114      142
+eco   ``lewis_rvc``  15     466        111     115      143
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========

@@ -122,3 +122,7 @@ top-slew-repair,f6ff29d,lewis_rvc,signoff,,,,,,,,,whole run stopped after routin
 top-port-buffers,a6ffeb0,lewis_rvc,final,10.2,0.0,11.1,0,0,56473,7770.3,50.0,layout of record: 18 ports given a buffer; 0 signal pins over 120 ps and 5 clock pins over 60 ps at SS (flow); flat timing (own) setup at SS hold at FF; u_bank3 26.8 ps after the top at FF against 26
 top-eco-spine,a6ffeb0,lewis_rvc,eco,20.0,0.0,2.9,,0,56912,7801.8,50.1,ECO of top-port-buffers with bank-eco: 831 of 56486 instances changed (1.47%); pins over 90 or 60 ps 175 -> 81 (flow); proved equivalent to the base netlist
 top-eco-spine,a6ffeb0,lewis_rvc,signoff subset,20.0,,2.9,,,56912,7801.8,50.1,placement size structure grid frozen equiv parasitics slack corners routing pass; electrical fails with 81 pins over 90 ps at SS and 5 at TT
+top-port-buffers,a6ffeb0,lewis_rvc,signoff,,,,,,,,,whole run with --record killed by the out-of-memory killer after 22 checks had passed (electrical slack ir lvs power mutants gatesim rtl among them); no report and no record
+top-port-buffers,a6ffeb0,lewis_rvc,signoff subset,22.0,,11.4,,,56473,7770.3,50.0,slack ir power pass: static drop 1.26% VDD and 1.25% VSS; 279.2 mW at TT
+clean-checkout,892ad9b,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,make signoff from a clean checkout: DEF netlist LEF and Liberty byte for byte those of bank-repeaters; SIGNOFF PASS (29 checks)
+clean-checkout,892ad9b,lewis_rvc,signoff,,,,,0,56473,7770.3,50.0,make signoff from a clean checkout: DEF netlist LEF and Liberty byte for byte those of top-port-buffers; 23 checks passed (drc and lvs among them) and the per-port search of clocks sdc constrained and exceptions was still running when the run was recorded here; record cannot pass without a row

@@ -12,144 +12,157 @@ engine, a writeback buffer in nine register files, and the registers.
 
 The routed bank partition (`rvc_bank`, 125 x 153 um, run `bank-repeaters`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
-just below them, logic towards the pins on the south edge. The whole die (125 x
-773.28 um, four banks around the spine, run `top-repeaters`) is in
-`doc/images/lewis_rvc_routed.png`.
+just below them, logic towards the pins on the south edge. The whole die
+(124.956 x 770.58 um, four banks around the spine, run `top-port-buffers`) is
+in `doc/images/lewis_rvc_routed.png`, and its global-route congestion map in
+`doc/images/lewis_rvc_congestion.png`.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The bank partition is signed off: its
 whole run of the installed `signoff` command ends in `SIGNOFF PASS` and is
-recorded. The top is routed to GDS with no router marker and is not signed
-off. Its sign-off checks were run as subsets (below), and signal and clock
-slew, static IR drop, the die-area ceiling, inter-level skew and the per-port
-search of four timing checks stay open. The ECO revision is built at both
-levels: the bank's passes every sign-off check but electrical, on one pin of
-its frozen SRAM clock trunk, and the top's is open on slew. Every open item
-stands in `signoff/pending` with its figure and cause.
+recorded (run `bank-repeaters`, repeated on the rebuilt bank of this commit's
+flow). The top is routed to GDS with no router marker and is not signed off: its whole sign-off run from a clean checkout (`make signoff`, run `clean-checkout`) had passed every check it had finished, drc, lvs, electrical, slack, ir, equiv, power and the function checks among them, while the per-port search of the clock, SDC, constrained and exception checks was still running when this commit was made, and its record check cannot pass without a recorded row (below). The ECO revision is built at both levels: the bank's passes every sign-off check but electrical, on one pin of its frozen SRAM clock trunk, and the top's is open on slew at the tightened 90 ps (81 pins) and 0.1 point over its utilization.
+Release 1.0 is not made (below). Every open item stands in `signoff/pending`
+with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
 `top-final` as the reason (commits `a1222e9`, `299bd3f` and `87292d2`, the
 last taking the register port's held fields into the core clock once they
-cross two banks). It is frozen again at commit `87292d2`. Later RTL changes
-need a reason from a report, a review or a failing test, named in their
-commit.
+cross two banks). It is frozen again at commit `87292d2`, and no RTL changed
+since. Later RTL changes need a reason from a report, a review or a failing
+test, named in their commit.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
-layout of commit `00271f7`, whose bank inputs are unchanged since), and
-`top-repeaters` (top, layout of commit `f367426`). "Sign-off" means the
+layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
+`a6ffeb0` with an identical DEF, LEF and Liberty), `top-port-buffers` (top,
+layout of commit `a6ffeb0`, built at 8 threads), and the ECO runs
+`bank-eco` and `top-eco-spine` (commit `a6ffeb0`). "Sign-off" means the
 installed `signoff` command, "flow" the flow's own report on the extraction
 that sign-off uses, and "own" one of the project's scripts (`make
-own-checks`).
+own-checks`, `make own-checks-eco`). The ECO revision's limits are the base
+revision's with hold uncertainty at 10 ps and data transition at 90 ps.
 
-| Target (requirements) | Limit | Bank (`rvc_bank`) | Top (`lewis_rvc`) | Status |
-|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +34.3 ps, sign-off subset (banks timed by their views) | met |
-| Hold at FF, 5 ps uncertainty | WNS >= 0 | +10.7 ps, sign-off | +12.3 ps, sign-off subset | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +9.6 ps at SS, hold +11.9 ps at FF, both modes | met |
-| Max transition, data | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 76 pins over at SS, sign-off subset | open at the top |
-| Max transition, clock nets | 60 ps | passes, sign-off (worst 30 ps at TT) | 13 clock pins over at SS (worst 82.6 ps), flow; sign-off's clock check not run | open at the top |
-| Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | met |
-| Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | met |
-| Utilization (own) | 52% bank, 50% top | 51.5% | 48.6% of the core the banks leave | met |
-| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,626.0 um2 (sign-off goals) | open at the top: the outline rule gives more than the ceiling |
-| Channels between partitions | <= 12 um | 8 um | | met |
-| SLVT share of cells (own) | <= 25% | 1.0% | 6.0% | met |
-| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 3.4% | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 3.63% VDD, 3.32% VSS, sign-off subset | open at the top |
-| Wires over a bank, longest straight piece (own) | <= 100 um | | 3 signal nets over (up to 152.8 um), and the four control pieces that cross by design | open at the top |
-| Router DRC markers | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | LVS passes, sign-off subset; DRC not run on revision 2 | open at the top |
-| Placed cells, all levels | about 100,000 | 18,316 | 54,968 | 128,232 with four banks |
-| Recall-table entries | 13 to 24 | | 13 | chosen, record "First synthesis" |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3% | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100% | 96.7%, 90% | met |
+| Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
+|---|---|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +22.0 ps, sign-off subset (banks by their views) | +59.8 ps, sign-off | +20.0 ps, sign-off subset | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off subset | +5.7 ps, sign-off | +2.9 ps, sign-off subset | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +10.2 ps at SS, hold +11.1 ps at FF, both modes | | setup +10.1 ps at SS, hold +3.0 ps at FF | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 170 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 81 pins over 90 ps at SS, sign-off subset (61 on wires across a bank) | open in the ECO |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input, driven by the assumed BUFx4) | 5 clock pins over at SS (worst 74.0 ps), flow | the same 9, frozen tree (flow) | 5 over, frozen tree (flow) | open at both levels |
+| Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
+| Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
+| Utilization (own) | 52% bank, 50% top | 51.5% | 50.0% of the core the banks leave | 51.5% | 50.1% | open in the top's ECO |
+| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,288.6 um2 | same outline | same outline | met |
+| Channels between partitions | <= 12 um | 8 um | | | | met |
+| SLVT share of cells (own) | <= 25% | 1.0% | 3.8% | 1.1% | 3.9% | met |
+| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.4% | 2.7% | 4.4% | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 831 of 56,486 (1.47%) | met |
+| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker) | equivalent (equivalence checker); sign-off equiv passes | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS (summed with the bank 1.96% and 1.93%), sign-off subset | | | met |
+| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | +61.8 ps SS, +26.8 ps FF (`u_bank3`) | | | open at FF by 0.8 ps |
+| Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
+| Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off (run `clean-checkout`) | | | met |
+| Placed cells, all levels | about 100,000 | 18,316 | 56,473 | 18,346 | 56,912 | 129,737 with four banks (base) |
+| Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
+| Coverage, lines and branches | >= 90% | 100%, 100% | pass, sign-off (`clean-checkout`); 99.7%, 99.3% on the same RTL in `top-repeaters` | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100% | pass, sign-off (`clean-checkout`); 96.7%, 90% on the same RTL in `top-repeaters` | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
 21,000 a bank. Synthesized, the top's own logic is about 28,400 cells (the
-scan flops and the wide port registers that the estimate left out), and the
-top places about 17,000 buffers for its long spine nets and ports. With the
-repeater set, each bank places 18,316 cells. Nothing was padded or cut to meet
-the figure, and the corrected planned size is the one in the table.
+scan flops and the wide port registers that the estimate left out); the top
+places about 2,100 channel repeaters, 2,200 tie cells with their buffers on
+the unused repeater inputs, and about 17,000 buffers for its long spine nets
+and ports. With the repeater set, each bank places 18,316 cells. Nothing was
+padded or cut to meet the figure, and the corrected planned size is the one
+in the table.
+
+Sign-off runs. The bank's whole run ends in `SIGNOFF PASS` with 29 checks
+passed (run `bank-repeaters`, recorded in `runs/signoff.csv`), and again on
+the bank rebuilt by this commit's flow. The top's whole run on the layout of
+`top-port-buffers` (`build/signoff/lewis_rvc`, patience 6) was killed by the kernel's out-of-memory killer after 22 checks had passed, while a second top run and the hand-off ran beside it, and wrote no report or record. `make signoff` from a clean checkout of commit `892ad9b` (run `clean-checkout`, its own build folder) rebuilt both levels with a DEF, netlist, LEF and Liberty byte for byte those of `bank-repeaters` and `top-port-buffers`; its bank run ends in `SIGNOFF PASS`, and its top run had passed 23 checks, drc and lvs among them, with the per-port search still running after 70 minutes when this commit was made. Its record check cannot pass, since `make signoff` records nothing and `runs/signoff.csv` holds no row of the top (`signoff/pending`). The setup, hold, IR and power figures of the table come from a subset run on the same layout (`--only slack,ir,power`, run `top-port-buffers`).
+The per-port search that the clock, SDC, constrained and exception checks
+share ended after about 64 minutes in each mode in the whole run of
+`top-repeaters` (stopped after those checks), and the `tool:` rows that
+rested on a 3.5-hour estimate from revision 1 are gone. Earlier whole runs
+of `top-spine` and `top-slew-repair` were stopped once a newer layout
+superseded them; they had shown electrical and ir passing, and the port
+check that `top-port-buffers` mends.
 
 Clock insertion delay and skew between the levels (own, `make
-inter-level-skew` on `top-repeaters` with `bank-repeaters`): the bank flops of
-`u_bank1`, `u_bank2` and `u_bank3` are reached within the bounds (62 ps at SS,
-26 ps at FF), but those of `u_bank0` are reached 102.5 ps after the top's at
-SS and 77.8 ps at FF. Its clock pin is fed by one piece across `u_bank1` from
-the trunk's entry into the spine and arrives about 68 ps after its aim.
-Flat hold across the boundary is met (+11.9 ps at FF).
+inter-level-skew` on `top-port-buffers` with `bank-repeaters`): the flops of
+`u_bank0`, `u_bank1` and `u_bank2` are reached within the bounds (62 ps at SS,
+26 ps at FF), and those of `u_bank3` 61.8 ps after the top's at SS and
+26.8 ps at FF, 0.8 ps over the bound. Flat hold across the boundary is met
+(+11.1 ps at FF).
 
-Sign-off runs. The bank's whole run (`build/signoff/rvc_bank`, run
-`bank-repeaters`) ends in `SIGNOFF PASS` with 29 checks passed and is
-recorded in `runs/signoff.csv`. For the top of revision 2 no whole run ended
-in this session: the first was stopped when gate-level simulation showed a
-broken path in its netlist (record "Top: the repeater set across the near
-banks"), and after the fix the layout checks and the function checks were run
-as two subsets (`--only`), which leave out drc and the per-port search.
-Of the layout checks (`build/signoff/lewis_rvc_layout`), placement, size,
-structure, grid, macros, crossings, equiv, rtl, parasitics, slack, corners,
-gatesim, routing, lvs, power and levels pass; electrical and ir stay open and
-the die-area goal fails. The function checks (`build/signoff/lewis_rvc_function`:
-design, bench, coverage, mutants) pass.
+ECO revision (runs `bank-eco` and `top-eco-spine`, record "ECO revision of
+the repeater-set layouts" and "Top: the core's logic in the spine"). The
+bank's ECO changes 49 of 18,323 instances (0.27%), mends every signal pin
+over 90 ps and keeps hold at +5.9 ps at FF with 10 ps of uncertainty (flow);
+its whole sign-off run passes 28 checks and fails electrical on one pin of
+the frozen SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS against
+90 ps). The top's ECO changes 831 of 56,486 instances (1.47%) and leaves
+81 pins over the tightened limits (175 before), 61 of them on wires across
+a bank; setup is +20.0 ps at SS and hold +2.9 ps at FF in sign-off's subset
+run, and hold +3.0 ps in flat timing. Both ECO netlists were proved equivalent to their base
+netlists by the equivalence checker. Sign-off's subset run of the top's ECO passes placement, size, structure, grid, frozen, equiv, parasitics, slack, corners and routing, and fails electrical with 81 pins over 90 ps at SS; no whole run of it was made, and its utilization (50.1%) is 0.1 point over the plan's 50%. The configurations
+`signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml` hold the
+project's own copy of the locked limits of each level with the ECO's two
+changes (hold uncertainty 10 ps, data transition 90 ps), since a
+configuration cannot override a locked value.
 
-The per-port search that the clock, SDC, constrained and exception checks
-share was measured on the revision-1 top with a patience of 24 (run
-`top-clocks-rate`, same 2,158 ports): it makes two passes over the ports,
-the first took about 70 minutes and the second ran at about 15 ports a
-minute, so one search takes about 3.5 hours at SS in each mode, against the
-60 minutes that the default patience allows. A whole top run with patience
-12 therefore takes about 4 hours and must start at the beginning of a
-session on a finished layout. The four checks stay in `signoff/pending` under
-a `tool:` reason with these figures.
-
-ECO revision (run `bank-eco` and `top-eco`, record "ECO revision of the
-repeater-set layouts"). The bank's ECO changes 49 of 18,323 instances (0.27%),
-mends every signal pin over 90 ps and keeps hold at +5.9 ps at FF with 10 ps of
-uncertainty (flow). Its whole sign-off run (`build/signoff/rvc_bank_eco`) passes 28 checks and fails
-electrical on one clock-tree pin, `sram_clock_trunk/A` at 114.7 ps at SS against
-90 ps, which the ECO keeps frozen, and record. The equivalence checker proved
-both ECO netlists equal to their base netlists. The top's ECO changes 813 of 54,981
-instances (1.48%) and leaves 183 pins over the tightened limits (281 before),
-130 of them on wires across a bank, which a frozen layout cannot shorten.
-In sign-off (subset without drc and the per-port search) its slack passes
-(setup +33.7 ps at SS, hold +3.5 ps at FF) and electrical fails with 202 pins
-over 90 ps at SS. The configurations `signoff/rvc_bank_eco.toml` and
-`signoff/lewis_rvc_eco.toml` hold the project's own copy of the locked limits
-of each level with the ECO's two changes (hold uncertainty 10 ps, data
-transition 90 ps), since a configuration cannot override a locked value.
-
-Layouts of record. The bank of `bank-repeaters` and its ECO were built at 4
-threads, the top of `top-repeaters` and its ECO at 12 and 4. `make` runs every
-stage at 8 threads (`NUM_CORES`), and detailed placement and routing depend on
-the thread count, so `make` rebuilds layouts that differ in detail from these;
-`make NUM_CORES=N` with the counts above gives them again.
+Layouts of record. The bank and the ECO stages are built at 4 threads
+(`BANK_CORES`, `ECO_CORES`) and the top at the `NUM_CORES` of the command
+line, 8 by default. Detailed placement and routing depend on the thread
+count, so a rebuild repeats these layouts exactly only at the same counts;
+the bank rebuilt at 4 threads gave a DEF, LEF and Liberty identical to
+`bank-repeaters`.
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
 the repeater set and both testbenches passing every run, full scan at both
 levels (chains stitched by location through the repeaters, balanced within
 0.1%, a chain walk and a shift simulation of the routed netlists), the bank's
-whole sign-off, both levels routed to GDS with the repeater set, the bank's
-ECO revision, and the hand-off views.
+whole sign-off, the top's signal slew, static IR drop, die area, DRC, LVS
+and crossing lengths, both levels routed to GDS with no router
+marker, the bank's ECO revision but one clock pin, and the hand-off views of
+both revisions and levels (`make handoff`, `doc/integration.rst`).
 
 What is open (all in `signoff/pending`):
 
-- Signal slew at the top, on a few nets whose cells were placed in the
-  channel between `u_bank3` and `u_bank2` or in the south strip (reset retime
-  flops, parts of the register decode and the scan links between them), so
-  their nets cross a whole bank (5 nets over 100 um), and on the scan
-  enable's leaves in the spine. A soft placement blockage over the channels
-  is the next fix.
-- Clock slew on the clock nets that cross a bank (the architecture's
-  condition for a clock repeater bit in the bank is met and the bit is not
-  built), and on a few spine and register-port clock buffers.
-- Inter-level skew of `u_bank0` (above).
-- The per-port search of four timing checks (above), and a whole top run.
-- The top's ECO revision, open on slew (below).
+- Clock slew at the top: 5 clock pins over 60 ps at SS (worst 74.0 ps,
+  flow), on the trunk's pieces across the banks and the spine's one-cell
+  wait behind `u_bank0`'s tap. Each crossing piece reads above the
+  architecture's 55 ps, which is its condition for a clock repeater bit in
+  the bank (review row R19); the bit is not built.
+- Inter-level skew of `u_bank3` at FF: 26.8 ps against the own bound of 26
+  ps (own, `top-port-buffers`); at SS every bank is within its bound.
+- The scan order by clock leaf (finding F7), left out since it broke a
+  functional path.
+- Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
+  the SRAM clock trunk (worst 114.7 ps at its input, which the bank's
+  constraints drive with the assumed BUFx4); sign-off passes the bank.
+- The top's whole sign-off: the run of `clean-checkout` was in its per-port
+  search when this commit was made, and no row of the top is recorded.
+- The ECO revision's slew at the tightened 90 ps (both levels), the top's
+  ECO utilization (50.1% against 50%), and the ECO's whole sign-off at the
+  top.
+- Release 1.0: `make signoff` from a clean checkout was run (`clean-checkout`): it rebuilt both levels byte for byte, the bank's run passed, and the top's run had not ended when this commit was made; the top's clock slew and the open ECO items stand in the way as well, so release 1.0 is not named.
+
+Known weaknesses found in this work and not fixed: the shared tie cells of
+the unused repeater inputs (70 after placement) are taken apart again by
+repair, so the final top has one tie cell and one BUFx8 for each tied input
+(about 4,300 cells, no effect on function); in the shift mode the timer used
+by the flow and the hand-off passes no clock edge through a clock gate whose
+test enable is held at 1, so its reports leave the registers behind the gates
+untimed there (sign-off times them); and the delay chains on the banks'
+clock pins are chosen on placement estimates, which the routed extraction
+beats by about 33 ps (SS) in the top's tree.
 
 Surviving mutants: none in the bank's own bench, and in the top the three
 argued in the plan's verification section to be invisible at the ports. At a
@@ -188,7 +201,7 @@ when the content of its inputs changes.
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
 | `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 50 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (at the default patience the top's per-port search times out after 60 minutes, see above) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 2.5 hours from a clean checkout, most of it the top's sign-off) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
