@@ -321,14 +321,14 @@ so the chip grid must connect to every piece along its whole length (from
 M8) and keep its own drop to the straps within the chip's share, on top of
 the block's 3%. The block drew 279.2 mW at TT on the workload (sign-off's power check, run ``top-port-buffers``), about 0.40 A a rail at 0.70 V.
 
-=========  ======  =====================  =====================  ========
-Level      Limit   VDD                    VSS                    Status
-=========  ======  =====================  =====================  ========
-bank       1.0%    0.70%                  0.68%                  met
+=========  ======  ========================  ========================  ========
+Level      Limit   VDD                       VSS                       Status
+=========  ======  ========================  ========================  ========
+bank       1.0%    0.70%                     0.68%                     met
                    (``bank-repeaters``)
-top        2.0%    1.26%              1.25%              met
+top        2.0%    1.26%                     1.25%                     met
                    (``top-port-buffers``)
-=========  ======  =====================  =====================  ========
+=========  ======  ========================  ========================  ========
 
 The flat sum per rail, bank and top at their worst points, is 1.96% on VDD and 1.93% on VSS
 against the block's 3%.
