@@ -501,12 +501,14 @@ integration-tables:
 # Both levels from their final layouts, one whole run at a time because a
 # run of the top needs most of the machine's memory, then our own checks.
 SIGNOFF_OUT := $(CURDIR)/build/signoff
+# SIGNOFF_ARGS=--record renews the run record (runs/signoff.csv)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: handoff-base
 	status=0; \
 	for level in rvc_bank lewis_rvc; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
 	  tail -n 1 $(SIGNOFF_OUT)-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -518,7 +520,7 @@ signoff: handoff-base
 signoff-eco: eco
 	status=0; \
 	for level in rvc_bank_eco lewis_rvc_eco; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)-$$level.log; \
 	  tail -n 1 $(SIGNOFF_OUT)-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
