@@ -13,3 +13,17 @@ rvc_bank,setup_slack_ns,0.059834
 rvc_bank,synth_cells,12494
 rvc_bank,timed_endpoints,14518
 rvc_bank,wire_length_um,195677
+rvc_bank_eco,bench_line_rate_pct,100
+rvc_bank_eco,bench_read_hit_cycles,8
+rvc_bank_eco,cell_area_um2,2600.87
+rvc_bank_eco,core_area_um2,18730.1
+rvc_bank_eco,die_area_um2,19095.8
+rvc_bank_eco,excepted_endpoints,0
+rvc_bank_eco,exceptions,2
+rvc_bank_eco,hold_slack_ns,0.00572
+rvc_bank_eco,period_ns,1
+rvc_bank_eco,power_mw,52.2831
+rvc_bank_eco,setup_slack_ns,0.059831
+rvc_bank_eco,synth_cells,12494
+rvc_bank_eco,timed_endpoints,14518
+rvc_bank_eco,wire_length_um,195716
