@@ -960,8 +960,10 @@ and run records are kept in runs/.
        ``wb_ready`` random, delivery exactly once
    * - ``lewis_rvc_tb +test=spills``
      - spill count from an empty cache against an eight-way LRU reference,
-       and no spill after a core reset when fills find the bank at the head
-       of the turn order holding two lines of their set
+       no spill after a core reset when fills find the bank at the head of
+       the turn order holding two lines of their set, and then 1,024
+       evictions into the full sets, each writing back the LRU line of the
+       bank in turn, twice for every set and bank
    * - ``lewis_rvc_tb +test=reset_core``
      - ``rst_n`` alone in mid-traffic and across register accesses, a request
        in the first cycle after release, register accesses raised during the
@@ -971,8 +973,11 @@ and run records are kept in runs/.
        cycle after release
    * - ``lewis_rvc_tb +test=ecc``
      - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
-       in the counters, every uncorrectable syndrome with odd parity, and lone
-       single errors in the top data bits and check byte of every word
+       in the counters, every uncorrectable syndrome with odd parity, every
+       nonzero syndrome with even parity, one-bit syndromes with even parity
+       alone in one word, lone single errors in the top data bits and check
+       byte of every word, and an uncorrectable tag on a fill's LRU victim in
+       way 1
    * - ``lewis_rvc_tb +test=duplicate``
      - eviction of a line already held
    * - ``lewis_rvc_tb +test=registers``
@@ -1063,6 +1068,58 @@ and are not counted as proved.
   which the bank handles without a limit, and the router's posted bank is
   always the bank that took the last fill, which is already last in the turn
   order, so placement and spills do not change either.
+
+At a release the bank's mutants count only the top's bench. The mutated
+module then stands in all four bank instances. Run ``bank-release`` caught
+24 of the 30 mutants drawn over all modules and 19 of the 20 in control
+logic. Three checks were added for three of the survivors, and run
+``release-bench`` (bench and mutants only, since a release run takes no
+``--only``) reads 26 of 30 and 20 of 20 for the top's bench alone (86.7% and
+100%), and 29 of 30 with the bank's own bench as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Test that kills it
+   * - 4, ``lru[75]`` stuck at 0
+     - ``spills``: once every set holds two lines in every bank, 1,024
+       evictions spill each set twice from each bank, and every writeback
+       must carry the older line of the bank in turn. On the second spill of
+       set 75 in a bank the mutant gives up the line that the first one
+       wrote.
+   * - 29, ``syndrome[4]`` stuck at 0 in ``syndrome != '0`` of word 2
+     - ``ecc``: one-bit syndromes with ``p`` = 0, each alone in one word of
+       its line. The mutant takes syndrome 16 in word 2 for a clean word, so
+       the line leaves with ue 0 and ``LINE_UE`` misses it. With errors in
+       every word, another word's flag would hide it.
+   * - 94 (control), ``victim`` stuck at 0 in ``tag_uncorrectable[victim]``
+       of ``hit``
+     - ``ecc``: a spill turns each bank's LRU bit of one set to way 1, whose
+       tag is then made uncorrectable. Each of the next four fills must drop
+       its victim without a writeback. The mutant reads the flag of way 0,
+       whose tag the fill did not read and whose last read was clean, and
+       spills a line under an address built from the bad tag.
+
+The other four cannot be seen by the top's bench.
+
+* Mutant 7 (reset value of ``pres_count`` read as 2) changes the count only
+  while the bank is in reset, when ``pres_valid`` is 0, and the presence
+  filter applies a count only with a valid report. The bank's own bench
+  checks the bank's outputs during reset and catches it.
+* Mutants 20 and 24 (``thru_toward_in`` bits 662 and 674) act in
+  ``u_bank3`` and ``u_bank2``, which carry the register crossing. Bit 662 is
+  address bit 1, which the register decoder ignores, and bit 674 is write
+  data bit 5, inverted in both banks and so restored. The bank's own bench
+  catches both.
+* Mutant 27 (``!posted_valid`` stuck at 1 in ``spill_possible``) shows only
+  when a fill meets a posted fill in its bank and reads both ways of its set
+  valid in its slot. The router sends a fill to a bank with a posted fill
+  only when the set's full bit is 0, which every fill sets at dispatch and
+  only a report after the last fill clears. The set then holds at most one
+  line in that bank, the posted fill included, and the commands between
+  dispatch and the slot can only clear ways. Neither bench catches it.
 
 Flat timing, skew and reset
 ---------------------------

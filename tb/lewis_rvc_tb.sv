@@ -154,6 +154,10 @@ module lewis_rvc_tb;
   int unsigned window_evicts = 0;
   int unsigned window_reads = 0;
 
+  // Spill victims that the bench can name, in the order their writebacks must leave
+  addr_t expected_victims [$];
+  addr_t placed [SETS][4][$];                   // lines of each set in each bank, oldest first
+
   // Core reset control and its checks
   bit core_reset = 1'b1;
   bit core_low = 1'b1;                          // rst_n as the last cycle left it
@@ -707,6 +711,11 @@ module lewis_rvc_tb;
       message = model.check_wb(hdr, data, 1'b1);
       if (message != "")
         fail(message);
+      if (expected_victims.size() > 0) begin
+        if (line !== expected_victims[0])
+          fail($sformatf("writeback of %h, expected the LRU victim %h", line, expected_victims[0]));
+        void'(expected_victims.pop_front());
+      end
       record(1'b1, hdr, edge_index - model.last_evict[set_of(line)]);
       if (!model.holds(line))
         pool_remove(line);
@@ -727,6 +736,7 @@ module lewis_rvc_tb;
     rdrsp_waiting = 1'b0;
     wb_waiting = 1'b0;
     scratch_value = '0;
+    expected_victims.delete();
   endfunction
 
   // REGISTER PORT MONITOR
@@ -1064,12 +1074,12 @@ module lewis_rvc_tb;
       return flip(flip(flip(raw, word, 70), word, 4), word, 2);
     endfunction
 
-    // Check bits flipped to give the syndrome, and c[7] as well when needed for p = 1
-    function automatic line_t odd_syndrome(line_t raw, int word, int syndrome);
+    // Check bits flipped to give the syndrome, and c[7] as well when needed for the parity p
+    function automatic line_t check_syndrome(line_t raw, int word, int syndrome, bit parity);
       for (int i = 0; i < 7; i++)
         if (syndrome[i])
           raw = flip(raw, word, 64 + i);
-      if ($countones(7'(syndrome)) % 2 == 0)
+      if ($countones(7'(syndrome)) % 2 != int'(parity))
         raw = flip(raw, word, 71);
       return raw;
     endfunction
@@ -1762,12 +1772,14 @@ module lewis_rvc_tb;
       int held;
       int fewest;
       int tests;
+      addr_t line;
       longint unsigned start;
       core_reset_for(30);
       cycles(30);
       foreach (lines_in[s, b]) begin
         lines_in[s][b] = 0;
         tested[s][b] = 1'b0;
+        placed[s][b].delete();
       end
       next = 0;
       tests = 0;
@@ -1804,14 +1816,51 @@ module lewis_rvc_tb;
             chosen = (next + k) % 4;
         lines_in[set][chosen]++;
         next = (chosen + 1) % 4;
-        push_evict(fresh_line(set), 5'(n), clean_line(), start + (FILL_LAG + 1) * n);
+        line = fresh_line(set);
+        placed[set][chosen].push_back(line);
+        push_evict(line, 5'(n), clean_line(), start + (FILL_LAG + 1) * n);
       end
       wait_quiet();
       $display("spills: %0d writebacks after %0d fills into a bank that the bench counts as full", model.spills, tests);
       if (model.spills != 0)
         fail($sformatf("%0d spills while every set had room and no eviction came close to another", model.spills));
+      victim_turns(next);
       check_registers();
       drain();
+    endtask
+
+    // Every set holds two lines in every bank, the older in way 0, so each eviction spills from
+    // the next bank in turn, and that bank gives up its LRU way. Only fills move the LRU bit,
+    // always to the way not written last, so the victim is the bank's older line of the set.
+    // Round r sends set (k + r) mod 128 as its k-th eviction, one bank back per round, so in
+    // eight rounds every set spills twice from every bank, from way 0 and then from way 1.
+    task automatic victim_turns(int next);
+      addr_t line;
+      int set;
+      int spills_before;
+      foreach (placed[s, b])
+        if (placed[s][b].size() != 2) begin
+          fail($sformatf("bench setup: set %0d has %0d lines in bank %0d, expected 2", s, placed[s][b].size(), b));
+          return;
+        end
+      spills_before = model.spills;
+      expected_victims.delete();
+      for (int round = 0; round < 8; round++)
+        for (int k = 0; k < SETS; k++) begin
+          set = (k + round) % SETS;
+          line = fresh_line(set);
+          expected_victims.push_back(placed[set][next].pop_front());
+          placed[set][next].push_back(line);
+          push_evict(line, 5'(round), clean_line(), 0);
+          next = (next + 1) % 4;
+        end
+      wait_quiet();
+      $display("spill victims: %0d writebacks after %0d evictions into full sets, %0d victims not seen",
+               model.spills - spills_before, 8 * SETS, expected_victims.size());
+      if (expected_victims.size() != 0)
+        fail($sformatf("%0d evictions into full sets left without the writeback of their bank's LRU line",
+                       expected_victims.size()));
+      expected_victims.delete();
     endtask
 
 
@@ -2176,6 +2225,7 @@ module lewis_rvc_tb;
       model.counter[CNT_TAG_CE] = 0;
       check_registers();
       drain();
+      victim_tag_drop(119);
 
       // Sweep of the line code. A full set holds two lines in every bank, so when all lines of
       // set k carry a single error at position (k + 9w) mod 72 of word w, every decoder of every
@@ -2218,7 +2268,41 @@ module lewis_rvc_tb;
         for (int set = 0; set < 56; set++) begin
           raw = clean_line();
           for (int w = 0; w < 8; w++)
-            raw = odd_syndrome(raw, w, 72 + set);
+            raw = check_syndrome(raw, w, 72 + set, 1'b1);
+          push_evict(fresh_line(set), 5'(round), raw, 0);
+        end
+      wait_quiet();
+      foreach (model.held[line])
+        push_read(line, 0);
+      wait_quiet();
+      check_registers();
+
+      // Every nonzero syndrome with p = 0, a double error, in every word of every bank, made in
+      // the check byte alone, so a decoder that flips any bit of such a word changes the line.
+      // Set k holds syndrome k + 1. Back-to-back fills into sets with room in every bank take
+      // the banks in turn, and 127 fills a round move each set on by one bank, so four rounds
+      // reach every bank.
+      for (int round = 0; round < 4; round++)
+        for (int set = 0; set < SETS - 1; set++) begin
+          raw = clean_line();
+          for (int w = 0; w < 8; w++)
+            raw = check_syndrome(raw, w, 1 + set, 1'b0);
+          push_evict(fresh_line(set), 5'(round), raw, 0);
+        end
+      wait_quiet();
+      foreach (model.held[line])
+        push_read(line, 0);
+      wait_quiet();
+      check_registers();
+
+      // Syndromes of one bit with p = 0 in a single word, the other words clean, so ue and
+      // LINE_UE rest on that word's own detector. Set 7w + i holds syndrome 2^i in word w, and
+      // set 56 a clean line, which makes 57 fills a round for the same turns as above.
+      for (int round = 0; round < 4; round++)
+        for (int set = 0; set <= 56; set++) begin
+          raw = clean_line();
+          if (set < 56)
+            raw = check_syndrome(raw, set / 7, 1 << (set % 7), 1'b0);
           push_evict(fresh_line(set), 5'(round), raw, 0);
         end
       wait_quiet();
@@ -2257,6 +2341,74 @@ module lewis_rvc_tb;
       check_registers();
       drain();
       check_registers();
+    endtask
+
+    // Sixteen fills far apart into one empty set, which take the banks in turn, so each bank
+    // gets every fourth fill. Its first two go to ways 0 and 1 and leave the LRU bit on way 0,
+    // and its third spills way 0 and turns the bit to way 1. Its fourth meets an uncorrectable
+    // tag in way 1 alone: it drops that line without a writeback and counts in TAG_UE. Such a
+    // fill reads no tag of way 0, whose last read, by the spill, was clean.
+    task automatic victim_tag_drop(int set);
+      addr_t lines [$];
+      addr_t dropping [4];
+      longint unsigned start;
+      int before_lost;
+      int writebacks;
+      reg_write(REG_ERR_INFO, 32'h0);
+      model.clear_error();
+      err_bank = -1;
+      if (model.set_count[set] != 0)
+        fail($sformatf("bench setup: set %0d holds %0d lines before the victim tag test", set, model.set_count[set]));
+      fill_set(set, CACHE_WAYS);
+      lines_by_age(set, lines);
+      if (lines.size() != CACHE_WAYS) begin
+        fail($sformatf("bench setup: set %0d holds %0d lines, expected %0d", set, lines.size(), CACHE_WAYS));
+        return;
+      end
+
+      // Spills of way 0
+      expected_victims.delete();
+      start = edge_index + 4;
+      for (int i = 0; i < 4; i++) begin
+        expected_victims.push_back(lines[i]);
+        push_evict(fresh_line(set), 5'(i), clean_line(), start + (FILL_LAG + 1) * i);
+      end
+      wait_quiet();
+      if (expected_victims.size() != 0)
+        fail($sformatf("%0d of four evictions into the full set %0d spilled no line of way 0",
+                       expected_victims.size(), set));
+      expected_victims.delete();
+
+      // Uncorrectable victims in way 1
+      tag_fault(1'b1, set, TAG_DOUBLE, "g_tag[1]");
+      deliveries.delete();
+      start = edge_index + 4;
+      for (int i = 0; i < 4; i++) begin
+        dropping[i] = fresh_line(set);
+        push_evict(dropping[i], 5'(8 + i), clean_line(), start + (FILL_LAG + 1) * i);
+      end
+      wait_quiet();
+      tag_fault(1'b0, 0, '0, "");
+      writebacks = 0;
+      foreach (deliveries[k])
+        if (deliveries[k].wb && deliveries[k].hdr[HDR_KIND] === 1'b0)
+          writebacks++;
+      if (writebacks != 0)
+        fail($sformatf("%0d writebacks from fills whose LRU victim had an uncorrectable tag", writebacks));
+      model.counter[CNT_TAG_UE] += 4;
+      model.capture(dropping[0], 1'b1);
+      for (int i = 4; i < CACHE_WAYS; i++)
+        model.held[lines[i]].maybe_lost = 1;
+      check_registers();
+
+      // The lines of way 1 are gone, the rest are read back
+      before_lost = model.lost;
+      read_set(set);
+      if (model.lost != before_lost + 4)
+        fail($sformatf("%0d lines lost after four fills dropped a victim with an uncorrectable tag, expected 4",
+                       model.lost - before_lost));
+      model.spill_credit[set] = 0;
+      $display("victim tags: four spills of way 0, then four victims in way 1 dropped");
     endtask
 
     // Dirty lines whose stored tag word has one or two bits flipped (R13 of the review). A

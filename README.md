@@ -164,12 +164,15 @@ untimed there (sign-off times them); and the delay chains on the banks'
 clock pins are chosen on placement estimates, which the routed extraction
 beats by about 33 ps (SS) in the top's tree.
 
-Surviving mutants: none in the bank's own bench, and in the top the three
-argued in the plan's verification section to be invisible at the ports. At a
-release only the bank's design bench counts, which is the top's bench, and
-there two repeater mutants cannot be seen (a register address bit that the
-top ignores, and an inverted bit of the south nets, which two banks invert
-back); the bank's own bench catches both.
+Surviving mutants: in the top, the three argued in the plan's verification
+section to be invisible at the ports. At a release only the bank's design
+bench counts, which is the top's bench. It catches 26 of the 30 bank mutants
+drawn over all modules and all 20 in control logic (86.7% against the bar of
+85%, run `release-bench`). The four it cannot see are a register address
+bit that the top ignores, an inverted bit of the south nets that two banks
+invert back, the reset value of the bank's presence count, which no valid
+report carries, and a term of the bank's spill rule that the router's fill
+rules make redundant. The bank's own bench catches the first three.
 
 ## Documents
 
