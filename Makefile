@@ -277,12 +277,9 @@ TOP_ECO_LEVEL := $(TOP_LEVEL) constraints/lewis_rvc_eco.sdc
 bank_eco_flow = $(ORFS) DESIGN_CONFIG=$(BANK_ECO_CONFIG) WORK_HOME=$(BANK_ECO_WORK)
 top_eco_flow = $(ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) WORK_HOME=$(TOP_ECO_WORK)
 
-# Hold is repaired 5 ps past the ECO's 10 ps in the bank, as flat timing
-# loses a few ps against the bank alone, and 2 ps past it in the top.
-# Slew is repaired with 10% in hand, because the repair times the nets that
-# it changes on estimates.
-ECO_SETTINGS_rvc_bank := ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
-ECO_SETTINGS_lewis_rvc := ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=10
+# The ECO rounds' settings stand in flow/eco/settings.mk, so that a change
+# there makes the ECO stages run again.
+include flow/eco/settings.mk
 ECO_LIMITS := ECO_DATA_SLEW=90 ECO_CLOCK_SLEW=60
 
 .PHONY: eco eco-bank views-bank-eco eco-top views-top-eco
@@ -313,6 +310,18 @@ define eco_report
 	done
 endef
 
+# $(call eco_second_round,LEVEL,CONFIG,WORK,RESULTS,FLOW)
+define eco_second_round
+	cp $(4)/6_1_fill.odb $(4)/6_1_round1.odb
+	cp $(4)/6_1_fill.def $(4)/6_1_round1.def
+	cp $(3)/reports/asap7/$(1)/eco/eco_changes.txt $(3)/reports/eco_changes_round1.txt
+	$(call openroad_script,$(2),$(3),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_round1,EXTRACT_DEF=$(4)/6_1_round1.def EXTRACT_SPEF=$(4)/round1_extracted.spef)
+	$(call eco_report,$(5),$(3),$(4)/6_1_round1.odb,$(4)/round1_extracted.spef,round1)
+	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco_round2 \
+	  ECO_START_DB=$(4)/6_1_round1.odb ECO_START_SPEF=$(4)/round1_extracted.spef \
+	  HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1)) $(ECO_SECOND_ROUND_SETTINGS)
+endef
+
 # $(call eco_round,LEVEL,CONFIG,WORK,RESULTS,FLOW,START WORK,START RESULTS)
 define eco_round
 	rm -rf $(3) && mkdir -p $(4) $(3)/reports $(3)/final
@@ -321,6 +330,7 @@ define eco_round
 	$(call eco_report,$(5),$(3),$(7)/6_final.odb,$(4)/start_extracted.spef,start)
 	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START_SPEF=$(4)/start_extracted.spef HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1))
+	$(if $(filter 2,$(ECO_ROUNDS_$(1))),$(call eco_second_round,$(1),$(2),$(3),$(4),$(5)))
 	$(5) do-6_report do-gds
 	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
 	cp $(4)/6_final.def $(3)/final/$(1).def

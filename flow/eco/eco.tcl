@@ -72,6 +72,51 @@ foreach object $held {
 }
 puts "[llength $held] cells and clock nets of the tree, registers and macros are held"
 
+# SPACED NETS
+# Over the banks the top's long wires run side by side on M6 and M7, and
+# sign-off's extraction puts a straight piece's coupling at its far end, so
+# a repeater that meets the limit at its output can still exceed it at the
+# far bank's pin (101 ps at SS on 88 um of M7 from a BUFx12f, whose own
+# output reads 33 ps). Such nets are routed again with a free track either
+# side on those layers. They are chosen by the start's extraction: a pin at
+# ECO_SPACED_SLEW ps or more, a driver within 60 ps, and pins spread over
+# more than 40 um in y.
+set spaced {}
+if {[env_var_exists_and_non_empty ECO_SPACED_SLEW]} {
+  set dbu [$block getDefUnits]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_pin [get_pins -quiet [$driver getName]]
+    if {$driver_pin eq "" || [get_property $driver_pin slew_max] > 60} continue
+    if {[[$net getTermBBox] dy] <= 40 * $dbu} continue
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst >= $::env(ECO_SPACED_SLEW)} {
+      lappend spaced $net
+    }
+  }
+  set rule_spacing {}
+  foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend rule_spacing $name [expr {([$layer getPitch] + [$layer getSpacing]) / double($dbu)}]
+  }
+  if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
+    create_ndr -name eco_spaced -spacing $rule_spacing
+  }
+  foreach net $spaced {
+    assign_ndr -ndr eco_spaced -net [$net getName]
+  }
+  puts "[llength $spaced] nets take the spaced rule ($rule_spacing)"
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -167,6 +212,9 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+foreach net $spaced {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -203,3 +251,4 @@ check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(RESULTS_DIR)/6_1_fill.def

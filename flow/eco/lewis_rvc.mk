@@ -8,3 +8,7 @@ export LEVEL_SDC = $(SDC_FILE)
 export ECO_START_DB = $(PROJECT_DIR)/build/lewis_rvc/results/asap7/lewis_rvc/base/6_final.odb
 BANK_VIEWS := $(PROJECT_DIR)/build/rvc_bank_eco/views
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rvc_bank_eco/final/rvc_bank.gds
+
+# Nets whose far pins read 85 ps or more at the start, on wires that the
+# driver meets, are routed again with spaced neighbours over the banks.
+export ECO_SPACED_SLEW = 85
