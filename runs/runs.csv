@@ -126,3 +126,14 @@ top-port-buffers,a6ffeb0,lewis_rvc,signoff,,,,,,,,,whole run with --record kille
 top-port-buffers,a6ffeb0,lewis_rvc,signoff subset,22.0,,11.4,,,56473,7770.3,50.0,slack ir power pass: static drop 1.26% VDD and 1.25% VSS; 279.2 mW at TT
 clean-checkout,892ad9b,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,make signoff from a clean checkout: DEF netlist LEF and Liberty byte for byte those of bank-repeaters; SIGNOFF PASS (29 checks)
 clean-checkout,892ad9b,lewis_rvc,signoff,,,,,0,56473,7770.3,50.0,make signoff from a clean checkout: DEF netlist LEF and Liberty byte for byte those of top-port-buffers; 23 checks passed (drc and lvs among them) and the per-port search of clocks sdc constrained and exceptions was still running when the run was recorded here; record cannot pass without a row
+bank-eco-record,b87b2ca,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml with --record: SIGNOFF OPEN with 28 checks passed; open only on electrical (sram_clock_trunk/A 114.7 ps at SS against 90); record written
+bank-release,b87b2ca,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,whole run with --release: 28 checks pass and mutants fails (the design bench alone catches 24 of 30 against the release bar of 85%)
+release-bench,75e1be9,rvc_bank,signoff subset,,,,,,,,,bench and mutants with the new top bench: the design bench alone catches 26 of 30 (86.7%) and 20 of 20 in control logic; with the bank bench 29 of 30
+top-eco-ndr-wide,a6ffeb0+,lewis_rvc,eco,,,,,713,,,,scratch: 123 wire-dominated nets of the routed top-eco-spine given 0.16 um M7; the router left 713 markers
+top-eco-ndr-space,a6ffeb0+,lewis_rvc,eco,19.3,0.0,2.9,,0,56912,,,scratch: the same 123 nets with M6 and M7 spacing 0.096 um: pins over 90 ps 81 -> 30 (flow); some spaced nets grew to twice their span
+top-eco-ndr-space7,a6ffeb0+,lewis_rvc,eco,19.3,0.0,2.9,,0,56912,,,scratch: M7 spacing only: 34 pins over (flow)
+top-eco-ndr-space85,a6ffeb0+,lewis_rvc,eco,19.4,0.0,2.9,,0,56912,,,scratch: M6 and M7 spacing on 152 nets with bank outputs included: 27 pins over (flow)
+top-eco-ndr-space80,a6ffeb0+,lewis_rvc,eco,19.3,0.0,2.9,,0,56912,,,scratch: the same from 80 ps (295 nets): 100 pins over (flow); most spaced nets wandered
+top-eco-ndr-held,a6ffeb0+,lewis_rvc,eco,19.4,0.0,2.9,,0,56912,,,scratch: space85 with each net's length bound at its span: 29 pins over (flow); 134 of 152 nets missed the bound
+top-eco-margin20,0e8cf5d+,lewis_rvc,eco,19.3,0.0,2.7,,0,58240,,,two rounds with the second at 20% slew margin: 16 pins over (flow) for 2626 more instances changed; rejected for the 3% budget
+top-eco-spaced,0e8cf5d,lewis_rvc,eco,19.4,0.0,2.9,,0,56944,7805.0,50.1,ECO of top-port-buffers in two rounds with 167 spaced nets: 886 of 56486 instances changed (1.57%); pins over 90 or 60 ps 175 -> 24 -> 16 (flow); proved equivalent; flat timing setup +10.0 ps SS hold +3.0 ps FF
