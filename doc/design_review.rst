@@ -242,7 +242,7 @@ runs/.
      - Bank sign-off electrical (run bank-repeaters: 0 pins over 120 ps, thru
        outputs at most 36 ps at SS), top sign-off electrical (run
        top-port-buffers: 0 pins over 120 ps), the ECO's count over 90 ps
-       (run top-eco-spine), ``make crossing-length``
+       (runs top-eco-spine and top-eco-spaced), ``make crossing-length``
    * - R19
      - Every clock crossing spans a whole bank (147 um) between two top
        areas, so no clock piece of at most 95 um exists without a cell inside

@@ -13,8 +13,8 @@ Revision  Level          Commit    Layout stage                                 
 ========  =============  ========  =======================================================================  ============
 base      ``lewis_rvc``  bc3f034+  make final-top (stamp build/lewis_rvc/final.stamp, inputs d43a24d3b3eb)  735678bdad99
 base      ``rvc_bank``   bc3f034+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  bc3f034+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 8c5ff44cfaa6)  c7f8b66c0e47
-eco       ``rvc_bank``   bc3f034+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs c9f447b8aa6d)  a165e73a1775
+eco       ``lewis_rvc``  f8d53d5+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 75818db29581)  cbcd1eb30ea0
+eco       ``rvc_bank``   f8d53d5+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 1856bc02e830)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
@@ -164,11 +164,11 @@ base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75       
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  503.9     704.2     2848       633.9 / 639.2 / 647.2     13.4    8.0
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  504.4     704.6     2848       633.4 / 638.8 / 646.8     13.4    8.0
 eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  104.5     114.0     75         120.1 / 122.6 / 124.2     4.1     2.5
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.3     501.0     2848       452.1 / 456.9 / 468.0     16.0    11.1
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.2        3.7     1.9
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    319.7     383.7     2848       347.5 / 352.4 / 364.8     17.3    12.4
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.6     501.2     2848       451.7 / 456.5 / 467.7     16.0    11.1
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.1        3.7     1.9
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    320.0     383.9     2848       347.2 / 352.1 / 364.6     17.3    12.5
 eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75         65.3 / 67.7 / 70.1        4.8     2.4
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
@@ -210,6 +210,6 @@ Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
 base  ``lewis_rvc``  15     462        110     114      142
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     466        111     115      143
+eco   ``lewis_rvc``  15     473        112     118      144
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========
