@@ -80,7 +80,7 @@ module lewis_rvc_tb;
   string test_name = "";
   longint unsigned seed = 1;
   longint unsigned edge_index = 0;              // the rising edge that comes next
-  longint unsigned edge_limit = 40000;
+  longint unsigned edge_limit = 60000;          // the ecc run takes 42,463 cycles from a random start
   int errors = 0;
   bit checking = 1'b0;
   bit finished = 1'b0;
