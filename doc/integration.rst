@@ -111,10 +111,11 @@ eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco``, +59.8 / +5.7
 eco/lewis_rvc   +33.8 ps        +3.5 ps         ``top-eco``, +33.7 / +3.5
 ==============  ==============  ==============  ===============================
 
-On the layouts of ``top-port-buffers`` and ``top-eco-spine`` the check was
-started and stopped to give a sign-off run the machine's memory, so the SDC
-files written for these two folders are not compared; the bank's folders
-are those of the earlier layouts.
+The check was not run on the layouts of ``top-port-buffers`` and
+``top-eco-spaced``, since each run of it needs most of the machine's memory
+beside a sign-off run of the top, so the SDC files written for these two
+folders are not compared; the bank's folders are those of the earlier
+layouts.
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
 
@@ -140,22 +141,17 @@ Folder             DEF (SHA-256)        Checked by
 base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
                                         29 checks (``build/signoff/rvc_bank``), and again on the
                                         bank rebuilt by the flow of ``top-port-buffers``
-base/lewis_rvc     ``735678bdad99...``  whole sign-off run of ``clean-checkout`` (``make signoff``
-                                        from a clean checkout, which rebuilt
-                                        this DEF byte for byte): every check it
-                                        had finished passed, drc and lvs among
-                                        them, and its clock, SDC, constrained
-                                        and exception checks had not ended when
-                                        these notes were written; subset run of
-                                        ``top-port-buffers``: slack, ir, power
-eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco``: 28 checks pass,
-                                        electrical fails on one clock-tree pin
-                                        (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS),
-                                        and record, which writes no row for a failed run
-eco/lewis_rvc      ``c7f8b66c0e47...``  sign-off subset of ``top-eco-spine``: placement, size,
-                                        structure, grid, frozen, equiv, parasitics, slack,
-                                        corners and routing pass; electrical fails (81 pins over
-                                        90 ps at SS, 5 at TT)
+base/lewis_rvc     ``735678bdad99...``  whole sign-off run of ``clean-checkout-2`` (``make signoff``
+                                        with ``--record`` in a clean clone): SIGNOFF PASS,
+                                        29 checks, drc and lvs among them
+eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record``: SIGNOFF OPEN,
+                                        28 checks pass, electrical fails on one clock-tree pin
+                                        (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
+eco/lewis_rvc      ``cbcd1eb30ea0...``  whole sign-off run of ``top-eco-whole``, stopped after drc:
+                                        19 checks pass, drc, lvs and slack among them; electrical
+                                        fails (13 pins over 90 ps at SS); gatesim, mutants, power
+                                        and ir pass in ``top-eco-function``; the clock, SDC,
+                                        constrained and exception checks did not run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout

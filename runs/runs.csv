@@ -137,3 +137,10 @@ top-eco-ndr-space80,a6ffeb0+,lewis_rvc,eco,19.3,0.0,2.9,,0,56912,,,scratch: the 
 top-eco-ndr-held,a6ffeb0+,lewis_rvc,eco,19.4,0.0,2.9,,0,56912,,,scratch: space85 with each net's length bound at its span: 29 pins over (flow); 134 of 152 nets missed the bound
 top-eco-margin20,0e8cf5d+,lewis_rvc,eco,19.3,0.0,2.7,,0,58240,,,two rounds with the second at 20% slew margin: 16 pins over (flow) for 2626 more instances changed; rejected for the 3% budget
 top-eco-spaced,0e8cf5d,lewis_rvc,eco,19.4,0.0,2.9,,0,56944,7805.0,50.1,ECO of top-port-buffers in two rounds with 167 spaced nets: 886 of 56486 instances changed (1.57%); pins over 90 or 60 ps 175 -> 24 -> 16 (flow); proved equivalent; flat timing setup +10.0 ps SS hold +3.0 ps FF
+release-bench,75e1be9,lewis_rvc,signoff subset,,,,,,,,,design bench and coverage with the new top bench: bench 16 of 16 pass; lines 99.69% and branches 99.29%
+clean-checkout-2,283dd2c,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,make signoff with --record in a clean clone on the build rebuilt from empty at 892ad9b (every stage unchanged): SIGNOFF PASS (28 checks); record written
+clean-checkout-2,283dd2c,lewis_rvc,signoff,22.0,,11.4,,0,56473,7770.3,50.0,first top run killed by the out-of-memory killer after drc while the ECO's whole run ran beside it; run again alone: SIGNOFF PASS (29 checks) in 146 minutes; record written; own checks pass but u_bank3 skew at FF
+bank-release-2,75e1be9,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,whole run with --release on the new top bench: SIGNOFF PASS (29 checks); the design bench alone catches 26 of 30 and 20 of 20
+top-bench-60k,87388d5,lewis_rvc,signoff subset,,,,,,,,,bench coverage gatesim and mutants of top-port-buffers on the bench with the 60000-cycle watchdog: all pass (mutants 96.7% and 90%)
+top-eco-whole,36b1bb6,lewis_rvc,signoff,20.4,,2.9,,0,56944,7805.0,50.1,whole run of signoff/lewis_rvc_eco.toml with --record on top-eco-spaced: stopped after drc to land; 19 checks pass (drc lvs slack equiv frozen routing among them); electrical open with 13 pins over 90 ps at SS 6 at TT 5 at FF; gatesim and mutants failed on the 40000-cycle watchdog; power and ir found no bank ECO report; per-port checks not run
+top-eco-function,87388d5,lewis_rvc,signoff subset,,,,,,,,,gatesim mutants power ir of top-eco-spaced after the watchdog fix and with the bank ECO's report in place: all pass; power 70.1 mW and IR 1.24% VDD 1.14% VSS count the banks by their Liberty views only

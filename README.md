@@ -18,12 +18,19 @@ in `doc/images/lewis_rvc_routed.png`, and its global-route congestion map in
 `doc/images/lewis_rvc_congestion.png`.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
-crosses it) is built at both levels. The bank partition is signed off: its
-whole run of the installed `signoff` command ends in `SIGNOFF PASS` and is
-recorded (run `bank-repeaters`, repeated on the rebuilt bank of this commit's
-flow). The top is routed to GDS with no router marker and is not signed off: its whole sign-off run from a clean checkout (`make signoff`, run `clean-checkout`) had passed every check it had finished, drc, lvs, electrical, slack, ir, equiv, power and the function checks among them, while the per-port search of the clock, SDC, constrained and exception checks was still running when this commit was made, and its record check cannot pass without a recorded row (below). The ECO revision is built at both levels: the bank's passes every sign-off check but electrical, on one pin of its frozen SRAM clock trunk, and the top's is open on slew at the tightened 90 ps (81 pins) and 0.1 point over its utilization.
-Release 1.0 is not made (below). Every open item stands in `signoff/pending`
-with its figure and cause.
+crosses it) is built at both levels. The base revision is signed off at both
+levels: `make signoff` from a clean clone of commit `283dd2c` (run
+`clean-checkout-2`, with `--record`) ends in `SIGNOFF PASS` for the bank
+(28 checks) and for the top (29 checks), and `runs/signoff.csv` records
+both. The bank also passes the release bars (`signoff run --release`, run `bank-release-2`,
+29 checks). The ECO revision is built at both levels and is not signed off:
+the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen SRAM clock
+trunk, the top's ECO leaves 13 pins over the tightened 90 ps at SS in sign-off and
+stands 0.1 point over its utilization, and the whole sign-off run of the
+top's ECO (`top-eco-whole`) was stopped after drc, before its per-port
+search, so it has no verdict. Release 1.0 is not named, since the ECO
+revision is the one to hand over and it has open items. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
@@ -38,19 +45,21 @@ test, named in their commit.
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
 layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
 `a6ffeb0` with an identical DEF, LEF and Liberty), `top-port-buffers` (top,
-layout of commit `a6ffeb0`, built at 8 threads), and the ECO runs
-`bank-eco` and `top-eco-spine` (commit `a6ffeb0`). "Sign-off" means the
-installed `signoff` command, "flow" the flow's own report on the extraction
-that sign-off uses, and "own" one of the project's scripts (`make
-own-checks`, `make own-checks-eco`). The ECO revision's limits are the base
-revision's with hold uncertainty at 10 ps and data transition at 90 ps.
+layout of commit `a6ffeb0`, built at 8 threads), the clean-checkout sign-off
+`clean-checkout-2` of both (commit `283dd2c`), and the ECO runs
+`bank-eco-record` (bank, layout of `a6ffeb0`) and `top-eco-spaced` (top,
+commit `0e8cf5d`). "Sign-off" means the installed `signoff` command, "flow"
+the flow's own report on the extraction that sign-off uses, and "own" one of
+the project's scripts (`make own-checks`, `make own-checks-eco`). The ECO
+revision's limits are the base revision's with hold uncertainty at 10 ps and
+data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +22.0 ps, sign-off subset (banks by their views) | +59.8 ps, sign-off | +20.0 ps, sign-off subset | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off subset | +5.7 ps, sign-off | +2.9 ps, sign-off subset | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +10.2 ps at SS, hold +11.1 ps at FF, both modes | | setup +10.1 ps at SS, hold +3.0 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 170 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 81 pins over 90 ps at SS, sign-off subset (61 on wires across a bank) | open in the ECO |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +22.0 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +20.4 ps, sign-off (`top-eco-whole`) | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, sign-off (`top-eco-whole`) | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +10.2 ps at SS, hold +11.1 ps at FF, both modes | | setup +10.0 ps at SS, hold +3.0 ps at FF | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 170 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 13 pins over 90 ps at SS, 6 at TT, 5 at FF, sign-off (`top-eco-whole`); 81 at SS before (`top-eco-spine`) | open in the ECO |
 | Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input, driven by the assumed BUFx4) | 5 clock pins over at SS (worst 74.0 ps), flow | the same 9, frozen tree (flow) | 5 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
@@ -59,17 +68,17 @@ revision's with hold uncertainty at 10 ps and data transition at 90 ps.
 | Channels between partitions | <= 12 um | 8 um | | | | met |
 | SLVT share of cells (own) | <= 25% | 1.0% | 3.8% | 1.1% | 3.9% | met |
 | Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.4% | 2.7% | 4.4% | met |
-| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 831 of 56,486 (1.47%) | met |
-| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker) | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS (summed with the bank 1.96% and 1.93%), sign-off subset | | | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 886 of 56,486 (1.57%) | met |
+| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS (summed with the bank 1.96% and 1.93%), sign-off | | | met |
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | +61.8 ps SS, +26.8 ps FF (`u_bank3`) | | | open at FF by 0.8 ps |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off (run `clean-checkout`) | | | met |
-| Placed cells, all levels | about 100,000 | 18,316 | 56,473 | 18,346 | 56,912 | 129,737 with four banks (base) |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off (`top-eco-whole`, stopped after drc) | met |
+| Placed cells, all levels | about 100,000 | 18,316 | 56,473 | 18,346 | 56,944 | 129,737 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
-| Coverage, lines and branches | >= 90% | 100%, 100% | pass, sign-off (`clean-checkout`); 99.7%, 99.3% on the same RTL in `top-repeaters` | | | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100% | pass, sign-off (`clean-checkout`); 96.7%, 90% on the same RTL in `top-repeaters` | | | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | pass, sign-off; 99.7%, 99.3% on the new bench (`release-bench`) | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%) | pass, sign-off | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
@@ -81,17 +90,23 @@ and ports. With the repeater set, each bank places 18,316 cells. Nothing was
 padded or cut to meet the figure, and the corrected planned size is the one
 in the table.
 
-Sign-off runs. The bank's whole run ends in `SIGNOFF PASS` with 29 checks
-passed (run `bank-repeaters`, recorded in `runs/signoff.csv`), and again on
-the bank rebuilt by this commit's flow. The top's whole run on the layout of
-`top-port-buffers` (`build/signoff/lewis_rvc`, patience 6) was killed by the kernel's out-of-memory killer after 22 checks had passed, while a second top run and the hand-off ran beside it, and wrote no report or record. `make signoff` from a clean checkout of commit `892ad9b` (run `clean-checkout`, its own build folder) rebuilt both levels with a DEF, netlist, LEF and Liberty byte for byte those of `bank-repeaters` and `top-port-buffers`; its bank run ends in `SIGNOFF PASS`, and its top run had passed 23 checks, drc and lvs among them, with the per-port search still running after 70 minutes when this commit was made. Its record check cannot pass, since `make signoff` records nothing and `runs/signoff.csv` holds no row of the top (`signoff/pending`). The setup, hold, IR and power figures of the table come from a subset run on the same layout (`--only slack,ir,power`, run `top-port-buffers`).
-The per-port search that the clock, SDC, constrained and exception checks
-share ended after about 64 minutes in each mode in the whole run of
-`top-repeaters` (stopped after those checks), and the `tool:` rows that
-rested on a 3.5-hour estimate from revision 1 are gone. Earlier whole runs
-of `top-spine` and `top-slew-repair` were stopped once a newer layout
-superseded them; they had shown electrical and ir passing, and the port
-check that `top-port-buffers` mends.
+Sign-off runs. `make signoff SIGNOFF_ARGS=--record` ran in a clean clone of
+commit `283dd2c` (run `clean-checkout-2`). Its build folder was the one that
+`make` had rebuilt from empty at commit `892ad9b` (run `clean-checkout`,
+whose DEF, netlist, LEF and Liberty of both levels were byte for byte those
+of `bank-repeaters` and `top-port-buffers`), and every stage found its
+inputs unchanged. The bank's run ends in `SIGNOFF PASS` (28 checks, record
+written). The top's first run was killed by the kernel's out-of-memory killer
+after drc, while the ECO's whole run and its own checks ran beside it; it was
+run again alone in the same folder, and that run ends in `SIGNOFF PASS` with 29 checks and writes the top's record. The top's per-port search
+(clocks, SDC, constrained and exception checks, patience 6) took
+about 130 minutes of the run's 146, with drc and later the ECO's run on the same machine (about 64 minutes a mode when it ran alone, run `top-repeaters`). `make own-checks` of that run passes but the inter-level skew of
+`u_bank3` at FF (below). The bank also passes `signoff run --release` (run
+`bank-release-2`, 29 checks), which counts only the design's own bench for
+its mutants; the first release run (`bank-release`) missed that bar at 80%,
+and the top's bench gained the checks named in the plan's verification
+section. These bench changes came after `283dd2c`, so the top's function
+checks of `clean-checkout-2` ran on the earlier bench; on the later bench, the top's bench, coverage, gate-level and mutant checks pass on the same layout (run `top-bench-60k`), and so do the function checks of both levels in CI.
 
 Clock insertion delay and skew between the levels (own, `make
 inter-level-skew` on `top-port-buffers` with `bank-repeaters`): the flops of
@@ -100,20 +115,39 @@ inter-level-skew` on `top-port-buffers` with `bank-repeaters`): the flops of
 26.8 ps at FF, 0.8 ps over the bound. Flat hold across the boundary is met
 (+11.1 ps at FF).
 
-ECO revision (runs `bank-eco` and `top-eco-spine`, record "ECO revision of
-the repeater-set layouts" and "Top: the core's logic in the spine"). The
-bank's ECO changes 49 of 18,323 instances (0.27%), mends every signal pin
-over 90 ps and keeps hold at +5.9 ps at FF with 10 ps of uncertainty (flow);
-its whole sign-off run passes 28 checks and fails electrical on one pin of
-the frozen SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS against
-90 ps). The top's ECO changes 831 of 56,486 instances (1.47%) and leaves
-81 pins over the tightened limits (175 before), 61 of them on wires across
-a bank; setup is +20.0 ps at SS and hold +2.9 ps at FF in sign-off's subset
-run, and hold +3.0 ps in flat timing. Both ECO netlists were proved equivalent to their base
-netlists by the equivalence checker. Sign-off's subset run of the top's ECO passes placement, size, structure, grid, frozen, equiv, parasitics, slack, corners and routing, and fails electrical with 81 pins over 90 ps at SS; no whole run of it was made, and its utilization (50.1%) is 0.1 point over the plan's 50%. The configurations
-`signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml` hold the
-project's own copy of the locked limits of each level with the ECO's two
-changes (hold uncertainty 10 ps, data transition 90 ps), since a
+ECO revision (runs `bank-eco-record` and `top-eco-spaced`, records "ECO
+revision of the repeater-set layouts" and "Top ECO: spaced wires over the
+banks and a second round"). The bank's ECO changes 49 of 18,323 instances
+(0.27%), mends every signal pin over 90 ps and keeps hold at +5.7 ps at FF
+with 10 ps of uncertainty; its whole sign-off run with `--record` ends in
+`SIGNOFF OPEN`, 28 checks passed and electrical open on one pin of the frozen
+SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS against 90 ps). The
+top's ECO runs two rounds. The first routes again, with a free track either
+side on M6 and M7, the 162 wires that read 85 ps or more at a far pin while
+their driver meets the limit, and the second starts from the first round's
+routed layout and extraction. Together they change 886 of 56,486
+instances (1.57%) and leave 16 pins over the tightened limits at SS (175 at
+the start, 81 after the single round of `top-eco-spine`): five clock pins of
+the frozen tree, five far pins of spaced wires whose routes wander over the
+near banks, four bank outputs on their way to channel repeaters, and the
+output and load of one BUFx2. Setup is +19.4 ps at SS and hold +2.9 ps at FF
+(flow), flat timing +10.0 ps and +3.0 ps. Both ECO netlists were proved
+equivalent to their base netlists by the equivalence checker. Sign-off's whole run of the top's ECO (`top-eco-whole`) was
+stopped after drc, since its per-port search would have run past the time
+available: 19 checks passed (drc, lvs, slack with
+setup +20.4 ps at SS and hold +2.9 ps at FF, equiv, frozen and routing among
+them), electrical is open with 13 pins over 90 ps at SS, 6 at TT and 5 at FF,
+and the clock, SDC, constrained and exception checks did not run. Its
+gate-level and mutant checks failed on the bench's old watchdog, and its
+power and ir checks found no report of the bank's ECO in the build folder.
+Run again with `--only` after both were fixed (run `top-eco-function`),
+they pass, but power and IR count the banks only by their Liberty views
+(70.1 mW, 1.24% VDD and 1.14% VSS, against 279.2 mW and 1.26% and 1.25% in
+the base revision's run with the banks' own figures), so these two ECO
+figures are estimates below the base revision's. The
+configurations `signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml`
+hold the project's own copy of the locked limits of each level with the
+ECO's two changes (hold uncertainty 10 ps, data transition 90 ps), since a
 configuration cannot override a locked value.
 
 Layouts of record. The bank and the ECO stages are built at 4 threads
@@ -127,11 +161,12 @@ What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
 the repeater set and both testbenches passing every run, full scan at both
 levels (chains stitched by location through the repeaters, balanced within
-0.1%, a chain walk and a shift simulation of the routed netlists), the bank's
-whole sign-off, the top's signal slew, static IR drop, die area, DRC, LVS
-and crossing lengths, both levels routed to GDS with no router
-marker, the bank's ECO revision but one clock pin, and the hand-off views of
-both revisions and levels (`make handoff`, `doc/integration.rst`).
+0.1%, a chain walk and a shift simulation of the routed netlists), the whole
+sign-off of the bank (with its release bars) and of the top, the top's
+signal slew, static IR drop, die area, DRC, LVS and crossing lengths, both
+levels routed to GDS with no router marker, the ECO revision built by make
+and proved equivalent at both levels, and the hand-off views of both
+revisions and levels (`make handoff`, `doc/integration.rst`).
 
 What is open (all in `signoff/pending`):
 
@@ -139,20 +174,21 @@ What is open (all in `signoff/pending`):
   flow), on the trunk's pieces across the banks and the spine's one-cell
   wait behind `u_bank0`'s tap. Each crossing piece reads above the
   architecture's 55 ps, which is its condition for a clock repeater bit in
-  the bank (review row R19); the bit is not built.
+  the bank (review row R19); the bit is not built. Sign-off's electrical
+  check passes.
 - Inter-level skew of `u_bank3` at FF: 26.8 ps against the own bound of 26
-  ps (own, `top-port-buffers`); at SS every bank is within its bound.
+  ps (own, `top-port-buffers`); at SS every bank is within its bound, and
+  flat hold across the boundary is met.
 - The scan order by clock leaf (finding F7), left out since it broke a
   functional path.
 - Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
   the SRAM clock trunk (worst 114.7 ps at its input, which the bank's
   constraints drive with the assumed BUFx4); sign-off passes the bank.
-- The top's whole sign-off: the run of `clean-checkout` was in its per-port
-  search when this commit was made, and no row of the top is recorded.
-- The ECO revision's slew at the tightened 90 ps (both levels), the top's
-  ECO utilization (50.1% against 50%), and the ECO's whole sign-off at the
-  top.
-- Release 1.0: `make signoff` from a clean checkout was run (`clean-checkout`): it rebuilt both levels byte for byte, the bank's run passed, and the top's run had not ended when this commit was made; the top's clock slew and the open ECO items stand in the way as well, so release 1.0 is not named.
+- The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
+  bank and 16 pins of the top (flow), and the top's ECO utilization (50.1%
+  against 50%). The top's ECO has no whole sign-off run that ended: the clock, SDC, constrained and exception checks were not run on its layout, and its power and IR counted the banks by their Liberty views only.
+- Release 1.0 is not named: the ECO revision, which is the one to hand over,
+  is not signed off, and the top was not run with `--release`.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
@@ -204,7 +240,7 @@ when the content of its inputs changes.
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
 | `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 50 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 2.5 hours from a clean checkout, most of it the top's sign-off) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 3 hours, most of it the top's sign-off; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
