@@ -324,7 +324,8 @@ closure itself. Each has its fix at the cause, or a reason for none.
      - Patience 6 in the top's configuration. The whole run of
        top-repeaters ended the search in 64 minutes, and the rows went.
      - Whole sign-off runs of top-repeaters (stopped after the search) and
-       top-port-buffers
+       clean-checkout-2 (SIGNOFF PASS on top-port-buffers, the search in
+       about 130 minutes beside other runs)
    * - F3
      - Setup and slew repair used the HB delay cells as buffers, and the
        hold-buffer share left them out.
