@@ -188,6 +188,13 @@ export BANK_FLOP_LATENCY_SLOW = 242
 export BANK_FLOP_LATENCY_FAST = 109
 export BANK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
+# The chains are chosen on placement estimates. On the routed top of run
+# top-port-buffers each bank's flops came later against the top's flops
+# than those estimates said, by the figures below (ps at SS and FF), and
+# u_bank3 ended 0.8 ps over the bound at FF. The chains now aim that much
+# early.
+export BANK_ROUTED_LATE = u_bank0 4.3 6.3 u_bank1 16.1 14.5 u_bank2 16.8 15.3 u_bank3 34.8 26.1
+
 # Slew on estimated wires above which a tree buffer is raised one size, 10 ps
 # under the limit. In run top-hold-closure the routed leaves, read on the
 # extraction that sign-off uses, came out no slower than estimated after the

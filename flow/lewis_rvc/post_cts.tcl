@@ -331,12 +331,23 @@ puts "[dict size $resized] clock buffers raised in all"
 # the top's flops and hold repair padded the paths out of the banks. Each pin
 # gets a chain of buffers for as long as a buffer brings the mean of the
 # bank's flops nearer to the mean of the top's flops, each corner weighed by
-# its bound on inter-level skew.
+# its bound on inter-level skew. The estimate of each pin is moved by the
+# lateness that the routed top showed (BANK_ROUTED_LATE).
 proc bank_skew_cost {bank slow_target fast_target} {
   set pin [get_pins $bank/clk]
-  set slow [expr {abs([get_property $pin arrival_max_rise] - $slow_target) / $::env(BANK_SKEW_BOUND_SLOW)}]
-  set fast [expr {abs([get_property $pin arrival_min_rise] - $fast_target) / $::env(BANK_SKEW_BOUND_FAST)}]
+  lassign [bank_routed_late $bank] slow_late fast_late
+  set slow [expr {abs([get_property $pin arrival_max_rise] + $slow_late - $slow_target) / $::env(BANK_SKEW_BOUND_SLOW)}]
+  set fast [expr {abs([get_property $pin arrival_min_rise] + $fast_late - $fast_target) / $::env(BANK_SKEW_BOUND_FAST)}]
   return [expr {max($slow, $fast)}]
+}
+
+proc bank_routed_late {bank} {
+  foreach {name slow fast} $::env(BANK_ROUTED_LATE) {
+    if {$name eq $bank} {
+      return [list $slow $fast]
+    }
+  }
+  return {0 0}
 }
 
 estimate_parasitics -placement
@@ -390,8 +401,9 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     incr count
   }
   set pin [get_pins $bank/clk]
-  puts [format "%s clock pin at %.1f ps (SS) and %.1f ps (FF) behind %d buffers, aim %.1f and %.1f ps" \
-    $bank [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $count $slow_target $fast_target]
+  lassign [bank_routed_late $bank] slow_late fast_late
+  puts [format "%s clock pin at %.1f ps (SS) and %.1f ps (FF) behind %d buffers, aim %.1f and %.1f ps less %.1f and %.1f ps" \
+    $bank [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $count $slow_target $fast_target $slow_late $fast_late]
 }
 
 # PORT BUFFERS
