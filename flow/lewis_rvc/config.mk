@@ -48,8 +48,11 @@ export FLOORPLAN_UTILIZATION = 50
 # buffers are expected to add about 6% more. With 15% the spine ran out of
 # room, and its logic spilled into the channels. Routed with 56% and the
 # chains stitched, the 13-entry top filled 52.3% of the core that the banks
-# leave, so the allowance is 63%.
-export FLOORPLAN_GROWTH = 63
+# leave, so the allowance was raised to 63%. With it the top of run
+# top-chain-aim filled 50.003%, 0.55 um2 of cells over the plan's 50%. The
+# allowance is now 63.5%, which adds one row pair; 64% adds two and puts the
+# die over its ceiling.
+export FLOORPLAN_GROWTH = 63.5
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0 0.54 0 0.54
 export FLOORPLAN_SOUTH_STRIP = 6
