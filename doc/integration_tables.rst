@@ -11,28 +11,28 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  bc3f034+  make final-top (stamp build/lewis_rvc/final.stamp, inputs d43a24d3b3eb)  735678bdad99
-base      ``rvc_bank``   bc3f034+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  f8d53d5+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 75818db29581)  cbcd1eb30ea0
-eco       ``rvc_bank``   f8d53d5+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 1856bc02e830)  a165e73a1775
+base      ``lewis_rvc``  bfb6632+  make final-top (stamp build/lewis_rvc/final.stamp, inputs f497424e3f4f)  6e0108ba0da0
+base      ``rvc_bank``   bfb6632+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  10dd776+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 8f2cae4d0a12)  5eb7545c58c3
+eco       ``rvc_bank``   10dd776+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 21161c1cf05e)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
 ----------------------------------------
 
-Outline 124.956 x 770.58 um (96,288.6 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
+Outline 124.956 x 771.12 um (96,356.1 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
 
 =======  =====  ================================================================================================================================================================================================================
 Net      Layer  Pin shapes
 =======  =====  ================================================================================================================================================================================================================
-``VDD``  M1     558 ends of rails or straps at the outline (abutment only)
-``VDD``  M2     558 ends of rails or straps at the outline (abutment only)
-``VDD``  M6     161 ends of rails or straps at the outline (abutment only)
-``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
-``VSS``  M1     564 ends of rails or straps at the outline (abutment only)
-``VSS``  M2     564 ends of rails or straps at the outline (abutment only)
+``VDD``  M1     560 ends of rails or straps at the outline (abutment only)
+``VDD``  M2     560 ends of rails or straps at the outline (abutment only)
+``VDD``  M6     162 ends of rails or straps at the outline (abutment only)
+``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
+``VSS``  M1     566 ends of rails or straps at the outline (abutment only)
+``VSS``  M2     566 ends of rails or straps at the outline (abutment only)
 ``VSS``  M6     161 ends of rails or straps at the outline (abutment only)
-``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
+``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
 =======  =====  ================================================================================================================================================================================================================
 
 Signal pins of ``lewis_rvc``
@@ -44,24 +44,24 @@ edge. Groups are listed in the order in which they meet the edge, north to south
 =====  ====================  ======  ======  ================  ====================
 Edge   Pins                  Dir.    Layers  Span (um)         Bit order
 =====  ====================  ======  ======  ================  ====================
-west   ``evict_valid``       input   M4      425.24 to 425.24
-west   ``evict_ready``       output  M6      425.23 to 425.23
-west   ``evict_hdr`` [64]    input   M4, M6  425.15 to 421.69  ascending southwards
-west   ``evict_line`` [576]  input   M4, M6  421.65 to 390.11  ascending southwards
-west   ``rdreq_valid``       input   M6      390.03 to 390.03
-west   ``rdreq_ready``       output  M4      390.01 to 390.01
-west   ``rdreq_hdr`` [64]    input   M4, M6  389.92 to 386.46  ascending southwards
-west   ``rdrsp_valid``       output  M6      386.45 to 386.45
-west   ``rdrsp_ready``       input   M4      386.36 to 386.36
-west   ``rdrsp_hdr`` [64]    output  M4, M6  386.32 to 382.86  ascending southwards
-west   ``rdrsp_line`` [576]  output  M4, M6  382.81 to 351.25  ascending southwards
-east   ``snp_valid``         input   M4      407.68 to 407.68
-east   ``snp_ready``         output  M4      407.58 to 407.58
-east   ``snp_hdr`` [64]      input   M4, M6  407.57 to 404.11  ascending southwards
-east   ``wb_valid``          output  M4      404.03 to 404.03
-east   ``wb_ready``          input   M6      403.98 to 403.98
-east   ``wb_hdr`` [64]       output  M4, M6  403.93 to 400.48  ascending southwards
-east   ``wb_line`` [576]     output  M4, M6  400.40 to 368.89  ascending southwards
+west   ``evict_valid``       input   M4      425.53 to 425.53
+west   ``evict_ready``       output  M6      425.49 to 425.49
+west   ``evict_hdr`` [64]    input   M4, M6  425.44 to 421.98  ascending southwards
+west   ``evict_line`` [576]  input   M4, M6  421.90 to 390.40  ascending southwards
+west   ``rdreq_valid``       input   M4      390.30 to 390.30
+west   ``rdreq_ready``       output  M6      390.29 to 390.29
+west   ``rdreq_hdr`` [64]    input   M4, M6  390.20 to 386.75  ascending southwards
+west   ``rdrsp_valid``       output  M6      386.70 to 386.70
+west   ``rdrsp_ready``       input   M4      386.65 to 386.65
+west   ``rdrsp_hdr`` [64]    output  M4, M6  386.58 to 383.12  ascending southwards
+west   ``rdrsp_line`` [576]  output  M4, M6  383.10 to 351.52  ascending southwards
+east   ``snp_valid``         input   M6      407.95 to 407.95
+east   ``snp_ready``         output  M4      407.87 to 407.87
+east   ``snp_hdr`` [64]      input   M4, M6  407.82 to 404.37  ascending southwards
+east   ``wb_valid``          output  M4      404.32 to 404.32
+east   ``wb_ready``          input   M6      404.24 to 404.24
+east   ``wb_hdr`` [64]       output  M4, M6  404.22 to 400.76  ascending southwards
+east   ``wb_line`` [576]     output  M4, M6  400.67 to 369.17  ascending southwards
 south  ``reg_ack``           output  M5      57.85 to 57.85
 south  ``reg_addr`` [8]      input   M5      57.95 to 58.62    ascending eastwards
 south  ``reg_clk``           input   M5      58.72 to 58.72
@@ -155,21 +155,21 @@ All times in ps.
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
-base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  503.9     704.3     2848       634.0 / 639.3 / 647.3     13.3    7.9
-base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  104.5     114.0     75         120.1 / 122.6 / 124.2     4.1     2.5
-base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.3     501.1     2848       452.1 / 456.9 / 468.0     15.9    11.1
-base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.2        3.7     1.9
-base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    319.7     383.7     2848       347.6 / 352.4 / 364.9     17.3    12.4
-base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75         65.3 / 67.7 / 70.1        4.8     2.4
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  490.0     627.6     2848       607.6 / 617.8 / 639.0     31.4    21.3
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  85.1      94.1      75         102.5 / 104.1 / 105.3     2.7     1.6
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.5     458.9     2848       441.7 / 448.8 / 461.2     19.5    12.4
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.2      70.0      75         71.3 / 73.0 / 74.5        3.2     1.8
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    296.7     367.9     2848       344.4 / 351.1 / 358.7     14.3    7.6
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.5      56.5      75         53.8 / 56.1 / 57.9        4.1     2.3
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  504.4     704.6     2848       633.4 / 638.8 / 646.8     13.4    8.0
-eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  104.5     114.0     75         120.1 / 122.6 / 124.2     4.1     2.5
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.6     501.2     2848       451.7 / 456.5 / 467.7     16.0    11.1
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   78.6      84.8      75         85.4 / 87.3 / 89.1        3.7     1.9
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    320.0     383.9     2848       347.2 / 352.1 / 364.6     17.3    12.5
-eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    62.0      68.5      75         65.3 / 67.7 / 70.1        4.8     2.4
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  491.1     628.7     2848       609.2 / 619.4 / 640.5     31.3    21.2
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  85.2      94.2      75         102.6 / 104.1 / 105.3     2.7     1.6
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.9     460.0     2848       443.0 / 450.1 / 462.5     19.4    12.3
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.2      70.0      75         71.3 / 73.0 / 74.5        3.2     1.8
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    297.1     368.8     2848       345.4 / 352.2 / 359.7     14.3    7.6
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.6      56.5      75         53.8 / 56.2 / 57.9        4.1     2.3
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
 eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
@@ -208,8 +208,8 @@ The three SPEF files of a folder are one file under three names, counted once he
 ====  =============  =====  =========  ======  =======  ===========
 Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
-base  ``lewis_rvc``  15     462        110     114      142
+base  ``lewis_rvc``  15     461        110     114      142
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     473        112     118      144
+eco   ``lewis_rvc``  15     474        113     118      144
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========

@@ -144,3 +144,14 @@ bank-release-2,75e1be9,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,whole ru
 top-bench-60k,87388d5,lewis_rvc,signoff subset,,,,,,,,,bench coverage gatesim and mutants of top-port-buffers on the bench with the 60000-cycle watchdog: all pass (mutants 96.7% and 90%)
 top-eco-whole,36b1bb6,lewis_rvc,signoff,20.4,,2.9,,0,56944,7805.0,50.1,whole run of signoff/lewis_rvc_eco.toml with --record on top-eco-spaced: stopped after drc to land; 19 checks pass (drc lvs slack equiv frozen routing among them); electrical open with 13 pins over 90 ps at SS 6 at TT 5 at FF; gatesim and mutants failed on the 40000-cycle watchdog; power and ir found no bank ECO report; per-port checks not run
 top-eco-function,87388d5,lewis_rvc,signoff subset,,,,,,,,,gatesim mutants power ir of top-eco-spaced after the watchdog fix and with the bank ECO's report in place: all pass; power 70.1 mW and IR 1.24% VDD 1.14% VSS count the banks by their Liberty views only
+top-chain-aim,b2a9a68,lewis_rvc,final,22.6,0.0,12.4,0,0,56519,7779.1,50.0,bank clock chains aim early by the lateness of top-port-buffers (0 0 0 6 cells for 0 1 1 8); inter-level skew within bounds (worst -42.0 ps SS and +8.2 ps FF); utilization 50.003% against 50% (own); 4 clock pins over 60 ps at SS (flow); flat timing (own) setup at SS hold at FF
+bank-sram-feed,97cdc3d,rvc_bank,signoff subset,66.3,,8.0,,,18687,,,trial not kept: a repeater half way to the SRAM clock trunk; electrical fails at 120 ps on two hold buffers at SRAM data inputs (155 and 127 ps); 225 more hold-inserted cells; clocks and slack pass
+top-recover-power,b2a9a68,lewis_rvc,global_route,,,,,,,,,trial not kept: power recovery on 10% of the paths at global route; the flow's step stops on a report with several corners (STA-0103) and the router's own recovery saved no area and rebuilt 178 cones
+top-allowance,bfb6632,lewis_rvc,final,40.3,0.0,13.2,0,0,55781,7688.7,49.4,layout of record: outline allowance 63.5% adds one row pair (die 96356.1 um2); every own check passes; inter-level skew worst -32.6 ps SS and -13.9 ps FF; 0 signal pins over 120 ps and 5 clock pins over 60 ps at SS (flow worst 86.0 ps); flat timing (own) setup at SS hold at FF
+top-eco-chain-aim,b2a9a68,lewis_rvc,eco,15.1,0.0,1.5,,0,56972,,,ECO of top-chain-aim with two rounds: pins over 90 or 60 ps at SS (flow) 175 -> 50 after the first round -> 98 after the second; the second round's routing started with 5133 violations
+top-eco-chain-aim-85,b2a9a68,lewis_rvc,eco,14.9,0.0,2.5,,0,56972,,,trial: second round with the spaced rule from 85 ps (71 nets): 163 pins over at SS (flow)
+top-eco-chain-aim-80,b2a9a68,lewis_rvc,eco,-2.8,-2.8,2.2,,,,,,trial: first round with the spaced rule from 80 ps (348 nets): 292 pins over at SS (flow); stopped
+top-eco-chain-aim-nospace,b2a9a68,lewis_rvc,eco,15.1,0.0,2.4,,0,56972,,,trial: second round without the spaced rule: 64 pins over at SS (flow)
+top-eco-allowance-2,bfb6632,lewis_rvc,eco,31.6,0.0,2.6,,0,,,,ECO of top-allowance with two rounds: 155 -> 38 -> 46 pins over at SS (flow); the second round moved the clock trunk's piece across u_bank2 to 134.6 ps
+top-eco-allowance,10dd776,lewis_rvc,eco,34.6,0.0,2.6,,0,56133,7714.5,49.5,ECO of record: one round; 736 of 55794 instances changed (1.32%); 155 -> 38 pins over at SS (flow); equivalent (equivalence checker); own checks pass (flat setup +40.3 ps SS hold +3.0 ps FF; utilization 49.5%)
+top-eco-allowance-subset,10dd776,lewis_rvc,signoff subset,,,,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only beside the base revision's whole run: electrical open with 32 pins over 90 ps at SS 12 at TT 9 at FF (worst u_bank2/thru_toward_in[342] 117.0 ps); placement size grid structure macros equiv parasitics frozen slack corners routing power ir pass
