@@ -111,10 +111,10 @@ eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco``, +59.8 / +5.7
 eco/lewis_rvc   +33.8 ps        +3.5 ps         ``top-eco``, +33.7 / +3.5
 ==============  ==============  ==============  ===============================
 
-The check was not run on the layouts of ``top-port-buffers`` and
-``top-eco-spaced``, since each run of it needs most of the machine's memory
-beside a sign-off run of the top, so the SDC files written for these two
-folders are not compared; the bank's folders are those of the earlier
+The check was not run on the layouts of ``top-allowance`` and
+``top-eco-allowance``, since each run of it needs most of the machine's
+memory beside a sign-off run of the top, so the SDC files written for these
+two folders are not compared; the bank's folders are those of the earlier
 layouts.
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
@@ -141,17 +141,19 @@ Folder             DEF (SHA-256)        Checked by
 base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
                                         29 checks (``build/signoff/rvc_bank``), and again on the
                                         bank rebuilt by the flow of ``top-port-buffers``
-base/lewis_rvc     ``735678bdad99...``  whole sign-off run of ``clean-checkout-2`` (``make signoff``
-                                        with ``--record`` in a clean clone): SIGNOFF PASS,
-                                        29 checks, drc and lvs among them
+base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``top-allowance-whole`` (with
+                                        ``--record``), not ended when these notes were
+                                        written: 25 checks passed, drc, lvs, electrical, slack
+                                        and ir among them; the clock, SDC, constrained and
+                                        exception checks were still running
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record``: SIGNOFF OPEN,
                                         28 checks pass, electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
-eco/lewis_rvc      ``cbcd1eb30ea0...``  whole sign-off run of ``top-eco-whole``, stopped after drc:
-                                        19 checks pass, drc, lvs and slack among them; electrical
-                                        fails (13 pins over 90 ps at SS); gatesim, mutants, power
-                                        and ir pass in ``top-eco-function``; the clock, SDC,
-                                        constrained and exception checks did not run
+eco/lewis_rvc      ``5eb7545c58c3...``  sign-off run of ``top-eco-allowance-subset`` with
+                                        ``--only``: 14 checks pass, lvs, slack, equiv, frozen and
+                                        routing among them; electrical fails (32 pins over
+                                        90 ps at SS); drc, the function checks and the clock,
+                                        SDC, constrained and exception checks did not run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
@@ -190,15 +192,17 @@ registers on port paths and its spread at each corner.
 
 Sign-off's clock check, which judges clock slew and port skew, passed on the
 bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
-within 6.8 ps of it) and on the top its result for this layout was not in when these notes were written (on the layout of ``top-repeaters`` it failed only on the port skew of one register in the south strip, which now stands in the spine). The port figures of the generated
+within 6.8 ps of it) and on the top's earlier layout (run
+``clean-checkout-2``); on the layout of ``top-allowance`` it had not ended
+when these notes were written. The port figures of the generated
 table are the project's own; they count different registers from
 sign-off's (974 port registers in the bank against sign-off's 1,363), so on
 the bank they differ by a few ps (mean 241.1 ps and 4.5 ps off the mean at
-SS, against sign-off's 244.2 and 6.8 ps). Between the levels, the flops of
-``u_bank3`` are reached 61.8 ps after the top's at SS and 26.8 ps at FF
-(``make inter-level-skew``, run ``top-port-buffers``), 0.8 ps over the
-project's bound at FF, an open item; flat hold across the boundary is met
-(+11.1 ps at FF).
+SS, against sign-off's 244.2 and 6.8 ps). Between the levels, every bank's
+flops are reached within the project's bounds (62 ps at SS, 26 ps at FF),
+at worst 32.6 ps before the top's flops at SS (``u_bank0``) and 13.9 ps
+before them at FF (``u_bank3``) (``make inter-level-skew``, run
+``top-allowance``); flat hold across the boundary is met (+13.2 ps at FF).
 
 
 Resets
@@ -315,7 +319,8 @@ The static IR drop allowed inside the block is 3% of the supply per rail:
 measures it with every point of the top's M7 pin shapes held at the supply,
 so the chip grid must connect to every piece along its whole length (from
 M8) and keep its own drop to the straps within the chip's share, on top of
-the block's 3%. The block drew 279.2 mW at TT on the workload (sign-off's power check, run ``top-port-buffers``), about 0.40 A a rail at 0.70 V.
+the block's 3%. The block drew 279.2 mW at TT on the workload (sign-off's power check on
+the earlier layout, run ``clean-checkout-2``), about 0.40 A a rail at 0.70 V.
 
 =========  ======  ========================  ========================  ========
 Level      Limit   VDD                       VSS                       Status
@@ -323,10 +328,11 @@ Level      Limit   VDD                       VSS                       Status
 bank       1.0%    0.70%                     0.68%                     met
                    (``bank-repeaters``)
 top        2.0%    1.26%                     1.25%                     met
-                   (``top-port-buffers``)
+                   (``clean-checkout-2``)
 =========  ======  ========================  ========================  ========
 
-The flat sum per rail, bank and top at their worst points, is 1.96% on VDD and 1.93% on VSS
+These are the figures of the earlier layout; the ir check of the run on
+``top-allowance`` passes too. The flat sum per rail, bank and top at their worst points, is 1.96% on VDD and 1.93% on VSS
 against the block's 3%.
 
 

@@ -64,7 +64,7 @@ Flat hold at FF, func (own)                +11.1 ps          +12.4 ps          +
 Setup, flow's final report                 +18.2 ps          +16.6 ps          +30.6 ps
 Utilization of the free core (own)         49.96%            50.003%           49.4%
 Cell area (um2)                            7,770.3           7,779.1           7,688.7
-Hold-buffer share, HB cells                4.4%, 3,599       4.4%, 4,838       3.9%, 4,192
+Hold-buffer share, HB cells                4.4%, 4,838       4.4%, 4,838       3.9%, 4,192
 Signal pins over 120 ps, SS / FF           0 / 0             0 / 0             0 / 0
 Clock pins over 60 ps, SS / FF             5 / 2 (74.0 ps)   4 / 3 (73.1 ps)   5 / 4 (86.0 ps)
 =========================================  ================  ================  ================
@@ -146,3 +146,47 @@ Hold at FF, flow (10 ps uncertainty)       +2.9 ps             +2.6 ps
 The worst pins are far pins of the repeater set's wires over ``u_bank2``'s
 SRAMs (``u_bank2/thru_toward_in[342]``, 117.1 ps) and drivers that the hold
 buffers of the round load (``load_slew30681/A``, 104.4 ps).
+
+Sign-off
+--------
+
+The top's whole run with ``--record`` on ``top-allowance`` (run
+``top-allowance-whole``, ``signoff run signoff/lewis_rvc.toml --record``)
+started alone; the ECO's builds, its own checks, its sign-off subset and a
+CI rehearsal ran beside it for its first two hours. Its log when this record
+was written:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 792 s
+   PASS  slack        42 of 42 items passed, 799 s
+   PASS  ir           2 of 2 items passed, 1313 s
+   PASS  lvs          7 of 7 items passed, 2002 s
+   PASS  drc          3 of 3 items passed, 3179 s
+   (25 checks passed, among them bench, coverage, gatesim, mutants, equiv,
+   routing and power; clocks, sdc, constrained and exceptions still running)
+
+Its timing reports give setup +33.3 ps at SS (func, into
+``u_recall.u_wb_queue.second[2]``) and hold +12.9 ps at FF. The per-port
+search makes two passes over the top's 2,085 ports in each mode. The first
+took about 85 minutes; the second ran at about 9 ports a minute in the
+functional mode and 13 in the shift mode, which projects the run's end
+about three hours after this record. The whole search of ``clean-checkout-2``
+on the earlier layout took about 130 minutes. Why the second pass runs so
+much slower on this layout was not found.
+
+The ECO's run with ``--only`` (run ``top-eco-allowance-subset``, beside the
+base run) ends ``SIGNOFF PARTIAL`` with 14 checks passed and electrical open:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 32 pins over; worst u_bank2/thru_toward_in[342] 0.117 ns (at most 0.08946)
+         fail slew/func/TT: 12 pins over
+         fail slew/func/FF: 9 pins over
+   PASS  slack        42 of 42 items passed    setup +30.1 ps at SS, hold +2.6 ps at FF
+   PASS  lvs, routing, frozen, equiv, power, ir and 7 more
+
+Not run on the new layouts: drc and the per-port checks of the ECO, its
+function checks, ``make check-handoff-sdc``, and ``signoff run --release``
+of the top.

@@ -13,24 +13,31 @@ engine, a writeback buffer in nine register files, and the registers.
 The routed bank partition (`rvc_bank`, 125 x 153 um, run `bank-repeaters`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
 just below them, logic towards the pins on the south edge. The whole die
-(124.956 x 770.58 um, four banks around the spine, run `top-port-buffers`) is
+(124.956 x 771.12 um, four banks around the spine, run `top-allowance`) is
 in `doc/images/lewis_rvc_routed.png`, and its global-route congestion map in
 `doc/images/lewis_rvc_congestion.png`.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The base revision is signed off at both
-levels: `make signoff` from a clean clone of commit `283dd2c` (run
-`clean-checkout-2`, with `--record`) ends in `SIGNOFF PASS` for the bank
-(28 checks) and for the top (29 checks), and `runs/signoff.csv` records
-both. The bank also passes the release bars (`signoff run --release`, run `bank-release-2`,
-29 checks). The ECO revision is built at both levels and is not signed off:
-the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen SRAM clock
-trunk, the top's ECO leaves 13 pins over the tightened 90 ps at SS in sign-off and
-stands 0.1 point over its utilization, and the whole sign-off run of the
-top's ECO (`top-eco-whole`) was stopped after drc, before its per-port
-search, so it has no verdict. Release 1.0 is not named, since the ECO
-revision is the one to hand over and it has open items. Every
-open item stands in `signoff/pending` with its figure and cause.
+levels on the layouts of commit `283dd2c`: `make signoff` from a clean clone
+(run `clean-checkout-2`, with `--record`) ends in `SIGNOFF PASS` for both,
+and `runs/signoff.csv` records them. The bank has not changed since, and it
+also passes the release bars (`signoff run --release`, run `bank-release-2`,
+29 checks). The top's layout has changed: each bank's clock chain now aims
+by the lateness that the routed top showed, and the outline gained one row
+pair (commit `bfb6632`). `make own-checks` passes on the new layout. Its
+whole sign-off run with `--record` (run `top-allowance-whole`) had passed 25
+checks, electrical, slack, ir, power, drc and lvs among them, and was still
+in its per-port search (clock, SDC, constrained and exception checks) when
+this revision was committed, so the new layout has no verdict yet. The ECO revision
+is built at both levels, proved equivalent, and is not signed off: the
+bank's whole run is `SIGNOFF OPEN` on one pin of its frozen SRAM clock
+trunk, and the top's ECO, built again on the new layout, leaves 32 pins over
+the tightened 90 ps at SS in sign-off (run `top-eco-allowance-subset`, run
+with `--only` beside the base revision's whole run, so its drc and per-port
+checks did not run). Release 1.0 is not named, since the ECO revision is the
+one to hand over and it has open items. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
@@ -44,38 +51,39 @@ test, named in their commit.
 
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
 layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
-`a6ffeb0` with an identical DEF, LEF and Liberty), `top-port-buffers` (top,
-layout of commit `a6ffeb0`, built at 8 threads), the clean-checkout sign-off
-`clean-checkout-2` of both (commit `283dd2c`), and the ECO runs
-`bank-eco-record` (bank, layout of `a6ffeb0`) and `top-eco-spaced` (top,
-commit `0e8cf5d`). "Sign-off" means the installed `signoff` command, "flow"
-the flow's own report on the extraction that sign-off uses, and "own" one of
-the project's scripts (`make own-checks`, `make own-checks-eco`). The ECO
-revision's limits are the base revision's with hold uncertainty at 10 ps and
-data transition at 90 ps.
+`a6ffeb0` with an identical DEF, LEF and Liberty), `top-allowance` (top,
+layout of commit `bfb6632`, built at 8 threads) with the checks that its
+whole sign-off run `top-allowance-whole` had passed, the clean-checkout
+sign-off `clean-checkout-2` of both levels (commit `283dd2c`), and the ECO runs `bank-eco-record` (bank, layout of
+`a6ffeb0`, rebuilt identical at `10dd776`), `top-eco-allowance` (top, commit
+`10dd776`) and its sign-off subset `top-eco-allowance-subset`. "Sign-off"
+means the installed `signoff` command, "flow" the flow's own report on the
+extraction that sign-off uses, and "own" one of the project's scripts (`make
+own-checks`, `make own-checks-eco`). The ECO revision's limits are the base
+revision's with hold uncertainty at 10 ps and data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +22.0 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +20.4 ps, sign-off (`top-eco-whole`) | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, sign-off (`top-eco-whole`) | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +10.2 ps at SS, hold +11.1 ps at FF, both modes | | setup +10.0 ps at SS, hold +3.0 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 170 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 13 pins over 90 ps at SS, 6 at TT, 5 at FF, sign-off (`top-eco-whole`); 81 at SS before (`top-eco-spine`) | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input, driven by the assumed BUFx4) | 5 clock pins over at SS (worst 74.0 ps), flow | the same 9, frozen tree (flow) | 5 over, frozen tree (flow) | open at both levels |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off's timing of `top-allowance-whole` (banks by their views) | +59.8 ps, sign-off | +30.1 ps, sign-off subset | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off's timing of `top-allowance-whole` | +5.7 ps, sign-off | +2.6 ps, sign-off subset | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +40.3 ps at SS, hold +3.0 ps at FF | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 32 pins over 90 ps at SS, 12 at TT, 9 at FF, sign-off subset; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
-| Utilization (own) | 52% bank, 50% top | 51.5% | 50.0% of the core the banks leave | 51.5% | 50.1% | open in the top's ECO |
-| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,288.6 um2 | same outline | same outline | met |
+| Utilization (own) | 52% bank, 50% top | 51.5% | 49.4% of the core the banks leave | 51.5% | 49.5% | met |
+| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,356.1 um2 | same outline | same outline | met |
 | Channels between partitions | <= 12 um | 8 um | | | | met |
-| SLVT share of cells (own) | <= 25% | 1.0% | 3.8% | 1.1% | 3.9% | met |
-| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.4% | 2.7% | 4.4% | met |
-| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 886 of 56,486 (1.57%) | met |
+| SLVT share of cells (own) | <= 25% | 1.0% | 3.5% | 1.1% | 3.6% | met |
+| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 3.9% | 2.7% | 3.9% | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 736 of 55,794 (1.32%) | met |
 | Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS (summed with the bank 1.96% and 1.93%), sign-off | | | met |
-| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | +61.8 ps SS, +26.8 ps FF (`u_bank3`) | | | open at FF by 0.8 ps |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | pass, sign-off (`top-allowance-whole`); 1.26% VDD, 1.25% VSS on the earlier layout (`clean-checkout-2`, summed with the bank 1.96% and 1.93%) | | | met |
+| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off (`top-eco-whole`, stopped after drc) | met |
-| Placed cells, all levels | about 100,000 | 18,316 | 56,473 | 18,346 | 56,944 | 129,737 with four banks (base) |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | LVS pass, sign-off subset; drc not run | open in the top's ECO |
+| Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | pass, sign-off; 99.7%, 99.3% on the new bench (`release-bench`) | | | met |
 | Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%) | pass, sign-off | | | met |
@@ -90,64 +98,69 @@ and ports. With the repeater set, each bank places 18,316 cells. Nothing was
 padded or cut to meet the figure, and the corrected planned size is the one
 in the table.
 
-Sign-off runs. `make signoff SIGNOFF_ARGS=--record` ran in a clean clone of
-commit `283dd2c` (run `clean-checkout-2`). Its build folder was the one that
-`make` had rebuilt from empty at commit `892ad9b` (run `clean-checkout`,
-whose DEF, netlist, LEF and Liberty of both levels were byte for byte those
-of `bank-repeaters` and `top-port-buffers`), and every stage found its
-inputs unchanged. The bank's run ends in `SIGNOFF PASS` (28 checks, record
-written). The top's first run was killed by the kernel's out-of-memory killer
-after drc, while the ECO's whole run and its own checks ran beside it; it was
-run again alone in the same folder, and that run ends in `SIGNOFF PASS` with 29 checks and writes the top's record. The top's per-port search
-(clocks, SDC, constrained and exception checks, patience 6) took
-about 130 minutes of the run's 146, with drc and later the ECO's run on the same machine (about 64 minutes a mode when it ran alone, run `top-repeaters`). `make own-checks` of that run passes but the inter-level skew of
-`u_bank3` at FF (below). The bank also passes `signoff run --release` (run
-`bank-release-2`, 29 checks), which counts only the design's own bench for
-its mutants; the first release run (`bank-release`) missed that bar at 80%,
-and the top's bench gained the checks named in the plan's verification
-section. These bench changes came after `283dd2c`, so the top's function
-checks of `clean-checkout-2` ran on the earlier bench; on the later bench, the top's bench, coverage, gate-level and mutant checks pass on the same layout (run `top-bench-60k`), and so do the function checks of both levels in CI.
+Sign-off runs. The bank's record is from `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit `283dd2c` (run `clean-checkout-2`), whose build
+folder `make` had rebuilt from empty at commit `892ad9b` (run
+`clean-checkout`), every stage finding its inputs unchanged; the bank's
+run ends in `SIGNOFF PASS` (28 checks, record written). The top's record is
+from `clean-checkout-2` too, on the earlier layout of `top-port-buffers`.
+The whole run `top-allowance-whole` on the layout of commit `bfb6632`
+(`signoff run signoff/lewis_rvc.toml --record`) passed 25 checks in its
+first 53 minutes, with the ECO's builds, its sign-off subset and a CI
+rehearsal beside it; its bench, coverage, gate-level and mutant checks ran
+on the current bench, which `clean-checkout-2` predates. Its per-port search, which judges the clock, SDC,
+constrained and exception checks, makes two passes over the top's 2,085
+ports in each mode: the first took about 85 minutes, and the second ran at
+about 9 ports a minute in the functional mode, so the run was projected to
+end about three hours after this revision was committed. On the earlier
+layout the whole search took about 130 minutes. The bank also passes
+`signoff run --release` (run `bank-release-2`, 29 checks), which counts only
+the design's own bench for its mutants; the first release run
+(`bank-release`) missed that bar at 80%, and the top's bench gained the
+checks named in the plan's verification section.
 
 Clock insertion delay and skew between the levels (own, `make
-inter-level-skew` on `top-port-buffers` with `bank-repeaters`): the flops of
-`u_bank0`, `u_bank1` and `u_bank2` are reached within the bounds (62 ps at SS,
-26 ps at FF), and those of `u_bank3` 61.8 ps after the top's at SS and
-26.8 ps at FF, 0.8 ps over the bound. Flat hold across the boundary is met
-(+11.1 ps at FF).
+inter-level-skew` on `top-allowance` with `bank-repeaters`): every bank's
+flops are reached within the bounds (62 ps at SS, 26 ps at FF), at worst
+32.6 ps before the top's flops at SS (`u_bank0`) and 13.9 ps before them at
+FF (`u_bank3`). Each bank's delay chain is chosen on placement estimates and
+now aims early by the lateness that the routed top of `top-port-buffers`
+showed against them, 4 to 35 ps (record "Top: bank clock chains aimed by the
+routed lateness, and one more row pair"). Flat hold across the boundary is
+met (+13.2 ps at FF).
 
-ECO revision (runs `bank-eco-record` and `top-eco-spaced`, records "ECO
-revision of the repeater-set layouts" and "Top ECO: spaced wires over the
-banks and a second round"). The bank's ECO changes 49 of 18,323 instances
-(0.27%), mends every signal pin over 90 ps and keeps hold at +5.7 ps at FF
-with 10 ps of uncertainty; its whole sign-off run with `--record` ends in
-`SIGNOFF OPEN`, 28 checks passed and electrical open on one pin of the frozen
-SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS against 90 ps). The
-top's ECO runs two rounds. The first routes again, with a free track either
-side on M6 and M7, the 162 wires that read 85 ps or more at a far pin while
-their driver meets the limit, and the second starts from the first round's
-routed layout and extraction. Together they change 886 of 56,486
-instances (1.57%) and leave 16 pins over the tightened limits at SS (175 at
-the start, 81 after the single round of `top-eco-spine`): five clock pins of
-the frozen tree, five far pins of spaced wires whose routes wander over the
-near banks, four bank outputs on their way to channel repeaters, and the
-output and load of one BUFx2. Setup is +19.4 ps at SS and hold +2.9 ps at FF
-(flow), flat timing +10.0 ps and +3.0 ps. Both ECO netlists were proved
-equivalent to their base netlists by the equivalence checker. Sign-off's whole run of the top's ECO (`top-eco-whole`) was
-stopped after drc, since its per-port search would have run past the time
-available: 19 checks passed (drc, lvs, slack with
-setup +20.4 ps at SS and hold +2.9 ps at FF, equiv, frozen and routing among
-them), electrical is open with 13 pins over 90 ps at SS, 6 at TT and 5 at FF,
-and the clock, SDC, constrained and exception checks did not run. Its
-gate-level and mutant checks failed on the bench's old watchdog, and its
-power and ir checks found no report of the bank's ECO in the build folder.
-Run again with `--only` after both were fixed (run `top-eco-function`),
-they pass, but power and IR count the banks only by their Liberty views
-(70.1 mW, 1.24% VDD and 1.14% VSS, against 279.2 mW and 1.26% and 1.25% in
-the base revision's run with the banks' own figures), so these two ECO
-figures are estimates below the base revision's. The
-configurations `signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml`
-hold the project's own copy of the locked limits of each level with the
-ECO's two changes (hold uncertainty 10 ps, data transition 90 ps), since a
+ECO revision (runs `bank-eco-record` and `top-eco-allowance`, records "ECO
+revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
+and a second round" and "Top: bank clock chains aimed by the routed
+lateness, and one more row pair"). The bank's ECO changes 49 of 18,323
+instances (0.27%), mends every signal pin over 90 ps and keeps hold at
++5.7 ps at FF with 10 ps of uncertainty; its whole sign-off run with
+`--record` ends in `SIGNOFF OPEN`, 28 checks passed and electrical open on
+one pin of the frozen SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
+against 90 ps). The top's ECO routes again, with a free track either side on
+M6 and M7, the 147 wires that read 85 ps or more at a far pin while their
+driver meets the limit, and repairs slew, then hold, in one round. It
+changes 736 of 55,794 instances (1.32%) and leaves 38 pins over the
+tightened limits at SS on the flow's report (155 at the start): 19 far pins
+of the repeater set's wires over `u_bank2`'s SRAMs, 8 drivers that the
+round's hold buffers load, 4 bank outputs on their way to channel repeaters,
+one other wire and 6 clock pins of the frozen tree. On the earlier base
+layout the same ECO, with a second round, left 16 (13 in sign-off, run
+`top-eco-whole`); on this layout every second round tried made it worse.
+Setup is +34.6 ps at SS and hold +2.6 ps at FF (flow), flat timing +40.3 ps
+and +3.0 ps. Both ECO netlists were proved equivalent to their base netlists
+by the equivalence checker. Sign-off's run of the top's ECO with `--only`
+(run `top-eco-allowance-subset`) passes placement, size, grid, structure,
+macros, equiv, parasitics, frozen, slack (setup +30.1 ps at SS, hold
++2.6 ps at FF), corners, routing, lvs, power and ir, and electrical is open with 32 pins over 90 ps at SS, 12 at TT and 9 at FF. Its drc and
+the clock, SDC, constrained and exception checks were not run. Its power and
+IR count the banks only by their Liberty views (70.0 mW, 1.21% VDD and
+1.15% VSS), because sign-off takes a block's own power only from a run
+that passed, and the bank's ECO run is `SIGNOFF OPEN`; these two figures are
+estimates below the base revision's. The configurations
+`signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml` hold the
+project's own copy of the locked limits of each level with the ECO's two
+changes (hold uncertainty 10 ps, data transition 90 ps), since a
 configuration cannot override a locked value.
 
 Layouts of record. The bank and the ECO stages are built at 4 threads
@@ -155,38 +168,44 @@ Layouts of record. The bank and the ECO stages are built at 4 threads
 line, 8 by default. Detailed placement and routing depend on the thread
 count, so a rebuild repeats these layouts exactly only at the same counts;
 the bank rebuilt at 4 threads gave a DEF, LEF and Liberty identical to
-`bank-repeaters`.
+`bank-repeaters`, and the top rebuilt twice at 8 threads gave identical DEFs.
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
 the repeater set and both testbenches passing every run, full scan at both
 levels (chains stitched by location through the repeaters, balanced within
 0.1%, a chain walk and a shift simulation of the routed netlists), the whole
-sign-off of the bank (with its release bars) and of the top, the top's
-signal slew, static IR drop, die area, DRC, LVS and crossing lengths, both
-levels routed to GDS with no router marker, the ECO revision built by make
-and proved equivalent at both levels, and the hand-off views of both
-revisions and levels (`make handoff`, `doc/integration.rst`).
+sign-off of the bank (with its release bars) and of the top's earlier layout, every own check
+of the base revision (flat timing, inter-level skew, shares, reset, scan,
+wires over the banks), the top's signal slew, static IR drop, die area, DRC,
+LVS and crossing lengths, both levels routed to GDS with no router marker,
+the ECO revision built by make and proved equivalent at both levels with
+every own ECO check passing, and the hand-off views of both revisions and
+levels (`make handoff`, `doc/integration.rst`).
 
 What is open (all in `signoff/pending`):
 
-- Clock slew at the top: 5 clock pins over 60 ps at SS (worst 74.0 ps,
-  flow), on the trunk's pieces across the banks and the spine's one-cell
-  wait behind `u_bank0`'s tap. Each crossing piece reads above the
+- The top's whole sign-off run on the layout of record (`top-allowance-whole`)
+  had not ended: its clock, SDC, constrained and exception checks were
+  still running.
+- Clock slew at the top: 5 clock pins over 60 ps at SS (worst 86.0 ps,
+  flow), on the receivers of the clock's pieces across the banks and the
+  cell behind `u_bank0`'s tap. Each crossing piece reads above the
   architecture's 55 ps, which is its condition for a clock repeater bit in
   the bank (review row R19); the bit is not built. Sign-off's electrical
-  check passes.
-- Inter-level skew of `u_bank3` at FF: 26.8 ps against the own bound of 26
-  ps (own, `top-port-buffers`); at SS every bank is within its bound, and
-  flat hold across the boundary is met.
+  check passes (`top-allowance-whole`), and its clock check passed on the
+  earlier layout (`clean-checkout-2`).
 - The scan order by clock leaf (finding F7), left out since it broke a
   functional path.
 - Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
-  the SRAM clock trunk (worst 114.7 ps at its input, which the bank's
-  constraints drive with the assumed BUFx4); sign-off passes the bank.
+  the SRAM clock trunk (worst 114.7 ps at its input, at the end of 136 um of
+  M5 from the root buffer); sign-off passes the bank. A repeater half way
+  was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank and 16 pins of the top (flow), and the top's ECO utilization (50.1%
-  against 50%). The top's ECO has no whole sign-off run that ended: the clock, SDC, constrained and exception checks were not run on its layout, and its power and IR counted the banks by their Liberty views only.
+  bank, and 32 pins of the top at SS in sign-off. The top's ECO on this
+  layout has no whole sign-off run: its drc and its clock, SDC, constrained
+  and exception checks were not run, and its power and IR counted the banks
+  by their Liberty views only.
 - Release 1.0 is not named: the ECO revision, which is the one to hand over,
   is not signed off, and the top was not run with `--release`.
 
@@ -196,9 +215,11 @@ repair, so the final top has one tie cell and one BUFx8 for each tied input
 (about 4,300 cells, no effect on function); in the shift mode the timer used
 by the flow and the hand-off passes no clock edge through a clock gate whose
 test enable is held at 1, so its reports leave the registers behind the gates
-untimed there (sign-off times them); and the delay chains on the banks'
-clock pins are chosen on placement estimates, which the routed extraction
-beats by about 33 ps (SS) in the top's tree.
+untimed there (sign-off times them); the delay chains on the banks' clock
+pins aim by a lateness measured on one earlier routed top, which a new
+placement may not repeat; and the top's ECO depends on the detailed router,
+whose rerouting of wires that the ECO did not change made a second round
+worse on this layout and moved a frozen clock piece.
 
 Surviving mutants: in the top, the three argued in the plan's verification
 section to be invisible at the ports. At a release only the bank's design
@@ -240,7 +261,7 @@ when the content of its inputs changes.
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
 | `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 50 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 3 hours, most of it the top's sign-off; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (4 to 6 hours, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
