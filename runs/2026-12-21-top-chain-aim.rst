@@ -145,7 +145,9 @@ Hold at FF, flow (10 ps uncertainty)       +2.9 ps             +2.6 ps
 
 The worst pins are far pins of the repeater set's wires over ``u_bank2``'s
 SRAMs (``u_bank2/thru_toward_in[342]``, 117.1 ps) and drivers that the hold
-buffers of the round load (``load_slew30681/A``, 104.4 ps).
+buffers of the round load (``load_slew30681/A``, 104.4 ps). A second slew repair after the round's hold repair, with the HB cells
+barred (run ``top-eco-slew-after-hold``), resized only four cells, since the
+rest are wires that a cell cannot mend, and left 41 pins; it was not kept.
 
 Sign-off
 --------

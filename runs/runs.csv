@@ -156,3 +156,4 @@ top-eco-allowance-2,bfb6632,lewis_rvc,eco,31.6,0.0,2.6,,0,,,,ECO of top-allowanc
 top-eco-allowance,10dd776,lewis_rvc,eco,34.6,0.0,2.6,,0,56133,7714.5,49.5,ECO of record: one round; 736 of 55794 instances changed (1.32%); 155 -> 38 pins over at SS (flow); equivalent (equivalence checker); own checks pass (flat setup +40.3 ps SS hold +3.0 ps FF; utilization 49.5%)
 top-eco-allowance-subset,10dd776,lewis_rvc,signoff subset,30.1,,2.6,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only beside the base revision's whole run: electrical open with 32 pins over 90 ps at SS 12 at TT 9 at FF (worst u_bank2/thru_toward_in[342] 117.0 ps); placement size grid structure macros equiv parasitics frozen slack (setup +30.1 ps SS hold +2.6 ps FF) corners routing lvs power ir pass; power 70.0 mW and IR 1.21% VDD 1.15% VSS count the banks by their Liberty views only
 top-allowance-whole,bfb6632,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,whole run with --record: 25 checks passed (electrical slack ir power drc lvs gatesim mutants among them) in the first 53 minutes; the per-port search (clocks sdc constrained exceptions) had not ended when committed (second pass at about 9 ports a minute of 2085); setup and hold from its timing reports
+top-eco-slew-after-hold,aefa5a2,lewis_rvc,eco,34.7,0.0,2.6,,0,,,,trial not kept: a second slew repair after hold repair in the one round (HB cells barred) resized 4 cells; 41 pins over at SS (flow) against 38
