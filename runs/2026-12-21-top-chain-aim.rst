@@ -1,5 +1,5 @@
 Top: bank clock chains aimed by the routed lateness, and one more row pair
-=========================================================================
+==========================================================================
 
 Runs ``top-chain-aim`` (commit ``b2a9a68``) and ``top-allowance`` (commit
 ``bfb6632``, the layout of record), top level at 8 threads with the bank of
