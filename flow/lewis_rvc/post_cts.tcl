@@ -446,11 +446,8 @@ detailed_placement
 crossing::fix
 
 # SCAN ORDER
-# The chains keep the stitch's order. Threading them again by clock leaf
-# (scan_reorder.tcl) took a functional input off its driver in the
-# revision-2 top: gate-level simulation failed on every run, with the read
-# path of u_register_port.rdata_hold[21] driven from u_response.line_q[529]
-# after the tree. The cause was not found, so the step is left out.
+# The chains keep the stitch's order unless SCAN_REORDER is set, which
+# threads them again by clock leaf (scan_reorder.tcl).
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
   source [file dirname [info script]]/scan_reorder.tcl
 }

@@ -70,28 +70,50 @@ proc scan::distance {a b} {
 
 # The scan input behind a net, through buffers and inverters: a flop's SI,
 # a block's scan input or the input of a scan port's buffer. Returns that
-# input and the first input on the way to it, which sits on the net itself.
+# input and the pin where the link is cut. Repair's slew buffers on a flop's
+# output often drive logic as well as the way on, so the cut is the input
+# nearest the net beyond which the way carries no other load. Cutting at the
+# buffer on the net itself moved that logic to another flop.
 proc scan::next_input {net} {
-  set pending [list [list $net ""]]
+  set pending [list [list $net {}]]
   while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item net entry
+    lassign $item net way
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set first [expr {$entry eq "" ? $iterm : $entry}]
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])
           || [string match scan_out_buffer_* [$inst getName]] || [is_stand_in $iterm]} {
-        return [list $iterm $first]
+        return [list $iterm [cut_pin [concat $way [list $iterm]]]]
       }
       set pins [repeater_pins $inst]
       if {[llength $pins] == 2 && [[lindex $pins 1] getNet] ne "NULL"} {
-        lappend pending [list [[lindex $pins 1] getNet] $first]
+        lappend pending [list [[lindex $pins 1] getNet] [concat $way [list $iterm]]]
       }
     }
   }
   return {NULL NULL}
+}
+
+# The earliest input on a way whose repeaters feed nothing but the way on.
+# The repeaters before it stay with their logic and leave the chain, so an
+# inverter among them would turn the chain's polarity.
+proc scan::cut_pin {way} {
+  set index [expr {[llength $way] - 1}]
+  while {$index > 0} {
+    set output_net [[lindex [repeater_pins [[lindex $way $index-1] getInst]] 1] getNet]
+    if {[llength [$output_net getITerms]] != 2 || [llength [$output_net getBTerms]]} break
+    incr index -1
+  }
+  set inversions 0
+  foreach iterm [lrange $way 0 $index-1] {
+    incr inversions [is_inverter [$iterm getInst]]
+  }
+  if {$inversions % 2} {
+    error "the scan link to [[[lindex $way end] getInst] getName] shares an inverter with logic"
+  }
+  return [lindex $way $index]
 }
 
 # Take out the buffers that a cut scan path left without loads. The scan
