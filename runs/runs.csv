@@ -157,3 +157,5 @@ top-eco-allowance,10dd776,lewis_rvc,eco,34.6,0.0,2.6,,0,56133,7714.5,49.5,ECO of
 top-eco-allowance-subset,10dd776,lewis_rvc,signoff subset,30.1,,2.6,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only beside the base revision's whole run: electrical open with 32 pins over 90 ps at SS 12 at TT 9 at FF (worst u_bank2/thru_toward_in[342] 117.0 ps); placement size grid structure macros equiv parasitics frozen slack (setup +30.1 ps SS hold +2.6 ps FF) corners routing lvs power ir pass; power 70.0 mW and IR 1.21% VDD 1.15% VSS count the banks by their Liberty views only
 top-allowance-whole,bfb6632,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,whole run with --record: 25 checks passed (electrical slack ir power drc lvs gatesim mutants among them) in the first 53 minutes; the per-port search (clocks sdc constrained exceptions) had not ended when committed (second pass at about 9 ports a minute of 2085); setup and hold from its timing reports
 top-eco-slew-after-hold,aefa5a2,lewis_rvc,eco,34.7,0.0,2.6,,0,,,,trial not kept: a second slew repair after hold repair in the one round (HB cells barred) resized 4 cells; 41 pins over at SS (flow) against 38
+scan7-control,dc1d50b,lewis_rvc,final,35.0,0.0,12.9,,0,55781,7688.7,49.4,top rebuilt from the clock tree stage at 4 threads without the scan re-ordering; final DEF identical to top-allowance (8 threads)
+scan7-reorder,dc1d50b,lewis_rvc,final,36.2,0.0,13.4,,0,53663,7590.6,48.9,trial not kept in the layout of record: SCAN_REORDER=1 with the repaired cut; HB cells 4192 -> 2089 (share 3.9% -> 2.3%); flat setup +12.8 ps SS; sign-off gatesim and equiv pass (--only); own checks pass

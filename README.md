@@ -195,8 +195,11 @@ What is open (all in `signoff/pending`):
   the bank (review row R19); the bit is not built. Sign-off's electrical
   check passes (`top-allowance-whole`), and its clock check passed on the
   earlier layout (`clean-checkout-2`).
-- The scan order by clock leaf (finding F7), left out since it broke a
-  functional path.
+- The scan order by clock leaf (finding F7) is not in the layout of record.
+  Its first version broke a functional path; repaired, it halves the top's
+  HB cells and passes gate-level simulation, equivalence and the own checks
+  (run `scan7-reorder`, record "Top: scan order by clock leaf, repaired"),
+  but the sign-off runs of record were made on the stitch order.
 - Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
   the SRAM clock trunk (worst 114.7 ps at its input, at the end of 136 um of
   M5 from the root buffer); sign-off passes the bank. A repeater half way
