@@ -38,7 +38,7 @@ ECO. Of the 709 nets to these pins, 47 grew by more than 30%. Among those,
 15 went under 90 ps and 6 went over it from below. Routing the grown nets
 again without the rule would lose the first group to win the second, so
 wire length alone cannot pick them, and the ECO has no extraction of its
-own to judge by. Three nets that grew by 5 to 10% went from under 80 ps to
+own to judge by. Three nets that grew by 4 to 10% went from under 80 ps to
 92 to 95 ps, which points at the coupling of rerouted neighbours. The limit lies
 in the base floorplan, where one repeater drives the whole width of the
 SRAM band; the ECO can change the route and the driver, not the distance.
