@@ -97,25 +97,20 @@ sign-off's.
 ``make check-handoff-sdc`` times each folder's layout at the three corners
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
-and the five worst endpoints of each; they must be equal. It passed on all
-four folders of the earlier layouts (``bank-repeaters``, ``top-repeaters``
-and their ECO runs, in both modes, about 50 minutes), where the layouts
-read, in func at the worst corner:
+and the five worst endpoints of each; they must be equal. On the folders of
+the layouts of record (``top-allowance`` with ``bank-repeaters``, and their
+ECO runs) it passed in both modes on all four folders (run
+``handoff-sdc-allowance``, 42 minutes), where the layouts read, in func at
+the worst corner:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
-base/rvc_bank   +59.8 ps        +10.7 ps        ``bank-repeaters``, +59.8 / +10.7
-base/lewis_rvc  +33.7 ps        +12.3 ps        ``top-repeaters``, +34.3 / +12.3
-eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco``, +59.8 / +5.7
-eco/lewis_rvc   +33.8 ps        +3.5 ps         ``top-eco``, +33.7 / +3.5
+base/rvc_bank   +59.8 ps        +10.7 ps        ``clean-checkout-3``, +59.8 / +10.7
+base/lewis_rvc  +32.5 ps        +12.9 ps        ``top-allowance-whole``, +33.3 / +12.9
+eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record``, +59.8 / +5.7
+eco/lewis_rvc   +32.1 ps        +2.6 ps         ``top-eco-allowance-subset``, +30.1 / +2.6
 ==============  ==============  ==============  ===============================
-
-The check was not run on the layouts of ``top-allowance`` and
-``top-eco-allowance``, since each run of it needs most of the machine's
-memory beside a sign-off run of the top, so the SDC files written for these
-two folders are not compared; the bank's folders are those of the earlier
-layouts.
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
 

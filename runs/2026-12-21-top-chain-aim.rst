@@ -190,5 +190,6 @@ base run) ends ``SIGNOFF PARTIAL`` with 14 checks passed and electrical open:
    PASS  lvs, routing, frozen, equiv, power, ir and 7 more
 
 Not run on the new layouts: drc and the per-port checks of the ECO, its
-function checks, ``make check-handoff-sdc``, and ``signoff run --release``
-of the top.
+function checks, and ``signoff run --release`` of the top. ``make
+check-handoff-sdc`` ran later on all four folders and passed in both modes
+(run ``handoff-sdc-allowance``, ``doc/integration.rst``).

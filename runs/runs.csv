@@ -159,3 +159,4 @@ top-allowance-whole,bfb6632,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,wh
 top-eco-slew-after-hold,aefa5a2,lewis_rvc,eco,34.7,0.0,2.6,,0,,,,trial not kept: a second slew repair after hold repair in the one round (HB cells barred) resized 4 cells; 41 pins over at SS (flow) against 38
 scan7-control,dc1d50b,lewis_rvc,final,35.0,0.0,12.9,,0,55781,7688.7,49.4,top rebuilt from the clock tree stage at 4 threads without the scan re-ordering; final DEF identical to top-allowance (8 threads)
 scan7-reorder,dc1d50b,lewis_rvc,final,36.2,0.0,13.4,,0,53663,7590.6,48.9,trial not kept in the layout of record: SCAN_REORDER=1 with the repaired cut; HB cells 4192 -> 2089 (share 3.9% -> 2.3%); flat setup +12.8 ps SS; sign-off gatesim and equiv pass (--only); own checks pass
+handoff-sdc-allowance,a5728c3,both,handoff,,,,,,,,,make check-handoff-sdc on the four hand-off folders of top-allowance bank-repeaters and their ECO runs: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +32.5/+12.9 ECO bank +59.8/+5.7 ECO top +32.1/+2.6 ps; 42 minutes
