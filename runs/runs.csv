@@ -160,3 +160,4 @@ top-eco-slew-after-hold,aefa5a2,lewis_rvc,eco,34.7,0.0,2.6,,0,,,,trial not kept:
 scan7-control,dc1d50b,lewis_rvc,final,35.0,0.0,12.9,,0,55781,7688.7,49.4,top rebuilt from the clock tree stage at 4 threads without the scan re-ordering; final DEF identical to top-allowance (8 threads)
 scan7-reorder,dc1d50b,lewis_rvc,final,36.2,0.0,13.4,,0,53663,7590.6,48.9,trial not kept in the layout of record: SCAN_REORDER=1 with the repaired cut; HB cells 4192 -> 2089 (share 3.9% -> 2.3%); flat setup +12.8 ps SS; sign-off gatesim and equiv pass (--only); own checks pass
 handoff-sdc-allowance,a5728c3,both,handoff,,,,,,,,,make check-handoff-sdc on the four hand-off folders of top-allowance bank-repeaters and their ECO runs: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +32.5/+12.9 ECO bank +59.8/+5.7 ECO top +32.1/+2.6 ps; 42 minutes
+clean-checkout-3,2efb868,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,make signoff with --record in a clean clone of 2efb868 on a copy of the build of record (every stage unchanged): SIGNOFF PASS (28 checks) in 11 minutes; record written
