@@ -162,3 +162,4 @@ scan7-reorder,dc1d50b,lewis_rvc,final,36.2,0.0,13.4,,0,53663,7590.6,48.9,trial n
 handoff-sdc-allowance,a5728c3,both,handoff,,,,,,,,,make check-handoff-sdc on the four hand-off folders of top-allowance bank-repeaters and their ECO runs: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +32.5/+12.9 ECO bank +59.8/+5.7 ECO top +32.1/+2.6 ps; 42 minutes
 clean-checkout-3,2efb868,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,make signoff with --record in a clean clone of 2efb868 on a copy of the build of record (every stage unchanged): SIGNOFF PASS (28 checks) in 11 minutes; record written
 top-eco-drc,10dd776,lewis_rvc,signoff subset,,,,,0,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only drc on the ECO of top-eco-allowance beside the base revision's per-port search: PASS (3 of 3 items; 0 wires vias or pins of the database missing from the GDS; deck on 203 of 1014 windows)
+top-eco-function,10dd776,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only on the ECO of top-eco-allowance: lock design crossings bench coverage gatesim mutants rtl pass; levels fails since the bank ECO's run of record (bank-eco-record) judged an earlier GDS file of the same DEF (the merge rewrote the GDS) and ended OPEN; goals had no die figure in a run without the size check
