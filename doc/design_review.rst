@@ -241,7 +241,7 @@ runs/.
        19,096 um2, die 96,289 um2).
      - Bank sign-off electrical (run bank-repeaters: 0 pins over 120 ps, thru
        outputs at most 36 ps at SS), top sign-off electrical (run
-       top-allowance-whole: 0 pins over 120 ps), the ECO's count over 90 ps
+       clean-checkout-3: 0 pins over 120 ps), the ECO's count over 90 ps
        (runs top-eco-spaced and top-eco-allowance), ``make crossing-length``
    * - R19
      - Every clock crossing spans a whole bank (147 um) between two top
@@ -256,8 +256,10 @@ runs/.
      - Flow clock report on sign-off's extraction (run top-allowance:
        86.0 ps after the trunk's piece over ``u_bank2``, 67.7 and 72.0 ps on
        the branch over ``u_bank1``), top sign-off clocks check (run
-       clean-checkout-2, earlier layout); the condition is met and the clock
-       repeater bit is not built (open)
+       clean-checkout-3: register clock pins at most 34.0 ps at TT; it does
+       not read the crossing pieces, which end on buffers); the flow's
+       reading meets the condition and the clock repeater bit is not built
+       (open)
    * - R20
      - The top fed each bank's M5 supply straps from one M6 band at
        mid-height, while the bank's own check fed them along their whole
@@ -267,7 +269,7 @@ runs/.
        the bank's abstract gives each strap as touching pieces of 2.7 um, so
        the top takes the bank's current where it flows.
      - Sign-off ir at both levels (runs bank-repeaters and
-       top-allowance-whole), and the flat sum per rail against 3% in the
+       clean-checkout-3), and the flat sum per rail against 3% in the
        README
    * - R21
      - Thru paths under the bank's registered budgets (550 ps in, 550 ps
@@ -289,7 +291,7 @@ runs/.
        the scan stitch drives (the far banks' scan inputs at the near bank,
        and the chain ends at ``u_bank2``) are held at 0 under ``[[inserted]]``.
      - Sign-off equiv and slack in both modes at the top (run
-       top-allowance-whole)
+       clean-checkout-3)
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's
@@ -317,17 +319,16 @@ closure itself. Each has its fix at the cause, or a reason for none.
      - The repeater set of revision 2 (R18 to R22), and every core cell in
        the spine, so that no signal net crosses a bank outside the set and
        the control pieces.
-     - Sign-off electrical of the top, run top-allowance-whole; ``make
+     - Sign-off electrical of the top, run clean-checkout-3; ``make
        crossing-length`` (0 nets over 100 um)
    * - F2
      - The four ``tool:`` rows of the per-port search rested on a run stopped
        after 40 minutes.
      - Patience 6 in the top's configuration. The whole run of
        top-repeaters ended the search in 64 minutes, and the rows went.
-     - Whole sign-off runs of top-repeaters (stopped after the search) and
-       clean-checkout-2 (SIGNOFF PASS on top-port-buffers, the search in
-       about 130 minutes beside other runs); on top-allowance the search of
-       top-allowance-whole had not ended when this table was written
+     - Whole sign-off runs of top-repeaters (stopped after the search),
+       clean-checkout-2 (SIGNOFF PASS on top-port-buffers) and
+       clean-checkout-3 (SIGNOFF PASS on top-allowance, 159 minutes)
    * - F3
      - Setup and slew repair used the HB delay cells as buffers, and the
        hold-buffer share left them out.
@@ -356,7 +357,7 @@ closure itself. Each has its fix at the cause, or a reason for none.
      - M6 straps over every bank on its M5 pin pieces (R20), M5 and M6
        straps across the register files, and an M7 pair over each file made
        a supply pin.
-     - Sign-off ir of the top, run top-allowance-whole
+     - Sign-off ir of the top, run clean-checkout-3
    * - F7
      - Hold cells padded scan inputs that met hold by 5 to 15 ps; a stitch
        order by clock leaf was not tried.

@@ -107,7 +107,7 @@ the worst corner:
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
 base/rvc_bank   +59.8 ps        +10.7 ps        ``clean-checkout-3``, +59.8 / +10.7
-base/lewis_rvc  +32.5 ps        +12.9 ps        ``top-allowance-whole``, +33.3 / +12.9
+base/lewis_rvc  +32.5 ps        +12.9 ps        ``clean-checkout-3``, +33.3 / +12.9
 eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record``, +59.8 / +5.7
 eco/lewis_rvc   +32.1 ps        +2.6 ps         ``top-eco-allowance-subset``, +30.1 / +2.6
 ==============  ==============  ==============  ===============================
@@ -134,28 +134,27 @@ none of these runs checked.
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
 base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
-                                        29 checks (``build/signoff/rvc_bank``), and again on the
-                                        bank rebuilt by the flow of ``top-port-buffers``
-base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``top-allowance-whole`` (with
-                                        ``--record``), not ended when these notes were
-                                        written: 25 checks passed, drc, lvs, electrical, slack
-                                        and ir among them; the clock, SDC, constrained and
-                                        exception checks were still running
+                                        29 checks, and again in ``clean-checkout-3`` (``make
+                                        signoff`` with ``--record`` in a clean clone): SIGNOFF
+                                        PASS, 28 checks
+base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3`` (``make
+                                        signoff`` with ``--record`` in a clean clone): SIGNOFF
+                                        PASS, 29 checks, drc and lvs among them
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record``: SIGNOFF OPEN,
                                         28 checks pass, electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
 eco/lewis_rvc      ``5eb7545c58c3...``  sign-off run of ``top-eco-allowance-subset`` with
                                         ``--only``: 14 checks pass, lvs, slack, equiv, frozen and
                                         routing among them; electrical fails (32 pins over
-                                        90 ps at SS); drc, the function checks and the clock,
-                                        SDC, constrained and exception checks did not run
+                                        90 ps at SS); drc passes in ``top-eco-drc``, and the
+                                        function checks in ``top-eco-function``; no whole run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
 (``MANIFEST.txt`` names the stage of each). The GDS files of the base
-revision are the files that the bank's rebuilt run and the top's run read;
-the bank's GDS differs from the one of ``bank-repeaters`` only in the dates
-that the merge writes into it. The SPEF of each folder was not compared
+revision are the files that the runs of ``clean-checkout-3`` read; the
+bank's GDS differs from the one of ``bank-repeaters`` only in the dates that
+the merge writes into it. The SPEF of each folder was not compared
 with sign-off's own extraction of these runs (it was, but for its date
 line, on the layouts of ``top-repeaters`` and ``top-eco``). The bank's LEF
 and Liberty are the views that the top's runs read (its ``macros`` check
@@ -187,9 +186,9 @@ registers on port paths and its spread at each corner.
 
 Sign-off's clock check, which judges clock slew and port skew, passed on the
 bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
-within 6.8 ps of it) and on the top's earlier layout (run
-``clean-checkout-2``); on the layout of ``top-allowance`` it had not ended
-when these notes were written. The port figures of the generated
+within 6.8 ps of it) and on the top (run ``clean-checkout-3``: mean latency
+619.2 ps at SS, port registers within 19.8 ps of it, register clock pins at
+most 34.0 ps at TT). The port figures of the generated
 table are the project's own; they count different registers from
 sign-off's (974 port registers in the bank against sign-off's 1,363), so on
 the bank they differ by a few ps (mean 241.1 ps and 4.5 ps off the mean at
@@ -314,21 +313,20 @@ The static IR drop allowed inside the block is 3% of the supply per rail:
 measures it with every point of the top's M7 pin shapes held at the supply,
 so the chip grid must connect to every piece along its whole length (from
 M8) and keep its own drop to the straps within the chip's share, on top of
-the block's 3%. The block drew 279.2 mW at TT on the workload (sign-off's power check on
-the earlier layout, run ``clean-checkout-2``), about 0.40 A a rail at 0.70 V.
+the block's 3%. The block drew 279.0 mW at TT on the workload (sign-off's
+power check, run ``clean-checkout-3``), about 0.40 A a rail at 0.70 V.
 
 =========  ======  ========================  ========================  ========
 Level      Limit   VDD                       VSS                       Status
 =========  ======  ========================  ========================  ========
 bank       1.0%    0.70%                     0.68%                     met
-                   (``bank-repeaters``)
+                   (``clean-checkout-3``)
 top        2.0%    1.26%                     1.25%                     met
-                   (``clean-checkout-2``)
+                   (``clean-checkout-3``)
 =========  ======  ========================  ========================  ========
 
-These are the figures of the earlier layout; the ir check of the run on
-``top-allowance`` passes too. The flat sum per rail, bank and top at their worst points, is 1.96% on VDD and 1.93% on VSS
-against the block's 3%.
+The flat sum per rail, bank and top at their worst points, is 1.97% on VDD
+and 1.94% on VSS against the block's 3%.
 
 
 Routing layers and keep-outs

@@ -1,19 +1,19 @@
 name,figure,value
 lewis_rvc,bench_line_rate_pct,100
 lewis_rvc,bench_read_hit_cycles,8
-lewis_rvc,cell_area_um2,7770.29
-lewis_rvc,core_area_um2,76922.9
-lewis_rvc,die_area_um2,96288.6
+lewis_rvc,cell_area_um2,7688.75
+lewis_rvc,core_area_um2,76990.4
+lewis_rvc,die_area_um2,96356.1
 lewis_rvc,excepted_endpoints,340
 lewis_rvc,exceptions,8
-lewis_rvc,hold_slack_ns,0.011442
+lewis_rvc,hold_slack_ns,0.012912
 lewis_rvc,max_delays_ns,1
 lewis_rvc,period_ns,1
-lewis_rvc,power_mw,279.187
-lewis_rvc,setup_slack_ns,0.021991
+lewis_rvc,power_mw,279.023
+lewis_rvc,setup_slack_ns,0.03331
 lewis_rvc,synth_cells,28371
 lewis_rvc,timed_endpoints,37232
-lewis_rvc,wire_length_um,1.21232e+06
+lewis_rvc,wire_length_um,1.21933e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
 rvc_bank,cell_area_um2,2598.68
