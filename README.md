@@ -19,25 +19,20 @@ in `doc/images/lewis_rvc_routed.png`, and its global-route congestion map in
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The base revision is signed off at both
-levels on the layouts of commit `283dd2c`: `make signoff` from a clean clone
-(run `clean-checkout-2`, with `--record`) ends in `SIGNOFF PASS` for both,
-and `runs/signoff.csv` records them. The bank has not changed since, and it
-also passes the release bars (`signoff run --release`, run `bank-release-2`,
-29 checks). The top's layout has changed: each bank's clock chain now aims
-by the lateness that the routed top showed, and the outline gained one row
-pair (commit `bfb6632`). `make own-checks` passes on the new layout. Its
-whole sign-off run with `--record` (run `top-allowance-whole`) had passed 25
-checks, electrical, slack, ir, power, drc and lvs among them, and was still
-in its per-port search (clock, SDC, constrained and exception checks) when
-this revision was committed, so the new layout has no verdict yet. The ECO revision
-is built at both levels, proved equivalent, and is not signed off: the
-bank's whole run is `SIGNOFF OPEN` on one pin of its frozen SRAM clock
-trunk, and the top's ECO, built again on the new layout, leaves 32 pins over
-the tightened 90 ps at SS in sign-off (run `top-eco-allowance-subset`, run
-with `--only` beside the base revision's whole run, so its drc and per-port
-checks did not run). Release 1.0 is not named, since the ECO revision is the
-one to hand over and it has open items. Every open item stands in
-`signoff/pending` with its figure and cause.
+levels on the layouts of record: `make signoff` in a clean clone of commit
+`2efb868` (run `clean-checkout-3`, with `--record`) ends in `SIGNOFF PASS`
+for the bank (28 checks) and the top (29 checks), `make own-checks` passes
+in full, and `runs/signoff.csv` records both. The bank also passes the
+release bars (`signoff run --release`, run `bank-release-2`, 29 checks). The
+ECO revision is built at both levels and proved equivalent, and is not
+signed off: the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen
+SRAM clock trunk (run `bank-eco-record-2`), and the top's ECO leaves 32 pins
+over the tightened 90 ps at SS in sign-off. The top's ECO has no whole run;
+its checks ran in runs with `--only` beside the base revision's runs
+(`top-eco-allowance-subset`, `top-eco-drc` and `top-eco-function`), and its clock, SDC, constrained and exception checks have not run. Release 1.0 is not named, since the ECO revision is the one to
+hand over, it has open items, and it has not been signed off from a clean
+clone. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
@@ -52,23 +47,23 @@ test, named in their commit.
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
 layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
 `a6ffeb0` with an identical DEF, LEF and Liberty), `top-allowance` (top,
-layout of commit `bfb6632`, built at 8 threads) with the checks that its
-whole sign-off run `top-allowance-whole` had passed, the clean-checkout
-sign-off `clean-checkout-2` of both levels (commit `283dd2c`), and the ECO runs `bank-eco-record` (bank, layout of
-`a6ffeb0`, rebuilt identical at `10dd776`), `top-eco-allowance` (top, commit
-`10dd776`) and its sign-off subset `top-eco-allowance-subset`. "Sign-off"
-means the installed `signoff` command, "flow" the flow's own report on the
-extraction that sign-off uses, and "own" one of the project's scripts (`make
-own-checks`, `make own-checks-eco`). The ECO revision's limits are the base
-revision's with hold uncertainty at 10 ps and data transition at 90 ps.
+layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
+`clean-checkout-3` of both levels on these layouts (commit `2efb868`), and
+the ECO runs `bank-eco-record-2` (bank, layout of `a6ffeb0`, rebuilt
+identical at `10dd776`), `top-eco-allowance` (top, commit `10dd776`) and the
+top ECO's sign-off runs with `--only`. "Sign-off" means the installed
+`signoff` command, "flow" the flow's own report on the extraction that
+sign-off uses, and "own" one of the project's scripts (`make own-checks`,
+`make own-checks-eco`). The ECO revision's limits are the base revision's
+with hold uncertainty at 10 ps and data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off's timing of `top-allowance-whole` (banks by their views) | +59.8 ps, sign-off | +30.1 ps, sign-off subset | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off's timing of `top-allowance-whole` | +5.7 ps, sign-off | +2.6 ps, sign-off subset | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +30.1 ps, sign-off subset | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off | +5.7 ps, sign-off | +2.6 ps, sign-off subset | met |
 | Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +40.3 ps at SS, hold +3.0 ps at FF | met |
 | Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 32 pins over 90 ps at SS, 12 at TT, 9 at FF, sign-off subset; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow; sign-off's register clock pins at most 34.0 ps at TT | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
 | Utilization (own) | 52% bank, 50% top | 51.5% | 49.4% of the core the banks leave | 51.5% | 49.5% | met |
@@ -78,15 +73,15 @@ revision's with hold uncertainty at 10 ps and data transition at 90 ps.
 | Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 3.9% | 2.7% | 3.9% | met |
 | Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 736 of 55,794 (1.32%) | met |
 | Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | pass, sign-off (`top-allowance-whole`); 1.26% VDD, 1.25% VSS on the earlier layout (`clean-checkout-2`, summed with the bank 1.96% and 1.93%) | | | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.97% and 1.94% | | | met |
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | LVS pass, sign-off subset; drc not run | open in the top's ECO |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off subsets (`top-eco-drc`, `top-eco-allowance-subset`) | met |
 | Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
-| Coverage, lines and branches | >= 90% | 100%, 100% | pass, sign-off; 99.7%, 99.3% on the new bench (`release-bench`) | | | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%) | pass, sign-off | | | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%) | 96.7%, 90.0%, sign-off | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
@@ -98,26 +93,20 @@ and ports. With the repeater set, each bank places 18,316 cells. Nothing was
 padded or cut to meet the figure, and the corrected planned size is the one
 in the table.
 
-Sign-off runs. The bank's record is from `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit `283dd2c` (run `clean-checkout-2`), whose build
-folder `make` had rebuilt from empty at commit `892ad9b` (run
-`clean-checkout`), every stage finding its inputs unchanged; the bank's
-run ends in `SIGNOFF PASS` (28 checks, record written). The top's record is
-from `clean-checkout-2` too, on the earlier layout of `top-port-buffers`.
-The whole run `top-allowance-whole` on the layout of commit `bfb6632`
-(`signoff run signoff/lewis_rvc.toml --record`) passed 25 checks in its
-first 53 minutes, with the ECO's builds, its sign-off subset and a CI
-rehearsal beside it; its bench, coverage, gate-level and mutant checks ran
-on the current bench, which `clean-checkout-2` predates. Its per-port search, which judges the clock, SDC,
-constrained and exception checks, makes two passes over the top's 2,085
-ports in each mode: the first took about 85 minutes, and the second ran at
-about 9 ports a minute in the functional mode, so the run was projected to
-end about three hours after this revision was committed. On the earlier
-layout the whole search took about 130 minutes. The bank also passes
-`signoff run --release` (run `bank-release-2`, 29 checks), which counts only
-the design's own bench for its mutants; the first release run
-(`bank-release`) missed that bar at 80%, and the top's bench gained the
-checks named in the plan's verification section.
+Sign-off runs. Both levels' records are from `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `2efb868` on a copy of the
+build folder of record (run `clean-checkout-3`, record "Base revision:
+sign-off from a clean clone on the layouts of record"). Every stage found its
+inputs unchanged, so the runs judged the layouts of `bank-repeaters` and
+`top-allowance`. The bank took 11 minutes and the top 159 minutes, most of
+it the top's per-port search (clock, SDC, constrained and exception checks),
+which makes two passes over the top's 2,085 ports in each mode at an uneven
+rate. The build folder of record itself was rebuilt from empty by `make` at
+commit `892ad9b` (run `clean-checkout`). The bank also passes `signoff run
+--release` (run `bank-release-2`, 29 checks), which counts only the design's
+own bench for its mutants; the first release run (`bank-release`) missed
+that bar at 80%, and the top's bench gained the checks named in the plan's
+verification section. The top was not run with `--release`.
 
 Clock insertion delay and skew between the levels (own, `make
 inter-level-skew` on `top-allowance` with `bank-repeaters`): every bank's
@@ -129,14 +118,15 @@ showed against them, 4 to 35 ps (record "Top: bank clock chains aimed by the
 routed lateness, and one more row pair"). Flat hold across the boundary is
 met (+13.2 ps at FF).
 
-ECO revision (runs `bank-eco-record` and `top-eco-allowance`, records "ECO
+ECO revision (runs `bank-eco-record-2` and `top-eco-allowance`, records "ECO
 revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
 and a second round" and "Top: bank clock chains aimed by the routed
 lateness, and one more row pair"). The bank's ECO changes 49 of 18,323
 instances (0.27%), mends every signal pin over 90 ps and keeps hold at
 +5.7 ps at FF with 10 ps of uncertainty; its whole sign-off run with
-`--record` ends in `SIGNOFF OPEN`, 28 checks passed and electrical open on
-one pin of the frozen SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
+`--record` ends in `SIGNOFF OPEN` (run `bank-eco-record-2`, on the current
+GDS file), 28 checks passed and electrical open on one pin of the frozen
+SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
 against 90 ps). The top's ECO routes again, with a free track either side on
 M6 and M7, the 147 wires that read 85 ps or more at a far pin while their
 driver meets the limit, and repairs slew, then hold, in one round. It
@@ -152,9 +142,15 @@ and +3.0 ps. Both ECO netlists were proved equivalent to their base netlists
 by the equivalence checker. Sign-off's run of the top's ECO with `--only`
 (run `top-eco-allowance-subset`) passes placement, size, grid, structure,
 macros, equiv, parasitics, frozen, slack (setup +30.1 ps at SS, hold
-+2.6 ps at FF), corners, routing, lvs, power and ir, and electrical is open with 32 pins over 90 ps at SS, 12 at TT and 9 at FF. Its drc and
-the clock, SDC, constrained and exception checks were not run. Its power and
-IR count the banks only by their Liberty views (70.0 mW, 1.21% VDD and
++2.6 ps at FF), corners, routing, lvs, power and ir, and electrical is open
+with 32 pins over 90 ps at SS, 12 at TT and 9 at FF. Its drc passes (run
+`top-eco-drc`), and so do its lock, design, crossings, bench, coverage,
+gatesim, mutants and rtl checks (run `top-eco-function`); that run's levels
+check failed, since the bank's ECO run that it read had judged an earlier
+GDS file of the same layout (the merge writes dates into the file), which
+`bank-eco-record-2` now replaces. The 19 far pins over `u_bank2` are
+analysed in the record "Top ECO: the repeater set's far pins over u_bank2".
+Its power and IR count the banks only by their Liberty views (70.0 mW, 1.21% VDD and
 1.15% VSS), because sign-off takes a block's own power only from a run
 that passed, and the bank's ECO run is `SIGNOFF OPEN`; these two figures are
 estimates below the base revision's. The configurations
@@ -175,7 +171,8 @@ revision-2 review (R18 to R22), the protocol models, the full-size RTL with
 the repeater set and both testbenches passing every run, full scan at both
 levels (chains stitched by location through the repeaters, balanced within
 0.1%, a chain walk and a shift simulation of the routed netlists), the whole
-sign-off of the bank (with its release bars) and of the top's earlier layout, every own check
+sign-off of both levels of the base revision from a clean clone (and the
+bank's release bars), every own check
 of the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
@@ -185,16 +182,13 @@ levels (`make handoff`, `doc/integration.rst`).
 
 What is open (all in `signoff/pending`):
 
-- The top's whole sign-off run on the layout of record (`top-allowance-whole`)
-  had not ended: its clock, SDC, constrained and exception checks were
-  still running.
 - Clock slew at the top: 5 clock pins over 60 ps at SS (worst 86.0 ps,
   flow), on the receivers of the clock's pieces across the banks and the
   cell behind `u_bank0`'s tap. Each crossing piece reads above the
   architecture's 55 ps, which is its condition for a clock repeater bit in
   the bank (review row R19); the bit is not built. Sign-off's electrical
-  check passes (`top-allowance-whole`), and its clock check passed on the
-  earlier layout (`clean-checkout-2`).
+  check passes against 120 ps, and its clock check, which reads the
+  registers' clock pins, reads at most 34.0 ps at TT (`clean-checkout-3`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
   Its first version broke a functional path; repaired, it halves the top's
   HB cells and passes gate-level simulation, equivalence and the own checks
