@@ -9,6 +9,11 @@ source [file dirname [info script]]/../scripts/scan_common.tcl
 # the balance stay as stitched, and is threaded again leaf by leaf: the
 # leaves from the stretch's start by nearest neighbour, and the flops of each
 # leaf likewise. A synchronizer's second stage stays right behind its first.
+# The stretch ends at the flop nearest the pin where it leaves, with that
+# flop's leaf last. Ordered from the start alone, the last flop could lie
+# far from that pin and reach the exit through long wire and new slew
+# buffers, which cost the paths to the scan outputs most of their setup
+# margin.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -166,8 +171,8 @@ proc scan::nearest_order {items start} {
   return $order
 }
 
-# Order a stretch of flops from a start point, leaf by leaf.
-proc scan::by_leaf {flops start} {
+# Order a stretch of flops from a start point to a finish point, leaf by leaf.
+proc scan::by_leaf {flops start finish} {
   set seconds [dict create]
   foreach flop $flops {
     if {[is_sync_first [$flop getName]]} {
@@ -180,8 +185,28 @@ proc scan::by_leaf {flops start} {
     if {$flop in $followers} continue
     dict lappend groups [leaf $flop] $flop
   }
+  if {![dict size $groups]} {
+    return {}
+  }
+
+  # The last flop is the one nearest the finish, counted from its second
+  # stage where it has one.
+  set last_distance 1e18
+  dict for {leaf members} $groups {
+    foreach flop $members {
+      set end_flop [expr {[dict exists $seconds $flop] ? [dict get $seconds $flop] : $flop}]
+      set d [distance [point $end_flop] $finish]
+      if {$d < $last_distance} {
+        set last_distance $d
+        set last $flop
+        set last_leaf $leaf
+      }
+    }
+  }
+
   set leaves {}
   dict for {leaf members} $groups {
+    if {$leaf eq $last_leaf} continue
     set sum_x 0
     set sum_y 0
     foreach flop $members {
@@ -191,16 +216,30 @@ proc scan::by_leaf {flops start} {
     }
     lappend leaves [list [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] $members]
   }
-  set order {}
+  set heads {}
   set here $start
   foreach members [nearest_order $leaves $start] {
     set items [lmap flop $members {list [point $flop] $flop}]
     foreach flop [nearest_order $items $here] {
-      lappend order $flop
+      lappend heads $flop
       set here [point $flop]
-      if {[dict exists $seconds $flop]} {
-        lappend order [dict get $seconds $flop]
-      }
+    }
+  }
+
+  # The last leaf is ordered back from its last flop.
+  set items {}
+  foreach flop [dict get $groups $last_leaf] {
+    if {$flop ne $last} {
+      lappend items [list [point $flop] $flop]
+    }
+  }
+  lappend heads {*}[lreverse [nearest_order $items [point $last]]] $last
+
+  set order {}
+  foreach flop $heads {
+    lappend order $flop
+    if {[dict exists $seconds $flop]} {
+      lappend order [dict get $seconds $flop]
     }
   }
   return $order
@@ -210,6 +249,8 @@ proc scan::by_leaf {flops start} {
 set report_lines [dict create]
 set hops_before 0
 set hops_after 0
+set exit_before 0
+set exit_after 0
 foreach chain [scan::chains] {
   set index [dict get $chain index]
   # A chain that reaches the spine through the banks' repeaters starts and
@@ -276,7 +317,15 @@ foreach chain [scan::chains] {
     if {[llength $head]} {
       set start_point [scan::point [lindex $head end]]
     }
-    set order [concat $head [scan::by_leaf $middle $start_point] $tail]
+
+    # The stretch leaves at the input that its last flop will drive. The
+    # repeaters beyond that cut stay and still lead on to the exit.
+    if {[llength $tail]} {
+      set finish [scan::point [lindex $tail 0]]
+    } else {
+      set finish [scan::pin_point $entry]
+    }
+    set order [concat $head [scan::by_leaf $middle $start_point $finish] $tail]
     set leaves [lmap flop $order {scan::leaf $flop}]
     foreach a [lrange $leaves 0 end-1] b [lrange $leaves 1 end] {
       incr hops_after [expr {$a ne $b}]
@@ -290,6 +339,10 @@ foreach chain [scan::chains] {
     if {[llength $held]} {
       puts "Chain $index keeps its order: [[lindex $held 0] getName] sits on a piece across a bank"
       continue
+    }
+    if {[llength $middle]} {
+      incr exit_before [scan::distance [scan::point [lindex $middle end]] $finish]
+      incr exit_after [scan::distance [scan::point [lindex $order end-[llength $tail]]] $finish]
     }
     set old_nets {}
     foreach flop [lrange $order [llength $head] end] {
@@ -339,6 +392,8 @@ foreach chain [scan::chains] {
   dict set report_lines $index [list [expr {double($wire) / $dbu}] $first $last]
 }
 puts "Scan chains threaded by clock leaf: $hops_before links between leaves before, $hops_after after"
+puts [format "Links from the stretches' last flops to their exits: %.1f um before, %.1f um after" \
+  [expr {double($exit_before) / $dbu}] [expr {double($exit_after) / $dbu}]]
 
 # REPORT
 # The stitch's report keeps its lengths, with the new wire, first and last
