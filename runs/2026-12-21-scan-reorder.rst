@@ -72,6 +72,44 @@ start and does not look at where the stretch leaves, so the new last flop
 can lie far from the exit. Ending each stretch at the leaf nearest its exit
 should win this back; it was not tried.
 
+Stretches that end at their exit
+--------------------------------
+
+Run ``scan7-reorder-exit`` (commit ``875b789``): each stretch now ends
+at the flop nearest the input where it leaves, with that flop's leaf last
+and ordered back from it; the other leaves keep their order from the start.
+The links from the stretches' last flops to their exits fell from 204.3 to
+183.1 um in all, and chains 0, 1, 3, 4 and 7 end on the stitch's own last
+flop again.
+
+The plain flow did not reach a clean route: detailed routing left one M6
+short between two functional nets beside the register files of
+``u_wb_buffer`` (``_14750_`` and ``net9076``), and the final stage stopped
+at extraction. One more detailed-route pass on that database, outside the
+flow (run ``scan7-reorder-exit-reroute``), cleared the short and left one
+M3 end-of-line marker at the same place. The figures of that run:
+
+========================================  ====================  ============================
+Figure                                    scan7-reorder         scan7-reorder-exit-reroute
+========================================  ====================  ============================
+Flat setup SS / hold FF (own)             +12.8 / +13.2 ps      +43.9 / +13.2 ps
+Flat setup SS on paths to scan_out        12.8 to 52.6 ps       60.5 to 78.4 ps
+HB cells (on scan inputs)                 2,089 (299)           2,095 (302)
+Hold-buffer share (own)                   2.3%                  2.3%
+Setup WNS SS / hold WNS FF                +36.2 / +13.4 ps      +36.4 / +12.8 ps
+Inter-level skew, worst SS / FF (own)     -42.9 / -16.3 ps      -48.8 / -16.2 ps
+Clock pins over 60 ps at SS (worst)       5 (80.7 ps)           5 (87.8 ps)
+Router markers                            0                     1 (M3, after the extra pass)
+Cells / utilization / SLVT share          53,663 / 48.9% / 3.8% 53,425 / 48.8% / 4.2%
+========================================  ====================  ============================
+
+Sign-off's gatesim and equiv pass on it (``--only``), and so do the chain
+walk and the shift simulation. The rest of ``make own-checks`` and a whole
+sign-off run were not run on it. The marker sits on functional nets, and we
+read it as the router's response to a changed netlist rather than to the
+order itself, but the layout is not clean, so it cannot stand as a layout of
+record as it is.
+
 The step stays off in the layout of record, because that layout's whole
 sign-off runs were made on the stitch order. The hold-buffer share there is
 3.9% against the 10% limit. Not run on ``scan7-reorder``: a whole sign-off
