@@ -365,12 +365,13 @@ closure itself. Each has its fix at the cause, or a reason for none.
        moved three slew buffers that also fed logic, because each link was
        cut at the first input on the flop's output net. The cut now lies
        beyond every repeater that feeds anything else. With the step on,
-       the HB cells fall from 4,192 to 2,089 and flat setup from +40.3 to
-       +12.8 ps. The layout of record keeps the stitch order, since its
-       sign-off runs were made on it (``signoff/pending``).
-     - Record "Top: scan order by clock leaf, repaired" (runs scan7-control
-       and scan7-reorder: sign-off gatesim and equiv, chain walk, shift
-       simulation and own checks pass with the step on)
+       the HB cells fall from 4,192 to 2,089 and, with each stretch ending
+       at its exit, flat setup stays at +43.9 ps, but the plain flow left
+       one router marker there. The layout of record keeps the stitch order,
+       since its sign-off runs were made on it (``signoff/pending``).
+     - Record "Top: scan order by clock leaf, repaired" (runs scan7-control,
+       scan7-reorder and scan7-reorder-exit: sign-off gatesim and equiv,
+       chain walk and shift simulation pass with the step on)
    * - F8
      - 131,104 placed cells against the planned "about 100,000".
      - The README states the corrected planned size and why; nothing is

@@ -191,9 +191,12 @@ What is open (all in `signoff/pending`):
   registers' clock pins, reads at most 34.0 ps at TT (`clean-checkout-3`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
   Its first version broke a functional path; repaired, it halves the top's
-  HB cells and passes gate-level simulation, equivalence and the own checks
-  (run `scan7-reorder`, record "Top: scan order by clock leaf, repaired"),
-  but the sign-off runs of record were made on the stitch order.
+  HB cells and passes gate-level simulation, equivalence, the chain walk and
+  the shift simulation (runs `scan7-reorder` and `scan7-reorder-exit`,
+  record "Top: scan order by clock leaf, repaired"). Ending each stretch at
+  its exit keeps flat setup at +43.9 ps, but the plain flow then left one
+  router marker, and the sign-off runs of record were made on the stitch
+  order.
 - Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
   the SRAM clock trunk (worst 114.7 ps at its input, at the end of 136 um of
   M5 from the root buffer); sign-off passes the bank. A repeater half way
