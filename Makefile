@@ -549,6 +549,8 @@ pictures:
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_floorplan.png)
 	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,pictures,PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_spine_placed PICTURE_AREA=spine)
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_spine_placed.png)
+	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/scripts/picture_layers.tcl,pictures,PICTURE_DEF=$(TOP_WORK)/final/lewis_rvc.def PICTURE_STEM=$(CURDIR)/doc/images/lewis_rvc_routed_m2 PICTURE_HIDDEN="M3 M4 M5 M6 M7 M8 M9" PICTURE_PIXELS=1800)
+	$(call SHRINK_PICTURE,doc/images/lewis_rvc_routed_m2.png)
 
 # SCAN CHAINS
 # The walk follows every chain from its scan input to its scan output in a

@@ -14,8 +14,11 @@ The routed bank partition (`rvc_bank`, 125 x 153 um, run `bank-repeaters`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
 just below them, logic towards the pins on the south edge. The whole die
 (124.956 x 771.12 um, four banks around the spine, run `top-allowance`) is
-in `doc/images/lewis_rvc_routed.png`, and its global-route congestion map in
-`doc/images/lewis_rvc_congestion.png`.
+in `doc/images/lewis_rvc_routed.png`, where the M6 and M7 wires over the
+banks hide the rest. `doc/images/lewis_rvc_routed_m2.png` draws the same
+layout with M1 and M2 alone (`make pictures`): the four banks, the two
+channels, and the spine with its nine register files. The global-route
+congestion map is in `doc/images/lewis_rvc_congestion.png`.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The base revision is signed off at both
@@ -269,7 +272,7 @@ when the content of its inputs changes.
 | `make views-bank`, `make views-top` | one level to routed GDS and its views |
 | `make eco` | the ECO revision of both levels from their routed layouts, with its views (under `build/rvc_bank_eco/` and `build/lewis_rvc_eco/`); `make` runs it after the base revision |
 | `make signoff-eco` | `make eco`, then the whole sign-off of both ECO levels, then `make own-checks-eco` (instances changed against the base layout, at most 3%; equivalence with the base netlists; shares; flat timing; wires over the banks) |
-| `make pictures` | layout pictures into `doc/images/` |
+| `make pictures` | layout pictures into `doc/images/`: the placed bank, the top's floorplan and spine, and the routed top with M1 and M2 alone (the routed pictures of both levels and the congestion map come from their stages) |
 
 `make check` runs, each step with its own log under `build/check/`: sign-off's
 lock, design, bench, mutant and coverage checks at both levels; the bank's flow
