@@ -168,6 +168,9 @@ line, 8 by default. Detailed placement and routing depend on the thread
 count, so a rebuild repeats these layouts exactly only at the same counts;
 the bank rebuilt at 4 threads gave a DEF, LEF and Liberty identical to
 `bank-repeaters`, and the top rebuilt twice at 8 threads gave identical DEFs.
+At commit `ee727f4`, whose changes to the scan re-ordering step made every
+stage of the top run again, the rebuild gave a DEF, netlist, LEF and
+Liberty identical to those of `top-allowance` (run `rebuild-top-7`).
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
