@@ -170,7 +170,9 @@ the bank rebuilt at 4 threads gave a DEF, LEF and Liberty identical to
 `bank-repeaters`, and the top rebuilt twice at 8 threads gave identical DEFs.
 At commit `ee727f4`, whose changes to the scan re-ordering step made every
 stage of the top run again, the rebuild gave a DEF, netlist, LEF and
-Liberty identical to those of `top-allowance` (run `rebuild-top-7`).
+Liberty identical to those of `top-allowance` (run `rebuild-top-7`), and
+the top's ECO run again on it gave a DEF and netlist identical to those of
+`top-eco-allowance` (run `rebuild-eco-7`).
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
