@@ -167,4 +167,4 @@ clean-checkout-3,2efb868,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,make 
 bank-eco-record-2,2efb868,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml with --record on the bank ECO of record (same DEF as bank-eco-record; the GDS file and the top bench had changed since): SIGNOFF OPEN (28 checks passed; electrical open on sram_clock_trunk/A 114.7 ps SS 109.6 TT 108.7 FF against 90 ps); record unchanged; 9 minutes
 scan7-reorder-exit,875b789,lewis_rvc,final,36.4,0.0,12.8,,1,53425,,48.8,trial not kept: SCAN_REORDER=1 with each stretch ending at its exit; the plain flow left one M6 short by the u_wb_buffer register files and stopped at extraction; after one more detailed-route pass outside the flow (scan7-reorder-exit-reroute) 1 M3 marker; flat setup +43.9 ps SS; HB cells 2095; sign-off gatesim and equiv pass (--only)
 rebuild-top-7,ee727f4,lewis_rvc,final,,,,,0,55781,7688.7,49.4,make views-top in a clean clone on a copy of the build of record: every top stage ran again at 8 threads (the scan re-ordering script had changed with the step off) and gave a DEF netlist LEF and Liberty identical byte for byte to top-allowance
-rebuild-eco-7,1aaa17b,lewis_rvc,eco,,,,,0,56133,7714.5,49.5,make eco in the same clone after rebuild-top-7: the top ECO ran again from the rebuilt base (bank ECO unchanged) and gave a DEF and netlist identical byte for byte to top-eco-allowance
+rebuild-eco-7,ee727f4,lewis_rvc,eco,,,,,0,56133,7714.5,49.5,make eco in the same clone after rebuild-top-7: the top ECO ran again from the rebuilt base (bank ECO unchanged) and gave a DEF and netlist identical byte for byte to top-eco-allowance
