@@ -10,6 +10,11 @@ kit = "asap7"
 cells = 32000                    # twice the planned 16,000 cells of the top's own logic
 design = "design.json"
 
+# The per-port search of the clock, SDC, constrained and exception checks
+# timed out at 60 minutes with the default patience, and takes about 145
+# minutes on the base layout.
+patience = 10
+
 [limits]
 ir_drop_pct = 2.0                # the top's share of the 3% static drop per rail; each bank has 1.0
 
