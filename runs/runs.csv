@@ -168,3 +168,4 @@ bank-eco-record-2,2efb868,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole 
 scan7-reorder-exit,875b789,lewis_rvc,final,36.4,0.0,12.8,,1,53425,,48.8,trial not kept: SCAN_REORDER=1 with each stretch ending at its exit; the plain flow left one M6 short by the u_wb_buffer register files and stopped at extraction; after one more detailed-route pass outside the flow (scan7-reorder-exit-reroute) 1 M3 marker; flat setup +43.9 ps SS; HB cells 2095; sign-off gatesim and equiv pass (--only)
 rebuild-top-7,ee727f4,lewis_rvc,final,,,,,0,55781,7688.7,49.4,make views-top in a clean clone on a copy of the build of record: every top stage ran again at 8 threads (the scan re-ordering script had changed with the step off) and gave a DEF netlist LEF and Liberty identical byte for byte to top-allowance
 rebuild-eco-7,ee727f4,lewis_rvc,eco,,,,,0,56133,7714.5,49.5,make eco in the same clone after rebuild-top-7: the top ECO ran again from the rebuilt base (bank ECO unchanged) and gave a DEF and netlist identical byte for byte to top-eco-allowance
+top-eco-perport,10dd776,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only clocks sdc constrained exceptions on the ECO of top-eco-allowance: ERROR on all four; the per-port search (func and shift) timed out at 60 minutes with the default patience of 3 while in its second pass (about 360 and 420 of 2085 ports); patience raised to 10 afterwards

@@ -32,7 +32,11 @@ signed off: the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen
 SRAM clock trunk (run `bank-eco-record-2`), and the top's ECO leaves 32 pins
 over the tightened 90 ps at SS in sign-off. The top's ECO has no whole run;
 its checks ran in runs with `--only` beside the base revision's runs
-(`top-eco-allowance-subset`, `top-eco-drc` and `top-eco-function`), and its clock, SDC, constrained and exception checks have not run. Release 1.0 is not named, since the ECO revision is the one to
+(`top-eco-allowance-subset`, `top-eco-drc` and `top-eco-function`). Its
+clock, SDC, constrained and exception checks ended in an error in
+`top-eco-perport`, since their per-port search timed out at 60 minutes with
+the default patience; the configuration now gives it ten times the
+time-outs. Release 1.0 is not named, since the ECO revision is the one to
 hand over, it has open items, and it has not been signed off from a clean
 clone. Every open item stands in `signoff/pending` with its figure and
 cause.
@@ -210,12 +214,15 @@ What is open (all in `signoff/pending`):
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank, and 32 pins of the top at SS in sign-off. The top's ECO on this
-  layout has no whole sign-off run: its drc and its clock, SDC, constrained
-  and exception checks were not run, and its power and IR counted the banks
-  by their Liberty views only.
+  bank, and 32 pins of the top at SS in sign-off.
+- The top's ECO has no whole sign-off run. Its drc and function checks
+  pass in runs with `--only`, its clock, SDC, constrained and exception
+  checks timed out (`top-eco-perport`, patience raised since), and its
+  power and IR count the banks by their Liberty views only, because the
+  bank's ECO run ends `SIGNOFF OPEN`.
 - Release 1.0 is not named: the ECO revision, which is the one to hand over,
-  is not signed off, and the top was not run with `--release`.
+  is not signed off, `make signoff-eco` has not been run from a clean clone,
+  and the top was not run with `--release`.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
