@@ -147,7 +147,9 @@ eco/lewis_rvc      ``5eb7545c58c3...``  sign-off run of ``top-eco-allowance-subs
                                         ``--only``: 14 checks pass, lvs, slack, equiv, frozen and
                                         routing among them; electrical fails (32 pins over
                                         90 ps at SS); drc passes in ``top-eco-drc``, and the
-                                        function checks in ``top-eco-function``; no whole run
+                                        function checks in ``top-eco-function``; the clock,
+                                        SDC, constrained and exception checks timed out in
+                                        ``top-eco-perport``; no whole run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
