@@ -274,9 +274,9 @@ when the content of its inputs changes.
 |---|---|
 | `make` | both levels of both revisions from RTL to GDS, and their hand-off views (`make handoff`) |
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
-| `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 50 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
+| `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 45 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (4 to 6 hours, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 3 hours in run `clean-checkout-3`, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
