@@ -169,3 +169,4 @@ scan7-reorder-exit,875b789,lewis_rvc,final,36.4,0.0,12.8,,1,53425,,48.8,trial no
 rebuild-top-7,ee727f4,lewis_rvc,final,,,,,0,55781,7688.7,49.4,make views-top in a clean clone on a copy of the build of record: every top stage ran again at 8 threads (the scan re-ordering script had changed with the step off) and gave a DEF netlist LEF and Liberty identical byte for byte to top-allowance
 rebuild-eco-7,ee727f4,lewis_rvc,eco,,,,,0,56133,7714.5,49.5,make eco in the same clone after rebuild-top-7: the top ECO ran again from the rebuilt base (bank ECO unchanged) and gave a DEF and netlist identical byte for byte to top-eco-allowance
 top-eco-perport,10dd776,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only clocks sdc constrained exceptions on the ECO of top-eco-allowance: ERROR on all four; the per-port search (func and shift) timed out at 60 minutes with the default patience of 3 while in its second pass (about 360 and 420 of 2085 ports); patience raised to 10 afterwards
+top-eco-levels,662346d,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only levels after bank-eco-record-2: OPEN (the bank ECO run of the current GDS says OPEN; listed at the block level)
