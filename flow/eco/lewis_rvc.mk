@@ -9,6 +9,8 @@ export ECO_START_DB = $(PROJECT_DIR)/build/lewis_rvc/results/asap7/lewis_rvc/bas
 BANK_VIEWS := $(PROJECT_DIR)/build/rvc_bank_eco/views
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rvc_bank_eco/final/rvc_bank.gds
 
-# Nets whose far pins read 85 ps or more at the start, on wires that the
-# driver meets, are routed again with spaced neighbours over the banks.
-export ECO_SPACED_SLEW = 85
+# Nets whose far pins are over the limit at the start, on wires that the
+# driver meets, are routed again with spaced neighbours over the banks. From
+# 85 ps the rule also took nets that met the limit, and on the crowded M7
+# over u_bank2 some of their new routes doubled in length and went over it.
+export ECO_SPACED_SLEW = 90
