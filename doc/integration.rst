@@ -98,10 +98,12 @@ sign-off's.
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
 and the five worst endpoints of each; they must be equal. On the folders of
-the layouts of record (``top-allowance`` with ``bank-repeaters``, and their
-ECO runs) it passed in both modes on all four folders (run
-``handoff-sdc-allowance``, 42 minutes), where the layouts read, in func at
-the worst corner:
+the layouts of ``top-allowance`` with ``bank-repeaters``, and their ECO
+runs, it passed in both modes on all four folders (run
+``handoff-sdc-allowance``, 42 minutes). The top's ECO folder then held the
+ECO of ``top-eco-allowance``, which the ECO of record
+(``top-eco-spaced-90``) has replaced, and the check was not run on the new
+folder. The layouts read, in func at the worst corner:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
@@ -143,13 +145,16 @@ base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-2``: SIGNOFF OPEN,
                                         28 checks pass, electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
-eco/lewis_rvc      ``5eb7545c58c3...``  sign-off run of ``top-eco-allowance-subset`` with
-                                        ``--only``: 14 checks pass, lvs, slack, equiv, frozen and
-                                        routing among them; electrical fails (32 pins over
-                                        90 ps at SS); drc passes in ``top-eco-drc``, and the
-                                        function checks in ``top-eco-function``; the clock,
-                                        SDC, constrained and exception checks timed out in
-                                        ``top-eco-perport``; no whole run
+eco/lewis_rvc      ``09abccad780a...``  sign-off run of ``top-eco90-subset`` with ``--only``:
+                                        placement, size, equiv, frozen, parasitics, slack,
+                                        corners and routing pass; electrical fails (22 pins
+                                        over 90 ps at SS); the other checks ran only on the
+                                        ECO before it (``5eb7545c58c3...``): lvs, grid, power
+                                        and ir in ``top-eco-allowance-subset``, drc in
+                                        ``top-eco-drc``, the function checks in
+                                        ``top-eco-function``, and the clock, SDC, constrained
+                                        and exception checks timed out in ``top-eco-perport``;
+                                        no whole run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout

@@ -1,8 +1,9 @@
 Top ECO: the repeater set's far pins over u_bank2
 =================================================
 
-Analysis of the top's ECO of record (run ``top-eco-allowance``, commit
-``10dd776``) on the layout of ``top-allowance``. No new layout was built.
+Analysis of the top's ECO (run ``top-eco-allowance``, commit ``10dd776``)
+on the layout of ``top-allowance``, and the ECO run that followed from it
+(``top-eco-spaced-90``, commit ``7d25d6c``).
 We timed the base layout on the ECO's start extraction and the ECO's final
 layout on its own extraction, in the functional mode at SS with the ECO's
 constraints, and listed every ``u_bank2/thru_toward_in`` pin over 80 ps.
@@ -42,3 +43,32 @@ own to judge by. Three nets that grew by 4 to 10% went from under 80 ps to
 92 to 95 ps, which points at the coupling of rerouted neighbours. The limit lies
 in the base floorplan, where one repeater drives the whole width of the
 SRAM band; the ECO can change the route and the driver, not the distance.
+
+Spacing only the nets over the limit
+------------------------------------
+
+The rule now takes a net only if a far pin is over 90 ps at the start
+(``ECO_SPACED_SLEW = 90``, was 85), so the nets between 85 and 90 ps keep
+their routes. Run ``top-eco-spaced-90`` gave 62 nets the rule instead of
+147. The repair made the same number of changes.
+
+========================================  ====================  ====================
+Figure                                    top-eco-allowance     top-eco-spaced-90
+========================================  ====================  ====================
+Nets with the spaced rule                 147                   62
+Instances changed (own)                   736 (1.32%)           736 (1.32%)
+Pins over the limits at SS (flow)         38                    25
+  of them far pins across a bank          19                    10
+Pins over 90 ps, SS / TT / FF (sign-off)  32 / 12 / 9           22 / 5 / 3
+Worst pin at SS (sign-off)                117.0 ps              137.2 ps
+Setup SS / hold FF (sign-off)             +30.1 / +2.6 ps       +33.6 / +2.6 ps
+Flat setup SS / hold FF (own)             +40.3 / +3.0 ps       +41.1 / +3.0 ps
+========================================  ====================  ====================
+
+Sign-off figures are from runs with ``--only`` (``top-eco-allowance-subset``
+and ``top-eco90-subset``). The worst pin is worse: ``[325]``, over the limit at
+the start (93.6 ps) and given the rule in both runs, read 113.5 ps after the
+first and 137.2 ps after this one. ``make own-checks-eco`` passes, and the equivalence
+checker proves the ECO netlist equivalent to the base netlist. The new ECO
+is the one of record; drc, lvs, the function checks and the per-port
+checks were not run on it.

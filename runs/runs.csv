@@ -170,3 +170,5 @@ rebuild-top-7,ee727f4,lewis_rvc,final,,,,,0,55781,7688.7,49.4,make views-top in 
 rebuild-eco-7,ee727f4,lewis_rvc,eco,,,,,0,56133,7714.5,49.5,make eco in the same clone after rebuild-top-7: the top ECO ran again from the rebuilt base (bank ECO unchanged) and gave a DEF and netlist identical byte for byte to top-eco-allowance
 top-eco-perport,10dd776,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only clocks sdc constrained exceptions on the ECO of top-eco-allowance: ERROR on all four; the per-port search (func and shift) timed out at 60 minutes with the default patience of 3 while in its second pass (about 360 and 420 of 2085 ports); patience raised to 10 afterwards
 top-eco-levels,662346d,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.toml with --only levels after bank-eco-record-2: OPEN (the bank ECO run of the current GDS says OPEN; listed at the block level)
+top-eco-spaced-90,7d25d6c,lewis_rvc,eco,34.7,0.0,2.6,,0,56133,7714.5,49.5,ECO of record: the spaced rule only for nets over 90 ps at the start (62 nets against 147); 736 of 55794 instances changed (1.32%); 155 -> 25 pins over at SS (flow); equivalent (equivalence checker); own checks pass (flat setup +41.1 ps SS hold +3.0 ps FF)
+top-eco90-subset,7d25d6c,lewis_rvc,signoff subset,33.6,,2.6,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only placement size equiv frozen parasitics slack corners routing electrical on top-eco-spaced-90: electrical open with 22 pins over 90 ps at SS 5 at TT 3 at FF (worst u_bank2/thru_toward_in[325] 137.2 ps); the other checks pass

@@ -29,14 +29,17 @@ in full, and `runs/signoff.csv` records both. The bank also passes the
 release bars (`signoff run --release`, run `bank-release-2`, 29 checks). The
 ECO revision is built at both levels and proved equivalent, and is not
 signed off: the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen
-SRAM clock trunk (run `bank-eco-record-2`), and the top's ECO leaves 32 pins
-over the tightened 90 ps at SS in sign-off. The top's ECO has no whole run;
-its checks ran in runs with `--only` beside the base revision's runs
-(`top-eco-allowance-subset`, `top-eco-drc` and `top-eco-function`). Its
-clock, SDC, constrained and exception checks ended in an error in
-`top-eco-perport`, since their per-port search timed out at 60 minutes with
-the default patience; the configuration now gives it ten times the
-time-outs. Release 1.0 is not named, since the ECO revision is the one to
+SRAM clock trunk (run `bank-eco-record-2`), and the top's ECO leaves 22 pins
+over the tightened 90 ps at SS in sign-off (run `top-eco90-subset`). The
+top's ECO has no whole run. Its checks ran in runs with `--only`: on the
+ECO of record, placement, size, equiv, frozen, parasitics, slack, corners,
+routing and electrical (`top-eco90-subset`); on the ECO before it, which
+gave the spaced rule to every wire from 85 ps, drc, lvs, grid, structure,
+macros, power, ir and the function checks passed (`top-eco-allowance-subset`,
+`top-eco-drc`, `top-eco-function`), and the clock, SDC, constrained and
+exception checks ended in an error (`top-eco-perport`), since their
+per-port search timed out at 60 minutes with the default patience; the
+configuration now gives it ten times the time-outs. Release 1.0 is not named, since the ECO revision is the one to
 hand over, it has open items, and it has not been signed off from a clean
 clone. Every open item stands in `signoff/pending` with its figure and
 cause.
@@ -57,7 +60,7 @@ layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
 layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
 `clean-checkout-3` of both levels on these layouts (commit `2efb868`), and
 the ECO runs `bank-eco-record-2` (bank, layout of `a6ffeb0`, rebuilt
-identical at `10dd776`), `top-eco-allowance` (top, commit `10dd776`) and the
+identical at `10dd776`), `top-eco-spaced-90` (top, commit `7d25d6c`) and the
 top ECO's sign-off runs with `--only`. "Sign-off" means the installed
 `signoff` command, "flow" the flow's own report on the extraction that
 sign-off uses, and "own" one of the project's scripts (`make own-checks`,
@@ -66,10 +69,10 @@ with hold uncertainty at 10 ps and data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +30.1 ps, sign-off subset | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +33.6 ps, sign-off subset | met |
 | Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off | +5.7 ps, sign-off | +2.6 ps, sign-off subset | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +40.3 ps at SS, hold +3.0 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 32 pins over 90 ps at SS, 12 at TT, 9 at FF, sign-off subset; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +41.1 ps at SS, hold +3.0 ps at FF | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 22 pins over 90 ps at SS, 5 at TT, 3 at FF, sign-off subset; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
 | Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow; sign-off's register clock pins at most 34.0 ps at TT | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
@@ -84,7 +87,7 @@ with hold uncertainty at 10 ps and data transition at 90 ps.
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off subsets (`top-eco-drc`, `top-eco-allowance-subset`) | met |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | not run on the ECO of record; pass on the ECO before it (`top-eco-drc`, `top-eco-allowance-subset`) | open in the top's ECO |
 | Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
@@ -135,28 +138,31 @@ instances (0.27%), mends every signal pin over 90 ps and keeps hold at
 GDS file), 28 checks passed and electrical open on one pin of the frozen
 SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
 against 90 ps). The top's ECO routes again, with a free track either side on
-M6 and M7, the 147 wires that read 85 ps or more at a far pin while their
+M6 and M7, the 62 wires that read over 90 ps at a far pin while their
 driver meets the limit, and repairs slew, then hold, in one round. It
-changes 736 of 55,794 instances (1.32%) and leaves 38 pins over the
-tightened limits at SS on the flow's report (155 at the start): 19 far pins
-of the repeater set's wires over `u_bank2`'s SRAMs, 8 drivers that the
-round's hold buffers load, 4 bank outputs on their way to channel repeaters,
-one other wire and 6 clock pins of the frozen tree. On the earlier base
-layout the same ECO, with a second round, left 16 (13 in sign-off, run
-`top-eco-whole`); on this layout every second round tried made it worse.
-Setup is +34.6 ps at SS and hold +2.6 ps at FF (flow), flat timing +40.3 ps
-and +3.0 ps. Both ECO netlists were proved equivalent to their base netlists
-by the equivalence checker. Sign-off's run of the top's ECO with `--only`
-(run `top-eco-allowance-subset`) passes placement, size, grid, structure,
-macros, equiv, parasitics, frozen, slack (setup +30.1 ps at SS, hold
-+2.6 ps at FF), corners, routing, lvs, power and ir, and electrical is open
-with 32 pins over 90 ps at SS, 12 at TT and 9 at FF. Its drc passes (run
-`top-eco-drc`), and so do its lock, design, crossings, bench, coverage,
-gatesim, mutants and rtl checks (run `top-eco-function`); that run's levels
-check failed, since the bank's ECO run that it read had judged an earlier
-GDS file of the same layout (the merge writes dates into the file), which
-`bank-eco-record-2` now replaces. The 19 far pins over `u_bank2` are
-analysed in the record "Top ECO: the repeater set's far pins over u_bank2".
+changes 736 of 55,794 instances (1.32%) and leaves 25 pins over the
+tightened limits at SS on the flow's report (155 at the start): 10 far pins
+of the repeater set's wires over the near banks, 6 drivers over the limit,
+most of them loaded by the round's hold buffers, one macro output, two other
+wires and 6 clock pins of the frozen tree. The rule first took every wire
+from 85 ps (run `top-eco-allowance`, 38 pins, 32 in sign-off), but some of
+those that met the limit doubled their routes over `u_bank2`'s SRAMs and
+went over it (record "Top ECO: the repeater set's far pins over u_bank2").
+On the earlier base layout the ECO, with a second round, left 16 (13 in
+sign-off, run `top-eco-whole`); on this layout every second round tried
+made it worse. Setup is +34.7 ps at SS and hold +2.6 ps at FF (flow), flat
+timing +41.1 ps and +3.0 ps. Both ECO netlists were proved equivalent to
+their base netlists by the equivalence checker. Sign-off's run of the top's
+ECO with `--only` (run `top-eco90-subset`) passes placement, size, equiv,
+frozen, parasitics, slack (setup +33.6 ps at SS, hold +2.6 ps at FF),
+corners and routing, and electrical is open with 22 pins over 90 ps at SS,
+5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`, 137.2 ps). On the
+ECO before it, `top-eco-allowance-subset` also passed grid, structure,
+macros, lvs, power and ir, `top-eco-drc` passed drc, and `top-eco-function`
+passed lock, design, crossings, bench, coverage, gatesim, mutants and rtl;
+its levels check failed, since the bank's ECO run that it read had judged
+an earlier GDS file of the same layout (the merge writes dates into the
+file), and reads OPEN on `bank-eco-record-2` (run `top-eco-levels`).
 Its power and IR count the banks only by their Liberty views (70.0 mW, 1.21% VDD and
 1.15% VSS), because sign-off takes a block's own power only from a run
 that passed, and the bank's ECO run is `SIGNOFF OPEN`; these two figures are
@@ -214,10 +220,11 @@ What is open (all in `signoff/pending`):
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank, and 32 pins of the top at SS in sign-off.
-- The top's ECO has no whole sign-off run. Its drc and function checks
-  pass in runs with `--only`, its clock, SDC, constrained and exception
-  checks timed out (`top-eco-perport`, patience raised since), and its
+  bank, and 22 pins of the top at SS in sign-off.
+- The top's ECO has no whole sign-off run. Its drc, lvs and function
+  checks passed in runs with `--only` on the ECO before it, its clock, SDC,
+  constrained and exception checks timed out there (`top-eco-perport`,
+  patience raised since), and its
   power and IR count the banks by their Liberty views only, because the
   bank's ECO run ends `SIGNOFF OPEN`.
 - Release 1.0 is not named: the ECO revision, which is the one to hand over,
