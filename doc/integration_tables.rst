@@ -13,8 +13,8 @@ Revision  Level          Commit    Layout stage                                 
 ========  =============  ========  =======================================================================  ============
 base      ``lewis_rvc``  bfb6632+  make final-top (stamp build/lewis_rvc/final.stamp, inputs f497424e3f4f)  6e0108ba0da0
 base      ``rvc_bank``   bfb6632+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  10dd776+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 8f2cae4d0a12)  5eb7545c58c3
-eco       ``rvc_bank``   10dd776+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 21161c1cf05e)  a165e73a1775
+eco       ``lewis_rvc``  7d25d6c   make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs c86faae7e99b)  09abccad780a
+eco       ``rvc_bank``   7d25d6c   make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
@@ -164,11 +164,11 @@ base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.5      56.5      75       
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  491.1     628.7     2848       609.2 / 619.4 / 640.5     31.3    21.2
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  490.0     628.1     2848       608.8 / 618.9 / 640.1     31.3    21.2
 eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  85.2      94.2      75         102.6 / 104.1 / 105.3     2.7     1.6
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.9     460.0     2848       443.0 / 450.1 / 462.5     19.4    12.3
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.5     459.1     2848       442.5 / 449.6 / 461.9     19.4    12.3
 eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.2      70.0      75         71.3 / 73.0 / 74.5        3.2     1.8
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    297.1     368.8     2848       345.4 / 352.2 / 359.7     14.3    7.6
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    296.7     368.0     2848       344.9 / 351.7 / 359.3     14.3    7.6
 eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.6      56.5      75         53.8 / 56.2 / 57.9        4.1     2.3
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
@@ -210,6 +210,6 @@ Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
 base  ``lewis_rvc``  15     461        110     114      142
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     474        113     118      144
+eco   ``lewis_rvc``  15     468        111     116      143
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========
