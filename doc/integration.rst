@@ -110,7 +110,7 @@ Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
 base/rvc_bank   +59.8 ps        +10.7 ps        ``clean-checkout-3``, +59.8 / +10.7
 base/lewis_rvc  +32.5 ps        +12.9 ps        ``clean-checkout-3``, +33.3 / +12.9
-eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record-2``, +59.8 / +5.7
+eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record-3``, +59.8 / +5.7
 eco/lewis_rvc   +32.1 ps        +2.6 ps         ``top-eco-allowance-subset``, +30.1 / +2.6
 ==============  ==============  ==============  ===============================
 
@@ -142,7 +142,7 @@ base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``
 base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3`` (``make
                                         signoff`` with ``--record`` in a clean clone): SIGNOFF
                                         PASS, 29 checks, drc and lvs among them
-eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-2``: SIGNOFF OPEN,
+eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-3``: SIGNOFF OPEN,
                                         28 checks pass, electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
 eco/lewis_rvc      ``09abccad780a...``  sign-off run of ``top-eco90-subset`` with ``--only``:

@@ -29,7 +29,7 @@ in full, and `runs/signoff.csv` records both. The bank also passes the
 release bars (`signoff run --release`, run `bank-release-2`, 29 checks). The
 ECO revision is built at both levels and proved equivalent, and is not
 signed off: the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen
-SRAM clock trunk (run `bank-eco-record-2`), and the top's ECO leaves 22 pins
+SRAM clock trunk (run `bank-eco-record-3`), and the top's ECO leaves 22 pins
 over the tightened 90 ps at SS in sign-off (run `top-eco90-subset`). The
 top's ECO has no whole run. Its checks ran in runs with `--only`: on the
 ECO of record, placement, size, equiv, frozen, parasitics, slack, corners,
@@ -59,7 +59,7 @@ layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
 `a6ffeb0` with an identical DEF, LEF and Liberty), `top-allowance` (top,
 layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
 `clean-checkout-3` of both levels on these layouts (commit `2efb868`), and
-the ECO runs `bank-eco-record-2` (bank, layout of `a6ffeb0`, rebuilt
+the ECO runs `bank-eco-record-3` (bank, layout of `a6ffeb0`, rebuilt
 identical at `10dd776`), `top-eco-spaced-90` (top, commit `7d25d6c`) and the
 top ECO's sign-off runs with `--only`. "Sign-off" means the installed
 `signoff` command, "flow" the flow's own report on the extraction that
@@ -128,14 +128,14 @@ showed against them, 4 to 35 ps (record "Top: bank clock chains aimed by the
 routed lateness, and one more row pair"). Flat hold across the boundary is
 met (+13.2 ps at FF).
 
-ECO revision (runs `bank-eco-record-2` and `top-eco-allowance`, records "ECO
+ECO revision (runs `bank-eco-record-3` and `top-eco-spaced-90`, records "ECO
 revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
 and a second round" and "Top: bank clock chains aimed by the routed
 lateness, and one more row pair"). The bank's ECO changes 49 of 18,323
 instances (0.27%), mends every signal pin over 90 ps and keeps hold at
 +5.7 ps at FF with 10 ps of uncertainty; its whole sign-off run with
-`--record` ends in `SIGNOFF OPEN` (run `bank-eco-record-2`, on the current
-GDS file), 28 checks passed and electrical open on one pin of the frozen
+`--record` ends in `SIGNOFF OPEN` (runs `bank-eco-record-2` and
+`bank-eco-record-3`, the latter on the GDS file of the last rebuild), 28 checks passed and electrical open on one pin of the frozen
 SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
 against 90 ps). The top's ECO routes again, with a free track either side on
 M6 and M7, the 62 wires that read over 90 ps at a far pin while their
