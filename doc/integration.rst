@@ -148,10 +148,11 @@ eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-
 eco/lewis_rvc      ``09abccad780a...``  sign-off run of ``top-eco90-subset`` with ``--only``:
                                         placement, size, equiv, frozen, parasitics, slack,
                                         corners and routing pass; electrical fails (22 pins
-                                        over 90 ps at SS); the other checks ran only on the
-                                        ECO before it (``5eb7545c58c3...``): lvs, grid, power
-                                        and ir in ``top-eco-allowance-subset``, drc in
-                                        ``top-eco-drc``, the function checks in
+                                        over 90 ps at SS); drc, lvs, grid, structure and
+                                        macros pass in ``top-eco90-layout``; the other checks
+                                        ran only on the ECO before it (``5eb7545c58c3...``):
+                                        power and ir in ``top-eco-allowance-subset``, the
+                                        function checks in
                                         ``top-eco-function``, and the clock, SDC, constrained
                                         and exception checks timed out in ``top-eco-perport``;
                                         no whole run

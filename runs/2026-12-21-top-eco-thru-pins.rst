@@ -70,5 +70,6 @@ and ``top-eco90-subset``). The worst pin is worse: ``[325]``, over the limit at
 the start (93.6 ps) and given the rule in both runs, read 113.5 ps after the
 first and 137.2 ps after this one. ``make own-checks-eco`` passes, and the equivalence
 checker proves the ECO netlist equivalent to the base netlist. The new ECO
-is the one of record; drc, lvs, the function checks and the per-port
-checks were not run on it.
+is the one of record. Sign-off's drc, lvs, grid, structure and macros
+checks pass on it (``top-eco90-layout``); the function checks and the
+per-port checks were not run on it.

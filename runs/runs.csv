@@ -173,3 +173,4 @@ top-eco-levels,662346d,lewis_rvc,signoff subset,,,,,,,,,signoff/lewis_rvc_eco.to
 top-eco-spaced-90,7d25d6c,lewis_rvc,eco,34.7,0.0,2.6,,0,56133,7714.5,49.5,ECO of record: the spaced rule only for nets over 90 ps at the start (62 nets against 147); 736 of 55794 instances changed (1.32%); 155 -> 25 pins over at SS (flow); equivalent (equivalence checker); own checks pass (flat setup +41.1 ps SS hold +3.0 ps FF)
 top-eco90-subset,7d25d6c,lewis_rvc,signoff subset,33.6,,2.6,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only placement size equiv frozen parasitics slack corners routing electrical on top-eco-spaced-90: electrical open with 22 pins over 90 ps at SS 5 at TT 3 at FF (worst u_bank2/thru_toward_in[325] 137.2 ps); the other checks pass
 bank-eco-record-3,7d25d6c,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml with --record on the bank ECO rebuilt by make eco at 7d25d6c (same DEF; new GDS file): SIGNOFF OPEN (28 checks passed; electrical open on sram_clock_trunk/A 114.7 ps); record unchanged
+top-eco90-layout,1d47da3,lewis_rvc,signoff subset,,,,,0,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only on top-eco-spaced-90: drc lvs grid structure macros pass

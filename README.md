@@ -33,10 +33,10 @@ SRAM clock trunk (run `bank-eco-record-3`), and the top's ECO leaves 22 pins
 over the tightened 90 ps at SS in sign-off (run `top-eco90-subset`). The
 top's ECO has no whole run. Its checks ran in runs with `--only`: on the
 ECO of record, placement, size, equiv, frozen, parasitics, slack, corners,
-routing and electrical (`top-eco90-subset`); on the ECO before it, which
-gave the spaced rule to every wire from 85 ps, drc, lvs, grid, structure,
-macros, power, ir and the function checks passed (`top-eco-allowance-subset`,
-`top-eco-drc`, `top-eco-function`), and the clock, SDC, constrained and
+routing and electrical (`top-eco90-subset`), and drc, lvs, grid, structure and macros
+(`top-eco90-layout`); on the ECO before it, which gave the spaced rule to
+every wire from 85 ps, power, ir and the function checks passed
+(`top-eco-allowance-subset`, `top-eco-function`), and the clock, SDC, constrained and
 exception checks ended in an error (`top-eco-perport`), since their
 per-port search timed out at 60 minutes with the default patience; the
 configuration now gives it ten times the time-outs. Release 1.0 is not named, since the ECO revision is the one to
@@ -87,7 +87,7 @@ with hold uncertainty at 10 ps and data transition at 90 ps.
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | not run on the ECO of record; pass on the ECO before it (`top-eco-drc`, `top-eco-allowance-subset`) | open in the top's ECO |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off subset (`top-eco90-layout`) | met |
 | Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
@@ -156,9 +156,9 @@ their base netlists by the equivalence checker. Sign-off's run of the top's
 ECO with `--only` (run `top-eco90-subset`) passes placement, size, equiv,
 frozen, parasitics, slack (setup +33.6 ps at SS, hold +2.6 ps at FF),
 corners and routing, and electrical is open with 22 pins over 90 ps at SS,
-5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`, 137.2 ps). On the
-ECO before it, `top-eco-allowance-subset` also passed grid, structure,
-macros, lvs, power and ir, `top-eco-drc` passed drc, and `top-eco-function`
+5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`, 137.2 ps), and
+`top-eco90-layout` passes drc, lvs, grid, structure and macros on it. On the ECO before it,
+`top-eco-allowance-subset` also passed power and ir, `top-eco-function`
 passed lock, design, crossings, bench, coverage, gatesim, mutants and rtl;
 its levels check failed, since the bank's ECO run that it read had judged
 an earlier GDS file of the same layout (the merge writes dates into the
@@ -221,8 +221,9 @@ What is open (all in `signoff/pending`):
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
   bank, and 22 pins of the top at SS in sign-off.
-- The top's ECO has no whole sign-off run. Its drc, lvs and function
-  checks passed in runs with `--only` on the ECO before it, its clock, SDC,
+- The top's ECO has no whole sign-off run. Its drc and lvs pass in a run with
+  `--only` (`top-eco90-layout`), its function checks passed on the ECO
+  before it, its clock, SDC,
   constrained and exception checks timed out there (`top-eco-perport`,
   patience raised since), and its
   power and IR count the banks by their Liberty views only, because the
