@@ -1055,6 +1055,20 @@ and are not counted as proved.
   buffer) changes nothing, because a push needs ``in_ready`` and a pop needs
   ``head_valid``, so ``count`` only takes 0, 1 and 2, and for those values
   the compare depends on ``count[1]`` alone.
+  The later sign-off runs number it 10. ``make mutant-proofs`` (part of
+  ``make check``) proves it equivalent in two steps. First, an unbounded
+  proof (property-directed reachability) on ``rvc_skid_buffer`` alone shows
+  that after a reset ``count`` never reaches 3 and that the mutated compare
+  equals the design's in every reachable state, given one rule of the
+  environment: a pop only while the head is valid. Second, a SAT proof on
+  the top's RTL shows that the top keeps that rule for the eviction buffer
+  in every state, with the registers' values free and the banks, memories
+  and kit cells as black boxes. Each step fails on its planted case
+  (``make mutant-proofs-fails``): without the rule the first finds a pop
+  from an empty buffer that wraps the count, and a copy of the router that
+  grants an eviction without a valid head breaks the second. Sign-off does
+  not read these proofs, so its mutant score still counts the mutant as a
+  survivor.
 * Mutant 95 (``!rst_n`` stuck at 1 in ``line_enable`` of ``u_bank0``) only
   clocks the line registers in every cycle. They load the line on a hit and
   0 otherwise, and the unmutated enable also writes 0 in the cycle after a

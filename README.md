@@ -245,7 +245,13 @@ whose rerouting of wires that the ECO did not change made a second round
 worse on this layout and moved a frozen clock piece.
 
 Surviving mutants: in the top, the three argued in the plan's verification
-section to be invisible at the ports. At a release only the bank's design
+section to be invisible at the ports. One of them, `count[0]` stuck at 0 in
+the eviction buffer's `count == 2'd2` (survivor 10 of `clean-checkout-3`),
+is proved equivalent by `make mutant-proofs`, part of `make check`: the
+buffer's count never reaches 3 after a reset given its pop rule, and the
+top keeps that rule (plan, verification section, "Mutants"); sign-off does
+not read that proof and still counts it. The other two, in the presence
+filter, rest on the plan's argument alone. At a release only the bank's design
 bench counts, which is the top's bench. It catches 26 of the 30 bank mutants
 drawn over all modules and all 20 in control logic (86.7% against the bar of
 85%, run `release-bench`). The four it cannot see are a register address
@@ -303,5 +309,7 @@ netlist against the RTL; `signoff run --early` at both levels; the floorplan
 check and its planted failing case; the planted failing case of the share check;
 the four-state reset simulation and its planted failing case; and the planted
 failing cases of the inter-level skew check, the check of wires over the banks
-and the count of the instances that an ECO changes. It ends with the line
+and the count of the instances that an ECO changes; and the proof that the
+eviction buffer's surviving mutant is equivalent, with its two planted
+failing cases. It ends with the line
 `checks: N passed, N failed`.
