@@ -142,20 +142,16 @@ base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``
 base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3`` (``make
                                         signoff`` with ``--record`` in a clean clone): SIGNOFF
                                         PASS, 29 checks, drc and lvs among them
-eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-3``: SIGNOFF OPEN,
-                                        28 checks pass, electrical fails on one clock-tree pin
+eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-3`` and again in
+                                        ``clean-checkout-eco`` (``make signoff-eco`` with
+                                        ``--record`` in a clean clone): SIGNOFF OPEN, 28 checks
+                                        pass, electrical fails on one clock-tree pin
                                         (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
-eco/lewis_rvc      ``09abccad780a...``  sign-off run of ``top-eco90-subset`` with ``--only``:
-                                        placement, size, equiv, frozen, parasitics, slack,
-                                        corners and routing pass; electrical fails (22 pins
-                                        over 90 ps at SS); drc, lvs, grid, structure and
-                                        macros pass in ``top-eco90-layout``; the other checks
-                                        ran only on the ECO before it (``5eb7545c58c3...``):
-                                        power and ir in ``top-eco-allowance-subset``, the
-                                        function checks in
-                                        ``top-eco-function``, and the clock, SDC, constrained
-                                        and exception checks timed out in ``top-eco-perport``;
-                                        no whole run
+eco/lewis_rvc      ``09abccad780a...``  whole sign-off run of ``clean-checkout-eco`` (``make
+                                        signoff-eco`` with ``--record`` in a clean clone):
+                                        SIGNOFF OPEN, 28 checks pass, drc and lvs among them;
+                                        electrical fails (22 pins over 90 ps at SS, 5 at TT,
+                                        3 at FF), and levels is open with the bank's run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout

@@ -30,7 +30,7 @@ bank-route-strong-trunk,f5a7a5c+,rvc_bank,global_route,6.6,0.0,15.0,,,18841,,,SR
 bank-route-strong-trunk,f5a7a5c+,rvc_bank,route,35.2,0.0,10.1,,2,18841,,,SRAM clock buffers' inputs at 105 to 113 ps against 60; 36 slew violations; taken back
 bank-route-sram-branch,f5a7a5c+,rvc_bank,signoff slack electrical clocks,22.7,,13.7,,,19011,2419.5,53.2,sign-off subset on the routed DEF: slack and clocks pass; electrical fails with 44 pins over the 120 ps slew limit at SS (worst hold11599/A 276 ps)
 bank-route-gr-slew-margin,f5a7a5c+,rvc_bank,global_route,-1.6,-1.6,17.6,410,,19125,,,repair on global routes keeps 20% of the slew limit
-bank-route-gr-slew-margin,f5a7a5c+,rvc_bank,route,35.3,0.0,17.1,,2,19125,2445.5,53.3,54 slew violations, worst 290 ps at hold12378/Y; no gain on the detours in the SRAM gaps; taken back
+bank-route-gr-slew-margin,f5a7a5c+,rvc_bank,route,35.3,0.0,17.1,,2,19125,2445.5,53.3,"54 slew violations, worst 290 ps at hold12378/Y; no gain on the detours in the SRAM gaps; taken back"
 top-final,c30e33d+,lewis_rvc,place,70.9,0.0,-9.9,,,47520,7273.8,49.0,rerun on the committed RTL and the routed bank's views; 18923 buffers
 top-final,c30e33d+,lewis_rvc,global_route,51.6,0.0,-9.8,216,,47520,7273.8,49.0,0.6% of the die over capacity; tightest gcell 109%
 bank-trunk-name,7b6a014+,rvc_bank,route,40.6,0.0,16.5,,2,19011,2419.5,53.2,SRAM trunk net renamed sram_clock_branch (a cell and a net of one name stopped the netlist reader in sign-off); layout otherwise unchanged; 61 slew violations on extracted wires
@@ -49,7 +49,7 @@ top-cts-sink-slew,7b6a014+,lewis_rvc,cts,8.0,0.0,15.1,,,,,,tree slew limit 50 ps
 top-cts-sink-slew,7b6a014+,lewis_rvc,global_route,56.2,0.0,15.0,28,,,,,after repair 50 gcell edges over the adjusted capacity and none over the real one; 7084 hold cells
 top-cts-sink-slew,7b6a014+,lewis_rvc,route,59.6,0.0,19.8,,0,55252,7767.0,51.7,extracted; 2976 clock pins over 60 ps (worst 114 ps at the register-file branch) and 142 signal pins over 120 ps; top flops 604 to 621 ps slow; bank pins 306 to 323 ps; hold cells 7.7% of cell area; SLVT 2.3%
 top-cts-sink-slew,7b6a014+,lewis_rvc,signoff slack electrical clocks routing,,,,,0,55252,7767.0,51.7,slack passes (banks timed by their views); routing passes; electrical fails with 1039 pins over 120 ps at SS (worst load_slew16816/A 222 ps) and 777 at FF; clocks not finished when recorded
-bank-signoff,a10f1c5,rvc_bank,signoff,40.5,0.0,13.7,,2,19011,2338.2,53.2,whole sign-off run: open on electrical (44 slew pins), routing (2 markers), structure (scan ports) and record; IR 0.81%; 52.4 mW
+bank-signoff,a10f1c5,rvc_bank,signoff,40.5,0.0,13.7,,2,19011,2338.2,53.2,"whole sign-off run: open on electrical (44 slew pins), routing (2 markers), structure (scan ports) and record; IR 0.81%; 52.4 mW"
 own-checks-first,f4a95eb+,lewis_rvc,flat timing SS,40.6,0.0,17.5,,,,,,flat across both levels on top-cts-sink-slew with bank-trunk-name; func and shift; boundary setup +104.0 and hold +160.4; bank flops 42.3 to 59.7 ps ahead of the top flops (bound 62)
 own-checks-first,f4a95eb+,lewis_rvc,flat timing FF,262.5,0.0,6.6,,,,,,as above at FF; boundary hold +74.8; bank flops 15.2 to 33.8 ps ahead of the top flops against a bound of 26: skew check fails; four-state reset check passes on the RTL
 bank-gaps-low-trunk,f4a95eb+,rvc_bank,route,32.95,0.0,,,0,18913,2334.8,52.7,pin gaps 13.82 and 17.65 and 7.00 um under soft blockages; tag column macros 0.096 um apart; SRAM clock trunk below the band; 13 slew violations all on the SRAM clock branch (81 to 123 ps); detailed route 46 s
@@ -99,7 +99,7 @@ eco-first,79f4860+,rvc_bank,signoff sdc slack electrical clocks frozen equiv,51.
 eco-first,79f4860+,lewis_rvc,eco,36.8,0.0,4.2,,0,55474,7508.1,48.8,ECO with the bank's ECO views; start hold +1.1 ps and 1953 signal pins over 90 ps (1904 on wires across a bank) and 24 clock pins over 60 ps; 198 cells added and 299 resized and 1 moved (0.90% of 55289); 1894 signal pins left over 90 ps (1892 across a bank); equivalent to the base netlist; flat timing +31.5 ps setup SS and +5.0 ps hold FF
 eco-first,79f4860+,lewis_rvc,signoff slack electrical frozen equiv,35.3,,4.2,,,55474,7508.1,48.8,electrical fails with 1900 pins over 90 ps at SS (worst clkbuf_leaf_1_clk/A 226 ps and load_slew18618/A 214 ps); slack frozen and equiv pass
 bank-repeaters,00271f7,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,whole run with the top's thru wiring and the bank bench's thru run: SIGNOFF PASS with 29 checks; IR 0.70% VDD and 0.68% VSS; 52.3 mW; recorded
-top-repeaters-grt,9281f19,lewis_rvc,global_route,-381.2,-1469.7,,43,,,,,placed top with channel repeaters, shared ties, strip drivers and 10% held back on M6 and M7; 153012 edges short at first; worst path the register port's held address into rdata_hold (fixed in RTL)
+top-repeaters-grt,9281f19,lewis_rvc,global_route,-381.2,-1469.7,,43,,,,,"placed top with channel repeaters, shared ties, strip drivers and 10% held back on M6 and M7; 153012 edges short at first; worst path the register port's held address into rdata_hold (fixed in RTL)"
 top-repeaters-route,78b4a2d,lewis_rvc,route,,,,,288,,,,M7 supply pairs every 10.8 um; all markers on M6 beside the near banks' repeater bands; 251 with half of M6 held back there
 top-repeaters,f367426,lewis_rvc,route,,,,,0,54968,7673.5,48.6,M7 pairs between the repeater pin stretches; die 124.956 x 773.28 um (96626.0 um2); flow on sign-off's extraction: 75 signal pins over 120 ps and 13 clock pins over 60 ps at SS
 top-repeaters,f367426,lewis_rvc,flat timing,9.6,0.0,11.9,,,,,,flat across both levels with bank-repeaters; u_bank0 flops 102.5 ps (SS) and 77.8 ps (FF) after the top's flops
@@ -174,3 +174,5 @@ top-eco-spaced-90,7d25d6c,lewis_rvc,eco,34.7,0.0,2.6,,0,56133,7714.5,49.5,ECO of
 top-eco90-subset,7d25d6c,lewis_rvc,signoff subset,33.6,,2.6,,,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only placement size equiv frozen parasitics slack corners routing electrical on top-eco-spaced-90: electrical open with 22 pins over 90 ps at SS 5 at TT 3 at FF (worst u_bank2/thru_toward_in[325] 137.2 ps); the other checks pass
 bank-eco-record-3,7d25d6c,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole run of signoff/rvc_bank_eco.toml with --record on the bank ECO rebuilt by make eco at 7d25d6c (same DEF; new GDS file): SIGNOFF OPEN (28 checks passed; electrical open on sram_clock_trunk/A 114.7 ps); record unchanged
 top-eco90-layout,1d47da3,lewis_rvc,signoff subset,,,,,0,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only on top-eco-spaced-90: drc lvs grid structure macros pass
+clean-checkout-eco,fd2b660,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,make signoff-eco SIGNOFF_ARGS=--record in a fresh clone on a copy of the build of record (every stage unchanged): signoff/rvc_bank_eco.toml SIGNOFF OPEN (28 checks passed; electrical open on sram_clock_trunk/A 114.7 ps at SS); 7 minutes
+clean-checkout-eco,fd2b660,lewis_rvc,signoff,33.6,,2.6,,0,56133,7714.5,49.5,same make run: signoff/lewis_rvc_eco.toml SIGNOFF OPEN (28 checks passed; electrical open with 22 pins over 90 ps at SS 5 at TT 3 at FF; levels open on the bank's OPEN run); power 279.1 mW; IR 1.26% VDD 1.25% VSS; 86 minutes; make own-checks-eco passes (flat setup +41.1 ps SS hold +3.0 ps FF)

@@ -14,6 +14,21 @@ lewis_rvc,setup_slack_ns,0.03331
 lewis_rvc,synth_cells,28371
 lewis_rvc,timed_endpoints,37232
 lewis_rvc,wire_length_um,1.21933e+06
+lewis_rvc_eco,bench_line_rate_pct,100
+lewis_rvc_eco,bench_read_hit_cycles,8
+lewis_rvc_eco,cell_area_um2,7714.45
+lewis_rvc_eco,core_area_um2,76990.4
+lewis_rvc_eco,die_area_um2,96356.1
+lewis_rvc_eco,excepted_endpoints,340
+lewis_rvc_eco,exceptions,8
+lewis_rvc_eco,hold_slack_ns,0.002596
+lewis_rvc_eco,max_delays_ns,1
+lewis_rvc_eco,period_ns,1
+lewis_rvc_eco,power_mw,279.082
+lewis_rvc_eco,setup_slack_ns,0.033551
+lewis_rvc_eco,synth_cells,28371
+lewis_rvc_eco,timed_endpoints,37232
+lewis_rvc_eco,wire_length_um,1.22294e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
 rvc_bank,cell_area_um2,2598.68

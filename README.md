@@ -27,22 +27,17 @@ levels on the layouts of record: `make signoff` in a clean clone of commit
 for the bank (28 checks) and the top (29 checks), `make own-checks` passes
 in full, and `runs/signoff.csv` records both. The bank also passes the
 release bars (`signoff run --release`, run `bank-release-2`, 29 checks). The
-ECO revision is built at both levels and proved equivalent, and is not
-signed off: the bank's whole run is `SIGNOFF OPEN` on one pin of its frozen
-SRAM clock trunk (run `bank-eco-record-3`), and the top's ECO leaves 22 pins
-over the tightened 90 ps at SS in sign-off (run `top-eco90-subset`). The
-top's ECO has no whole run. Its checks ran in runs with `--only`: on the
-ECO of record, placement, size, equiv, frozen, parasitics, slack, corners,
-routing and electrical (`top-eco90-subset`), and drc, lvs, grid, structure and macros
-(`top-eco90-layout`); on the ECO before it, which gave the spaced rule to
-every wire from 85 ps, power, ir and the function checks passed
-(`top-eco-allowance-subset`, `top-eco-function`), and the clock, SDC, constrained and
-exception checks ended in an error (`top-eco-perport`), since their
-per-port search timed out at 60 minutes with the default patience; the
-configuration now gives it ten times the time-outs. Release 1.0 is not named, since the ECO revision is the one to
-hand over, it has open items, and it has not been signed off from a clean
-clone. Every open item stands in `signoff/pending` with its figure and
-cause.
+ECO revision is built at both levels, proved equivalent, and run through
+the whole sign-off from a clean clone too: `make signoff-eco` in a fresh
+clone of commit `fd2b660` (run `clean-checkout-eco`, with `--record`) ends
+in `SIGNOFF OPEN` at both levels, 28 checks passed at each. The bank is
+open on one pin of its frozen SRAM clock trunk (114.7 ps at SS against the
+tightened 90 ps); the top is open on 22 pins over 90 ps at SS, 5 at TT and
+3 at FF, and on its levels check, which reads the bank's `SIGNOFF OPEN`;
+`make own-checks-eco` passes in full. So the ECO revision is not signed
+off at the tightened limits, and these misses are listed. Release 1.0 is
+not named yet. Every open item stands in `signoff/pending` with its figure
+and cause.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
@@ -60,8 +55,9 @@ layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
 layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
 `clean-checkout-3` of both levels on these layouts (commit `2efb868`), and
 the ECO runs `bank-eco-record-3` (bank, layout of `a6ffeb0`, rebuilt
-identical at `10dd776`), `top-eco-spaced-90` (top, commit `7d25d6c`) and the
-top ECO's sign-off runs with `--only`. "Sign-off" means the installed
+identical at `10dd776`) and `top-eco-spaced-90` (top, commit `7d25d6c`), and
+the clean-clone sign-off `clean-checkout-eco` of both ECO levels on these
+layouts (commit `fd2b660`). "Sign-off" means the installed
 `signoff` command, "flow" the flow's own report on the extraction that
 sign-off uses, and "own" one of the project's scripts (`make own-checks`,
 `make own-checks-eco`). The ECO revision's limits are the base revision's
@@ -69,10 +65,10 @@ with hold uncertainty at 10 ps and data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +33.6 ps, sign-off subset | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off | +5.7 ps, sign-off | +2.6 ps, sign-off subset | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +33.6 ps, sign-off | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off | +5.7 ps, sign-off | +2.6 ps, sign-off | met |
 | Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +41.1 ps at SS, hold +3.0 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 22 pins over 90 ps at SS, 5 at TT, 3 at FF, sign-off subset; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 22 pins over 90 ps at SS, 5 at TT, 3 at FF, sign-off; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
 | Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow; sign-off's register clock pins at most 34.0 ps at TT | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
@@ -83,11 +79,11 @@ with hold uncertainty at 10 ps and data transition at 90 ps.
 | Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 3.9% | 2.7% | 3.9% | met |
 | Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 736 of 55,794 (1.32%) | met |
 | Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.97% and 1.94% | | | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.97% and 1.94% | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed 1.97% and 1.94% | met |
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off subset (`top-eco90-layout`) | met |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off | met |
 | Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
@@ -152,21 +148,20 @@ On the earlier base layout the ECO, with a second round, left 16 (13 in
 sign-off, run `top-eco-whole`); on this layout every second round tried
 made it worse. Setup is +34.7 ps at SS and hold +2.6 ps at FF (flow), flat
 timing +41.1 ps and +3.0 ps. Both ECO netlists were proved equivalent to
-their base netlists by the equivalence checker. Sign-off's run of the top's
-ECO with `--only` (run `top-eco90-subset`) passes placement, size, equiv,
-frozen, parasitics, slack (setup +33.6 ps at SS, hold +2.6 ps at FF),
-corners and routing, and electrical is open with 22 pins over 90 ps at SS,
-5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`, 137.2 ps), and
-`top-eco90-layout` passes drc, lvs, grid, structure and macros on it. On the ECO before it,
-`top-eco-allowance-subset` also passed power and ir, `top-eco-function`
-passed lock, design, crossings, bench, coverage, gatesim, mutants and rtl;
-its levels check failed, since the bank's ECO run that it read had judged
-an earlier GDS file of the same layout (the merge writes dates into the
-file), and reads OPEN on `bank-eco-record-2` (run `top-eco-levels`).
-Its power and IR count the banks only by their Liberty views (70.0 mW, 1.21% VDD and
-1.15% VSS), because sign-off takes a block's own power only from a run
-that passed, and the bank's ECO run is `SIGNOFF OPEN`; these two figures are
-estimates below the base revision's. The configurations
+their base netlists by the equivalence checker. The whole sign-off run of the top's
+ECO from a clean clone (run `clean-checkout-eco`, record "ECO revision:
+sign-off from a clean clone on the layouts of record", 86 minutes) ends in
+`SIGNOFF OPEN` with 28 checks passed: setup +33.6 ps at SS and hold +2.6 ps
+at FF, power 279.1 mW (each bank counted with its own ECO run's 52.28 mW),
+IR drop 1.26% VDD and 1.25% VSS, the per-port clock, SDC, constrained and
+exception checks, drc and lvs pass; electrical is open with 22 pins over
+90 ps at SS, 5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`,
+137.2 ps), and levels is open because the bank's ECO run is `SIGNOFF OPEN`.
+The runs with `--only` before it (`top-eco90-subset`, `top-eco90-layout`)
+read the same figures. Power and IR had been read only on the ECO before
+this one, in a run with `--only` (`top-eco-allowance-subset`) whose notes
+counted the banks by their Liberty views alone (70.0 mW, 1.21% and 1.15%);
+those figures are superseded. The configurations
 `signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml` hold the
 project's own copy of the locked limits of each level with the ECO's two
 changes (hold uncertainty 10 ps, data transition 90 ps), since a
@@ -220,17 +215,11 @@ What is open (all in `signoff/pending`):
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank, and 22 pins of the top at SS in sign-off.
-- The top's ECO has no whole sign-off run. Its drc and lvs pass in a run with
-  `--only` (`top-eco90-layout`), its function checks passed on the ECO
-  before it, its clock, SDC,
-  constrained and exception checks timed out there (`top-eco-perport`,
-  patience raised since), and its
-  power and IR count the banks by their Liberty views only, because the
-  bank's ECO run ends `SIGNOFF OPEN`.
-- Release 1.0 is not named: the ECO revision, which is the one to hand over,
-  is not signed off, `make signoff-eco` has not been run from a clean clone,
-  and the top was not run with `--release`.
+  bank (114.7 ps at SS), and 22 pins of the top at SS, 5 at TT and 3 at FF,
+  in sign-off's whole runs from a clean clone (`clean-checkout-eco`), which
+  end in `SIGNOFF OPEN` at both levels; the top's levels check is open with
+  the bank's run.
+- Release 1.0 is not named yet.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
