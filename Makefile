@@ -191,8 +191,13 @@ do-place-top:
 	mkdir -p $(TOP_WORK)/place
 	cp $(TOP_RESULTS)/3_3_place_gp.def $(TOP_WORK)/place/lewis_rvc.def
 
+# The global router writes its congestion report only when edges still
+# overflow at its end; an empty report then draws no markers, and no report
+# of an earlier run is drawn.
 do-route-top-global:
+	rm -f $(TOP_WORK)/reports/lewis_rvc_congestion.rpt
 	$(call pnr_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/global_route.tcl,global_route)
+	test -f $(TOP_WORK)/reports/lewis_rvc_congestion.rpt || : > $(TOP_WORK)/reports/lewis_rvc_congestion.rpt
 	mkdir -p doc/images
 	$(call openroad_script,$(TOP_CONFIG),$(TOP_WORK),$(CURDIR)/flow/scripts/pictures.tcl,congestion_picture,$(CONGESTION_PICTURE))
 	$(call SHRINK_PICTURE,doc/images/lewis_rvc_congestion.png)
