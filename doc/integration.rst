@@ -102,16 +102,19 @@ the layouts of ``top-allowance`` with ``bank-repeaters``, and their ECO
 runs, it passed in both modes on all four folders (run
 ``handoff-sdc-allowance``, 42 minutes). The top's ECO folder then held the
 ECO of ``top-eco-allowance``, which the ECO of record
-(``top-eco-spaced-90``) has replaced, and the check was not run on the new
-folder. The layouts read, in func at the worst corner:
+(``top-eco-spaced-90``) has replaced. On the folders that ``make`` rebuilt
+from an empty build folder (run ``rebuild-new-machine``), which hold the
+layouts of record of both revisions, it passed again in both modes on all
+four folders (run ``handoff-sdc-new-machine``, 74 minutes beside a sign-off
+run). The layouts read, in func at the worst corner, in that run:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
-base/rvc_bank   +59.8 ps        +10.7 ps        ``clean-checkout-3``, +59.8 / +10.7
-base/lewis_rvc  +32.5 ps        +12.9 ps        ``clean-checkout-3``, +33.3 / +12.9
+base/rvc_bank   +59.8 ps        +10.7 ps        ``release-1.0-signoff``, +59.8 / +10.7
+base/lewis_rvc  +32.5 ps        +12.9 ps        ``release-1.0-signoff``, +33.3 / +12.9
 eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record-3``, +59.8 / +5.7
-eco/lewis_rvc   +32.1 ps        +2.6 ps         ``top-eco-allowance-subset``, +30.1 / +2.6
+eco/lewis_rvc   +32.2 ps        +2.6 ps         ``clean-checkout-eco``, +33.6 / +2.6
 ==============  ==============  ==============  ===============================
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
@@ -136,12 +139,15 @@ none of these runs checked.
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
 base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
-                                        29 checks, and again in ``clean-checkout-3`` (``make
+                                        29 checks, again in ``clean-checkout-3`` (``make
                                         signoff`` with ``--record`` in a clean clone): SIGNOFF
+                                        PASS, 28 checks, and in ``release-1.0-signoff`` (the
+                                        same on the rebuild from an empty folder): SIGNOFF
                                         PASS, 28 checks
 base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3`` (``make
                                         signoff`` with ``--record`` in a clean clone): SIGNOFF
-                                        PASS, 29 checks, drc and lvs among them
+                                        PASS, 29 checks, drc and lvs among them, and again in
+                                        ``release-1.0-signoff``: SIGNOFF PASS, 29 checks
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-3`` and again in
                                         ``clean-checkout-eco`` (``make signoff-eco`` with
                                         ``--record`` in a clean clone): SIGNOFF OPEN, 28 checks
@@ -156,9 +162,10 @@ eco/lewis_rvc      ``09abccad780a...``  whole sign-off run of ``clean-checkout-e
 
 The GDS, netlist and SPEF of each folder are made from that layout
 (``MANIFEST.txt`` names the stage of each). The GDS files of the base
-revision are the files that the runs of ``clean-checkout-3`` read; the
-bank's GDS differs from the one of ``bank-repeaters`` only in the dates that
-the merge writes into it. The SPEF of each folder was not compared
+revision are the files that the runs of ``release-1.0-signoff`` read. The
+rebuild wrote every GDS file again from the same DEFs; the files that the
+earlier runs read went with the old machine, so the new ones were not
+compared with them byte for byte (the merge writes its dates into each). The SPEF of each folder was not compared
 with sign-off's own extraction of these runs (it was, but for its date
 line, on the layouts of ``top-repeaters`` and ``top-eco``). The bank's LEF
 and Liberty are the views that the top's runs read (its ``macros`` check

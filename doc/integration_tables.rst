@@ -11,10 +11,10 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  bfb6632+  make final-top (stamp build/lewis_rvc/final.stamp, inputs f497424e3f4f)  6e0108ba0da0
-base      ``rvc_bank``   bfb6632+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  7d25d6c   make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs c86faae7e99b)  09abccad780a
-eco       ``rvc_bank``   7d25d6c   make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
+base      ``lewis_rvc``  8676f33+  make final-top (stamp build/lewis_rvc/final.stamp, inputs c68a36fd5b89)  6e0108ba0da0
+base      ``rvc_bank``   8676f33+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  8676f33+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 02e9d9abb86b)  09abccad780a
+eco       ``rvc_bank``   8676f33+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``

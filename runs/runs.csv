@@ -176,3 +176,12 @@ bank-eco-record-3,7d25d6c,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,whole 
 top-eco90-layout,1d47da3,lewis_rvc,signoff subset,,,,,0,56133,7714.5,49.5,signoff/lewis_rvc_eco.toml with --only on top-eco-spaced-90: drc lvs grid structure macros pass
 clean-checkout-eco,fd2b660,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,make signoff-eco SIGNOFF_ARGS=--record in a fresh clone on a copy of the build of record (every stage unchanged): signoff/rvc_bank_eco.toml SIGNOFF OPEN (28 checks passed; electrical open on sram_clock_trunk/A 114.7 ps at SS); 7 minutes
 clean-checkout-eco,fd2b660,lewis_rvc,signoff,33.6,,2.6,,0,56133,7714.5,49.5,same make run: signoff/lewis_rvc_eco.toml SIGNOFF OPEN (28 checks passed; electrical open with 22 pins over 90 ps at SS 5 at TT 3 at FF; levels open on the bank's OPEN run); power 279.1 mW; IR 1.26% VDD 1.25% VSS; 86 minutes; make own-checks-eco passes (flat setup +41.1 ps SS hold +3.0 ps FF)
+rebuild-new-machine,7495d41,lewis_rvc,global_route,46.3,0.0,,0,,51547,,,"make from an empty build folder on a new machine: the bank to GDS and views and the top's synthesis and placement in 8 minutes; the top's global route ends with no overflowing edge, so the router wrote no congestion report and the stage's picture step stopped the build; mended in 8676f33"
+rebuild-new-machine,8676f33,rvc_bank,final,,,,,0,18316,2598.7,51.5,"second make on the same folder (first eight stages unchanged, the rest in 53 minutes): DEF byte for byte that of bank-repeaters (SHA-256 a597587a08ef); the routed picture redrawn (the committed one predated the repeater set)"
+rebuild-new-machine,8676f33,lewis_rvc,final,,,,0,0,55781,7688.7,49.4,"same make: DEF byte for byte that of top-allowance (6e0108ba0da0); flow: 0 signal pins over 120 ps and 5 clock pins over 60 ps at SS (worst clkbuf_2_0_0_clk/A 86.0 ps); routed picture pixel for pixel as committed"
+rebuild-new-machine,8676f33,rvc_bank,eco,58.9,0.0,5.9,,0,18346,2600.9,51.5,"same make: ECO DEF byte for byte that of bank-eco-record-3 (a165e73a1775); flow: 9 clock pins of the SRAM trunk over the limits (worst 114.7 ps)"
+rebuild-new-machine,8676f33,lewis_rvc,eco,34.7,0.0,2.6,,0,56133,7714.5,49.5,"same make: ECO DEF byte for byte that of top-eco-spaced-90 (09abccad780a); flow: 25 pins over the tightened limits at SS (worst u_bank2/thru_toward_in[325] 137.8 ps)"
+handoff-sdc-new-machine,8676f33,both,handoff,,,,,,,,,"make check-handoff-sdc on the four hand-off folders of rebuild-new-machine: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +32.5/+12.9 ECO bank +59.8/+5.7 ECO top +32.2/+2.6 ps; 74 minutes beside release-1.0-signoff"
+own-checks-eco-new-machine,8676f33,both,eco,41.1,0.0,3.0,,,,,,"make own-checks-eco on rebuild-new-machine: passes in full; 49 of 18323 and 736 of 55794 instances changed; both ECO netlists equivalent to their base netlists (equivalence checker); shares bank 1.1% SLVT 2.7% hold buffers top 3.6% and 3.9%; flat setup +41.1 ps SS hold +3.0 ps FF; 0 signal nets over 100 um above a bank"
+release-1.0-signoff,8676f33+,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,"make signoff SIGNOFF_ARGS=--record on the build of rebuild-new-machine (every stage unchanged; the pictures that the build redrew uncommitted, committed as ba44b07): SIGNOFF PASS (28 checks) in 14 minutes; DEF a597587a08ef; every figure as in clean-checkout-3; record unchanged"
+release-1.0-signoff,8676f33+,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,"same make run: SIGNOFF PASS (29 checks) in about 181 minutes; DEF 6e0108ba0da0; power 279 mW; IR 1.26% VDD 1.25% VSS; every figure as in clean-checkout-3; record unchanged; make own-checks passes in full (flat setup +40.3 ps SS hold +13.2 ps FF); make run 3 h 20 min, status 0"

@@ -10,7 +10,8 @@ engine, a writeback buffer in nine register files, and the registers.
 
 ![Routed bank partition](doc/images/rvc_bank_routed.png)
 
-The routed bank partition (`rvc_bank`, 125 x 153 um, run `bank-repeaters`):
+The routed bank partition (`rvc_bank`, 125 x 153 um, the layout of run
+`bank-repeaters`, drawn by `make` in run `rebuild-new-machine`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
 just below them, logic towards the pins on the south edge. The whole die
 (124.956 x 771.12 um, four banks around the spine, run `top-allowance`) is
@@ -18,7 +19,8 @@ in `doc/images/lewis_rvc_routed.png`, where the M6 and M7 wires over the
 banks hide the rest. `doc/images/lewis_rvc_routed_m2.png` draws the same
 layout with M1 and M2 alone (`make pictures`): the four banks, the two
 channels, and the spine with its nine register files. The global-route
-congestion map is in `doc/images/lewis_rvc_congestion.png`.
+congestion map is in `doc/images/lewis_rvc_congestion.png`; the global
+route of record ends with no overflowing edge, so it carries no marker.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The base revision is signed off at both
@@ -35,9 +37,23 @@ open on one pin of its frozen SRAM clock trunk (114.7 ps at SS against the
 tightened 90 ps); the top is open on 22 pins over 90 ps at SS, 5 at TT and
 3 at FF, and on its levels check, which reads the bank's `SIGNOFF OPEN`;
 `make own-checks-eco` passes in full. So the ECO revision is not signed
-off at the tightened limits, and these misses are listed. Release 1.0 is
-not named yet. Every open item stands in `signoff/pending` with its figure
-and cause.
+off at the tightened limits, and these misses are listed. Every open item
+stands in `signoff/pending` with its figure and cause.
+
+**Release 1.0** is the commit on main that first names it in this
+paragraph, tagged `release-1.0`. Its build inputs are those of commit
+`8676f33`, from which `make` rebuilt every result of both levels and both
+revisions from an empty build folder on a new machine (run
+`rebuild-new-machine`), with DEFs byte for byte those of the layouts of
+record. On that build, `make signoff SIGNOFF_ARGS=--record` ends in
+`SIGNOFF PASS` for the bank (28 checks) and the top (29 checks), with every
+figure as in `clean-checkout-3`, and `make own-checks` passes in full (run
+`release-1.0-signoff`, record "Release 1.0: rebuilt from an empty build
+folder, and signed off again"). The ECO revision's whole sign-off was not
+run again on that build; its layouts are the bytes that
+`clean-checkout-eco` judged, and `make own-checks-eco` passes on them.
+Release 1.0 carries the ECO revision's slew misses and the other open items
+listed below.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
@@ -57,7 +73,10 @@ layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
 the ECO runs `bank-eco-record-3` (bank, layout of `a6ffeb0`, rebuilt
 identical at `10dd776`) and `top-eco-spaced-90` (top, commit `7d25d6c`), and
 the clean-clone sign-off `clean-checkout-eco` of both ECO levels on these
-layouts (commit `fd2b660`). "Sign-off" means the installed
+layouts (commit `fd2b660`). Each of these layouts was rebuilt byte for
+byte from an empty build folder at commit `8676f33` (run
+`rebuild-new-machine`), and the release run `release-1.0-signoff` read the
+base revision's sign-off figures again on that build. "Sign-off" means the installed
 `signoff` command, "flow" the flow's own report on the extraction that
 sign-off uses, and "own" one of the project's scripts (`make own-checks`,
 `make own-checks-eco`). The ECO revision's limits are the base revision's
@@ -108,7 +127,14 @@ inputs unchanged, so the runs judged the layouts of `bank-repeaters` and
 it the top's per-port search (clock, SDC, constrained and exception checks),
 which makes two passes over the top's 2,085 ports in each mode at an uneven
 rate. The build folder of record itself was rebuilt from empty by `make` at
-commit `892ad9b` (run `clean-checkout`). The bank also passes `signoff run
+commit `892ad9b` (run `clean-checkout`). The release run
+`release-1.0-signoff` made the same `make signoff` on the build that `make`
+rebuilt from an empty folder on a new machine at commit `8676f33` (run
+`rebuild-new-machine`): `SIGNOFF PASS` at both levels with the same
+figures, and `--record` left `runs/signoff.csv` unchanged (bank 14
+minutes, top about 181, the whole make run 3 hours 20 minutes). On the
+same build the hand-off SDC check passes on all four folders in both modes
+(run `handoff-sdc-new-machine`). The bank also passes `signoff run
 --release` (run `bank-release-2`, 29 checks), which counts only the design's
 own bench for its mutants; the first release run (`bank-release`) missed
 that bar at 80%, and the top's bench gained the checks named in the plan's
@@ -177,7 +203,14 @@ At commit `ee727f4`, whose changes to the scan re-ordering step made every
 stage of the top run again, the rebuild gave a DEF, netlist, LEF and
 Liberty identical to those of `top-allowance` (run `rebuild-top-7`), and
 the top's ECO run again on it gave a DEF and netlist identical to those of
-`top-eco-allowance` (run `rebuild-eco-7`).
+`top-eco-allowance` (run `rebuild-eco-7`). Those rebuilds ran on a copy of
+the build folder of record. On a new machine, `make` at commit `8676f33`
+rebuilt everything from an empty build folder in about an hour (run
+`rebuild-new-machine`; its first call, at `7495d41`, stopped at the
+congestion picture, which `8676f33` mends): the DEFs of both levels of both revisions are byte
+for byte those of record (the SHA-256 in `doc/integration_tables.rst`). The
+GDS files were written again from these DEFs and not compared with the
+earlier ones, which went with the old machine.
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
@@ -190,8 +223,10 @@ of the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
 the ECO revision built by make and proved equivalent at both levels with
-every own ECO check passing, and the hand-off views of both revisions and
-levels (`make handoff`, `doc/integration.rst`).
+every own ECO check passing, the hand-off views of both revisions and
+levels (`make handoff`, `doc/integration.rst`), the rebuild of every result
+from an empty build folder with the same layouts (`rebuild-new-machine`),
+and release 1.0 with its sign-off run (`release-1.0-signoff`).
 
 What is open (all in `signoff/pending`):
 
@@ -219,7 +254,8 @@ What is open (all in `signoff/pending`):
   in sign-off's whole runs from a clean clone (`clean-checkout-eco`), which
   end in `SIGNOFF OPEN` at both levels; the top's levels check is open with
   the bank's run.
-- Release 1.0 is not named yet.
+- The top has not been run with `signoff run --release`; the bank's release
+  run (`bank-release-2`) passes.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
