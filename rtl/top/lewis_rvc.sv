@@ -52,6 +52,7 @@ module lewis_rvc
   logic port_rst_n;               // reg_rst_n in reg_clk
   logic port_core_async_rst_n;    // rst_n in reg_clk, asserted at any time
   logic port_core_rst_n;          // the same on reg_clk edges
+  logic register_rst_n;           // rst_n in clk on clk edges, for the registers and the core side of the register crossing
 
   rvc_reset_sync u_core_reset (
     .clk         (clk),
@@ -95,6 +96,18 @@ module lewis_rvc
     .data_out (port_core_rst_n)
   );
 
+  // The core side of the register crossing keeps running through a core
+  // reset, so it and the registers that it reads take a copy of the core's
+  // reset whose assertion is retimed too. The registers then clear all at one
+  // edge, and an access is performed either wholly before that edge or after
+  // the reset.
+  rvc_sync u_register_retime (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (register_rst_n)
+  );
+
 `ifndef SYNTHESIS
   // RESET COPY CHECK
   // Each retimed copy may change only in the time step of a rising edge of
@@ -103,12 +116,14 @@ module lewis_rvc
   realtime reg_clk_edge_time;
   logic    cross_known;
   logic    port_core_known;
+  logic    register_known;
 
   initial begin
     clk_edge_time = -1.0;
     reg_clk_edge_time = -1.0;
     cross_known = 1'b0;
     port_core_known = 1'b0;
+    register_known = 1'b0;
   end
 
   // The edge times are taken with blocking assignments, so they are current
@@ -130,6 +145,13 @@ module lewis_rvc
       $error("rst_n copy in reg_clk changed between reg_clk edges");
     end
     port_core_known = !$isunknown(port_core_rst_n);
+  end
+
+  always @(register_rst_n) begin
+    if (register_known && $realtime != clk_edge_time) begin
+      $error("rst_n copy of the registers changed between clk edges");
+    end
+    register_known = !$isunknown(register_rst_n);
   end
 `endif
 
@@ -232,6 +254,7 @@ module lewis_rvc
   logic [LINE_ADDR_BITS-1:0] snoop_head_line;
   logic [ID_BITS-1:0]        snoop_head_id;
   logic                      snoop_head_slot;
+  logic [1:0]                snoop_slot_valid;
   logic [LINE_ADDR_BITS-1:0] snoop_slot_line [2];
   logic                      snoop_pop;
   logic                      wb_load;
@@ -262,6 +285,7 @@ module lewis_rvc
     .snoop_head_line  (snoop_head_line),
     .snoop_head_id    (snoop_head_id),
     .snoop_head_slot  (snoop_head_slot),
+    .snoop_slot_valid (snoop_slot_valid),
     .snoop_slot_line  (snoop_slot_line),
     .snoop_pop        (snoop_pop),
     .reply_load       (wb_load),
@@ -323,6 +347,7 @@ module lewis_rvc
     .snoop_line       (snoop_head_line),
     .snoop_id         (snoop_head_id),
     .snoop_head_slot  (snoop_head_slot),
+    .snoop_slot_valid (snoop_slot_valid),
     .snoop_slot_line  (snoop_slot_line),
     .snoop_pop        (snoop_pop),
     .read_valid       (read_head_valid),
@@ -737,7 +762,7 @@ module lewis_rvc
 
   rvc_registers u_registers (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (register_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_address (access_address),
@@ -773,7 +798,7 @@ module lewis_rvc
     .reg_rdata        (reg_rdata),
     .clk              (clk),
     .cross_rst_n      (cross_rst_n),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (register_rst_n),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),

@@ -27,6 +27,7 @@ module rvc_east_port
   output logic [LINE_ADDR_BITS-1:0]   snoop_head_line,
   output logic [ID_BITS-1:0]          snoop_head_id,
   output logic                        snoop_head_slot,
+  output logic [1:0]                  snoop_slot_valid,
   output logic [LINE_ADDR_BITS-1:0]   snoop_slot_line [2],
   input  logic                        snoop_pop,
 
@@ -48,7 +49,6 @@ module rvc_east_port
   logic [REQUEST_BITS-1:0] snoop_head;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [REQUEST_BITS-1:0] snoop_other;
-  logic [1:0]              snoop_slot_valid;
   logic [REQUEST_BITS-1:0] snoop_slot [2];
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -14,7 +14,7 @@ module rvc_register_port (
   // CORE CLOCK DOMAIN
   input  logic        clk,
   input  logic        cross_rst_n,      // reg_rst_n, synchronized to clk
-  input  logic        core_rst_n,       // rst_n, synchronized to clk
+  input  logic        core_rst_n,       // rst_n, synchronized to clk and retimed onto its edges
   output logic        access,
   output logic        access_write,
   output logic [7:0]  access_address,

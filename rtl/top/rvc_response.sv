@@ -172,20 +172,33 @@ module rvc_response
   logic [2:0] count_line_ue;
   logic [2:0] count_tag_ce;
   logic [2:0] count_tag_ue;
-  logic       any_duplicate;
+
+  // A response that found more than one copy returns no defined line, so the
+  // uncorrectable status of the copies is neither counted nor captured; the
+  // response is counted as a duplicate.
+  logic       response_duplicate;
+  logic       line_ue_counted [BANKS];
+
+  always_comb begin
+    response_duplicate = multiple_hits;
+    for (int b = 0; b < BANKS; b++) begin
+      response_duplicate = response_duplicate | status_q[b][STATUS_DUPLICATE];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      line_ue_counted[b] = status_q[b][STATUS_LINE_UE] && !response_duplicate;
+    end
+  end
 
   always_comb begin
     count_line_ce = 3'd0;
     count_line_ue = 3'd0;
     count_tag_ce = 3'd0;
     count_tag_ue = 3'd0;
-    any_duplicate = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       count_line_ce = count_line_ce + {2'b0, status_q[b][STATUS_LINE_CE]};
-      count_line_ue = count_line_ue + {2'b0, status_q[b][STATUS_LINE_UE]};
+      count_line_ue = count_line_ue + {2'b0, line_ue_counted[b]};
       count_tag_ce = count_tag_ce + {2'b0, status_q[b][STATUS_TAG_CE]};
       count_tag_ue = count_tag_ue + {2'b0, status_q[b][STATUS_TAG_UE]};
-      any_duplicate = any_duplicate | status_q[b][STATUS_DUPLICATE];
     end
   end
 
@@ -197,7 +210,7 @@ module rvc_response
   assign line_ue = count_line_ue;
   assign tag_ce = count_tag_ce;
   assign tag_ue = count_tag_ue;
-  assign duplicate = any_duplicate || multiple_hits;
+  assign duplicate = response_duplicate;
 
   // ERROR CAPTURE
   // The lowest bank with an uncorrectable error is reported. A line error
@@ -208,11 +221,11 @@ module rvc_response
     error_tag = 1'b0;
     error_line = stage_line;
     for (int b = BANKS - 1; b >= 0; b--) begin
-      if (status_q[b][STATUS_LINE_UE] || status_q[b][STATUS_TAG_UE]) begin
+      if (line_ue_counted[b] || status_q[b][STATUS_TAG_UE]) begin
         error_valid = 1'b1;
         error_bank = 2'(b);
-        error_tag = !status_q[b][STATUS_LINE_UE];
-        error_line = status_q[b][STATUS_LINE_UE] ? response_line : stage_line;
+        error_tag = !line_ue_counted[b];
+        error_line = line_ue_counted[b] ? response_line : stage_line;
       end
     end
   end

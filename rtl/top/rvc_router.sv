@@ -10,6 +10,7 @@ module rvc_router
   input  logic [LINE_ADDR_BITS-1:0] snoop_line,
   input  logic [ID_BITS-1:0]        snoop_id,
   input  logic                      snoop_head_slot,
+  input  logic [1:0]                snoop_slot_valid,   // both snoop buffer entries, in no order
   input  logic [LINE_ADDR_BITS-1:0] snoop_slot_line [2],
   output logic                      snoop_pop,
 
@@ -53,16 +54,20 @@ module rvc_router
   output logic [META_BITS-1:0]      bank_meta
 );
 
-  // HOLD BEHIND AN UNSENT EVICTION OR A READ
+  // HOLD BEHIND AN UNSENT EVICTION, A READ OR A SNOOP
   // Both entries of each buffer are compared and the head's result is picked
   // last, which keeps the buffers' head selection off this path. A snoop also
-  // waits while a read of its line holds a recall entry. Every operand comes
-  // straight from a flop, because the result feeds the grant.
+  // waits while a read of its line holds a recall entry, and a read waits
+  // while a snoop of its line is in the snoop buffer, so a held snoop keeps
+  // reads of its own line behind it. Every operand comes straight from a
+  // flop, because the result feeds the grant.
   logic [1:0] snoop_slot_behind;
   logic [1:0] snoop_slot_reading;
   logic [1:0] read_slot_behind;
+  logic [1:0] read_slot_snooped;
   logic       snoop_held;
   logic       read_behind_eviction;
+  logic       read_behind_snoop;
 
   for (genvar i = 0; i < 2; i++) begin : g_behind
     logic [ENTRIES-1:0] read_match;
@@ -71,6 +76,8 @@ module rvc_router
                                || (evict_slot_valid[1] && evict_slot_line[1] == snoop_slot_line[i]);
     assign read_slot_behind[i] = (evict_slot_valid[0] && evict_slot_line[0] == read_slot_line[i])
                               || (evict_slot_valid[1] && evict_slot_line[1] == read_slot_line[i]);
+    assign read_slot_snooped[i] = (snoop_slot_valid[0] && snoop_slot_line[0] == read_slot_line[i])
+                               || (snoop_slot_valid[1] && snoop_slot_line[1] == read_slot_line[i]);
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       assign read_match[e] = entry_read[e] && entry_line[e] == snoop_slot_line[i];
@@ -82,6 +89,7 @@ module rvc_router
   assign snoop_held = snoop_head_slot ? (snoop_slot_behind[1] || snoop_slot_reading[1])
                                       : (snoop_slot_behind[0] || snoop_slot_reading[0]);
   assign read_behind_eviction = read_slot_behind[read_head_slot];
+  assign read_behind_snoop = read_slot_snooped[read_head_slot];
 
   // POSTED FILLS
   // The router follows every bank's posted fill from the issue side. A fill
@@ -136,7 +144,7 @@ module rvc_router
 
   // ARBITRATION
   // Snoop priority holds only for a snoop that can be sent, so a held snoop
-  // stops neither an eviction nor a read.
+  // stops neither an eviction nor a read of another line.
   logic                      snoop_sendable;
   logic                      read_sendable;
   logic                      lookup_snoop;
@@ -152,7 +160,7 @@ module rvc_router
   logic                      take_lookup;
 
   assign snoop_sendable = snoop_valid && !snoop_held;
-  assign read_sendable = read_valid && !read_behind_eviction && read_room;
+  assign read_sendable = read_valid && !read_behind_eviction && !read_behind_snoop && read_room;
 
   assign lookup_snoop = snoop_sendable;
   assign lookup_line = lookup_snoop ? snoop_line : read_line;
@@ -232,6 +240,7 @@ module rvc_router
       assert ($onehot0(posted)) else $error("posted fills in more than one bank");
       assert ((last_fill & ~posted) == '0) else $error("bank that took the last fill holds no posted fill");
       assert (!(grant_evict && early_spill && lookup_ok)) else $error("early spill in a cycle that a lookup could use");
+      assert (!(read_pop && read_behind_snoop)) else $error("read sent past a snoop of its line");
     end
   end
 
