@@ -771,6 +771,34 @@ module lewis_rvc_tb;
     reg_reset_before = reg_rst_n;
   end
 
+  // CORE RESET OF THE REGISTERS
+  // The registers and the core side of the register port keep running through a core reset,
+  // so the copy of rst_n that they take must change only at a rising edge of clk. Otherwise a
+  // read performed as the reset falls can return a torn word. The edge time is taken with a
+  // blocking assignment, so it is current before the flops of the same edge update. The first
+  // change from unknown at power-up is not checked.
+  realtime clk_rise_time = -1.0;
+  bit registers_reset_known = 1'b0;
+  bit port_reset_known = 1'b0;
+  int unsigned reset_copy_changes = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(dut.u_registers.rst_n) begin
+    if (registers_reset_known && $realtime != clk_rise_time)
+      fail($sformatf("reset of the registers changed to %b between clk edges", dut.u_registers.rst_n));
+    registers_reset_known = !$isunknown(dut.u_registers.rst_n);
+    reset_copy_changes++;
+  end
+
+  always @(dut.u_register_port.core_rst_n) begin
+    if (port_reset_known && $realtime != clk_rise_time)
+      fail($sformatf("core reset of the register port changed to %b between clk edges",
+                     dut.u_register_port.core_rst_n));
+    port_reset_known = !$isunknown(dut.u_register_port.core_rst_n);
+    reset_copy_changes++;
+  end
+
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1004,12 +1032,12 @@ module lewis_rvc_tb;
       err_bank = -1;
     endtask
 
-    // Asserts the core reset for the given number of cycles. rst_n falls 0.3 of a clk period
-    // after a clk edge, which is never a reg_clk edge, so the copy of the reset taken into the
-    // register domain falls between that domain's edges.
-    task automatic core_reset_for(int count);
+    // Asserts the core reset for the given number of cycles. rst_n falls the given fraction of a
+    // clk period after a clk edge. At 0.3 that is never a reg_clk edge, so the copy of the reset
+    // taken into the register domain falls between that domain's edges.
+    task automatic core_reset_for(int count, real fraction = 0.3);
       @(posedge clk);
-      #(period_ns * 0.3ns);
+      #(period_ns * fraction * 1ns);
       core_reset = 1'b1;
       rst_n = 1'b0;
       cycles(count);
@@ -2744,18 +2772,252 @@ module lewis_rvc_tb;
       check_registers();
     endtask
 
+    // Waits until the coming edge is the given one
+    task automatic until_edge(longint unsigned target);
+      while (edge_index < target)
+        cycles(1);
+    endtask
+
+    // A held line that no request uses, outside the given set
+    function automatic addr_t pool_take_outside(int set);
+      addr_t line;
+      for (int tries = 0; tries < 64; tries++) begin
+        line = pool[rng.below(pool.size())];
+        if (set_of(line) != set) begin
+          pool_remove(line);
+          return line;
+        end
+      end
+      fail($sformatf("bench setup: no held line outside set %0d", set));
+      return line;
+    endfunction
+
+    function automatic void expect_transfer(string what, longint unsigned seen, longint unsigned wanted);
+      if (seen != wanted)
+        fail($sformatf("bench setup: %s transferred at edge %0d, wanted %0d", what, seen, wanted));
+    endfunction
+
+    // The snoop of x hit with its line, and the read of x missed after that snoop response
+    function automatic void check_snoop_first(addr_t x, longint unsigned after, string what);
+      int snoop_index;
+      int read_index;
+      snoop_index = find_delivery(x, after, 1'b1);
+      read_index = find_delivery(x, after, 1'b0);
+      if (snoop_index < 0 || deliveries[snoop_index].hdr[HDR_KIND] !== 1'b1 ||
+          deliveries[snoop_index].hdr[HDR_HIT] !== 1'b1) begin
+        fail($sformatf("%s: snoop of %h transferred with or before its read did not hit (header %h)", what, x,
+                       snoop_index < 0 ? '0 : deliveries[snoop_index].hdr));
+        return;
+      end
+      if (read_index < 0 || deliveries[read_index].hdr[HDR_HIT] !== 1'b0)
+        fail($sformatf("%s: read of %h behind its snoop did not miss (header %h)", what, x,
+                       read_index < 0 ? '0 : deliveries[read_index].hdr));
+      else if (deliveries[read_index].edge_index <= deliveries[snoop_index].edge_index)
+        fail($sformatf("%s: read of %h answered at edge %0d, not after its snoop response at edge %0d", what, x,
+                       deliveries[read_index].edge_index, deliveries[snoop_index].edge_index));
+    endfunction
+
+    task automatic test_snoop_order();
+      start_run();
+      fill(1);
+      for (int gap = 0; gap <= 3; gap++)
+        snoop_behind_read(gap);
+      for (int gap = 0; gap <= 3; gap++)
+        snoop_behind_eviction(gap);
+      check_capacity();
+      check_registers();
+      drain();
+    endtask
+
+    // A snoop of X waits in the snoop buffer behind a snoop of Y, which is held while the read
+    // line of Y waits for rdrsp. A read of X offered with the snoop of X, or up to three cycles
+    // later, must stay behind it.
+    task automatic snoop_behind_read(int gap);
+      addr_t x;
+      addr_t y;
+      longint unsigned t;
+      y = fresh_line(20 + gap);
+      x = fresh_line(60 + gap);
+      t = edge_index + 4;
+      push_evict(y, 5'h01, clean_line(), t);
+      push_evict(x, 5'h02, clean_line(), t + 1);
+      until_edge(t + 32);
+      rdrsp_ready_pct = 0;
+      push_read(y, t + 33);
+      push_snoop(y, t + 45);
+      push_snoop(x, t + 51);
+      push_read(x, t + 51 + gap);
+      until_edge(t + 91);
+      rdrsp_ready_pct = 100;
+      wait_quiet();
+      pool_remove(x);
+      pool_remove(y);
+
+      expect_transfer("snoop of X", snoop_edge_of[x], t + 51);
+      expect_transfer("read of X", read_edge_of[x], t + 51 + gap);
+      if (find_delivery(y, t + 51, 1'b1) < 0)
+        fail($sformatf("bench setup: the snoop of %h was answered before the snoop of %h transferred", y, x));
+      check_snoop_first(x, t, $sformatf("behind a held snoop, read %0d cycles after the snoop", gap));
+    endtask
+
+    // Spills and snoop hits hold every recall entry while wb is held back. An eviction of Y
+    // waits for an entry, a snoop of Y waits behind it, and a snoop and a read of the held
+    // line X follow.
+    task automatic snoop_behind_eviction(int gap);
+      addr_t x;
+      addr_t y;
+      logic [31:0] status;
+      longint unsigned t;
+      int set;
+      set = 100 + gap;
+      fill_set(set, CACHE_WAYS - int'(model.set_count[set]));
+      x = pool_take_outside(set);
+      y = fresh_line(110 + gap);
+
+      wb_ready_pct = 0;
+      for (int i = 0; i < 3; i++)
+        push_evict(fresh_line(set), 5'(i), clean_line(), 0);
+      for (int i = 0; i < RECALL_ENTRIES - 3; i++)
+        push_snoop(pool_take_outside(set), 0);
+      while (!links_idle())
+        cycles(1);
+      cycles(40);
+      reg_read(REG_STATUS, status);
+      if (status !== 32'(RECALL_ENTRIES))
+        fail($sformatf("bench setup: STATUS reads %0d with wb held back, expected %0d", status, RECALL_ENTRIES));
+
+      t = edge_index + 4;
+      push_evict(y, 5'h03, clean_line(), t);
+      push_snoop(y, t + 2);
+      push_snoop(x, t + 4);
+      push_read(x, t + 4 + gap);
+      until_edge(t + 5 + gap);
+      wb_ready_pct = 100;
+      wait_quiet();
+      pool_remove(y);
+
+      expect_transfer("eviction of Y", evict_edge_of[y], t);
+      expect_transfer("snoop of X", snoop_edge_of[x], t + 4);
+      expect_transfer("read of X", read_edge_of[x], t + 4 + gap);
+      check_snoop_first(x, t, $sformatf("behind an unsent eviction, read %0d cycles after the snoop", gap));
+    endtask
+
+    // Two copies of one line, one of them with a double error in one word. The copies go to one
+    // bank, with three fills into other sets between them, or to two banks, since fills into
+    // sets with room in every bank take the banks in turn.
+    task automatic test_duplicate_ue();
+      addr_t x;
+      line_t bad;
+      longint unsigned t;
+      string where;
+      int round;
+      int index;
+      start_run();
+      round = 0;
+      for (int same_bank = 0; same_bank < 2; same_bank++)
+        for (int bad_first = 0; bad_first < 2; bad_first++)
+          for (int kind = 0; kind < 2; kind++) begin
+            where = kind == 0 ? "read" : "snoop";
+            where = {where, same_bank ? " of a duplicate in one bank" : " of a duplicate in two banks"};
+            where = {where, bad_first ? ", uncorrectable copy first" : ", uncorrectable copy second"};
+            reg_write(REG_LINE_UE, 32'h0);
+            model.counter[CNT_LINE_UE] = 0;
+            reg_write(REG_ERR_INFO, 32'h0);
+            model.clear_error();
+
+            x = fresh_line(10 + round);
+            bad = flip(flip(clean_line(), round % 8, 7), round % 8, 30);
+            t = edge_index + 4;
+            push_evict(x, 5'(round), bad_first ? bad : clean_line(), t);
+            if (same_bank)
+              for (int k = 1; k < 4; k++)
+                push_evict(fresh_line(40 + 4 * round + k), 5'(k), clean_line(), t + 5 * k);
+            push_evict(x, 5'(round + 16), bad_first ? clean_line() : bad, t + 20);
+            until_edge(t + 50);
+            pool_remove(x);
+            deliveries.delete();
+            if (kind == 0)
+              push_read(x, t + 50);
+            else
+              push_snoop(x, t + 50);
+            wait_quiet();
+
+            index = find_delivery(x, t, kind[0]);
+            if (index < 0 || deliveries[index].hdr[HDR_HIT] !== 1'b1 || deliveries[index].hdr[HDR_UE] !== 1'b1)
+              fail($sformatf("%s of %h: header %h, expected hit 1 and ue 1", where, x,
+                             index < 0 ? '0 : deliveries[index].hdr));
+            expect_reg(REG_DUPLICATES, 32'(model.counter[CNT_DUPLICATES]), '1, {"DUPLICATES after the ", where});
+            expect_reg(REG_LINE_UE, 32'h0, '1, {"LINE_UE after the ", where});
+            expect_reg(REG_ERR_INFO, 32'h0, 32'h8000_0000, {"ERR_INFO after the ", where});
+            round++;
+          end
+      check_registers();
+      drain();
+      check_registers();
+    endtask
+
+    // A read of SCRATCH at 0xFFFF_FFFF with the core reset falling between clk edges, at several
+    // fractions of a period, from the cycle of the request's rise to past the cycle in which the
+    // core performs the read. The read returns the value from before the reset or the reset
+    // value, and the monitor above checks the reset copies.
+    task automatic test_reset_copy();
+      real fractions [6];
+      logic [31:0] result;
+      realtime ack_time;
+      bit abandoned;
+      int unsigned changes;
+      int before_reset;
+      int after_reset;
+      fractions = '{0.1, 0.2, 0.4, 0.6, 0.7, 0.9};
+      before_reset = 0;
+      after_reset = 0;
+      start_run();
+      foreach (fractions[f])
+        for (int delay = 0; delay < 14; delay++) begin
+          reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+          changes = reset_copy_changes;
+          fork
+            reg_access(1'b0, REG_SCRATCH, '0, result, ack_time, abandoned);
+            begin
+              wait (reg_req === 1'b1);
+              cycles(delay);
+              core_reset_for(20, fractions[f]);
+            end
+          join
+          if (result === 32'hFFFF_FFFF)
+            before_reset++;
+          else if (result === 32'h0)
+            after_reset++;
+          else
+            fail($sformatf("read of SCRATCH across a core reset falling at %.1f of a period returned %h", fractions[f],
+                           result));
+          if (reset_copy_changes - changes < 4)
+            fail($sformatf("bench setup: %0d changes of the registers' reset seen across a core reset",
+                           reset_copy_changes - changes));
+          expect_reg(REG_SCRATCH, 32'h0, '1, "SCRATCH after the core reset");
+        end
+      $display("reset copy: %0d reads returned the value before the reset, %0d the reset value", before_reset,
+               after_reset);
+      if (before_reset == 0 || after_reset == 0)
+        fail("bench setup: the resets did not fall on both sides of the cycle that performs the read");
+      check_registers();
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload": test_workload();
         "latency": test_latency();
         "streams": test_streams();
         "ordering": test_ordering();
+        "snoop_order": test_snoop_order();
         "backpressure": test_backpressure();
         "spills": test_spills();
         "reset_core": test_reset_core();
         "reset_reg": test_reset_reg();
+        "reset_copy": test_reset_copy();
         "ecc": test_ecc();
         "duplicate": test_duplicate();
+        "duplicate_ue": test_duplicate_ue();
         "registers": test_registers();
         "random": test_random();
         default: fail($sformatf("unknown test %s", name));
