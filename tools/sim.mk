@@ -22,7 +22,7 @@ BANK_BENCH := tb/rvc_fault_pkg.sv tb/rvc_bank_ref_pkg.sv tb/rvc_bank_tb.sv
 # when the last line the bench prints is BENCH PASS and no assertion or $$error
 # of the design or the bench was reported ("ERROR:" from Poppy, "%Error" from
 # Verilator).
-TOP_RUNS := workload latency streams ordering backpressure spills reset_core reset_reg ecc duplicate registers random+1
+TOP_RUNS := workload latency streams ordering snoop_order backpressure spills reset_core reset_reg reset_copy ecc duplicate duplicate_ue registers random+1
 BANK_RUNS := pairs tag_ecc posted thru random+1 random+2
 PERIOD_NS ?= 1.0
 TEST ?= workload
