@@ -49,10 +49,12 @@ export FLOORPLAN_UTILIZATION = 50
 # room, and its logic spilled into the channels. Routed with 56% and the
 # chains stitched, the 13-entry top filled 52.3% of the core that the banks
 # leave, so the allowance was raised to 63%. With it the top of run
-# top-chain-aim filled 50.003%, 0.55 um2 of cells over the plan's 50%. The
-# allowance is now 63.5%, which adds one row pair; 64% adds two and puts the
-# die over its ceiling.
-export FLOORPLAN_GROWTH = 63.5
+# top-chain-aim filled 50.003%, 0.55 um2 of cells over the plan's 50%, and
+# 63.5% added the row pair that the layout of record has. The allowance is
+# now 62.5%, which keeps that outline (770.04 um of core) for the netlist
+# with the read-behind-snoop compare and the registers' reset copy; 63.5%
+# adds two row pairs and puts the die over its ceiling.
+export FLOORPLAN_GROWTH = 62.5
 export FLOORPLAN_DIE_WIDTH = 124.956
 export FLOORPLAN_MARGINS = 0 0.54 0 0.54
 export FLOORPLAN_SOUTH_STRIP = 6
