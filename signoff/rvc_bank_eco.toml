@@ -171,4 +171,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "rvc_bank_tb"
 files = ["tb/rvc_fault_pkg.sv", "tb/rvc_bank_ref_pkg.sv", "tb/rvc_bank_tb.sv"]
-plusargs = ["+test=pairs", "+test=tag_ecc", "+test=posted", "+test=random +seed=1", "+test=random +seed=2"]
+plusargs = ["+test=pairs", "+test=tag_ecc", "+test=posted", "+test=thru", "+test=random +seed=1", "+test=random +seed=2"]
