@@ -76,7 +76,9 @@ runs/.
      - high
      - The core-side crossing registers are cleared only by ``reg_rst_n``
        brought into ``clk``, and ``rst_n`` is brought into ``reg_clk``.
-       ``reg_ack`` rises only for an access performed out of reset.
+       ``reg_ack`` rises only for an access performed out of reset. The
+       registers and the start of an access take ``rst_n`` retimed onto
+       ``clk`` edges.
      - ``lewis_rvc_tb +test=reset_core`` (reset stepped across a read and a
        write, access in the first cycle after), sign-off crossings check (passes
        at both levels, runs bank-final and top-final)
@@ -192,7 +194,7 @@ runs/.
      - high
      - Reads hold at most 11 entries, and the other two stay for evictions and
        snoops. A snoop is held at the router while a read of its line holds an
-       entry, and is answered miss once that read's response has left. The
+       entry, and is looked up once that read's response has left. The
        table no longer holds snoops, and ``wb`` keeps allocation order. Progress
        on ``evict`` and ``wb`` never depends on ``rdrsp_ready``.
      - ``lewis_rvc_tb +test=backpressure`` (``rdrsp_ready`` low through more
@@ -222,7 +224,9 @@ runs/.
      - Each cross-domain copy passes two flops without reset in the
        destination clock before any logic uses it. A simulation-only check
        reports any change of a retimed copy away from a rising edge of its
-       clock, and fires on the earlier RTL in both reset runs.
+       clock, and fires on the earlier RTL in both reset runs. The registers
+       and the core side of the register crossing take a third copy,
+       ``rst_n`` retimed the same way in ``clk``.
      - ``lewis_rvc_tb +test=reset_core`` and ``+test=reset_reg`` (resets
        asserted between the other domain's clock edges) with the top's check,
        sign-off crossings check (passes at both levels, runs

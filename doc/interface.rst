@@ -162,7 +162,7 @@ Response            line           id     home, state hit ue        kind
 "Stored" means the values that came with the eviction of that line. The line
 field of a writeback is the address of the line written back, which the
 environment has not asked for. The ``*_line`` output of a response with hit 0
-has no defined value.
+has no defined value, and stays unchanged until the transfer.
 
 As an example, a read of line ``0x12_3456_789A`` with id ``0x5C`` has the header
 ``0x005C_0012_3456_789A``. If that line was evicted with home 1, state 2 and
@@ -177,7 +177,9 @@ Line format and code
 A line is 576 bits in eight words of 72 bits. Word ``k`` (0 to 7) is
 ``line[72k+71:72k]``, with its data in ``[72k+63:72k]`` and its check byte in
 ``[72k+71:72k+64]``. The block stores and returns the data bits as they come
-and gives no meaning to byte order inside a word.
+and gives no meaning to byte order inside a word. The line encoder
+``rvc_ecc_line_encode``, which the block itself does not use, takes data word
+``k`` from ``data[64k+63:64k]`` of its 512 data bits.
 
 Each word is an extended Hamming SEC-DED (72,64) code word. Data bit ``j``
 (0 to 63) has the code ``code(j)``, which is the ``j``-th entry, counting from
@@ -264,9 +266,10 @@ back on ``wb`` (a capacity spill, kind 0). Which line of a full set is written
 back is not fixed.
 
 A set is treated as full only when the block's record says all eight ways are
-used. That record can lag a fill by a few cycles, so two evictions to one set
-transferred within 16 cycles of each other, or while an output link is held
-back, can cause a spill while a way of the set is still free.
+used. That record can lag a fill or a hit by a few cycles, so two evictions to
+one set transferred within 16 cycles of each other or while an output link is
+held back, or an eviction within 16 cycles after a read or snoop hit in its
+set, can cause a spill while a way of the set is still free.
 
 An eviction can also spill while its set has a free way when every free way of
 the set is in the bank that took the eviction sent one cycle earlier, and no
@@ -297,8 +300,8 @@ Latency
 
 Latency is counted in rising edges of ``clk`` between the request's transfer
 and its response's transfer, with the response link ready. A request is
-uncontended when no other request has transferred in the previous 16 cycles and
-every output link is ready.
+uncontended when no other request has transferred in the same cycle or the
+previous 16 cycles and every output link is ready.
 
 ======================== =========================== =======================
 Request                  Uncontended latency         Limit
@@ -343,17 +346,17 @@ Outputs held back
 response is lost or repeated. A read line waits inside the block while
 ``rdrsp`` is held back, and a writeback or snoop line while ``wb`` is. The block
 has 13 recall entries (register ``STATUS`` shows how many are in use). Reads
-use at most 11 of them, so with ``rdrsp_ready`` held low the block takes reads
-until 11 are waiting, and then ``rdreq_ready`` falls while evictions and snoops
-go on.
+use at most 11 of them, so with ``rdrsp_ready`` held low the block takes 13
+reads, 11 into recall entries and two into its input buffer, and then
+``rdreq_ready`` falls while evictions and snoops go on.
 
 The block guarantees that progress on ``evict`` and ``wb`` never depends on
 ``rdrsp_ready``. With ``rdrsp_ready`` held low, evictions are still taken, their
 writebacks still leave on ``wb``, and snoops of other lines are still answered.
 The one exception is a snoop of a line whose read has been taken and whose read
 response has not yet transferred on ``rdrsp``. That snoop waits until the read
-response has transferred, then answers miss, and later snoops wait behind it
-because snoop responses keep their order.
+response has transferred (see "Requests that meet on one line" below), and
+later snoops wait behind it because snoop responses keep their order.
 
 A read can wait for a line to leave on ``wb`` (see below), so the environment
 must not hold ``wb_ready`` low until an ``rdrsp`` transfer happens.
@@ -416,8 +419,9 @@ left a bank but not yet the block. The outcomes are:
    * - Snoop of X while a read of X has been taken and its response has not
        transferred on ``rdrsp`` (a read in flight, or a read line held back)
      - The snoop waits until that read response has transferred on ``rdrsp``,
-       then answers miss. Reads and evictions taken after the snoop are not
-       held by it.
+       then is looked up, and answers miss unless X has been parked again
+       since. A read of X taken after the snoop waits behind it. Reads of
+       other lines and evictions are not held by it.
    * - Read of X while X waits to leave on ``rdrsp``
      - The read answers miss. Its response follows the earlier read's line on
        ``rdrsp``.
@@ -496,11 +500,12 @@ Error capture
 -------------
 
 ``ERR_LINE`` and ``ERR_INFO`` hold the first uncorrectable error, line or tag,
-since ``ERR_INFO`` was last written. A write to ``ERR_INFO`` clears its valid
-bit, and the next uncorrectable error is then captured. ``ERR_LINE`` has a
-defined value only while ``ERR_INFO[31]`` is 1. When errors are found in the
-same cycle in more than one bank, one of them is captured. For a line error the
-address is that of the line carried (the request's line, or the spilled line).
+since ``ERR_INFO`` was last written. A write to ``ERR_INFO`` clears both, and
+the next uncorrectable error is then captured. While ``ERR_INFO[31]`` is 0,
+``ERR_LINE`` and the other bits of ``ERR_INFO`` read 0. When errors are found
+in the same cycle in more than one bank, one of them is captured. For a line
+error the address is that of the line carried (the request's line, or the
+spilled line).
 
 
 Registers
@@ -571,7 +576,7 @@ bounds. With both domains out of reset, ``reg_ack`` rises no later than 8
 ``reg_clk`` cycles plus 16 ``clk`` cycles after the first ``reg_clk`` edge at
 which ``reg_req`` is sampled at 1, and falls within the same bound after the
 first edge at which ``reg_req`` is sampled at 0. After a reset the bound counts
-from the later of that edge and the end of the reset (below).
+from the later of that edge and the rise of ``rst_n`` or ``reg_rst_n``.
 
 
 Resets
@@ -586,12 +591,14 @@ Core reset
 While ``rst_n`` is asserted:
 
 * ``evict_ready``, ``rdreq_ready``, ``snp_ready``, ``rdrsp_valid`` and
-  ``wb_valid`` are 0, from the first rising edge of ``clk`` after ``rst_n``
-  falls until they rise again after the release.
+  ``wb_valid`` are 0, from the first rising edge of ``clk`` at least 1 ns after
+  ``rst_n`` falls (the first or the second edge) until they rise again after
+  the release.
 * Every request that has transferred and whose response has not transferred is
-  dropped, and every line held is lost. A request transferred at that first edge
-  is dropped too. A response transferred at that edge was complete and correct.
-* The registers return to their reset values.
+  dropped, and every line held is lost. A request transferred at that edge is
+  dropped too. A response transferred at that edge was complete and correct.
+* The registers return to their reset values, all at one rising edge of
+  ``clk``.
 
 After ``rst_n`` rises the cache is empty: every read and snoop misses, and no
 line parked before the reset ever appears on ``wb``. Until new traffic or
@@ -609,20 +616,21 @@ has been 1 by the nineteenth such edge. A request offered from the first cycle
 after ``rst_n`` rises transfers when its ready rises and is served normally.
 
 The register port stops forwarding new accesses to the core from the third
-rising edge of ``reg_clk`` after ``rst_n`` falls, and forwards them again from
-the fifth (at most the sixth) edge at which ``rst_n`` is sampled at 1. An
-access that was forwarded before that third edge waits in the core domain. An
-access whose ``reg_req`` is first sampled at 1 after that third edge and before
-the release is held back, so its ``reg_ack`` rises no earlier than the sixth
-edge at which ``rst_n`` is sampled at 1.
+rising edge of ``reg_clk`` counted from the first one at least 1 ns after
+``rst_n`` falls, and forwards them again from the fifth (at most the sixth)
+edge at which ``rst_n`` is sampled at 1. An access that was forwarded before
+that third edge waits in the core domain. An access whose ``reg_req`` is first
+sampled at 1 after that third edge and before the release is held back, so its
+``reg_ack`` rises no earlier than the sixth edge at which ``rst_n`` is sampled
+at 1.
 
 During a core reset the register port keeps running:
 
 * An access that the core performed before the reset completes. ``reg_ack``
   rises with that access's data, even while the core is still in reset.
 * An access that the core has not yet performed waits. The core performs it
-  after its reset ends, and ``reg_ack`` then rises with the data of that
-  performed access.
+  once the registers have left reset, two cycles after the synchronized
+  release, and ``reg_ack`` then rises with the data of that performed access.
 * ``reg_ack`` never rises for an access that was not performed, and
   ``reg_rdata`` is never unknown while ``reg_ack`` is 1.
 
@@ -635,11 +643,12 @@ Register port reset
 
 While ``reg_rst_n`` is asserted:
 
-* ``reg_ack`` is 0, from the first rising edge of ``reg_clk`` after
-  ``reg_rst_n`` falls.
+* ``reg_ack`` is 0, from the first rising edge of ``reg_clk`` at least 1 ns
+  after ``reg_rst_n`` falls (the first or the second edge).
 * The core side of the register crossing is cleared from the third rising edge
-  of ``clk`` after ``reg_rst_n`` falls, and runs again from the fifth (at most
-  the sixth) edge of ``clk`` at which ``reg_rst_n`` is sampled at 1.
+  of ``clk`` counted from the first one at least 1 ns after ``reg_rst_n``
+  falls, and runs again from the fifth (at most the sixth) edge of ``clk`` at
+  which ``reg_rst_n`` is sampled at 1.
 * ``reg_req`` is ignored.
 * An access in progress is abandoned. A write in progress may or may not have
   taken effect. The requester starts again after the reset with a new access.
@@ -647,8 +656,7 @@ While ``reg_rst_n`` is asserted:
   affected.
 
 An access whose ``reg_req`` is 1 in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises is performed as a new access, within the bound given for
-the handshake counted from the rise of ``reg_rst_n``.
+``reg_rst_n`` rises is performed as a new access, within the handshake bound.
 
 After either reset, ``reg_ack``, every ``*_valid`` and every ``*_ready`` output
 has a known value (0 or 1) in a four-state simulation. The headers, lines and

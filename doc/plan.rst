@@ -52,10 +52,10 @@ Top
      - flops
    * - Request router
      - takes one request per cycle (snoops first, then reads and evictions in
-       turn), holds a read or snoop that matches an eviction not yet sent and
-       a snoop whose line a read holds in the recall table, reads the presence
-       and full bits, sends commands to the banks and tracks every bank's
-       posted fill
+       turn), holds a read or snoop that matches an eviction not yet sent, a
+       snoop whose line a read holds in the recall table and a read that
+       matches a snoop not yet sent, reads the presence and full bits, sends
+       commands to the banks and tracks every bank's posted fill
      - eviction queue in the input skid buffer
    * - Presence filter
      - one bit per bank per set, read in one cycle with bypass of a same-set
@@ -316,11 +316,13 @@ or with its response not yet sent on ``rdrsp``. The router compares both
 entries of the snoop buffer with the table's addresses and read marks, all
 flops, and picks the head's result last, as it does against the eviction
 buffer. The held snoop waits at the router like a snoop behind an unsent
-eviction, and reads and evictions go ahead of it. Once the read's entry is free
-the snoop is sent and answers miss. A snoop thus never meets a read line in the
-table, which the recall engine asserts, and snoops never wait inside, so
-writebacks and snoop responses leave on ``wb`` in allocation order with nothing
-on ``rdrsp`` in their way.
+eviction, and evictions and reads of other lines go ahead of it. A read waits
+while a valid entry of the snoop buffer holds its line, by the same two-entry
+compare, so it never passes an earlier snoop of its line. Once the read's entry
+is free the snoop is sent as an ordinary lookup. A snoop thus never meets a
+read line in the table, which the recall engine asserts, and snoops never wait
+inside, so writebacks and snoop responses leave on ``wb`` in allocation order
+with nothing on ``rdrsp`` in their way.
 
 The size follows from the life of a spilling fill at one request per cycle:
 
@@ -417,7 +419,10 @@ scan_out      out       2     scan chain outputs
 
 ``rsp_hdr`` and ``rsp_line`` are all zero unless ``rsp_hit`` is 1, so the top
 joins the four banks' buses with an OR. Two banks that hit in the same cycle
-for one lookup mean a duplicate, which the top flags. ``rsp_status``,
+for one lookup mean a duplicate, which the top flags. The response unit drops
+the line UE of a response that found more than one copy, in one bank or in
+two, before the counters and the error capture, as "Lewis-RVC interface"
+gives in section Duplicate eviction. ``rsp_status``,
 ``pres_set`` and ``pres_count`` are zero in every cycle without a response,
 during reset included.
 
@@ -482,12 +487,22 @@ synchronous-reset flops, that violates setup, and some flops would clear while
 others would not. Each copy therefore passes two more flops without reset
 (``rvc_sync``) in the destination clock before any logic uses it, so that both
 its assertion and its release fall on clock edges. This delays the copy by two
-cycles of the destination clock. Each domain's own reset is left as it was,
-because that domain is being reset anyway, and more stages would let its ports
-take transfers for longer after its reset input falls. A simulation-only check
-in the top (left out of synthesis by a ``SYNTHESIS`` guard) reports any change
-of either retimed copy outside the time step of a rising edge of its clock. On
-the earlier RTL it fires in both reset runs of the testbench.
+cycles of the destination clock.
+
+The core side of the crossing keeps running through a core reset and reads the
+registers, so it meets the same hazard on the core's own reset. The registers
+and the core side's decision to perform an access therefore take a third
+retimed copy, the core's synchronized reset passed through two more plain flops
+in ``clk`` (``u_register_retime``). The registers then clear all at one edge,
+and an access is performed either wholly before that edge or after the reset.
+They leave reset two cycles after the rest of the core, before any input ready
+rises.
+
+The rest of each domain takes its own reset without retiming, because that
+domain is being reset anyway, and more stages would let its ports take
+transfers for longer after its reset input falls. A simulation-only check in
+the top (left out of synthesis by a ``SYNTHESIS`` guard) reports any change of
+a retimed copy outside the time step of a rising edge of its clock.
 
 Each domain has a reset synchronizer (``rvc_reset_sync``, asynchronous
 assertion, synchronous release). Everything else has synchronous reset, because
@@ -955,6 +970,11 @@ and run records are kept in runs/.
      - eviction against snoop and read of one line in both orders and in one
        cycle, snoop hit followed by a spill to another bank, reads and snoops
        against pending writebacks and held read lines
+   * - ``lewis_rvc_tb +test=snoop_order``
+     - a snoop and a read of one held line in one cycle or up to three cycles
+       apart, while the snoop waits behind a held snoop of another line or
+       behind an unsent eviction with every recall entry taken; the snoop hits
+       and the read misses after it
    * - ``lewis_rvc_tb +test=backpressure``
      - ``rdrsp_ready`` low for 1,000 cycles in a read-hit stream, then random,
        ``wb_ready`` random, delivery exactly once
@@ -971,6 +991,10 @@ and run records are kept in runs/.
    * - ``lewis_rvc_tb +test=reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, an access in the first ``reg_clk``
        cycle after release
+   * - ``lewis_rvc_tb +test=reset_copy``
+     - a read of ``SCRATCH`` with ``rst_n`` falling at six points inside a
+       ``clk`` period, from the request's rise to past the read's cycle, and a
+       check that the reset of the registers changes only at a ``clk`` edge
    * - ``lewis_rvc_tb +test=ecc``
      - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
        in the counters, every uncorrectable syndrome with odd parity, every
@@ -980,6 +1004,9 @@ and run records are kept in runs/.
        way 1
    * - ``lewis_rvc_tb +test=duplicate``
      - eviction of a line already held
+   * - ``lewis_rvc_tb +test=duplicate_ue``
+     - two copies of a line, one with a double error, in one bank or in two,
+       found by a read or a snoop; ``LINE_UE`` and ``ERR_INFO`` stay clear
    * - ``lewis_rvc_tb +test=registers``
      - register map and handshake
    * - ``lewis_rvc_tb +test=random +seed=N``

@@ -208,7 +208,8 @@ Router and presence filter
   therefore seen as well, which is one of the free outcomes of "Lewis-RVC
   interface", section Requests that meet on one line.
 * Snoop priority applies only to a snoop that may be sent. A snoop held behind
-  a queued eviction must not stop that eviction or any read (case 8).
+  a queued eviction must not stop that eviction or a read of another line
+  (case 8).
 
 Banks
 -----
@@ -240,7 +241,8 @@ Recall table and ports
   read response.
 * A snoop is not sent while a read of its line holds an entry, in flight or
   with its response not yet sent on ``rdrsp`` (case 3). It waits at the
-  router, and reads and evictions go ahead of it. It then answers miss.
+  router, and evictions and reads of other lines go ahead of it. It is then
+  looked up like any other snoop.
 * Reads hold at most ``ENTRIES - 2`` entries, so two are always left to
   evictions and snoops.
 * With the two rules above, ``evict`` and ``wb`` never wait for
@@ -365,6 +367,9 @@ What the models leave out
 * A second read of a line while the first is outstanding, and a second snoop of
   a line, are excluded by the input rules, so the interface rows for a read
   that meets a read line are not model-checked.
+* The message model holds one snoop at its input, so it cannot reach a read
+  that would pass a queued snoop of its own line. The router's hold of such a
+  read is left to the testbench.
 * The message model sends each lookup to every bank and lets bank responses
   take any delay. The pipeline model takes the recall check from the message
   model and frees a line-less entry when its response arrives.
