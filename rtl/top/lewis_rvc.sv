@@ -100,7 +100,7 @@ module lewis_rvc
   // reset, so it and the registers that it reads take a copy of the core's
   // reset whose assertion is retimed too. The registers then clear all at one
   // edge, and an access is performed either wholly before that edge or after
-  // the reset.
+  // the reset. Both units check that this reset changes only at a clk edge.
   rvc_sync u_register_retime (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -116,14 +116,12 @@ module lewis_rvc
   realtime reg_clk_edge_time;
   logic    cross_known;
   logic    port_core_known;
-  logic    register_known;
 
   initial begin
     clk_edge_time = -1.0;
     reg_clk_edge_time = -1.0;
     cross_known = 1'b0;
     port_core_known = 1'b0;
-    register_known = 1'b0;
   end
 
   // The edge times are taken with blocking assignments, so they are current
@@ -145,13 +143,6 @@ module lewis_rvc
       $error("rst_n copy in reg_clk changed between reg_clk edges");
     end
     port_core_known = !$isunknown(port_core_rst_n);
-  end
-
-  always @(register_rst_n) begin
-    if (register_known && $realtime != clk_edge_time) begin
-      $error("rst_n copy of the registers changed between clk edges");
-    end
-    register_known = !$isunknown(register_rst_n);
   end
 `endif
 

@@ -131,4 +131,29 @@ module rvc_register_port (
   assign access_address = access_address_q;
   assign access_wdata = access_wdata_q;
 
+`ifndef SYNTHESIS
+  // RESET TIMING CHECK
+  // The core reset that start reads may change only in the time step of a
+  // rising edge of clk, so that perform samples it cleanly. The first change
+  // from unknown at power-up is not checked.
+  realtime clk_edge_time;
+  logic    reset_known;
+
+  initial begin
+    clk_edge_time = -1.0;
+    reset_known = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) clk_edge_time = $realtime;
+  /* verilator lint_on BLKSEQ */
+
+  always @(core_rst_n) begin
+    if (reset_known && $realtime != clk_edge_time) begin
+      $error("core reset of the register crossing changed between clk edges");
+    end
+    reset_known = !$isunknown(core_rst_n);
+  end
+`endif
+
 endmodule

@@ -165,4 +165,29 @@ module rvc_registers
     endcase
   end
 
+`ifndef SYNTHESIS
+  // RESET TIMING CHECK
+  // The registers' reset may change only in the time step of a rising
+  // edge of clk, so that its flops all clear at one edge. The first change
+  // from unknown at power-up is not checked.
+  realtime clk_edge_time;
+  logic    reset_known;
+
+  initial begin
+    clk_edge_time = -1.0;
+    reset_known = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) clk_edge_time = $realtime;
+  /* verilator lint_on BLKSEQ */
+
+  always @(rst_n) begin
+    if (reset_known && $realtime != clk_edge_time) begin
+      $error("reset of the registers changed between clk edges");
+    end
+    reset_known = !$isunknown(rst_n);
+  end
+`endif
+
 endmodule
