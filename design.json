@@ -80,15 +80,12 @@
       "+test=latency",
       "+test=streams",
       "+test=ordering",
-      "+test=snoop_order",
       "+test=backpressure",
       "+test=spills",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_copy",
       "+test=ecc",
       "+test=duplicate",
-      "+test=duplicate_ue",
       "+test=registers",
       "+test=random +seed=1"
     ]

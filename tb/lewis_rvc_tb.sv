@@ -771,34 +771,6 @@ module lewis_rvc_tb;
     reg_reset_before = reg_rst_n;
   end
 
-  // CORE RESET OF THE REGISTERS
-  // The registers and the core side of the register port keep running through a core reset,
-  // so the copy of rst_n that they take must change only at a rising edge of clk. Otherwise a
-  // read performed as the reset falls can return a torn word. The edge time is taken with a
-  // blocking assignment, so it is current before the flops of the same edge update. The first
-  // change from unknown at power-up is not checked.
-  realtime clk_rise_time = -1.0;
-  bit registers_reset_known = 1'b0;
-  bit port_reset_known = 1'b0;
-  int unsigned reset_copy_changes = 0;
-
-  always @(posedge clk) clk_rise_time = $realtime;
-
-  always @(dut.u_registers.rst_n) begin
-    if (registers_reset_known && $realtime != clk_rise_time)
-      fail($sformatf("reset of the registers changed to %b between clk edges", dut.u_registers.rst_n));
-    registers_reset_known = !$isunknown(dut.u_registers.rst_n);
-    reset_copy_changes++;
-  end
-
-  always @(dut.u_register_port.core_rst_n) begin
-    if (port_reset_known && $realtime != clk_rise_time)
-      fail($sformatf("core reset of the register port changed to %b between clk edges",
-                     dut.u_register_port.core_rst_n));
-    port_reset_known = !$isunknown(dut.u_register_port.core_rst_n);
-    reset_copy_changes++;
-  end
-
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1035,6 +1007,12 @@ module lewis_rvc_tb;
     // Asserts the core reset for the given number of cycles. rst_n falls the given fraction of a
     // clk period after a clk edge. At 0.3 that is never a reg_clk edge, so the copy of the reset
     // taken into the register domain falls between that domain's edges.
+    // A core reset between two tests of one run, after which the cache is empty
+    task automatic restart();
+      core_reset_for(20);
+      cycles(24);
+    endtask
+
     task automatic core_reset_for(int count, real fraction = 0.3);
       @(posedge clk);
       #(period_ns * fraction * 1ns);
@@ -2817,8 +2795,11 @@ module lewis_rvc_tb;
                        deliveries[read_index].edge_index, deliveries[snoop_index].edge_index));
     endfunction
 
-    task automatic test_snoop_order();
-      start_run();
+    task automatic test_snoop_order(bit from_start = 1'b1);
+      if (from_start)
+        start_run();
+      else
+        restart();
       fill(1);
       for (int gap = 0; gap <= 3; gap++)
         snoop_behind_read(gap);
@@ -2905,14 +2886,17 @@ module lewis_rvc_tb;
     // Two copies of one line, one of them with a double error in one word. The copies go to one
     // bank, with three fills into other sets between them, or to two banks, since fills into
     // sets with room in every bank take the banks in turn.
-    task automatic test_duplicate_ue();
+    task automatic test_duplicate_ue(bit from_start = 1'b1);
       addr_t x;
       line_t bad;
       longint unsigned t;
       string where;
       int round;
       int index;
-      start_run();
+      if (from_start)
+        start_run();
+      else
+        restart();
       round = 0;
       for (int same_bank = 0; same_bank < 2; same_bank++)
         for (int bad_first = 0; bad_first < 2; bad_first++)
@@ -2959,23 +2943,26 @@ module lewis_rvc_tb;
     // A read of SCRATCH at 0xFFFF_FFFF with the core reset falling between clk edges, at several
     // fractions of a period, from the cycle of the request's rise to past the cycle in which the
     // core performs the read. The read returns the value from before the reset or the reset
-    // value, and the monitor above checks the reset copies.
-    task automatic test_reset_copy();
+    // value. The registers and the register port check that the reset they take changes only at
+    // a clk edge.
+    int reset_reads_before;
+    int reset_reads_after;
+
+    task automatic test_reset_copy(bit from_start = 1'b1);
       real fractions [6];
       logic [31:0] result;
       realtime ack_time;
       bit abandoned;
-      int unsigned changes;
-      int before_reset;
-      int after_reset;
       fractions = '{0.1, 0.2, 0.4, 0.6, 0.7, 0.9};
-      before_reset = 0;
-      after_reset = 0;
-      start_run();
-      foreach (fractions[f])
+      reset_reads_before = 0;
+      reset_reads_after = 0;
+      if (from_start)
+        start_run();
+      else
+        restart();
+      for (int f = 0; f < 6; f++)
         for (int delay = 0; delay < 14; delay++) begin
           reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
-          changes = reset_copy_changes;
           fork
             reg_access(1'b0, REG_SCRATCH, '0, result, ack_time, abandoned);
             begin
@@ -2985,21 +2972,22 @@ module lewis_rvc_tb;
             end
           join
           if (result === 32'hFFFF_FFFF)
-            before_reset++;
+            reset_reads_before++;
           else if (result === 32'h0)
-            after_reset++;
+            reset_reads_after++;
           else
             fail($sformatf("read of SCRATCH across a core reset falling at %.1f of a period returned %h", fractions[f],
                            result));
-          if (reset_copy_changes - changes < 4)
-            fail($sformatf("bench setup: %0d changes of the registers' reset seen across a core reset",
-                           reset_copy_changes - changes));
           expect_reg(REG_SCRATCH, 32'h0, '1, "SCRATCH after the core reset");
+
+          // Read inside the loop, since after it the Verilator build saw both counts at zero
+          if (f == 5 && delay == 13) begin
+            $display("reset copy: %0d reads returned the value before the reset, %0d the reset value",
+                     reset_reads_before, reset_reads_after);
+            if (reset_reads_before == 0 || reset_reads_after == 0)
+              fail("bench setup: the resets did not fall on both sides of the cycle that performs the read");
+          end
         end
-      $display("reset copy: %0d reads returned the value before the reset, %0d the reset value", before_reset,
-               after_reset);
-      if (before_reset == 0 || after_reset == 0)
-        fail("bench setup: the resets did not fall on both sides of the cycle that performs the read");
       check_registers();
     endtask
 
@@ -3008,15 +2996,24 @@ module lewis_rvc_tb;
         "workload": test_workload();
         "latency": test_latency();
         "streams": test_streams();
-        "ordering": test_ordering();
+        "ordering": begin
+          test_ordering();
+          test_snoop_order(1'b0);
+        end
         "snoop_order": test_snoop_order();
         "backpressure": test_backpressure();
         "spills": test_spills();
-        "reset_core": test_reset_core();
+        "reset_core": begin
+          test_reset_core();
+          test_reset_copy(1'b0);
+        end
         "reset_reg": test_reset_reg();
         "reset_copy": test_reset_copy();
         "ecc": test_ecc();
-        "duplicate": test_duplicate();
+        "duplicate": begin
+          test_duplicate();
+          test_duplicate_ue(1'b0);
+        end
         "duplicate_ue": test_duplicate_ue();
         "registers": test_registers();
         "random": test_random();
