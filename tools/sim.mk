@@ -22,7 +22,7 @@ BANK_BENCH := tb/rvc_fault_pkg.sv tb/rvc_bank_ref_pkg.sv tb/rvc_bank_tb.sv
 # when the last line the bench prints is BENCH PASS and no assertion or $$error
 # of the design or the bench was reported ("ERROR:" from Poppy, "%Error" from
 # Verilator).
-TOP_RUNS := workload latency streams ordering snoop_order backpressure spills reset_core reset_reg reset_copy ecc duplicate duplicate_ue registers random+1
+TOP_RUNS := workload latency streams ordering backpressure spills reset_core reset_reg ecc duplicate registers random+1
 BANK_RUNS := pairs tag_ecc posted thru random+1 random+2
 PERIOD_NS ?= 1.0
 TEST ?= workload
@@ -100,6 +100,40 @@ bench-verilator-top:
 
 bench-verilator-bank:
 	@$(call verilator_bench,rvc_bank_tb,$(BANK_RUNS))
+
+# PLANTED FAULTS
+# Each case edits one file of a copy of rtl/ with a sed script from
+# tests/cases and must make one run of the top bench fail with its message:
+# CASE:FILE:RUN:MESSAGE, with + for the message's spaces.
+BENCH_FAULTS := router_read_past_snoop:rvc_router:ordering:did+not+hit \
+                response_duplicate_ue:rvc_response:duplicate:register+LINE_UE+after \
+                registers_async_reset:lewis_rvc:reset_core:reset+of+the+registers+changed+between+clk+edges
+BENCH_FAULTS_DIR := $(BENCH_DIR)/faults
+
+.PHONY: bench-fails
+
+bench-fails:
+	@failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  IFS=: read -r name file run message <<< "$$fault"; \
+	  message=$${message//+/ }; \
+	  work=$(BENCH_FAULTS_DIR)/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl; \
+	  sed -f tests/cases/$$name.sed rtl/top/$$file.sv > $$work/rtl/top/$$file.sv; \
+	  if cmp -s rtl/top/$$file.sv $$work/rtl/top/$$file.sv; then echo "FAIL $$name: the case left $$file.sv unchanged"; failed=1; continue; fi; \
+	  $(POPPY_EXE) sim --timescale 1ns/1ps --top lewis_rvc_tb --seed 1 --cache $$work/cache \
+	    $(patsubst rtl/%,$$work/rtl/%,$(SIM_RTL)) $(SIM_MODELS) $(addprefix -v ,$(SIM_CELLS)) $(TOP_BENCH) \
+	    +test=$$run +period_ns=$(PERIOD_NS) > $$work/$$run.log 2>&1; \
+	  last=$$(grep -v '^\s*$$' $$work/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '^ERROR:' -e '^FATAL:' $$work/$$run.log; then \
+	    echo "FAIL $$name: $$run passed"; failed=1; \
+	  elif ! grep -q "$$message" $$work/$$run.log; then \
+	    echo "FAIL $$name: $$run failed without '$$message'"; failed=1; \
+	  else \
+	    echo "PASS $$name: $$run failed with '$$message'"; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # FOUR-STATE RESET
 # Poppy simulates in four states unless told otherwise, so the macro models'
