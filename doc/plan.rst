@@ -970,7 +970,8 @@ and run records are kept in runs/.
      - eviction against snoop and read of one line in both orders and in one
        cycle, snoop hit followed by a spill to another bank, reads and snoops
        against pending writebacks and held read lines
-   * - ``lewis_rvc_tb +test=snoop_order``
+   * - ``lewis_rvc_tb +test=snoop_order`` (also the second part of
+       ``ordering``)
      - a snoop and a read of one held line in one cycle or up to three cycles
        apart, while the snoop waits behind a held snoop of another line or
        behind an unsent eviction with every recall entry taken; the snoop hits
@@ -991,10 +992,12 @@ and run records are kept in runs/.
    * - ``lewis_rvc_tb +test=reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, an access in the first ``reg_clk``
        cycle after release
-   * - ``lewis_rvc_tb +test=reset_copy``
+   * - ``lewis_rvc_tb +test=reset_copy`` (also the second part of
+       ``reset_core``)
      - a read of ``SCRATCH`` with ``rst_n`` falling at six points inside a
-       ``clk`` period, from the request's rise to past the read's cycle, and a
-       check that the reset of the registers changes only at a ``clk`` edge
+       ``clk`` period, from the request's rise to past the read's cycle; the
+       registers and the register port check that their reset changes only
+       at a ``clk`` edge
    * - ``lewis_rvc_tb +test=ecc``
      - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
        in the counters, every uncorrectable syndrome with odd parity, every
@@ -1004,7 +1007,8 @@ and run records are kept in runs/.
        way 1
    * - ``lewis_rvc_tb +test=duplicate``
      - eviction of a line already held
-   * - ``lewis_rvc_tb +test=duplicate_ue``
+   * - ``lewis_rvc_tb +test=duplicate_ue`` (also the second part of
+       ``duplicate``)
      - two copies of a line, one with a double error, in one bank or in two,
        found by a read or a snoop; ``LINE_UE`` and ``ERR_INFO`` stay clear
    * - ``lewis_rvc_tb +test=registers``

@@ -1,6 +1,6 @@
 # CHECKS
 # make check runs what CI runs, one step at a time, and ends with a count.
-CHECK_STEPS := function-bank function-top flow-bank-gp check-scan-bank check-scan-fails equiv-bank early-bank early-top check-floorplan check-floorplan-fails check-shares-fails reset-x reset-x-fails inter-level-skew-fails crossing-length-fails eco-changes-fails mutant-proofs mutant-proofs-fails
+CHECK_STEPS := function-bank function-top bench-fails flow-bank-gp check-scan-bank check-scan-fails equiv-bank early-bank early-top check-floorplan check-floorplan-fails check-shares-fails reset-x reset-x-fails inter-level-skew-fails crossing-length-fails eco-changes-fails mutant-proofs mutant-proofs-fails
 
 .PHONY: check $(filter function-%,$(CHECK_STEPS))
 check:
