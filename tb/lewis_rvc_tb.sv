@@ -2941,10 +2941,10 @@ module lewis_rvc_tb;
     endtask
 
     // A read of SCRATCH at 0xFFFF_FFFF with the core reset falling between clk edges, at several
-    // fractions of a period, from the cycle of the request's rise to past the cycle in which the
-    // core performs the read. The read returns the value from before the reset or the reset
-    // value. The registers and the register port check that the reset they take changes only at
-    // a clk edge.
+    // fractions of a period and 0 to 26 cycles after the request's rise. The core performs the
+    // read 5 to 15 cycles after that rise, depending on the start state, so the read returns the
+    // value from before the reset or the reset value. The registers and the register port check
+    // that the reset they take changes only at a clk edge.
     int reset_reads_before;
     int reset_reads_after;
 
@@ -2961,7 +2961,7 @@ module lewis_rvc_tb;
       else
         restart();
       for (int f = 0; f < 6; f++)
-        for (int delay = 0; delay < 14; delay++) begin
+        for (int delay = 0; delay < 28; delay += 2) begin
           reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
           fork
             reg_access(1'b0, REG_SCRATCH, '0, result, ack_time, abandoned);
@@ -2981,7 +2981,7 @@ module lewis_rvc_tb;
           expect_reg(REG_SCRATCH, 32'h0, '1, "SCRATCH after the core reset");
 
           // Read inside the loop, since after it the Verilator build saw both counts at zero
-          if (f == 5 && delay == 13) begin
+          if (f == 5 && delay == 26) begin
             $display("reset copy: %0d reads returned the value before the reset, %0d the reset value",
                      reset_reads_before, reset_reads_after);
             if (reset_reads_before == 0 || reset_reads_after == 0)
