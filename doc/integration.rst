@@ -98,23 +98,19 @@ sign-off's.
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
 and the five worst endpoints of each; they must be equal. On the folders of
-the layouts of ``top-allowance`` with ``bank-repeaters``, and their ECO
-runs, it passed in both modes on all four folders (run
-``handoff-sdc-allowance``, 42 minutes). The top's ECO folder then held the
-ECO of ``top-eco-allowance``, which the ECO of record
-(``top-eco-spaced-90``) has replaced. On the folders that ``make`` rebuilt
-from an empty build folder (run ``rebuild-new-machine``), which hold the
-layouts of record of both revisions, it passed again in both modes on all
-four folders (run ``handoff-sdc-new-machine``, 74 minutes beside a sign-off
-run). The layouts read, in func at the worst corner, in that run:
+the layouts of record (the top of ``top-rtl-fixes`` and its ECO
+``top-eco-rtl-fixes``, the banks of ``bank-repeaters`` and
+``bank-eco-record-3``) it passed in both modes on all four folders (run
+``handoff-sdc-rtl-fixes``, 25 minutes beside a sign-off run). The layouts
+read, in func at the worst corner, in that run:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
-base/rvc_bank   +59.8 ps        +10.7 ps        ``release-1.0-signoff``, +59.8 / +10.7
-base/lewis_rvc  +32.5 ps        +12.9 ps        ``release-1.0-signoff``, +33.3 / +12.9
-eco/rvc_bank    +59.8 ps        +5.7 ps         ``bank-eco-record-3``, +59.8 / +5.7
-eco/lewis_rvc   +32.2 ps        +2.6 ps         ``clean-checkout-eco``, +33.6 / +2.6
+base/rvc_bank   +59.8 ps        +10.7 ps        ``rtl-fixes-signoff``, +59.8 / +10.7
+base/lewis_rvc  +51.0 ps        +11.4 ps        ``rtl-fixes-signoff``, +50.3 / +11.4
+eco/rvc_bank    +59.8 ps        +5.7 ps         ``rtl-fixes-signoff-eco``, +59.8 / +5.7
+eco/lewis_rvc   +50.8 ps        +2.4 ps         ``rtl-fixes-signoff-eco``, +48.6 / +3.4
 ==============  ==============  ==============  ===============================
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
@@ -138,34 +134,29 @@ none of these runs checked.
 =================  ===================  ============================================================
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
-base/rvc_bank      ``a597587a08ef...``  whole sign-off run of ``bank-repeaters``: SIGNOFF PASS,
-                                        29 checks, again in ``clean-checkout-3`` (``make
-                                        signoff`` with ``--record`` in a clean clone): SIGNOFF
-                                        PASS, 28 checks, and in ``release-1.0-signoff`` (the
-                                        same on the rebuild from an empty folder): SIGNOFF
-                                        PASS, 28 checks
-base/lewis_rvc     ``6e0108ba0da0...``  whole sign-off run of ``clean-checkout-3`` (``make
-                                        signoff`` with ``--record`` in a clean clone): SIGNOFF
-                                        PASS, 29 checks, drc and lvs among them, and again in
-                                        ``release-1.0-signoff``: SIGNOFF PASS, 29 checks
-eco/rvc_bank       ``a165e73a1775...``  whole sign-off run of ``bank-eco-record-3`` and again in
-                                        ``clean-checkout-eco`` (``make signoff-eco`` with
-                                        ``--record`` in a clean clone): SIGNOFF OPEN, 28 checks
-                                        pass, electrical fails on one clock-tree pin
-                                        (``sram_clock_trunk/A``, 114.7 ps against 90 ps at SS)
-eco/lewis_rvc      ``09abccad780a...``  whole sign-off run of ``clean-checkout-eco`` (``make
-                                        signoff-eco`` with ``--record`` in a clean clone):
+base/rvc_bank      ``a597587a08ef...``  whole sign-off runs of ``bank-repeaters``,
+                                        ``clean-checkout-3``, ``release-1.0-signoff`` and
+                                        ``rtl-fixes-signoff`` (``make signoff`` with
+                                        ``--record``): SIGNOFF PASS, 28 checks in the last
+base/lewis_rvc     ``7be89e558fbf...``  whole sign-off run of ``rtl-fixes-signoff`` (``make
+                                        signoff`` with ``--record``): SIGNOFF PASS, 29 checks,
+                                        drc and lvs among them
+eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
+                                        ``clean-checkout-eco`` and ``rtl-fixes-signoff-eco``
+                                        (``make signoff-eco`` with ``--record``): SIGNOFF
+                                        OPEN, 28 checks pass, electrical fails on one
+                                        clock-tree pin (``sram_clock_trunk/A``, 114.7 ps
+                                        against 90 ps at SS)
+eco/lewis_rvc      ``6ce03cd5e3f6...``  whole sign-off run of ``rtl-fixes-signoff-eco``:
                                         SIGNOFF OPEN, 28 checks pass, drc and lvs among them;
-                                        electrical fails (22 pins over 90 ps at SS, 5 at TT,
-                                        3 at FF), and levels is open with the bank's run
+                                        electrical fails (12 pins over their limit at SS, 2
+                                        at TT), and levels is open with the bank's run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
-(``MANIFEST.txt`` names the stage of each). The GDS files of the base
-revision are the files that the runs of ``release-1.0-signoff`` read. The
-rebuild wrote every GDS file again from the same DEFs; the files that the
-earlier runs read went with the old machine, so the new ones were not
-compared with them byte for byte (the merge writes its dates into each). The SPEF of each folder was not compared
+(``MANIFEST.txt`` names the stage of each). The GDS files are the files
+that the runs of ``rtl-fixes-signoff`` and ``rtl-fixes-signoff-eco`` read.
+The SPEF of each folder was not compared
 with sign-off's own extraction of these runs (it was, but for its date
 line, on the layouts of ``top-repeaters`` and ``top-eco``). The bank's LEF
 and Liberty are the views that the top's runs read (its ``macros`` check
@@ -197,17 +188,18 @@ registers on port paths and its spread at each corner.
 
 Sign-off's clock check, which judges clock slew and port skew, passed on the
 bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
-within 6.8 ps of it) and on the top (run ``clean-checkout-3``: mean latency
-619.2 ps at SS, port registers within 19.8 ps of it, register clock pins at
-most 34.0 ps at TT). The port figures of the generated
+within 6.8 ps of it) and on the top (run ``rtl-fixes-signoff``: mean
+latency 603.3 ps at SS, port registers within 19.3 ps of it, register clock
+pins at most 34.6 ps at TT). The port figures of the generated
 table are the project's own; they count different registers from
 sign-off's (974 port registers in the bank against sign-off's 1,363), so on
 the bank they differ by a few ps (mean 241.1 ps and 4.5 ps off the mean at
 SS, against sign-off's 244.2 and 6.8 ps). Between the levels, every bank's
 flops are reached within the project's bounds (62 ps at SS, 26 ps at FF),
-at worst 32.6 ps before the top's flops at SS (``u_bank0``) and 13.9 ps
-before them at FF (``u_bank3``) (``make inter-level-skew``, run
-``top-allowance``); flat hold across the boundary is met (+13.2 ps at FF).
+at worst 30.5 ps before the top's flops at SS (``u_bank0``) and 13.5 ps
+after them at FF (``u_bank0``) (``make inter-level-skew``, run
+``rtl-fixes-signoff``); flat hold across the boundary is met (+11.3 ps at
+FF).
 
 
 Resets
@@ -325,19 +317,19 @@ measures it with every point of the top's M7 pin shapes held at the supply,
 so the chip grid must connect to every piece along its whole length (from
 M8) and keep its own drop to the straps within the chip's share, on top of
 the block's 3%. The block drew 279.0 mW at TT on the workload (sign-off's
-power check, run ``clean-checkout-3``), about 0.40 A a rail at 0.70 V.
+power check, run ``rtl-fixes-signoff``), about 0.40 A a rail at 0.70 V.
 
 =========  ======  ========================  ========================  ========
 Level      Limit   VDD                       VSS                       Status
 =========  ======  ========================  ========================  ========
 bank       1.0%    0.70%                     0.68%                     met
-                   (``clean-checkout-3``)
-top        2.0%    1.26%                     1.25%                     met
-                   (``clean-checkout-3``)
+                   (``rtl-fixes-signoff``)
+top        2.0%    1.54%                     1.49%                     met
+                   (``rtl-fixes-signoff``)
 =========  ======  ========================  ========================  ========
 
-The flat sum per rail, bank and top at their worst points, is 1.97% on VDD
-and 1.94% on VSS against the block's 3%.
+The flat sum per rail, bank and top at their worst points, is 2.24% on VDD
+and 2.17% on VSS against the block's 3%.
 
 
 Routing layers and keep-outs

@@ -11,10 +11,10 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  8676f33+  make final-top (stamp build/lewis_rvc/final.stamp, inputs c68a36fd5b89)  6e0108ba0da0
-base      ``rvc_bank``   8676f33+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  8676f33+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 02e9d9abb86b)  09abccad780a
-eco       ``rvc_bank``   8676f33+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
+base      ``lewis_rvc``  00825f2   make final-top (stamp build/lewis_rvc/final.stamp, inputs fc6122768e68)  7be89e558fbf
+base      ``rvc_bank``   00825f2   make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  e5e6de4+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 0c1dbd278f36)  6ce03cd5e3f6
+eco       ``rvc_bank``   e5e6de4+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
@@ -155,21 +155,21 @@ All times in ps.
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
-base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  490.0     627.6     2848       607.6 / 617.8 / 639.0     31.4    21.3
-base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  85.1      94.1      75         102.5 / 104.1 / 105.3     2.7     1.6
-base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.5     458.9     2848       441.7 / 448.8 / 461.2     19.5    12.4
-base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.2      70.0      75         71.3 / 73.0 / 74.5        3.2     1.8
-base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    296.7     367.9     2848       344.4 / 351.1 / 358.7     14.3    7.6
-base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.5      56.5      75         53.8 / 56.1 / 57.9        4.1     2.3
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  479.3     623.6     2848       591.7 / 603.6 / 622.6     30.9    19.0
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  113.8     121.0     76         128.3 / 129.6 / 130.6     2.3     1.2
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   374.3     453.4     2848       428.0 / 436.7 / 448.5     20.5    11.8
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   83.6      89.4      76         91.0 / 92.3 / 92.7        1.7     1.2
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    300.4     360.0     2848       332.8 / 339.8 / 347.8     15.0    8.0
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    65.2      71.7      76         69.6 / 71.4 / 72.5        2.9     1.8
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  490.0     628.1     2848       608.8 / 618.9 / 640.1     31.3    21.2
-eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  85.2      94.2      75         102.6 / 104.1 / 105.3     2.7     1.6
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   376.5     459.1     2848       442.5 / 449.6 / 461.9     19.4    12.3
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.2      70.0      75         71.3 / 73.0 / 74.5        3.2     1.8
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    296.7     368.0     2848       344.9 / 351.7 / 359.3     14.3    7.6
-eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.6      56.5      75         53.8 / 56.2 / 57.9        4.1     2.3
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  480.8     627.5     2848       592.5 / 604.5 / 623.3     30.8    18.9
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  113.8     121.0     76         128.3 / 129.6 / 130.6     2.3     1.2
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   374.8     456.8     2848       428.8 / 437.5 / 449.2     20.4    11.7
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   83.6      89.4      76         91.0 / 92.3 / 92.7        1.7     1.2
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    300.9     361.2     2848       333.5 / 340.5 / 348.5     14.9    7.9
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    65.2      71.7      76         69.6 / 71.4 / 72.5        2.9     1.8
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
 eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
@@ -208,8 +208,8 @@ The three SPEF files of a folder are one file under three names, counted once he
 ====  =============  =====  =========  ======  =======  ===========
 Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
-base  ``lewis_rvc``  15     461        110     114      142
+base  ``lewis_rvc``  15     456        108     111      141
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     468        111     116      143
+eco   ``lewis_rvc``  15     461        110     113      142
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========

@@ -185,3 +185,14 @@ handoff-sdc-new-machine,8676f33,both,handoff,,,,,,,,,"make check-handoff-sdc on 
 own-checks-eco-new-machine,8676f33,both,eco,41.1,0.0,3.0,,,,,,"make own-checks-eco on rebuild-new-machine: passes in full; 49 of 18323 and 736 of 55794 instances changed; both ECO netlists equivalent to their base netlists (equivalence checker); shares bank 1.1% SLVT 2.7% hold buffers top 3.6% and 3.9%; flat setup +41.1 ps SS hold +3.0 ps FF; 0 signal nets over 100 um above a bank"
 release-1.0-signoff,8676f33+,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,"make signoff SIGNOFF_ARGS=--record on the build of rebuild-new-machine (every stage unchanged; the pictures that the build redrew uncommitted, committed as ba44b07): SIGNOFF PASS (28 checks) in 14 minutes; DEF a597587a08ef; every figure as in clean-checkout-3; record unchanged"
 release-1.0-signoff,8676f33+,lewis_rvc,signoff,33.3,,12.9,,0,55781,7688.7,49.4,"same make run: SIGNOFF PASS (29 checks) in about 181 minutes; DEF 6e0108ba0da0; power 279 mW; IR 1.26% VDD 1.25% VSS; every figure as in clean-checkout-3; record unchanged; make own-checks passes in full (flat setup +40.3 ps SS hold +13.2 ps FF); make run 3 h 20 min, status 0"
+bank-eco-thru-early,fbd1714+,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,"whole run of signoff/rvc_bank_eco.toml with the bank bench's thru run added, on the bank ECO of record rebuilt by make (DEF a165e73a1775) and the top bench of the three RTL fixes: SIGNOFF OPEN (29 passed with the record check), bench 15 of 15, electrical open on sram_clock_trunk/A 114.7 ps at SS; not recorded"
+top-rtl-fixes,0dcb1dc,lewis_rvc,global_route,,,,13,,,,,"top laid out again on the RTL of cbf4959 (make at 8 threads; bank stages unchanged): allowance 62.5% keeps the outline 124.956 x 771.12 um (63.5% gave 96491 um2, over the ceiling); global route after the tree ends with 13 overflowing gcell edges on M5 and M6, 8 after repair, each with free tracks"
+top-rtl-fixes,0dcb1dc,lewis_rvc,final,50.3,0.0,11.4,,0,55760,7711.6,49.5,"layout of record (DEF 7be89e558fbf); setup and hold by signoff --only slack,electrical; flow: 0 signal pins over 120 ps, 4 clock pins over 60 ps at SS (worst clkbuf_2_0_0_clk/A 75.6 ps), 107 signal pins over 90 ps; 4661 HB cells (4.3%); SLVT 6.7%"
+top-eco-rtl-fixes,0dcb1dc,lewis_rvc,eco,32.1,0.0,2.7,,0,56003,7730.3,49.6,"ECO of top-rtl-fixes with the settings of record (DEF 6ce03cd5e3f6): 519 of 55773 instances changed (0.93%); 111 -> 12 pins over the tightened limits at SS (flow: 4 frozen clock pins, 3 channel repeater inputs behind bank outputs, 5 far repeater-set pins; worst u_bank2/thru_toward_in[459] 96.8 ps); both ECO netlists equivalent; flat setup +37.7 ps SS hold +5.1 ps FF"
+rtl-fixes-signoff-stopped,8489866+,rvc_bank,signoff,,,,,,,,,"first make signoff SIGNOFF_ARGS=--record on top-rtl-fixes: the bank's run failed design (bench/inside: the first reset_copy monitor reached into the design by hierarchical names); stopped, and the check moved into the two units (a09f5d3)"
+rtl-fixes-signoff-stopped-2,da8374d,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,"second make signoff SIGNOFF_ARGS=--record: the bank's run ended in SIGNOFF PASS (28 checks); the top's run was stopped after a CI rehearsal of the same commit showed the top's mutant bench failing reset_copy's own setup check (every read returned the reset value); the sweep was widened (00825f2)"
+rtl-fixes-signoff,00825f2,rvc_bank,signoff,59.8,,10.7,,0,18316,2598.7,51.5,"make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (28 checks) in 6 minutes on bank-repeaters (DEF a597587a08ef); IR 0.70% VDD 0.68% VSS; 52.3 mW; bank figures in runs/signoff.csv unchanged"
+rtl-fixes-signoff,00825f2,lewis_rvc,signoff,50.3,,11.4,,0,55760,7711.6,49.5,"same make run: SIGNOFF PASS (29 checks) in 42 minutes on top-rtl-fixes (DEF 7be89e558fbf); power 279.0 mW; IR 1.54% VDD 1.49% VSS; coverage 99.7% lines 99.3% branches; mutants 96.7% and 90.0%; register clock pins at most 34.6 ps at TT; make own-checks passes in full (flat setup +38.2 ps SS hold +11.3 ps FF; inter-level skew -30.5 ps SS +13.5 ps FF); make run 48 minutes, status 0"
+rtl-fixes-signoff-eco,00825f2+,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,"make signoff-eco SIGNOFF_ARGS=--record (the pending list's text edits uncommitted): SIGNOFF OPEN (28 checks) with the bank bench's thru run; electrical open on sram_clock_trunk/A 114.7 ps SS 109.6 TT 108.7 FF against 90 ps"
+rtl-fixes-signoff-eco,00825f2+,lewis_rvc,signoff,48.6,,3.4,,0,56003,7730.3,49.6,"same make run: SIGNOFF OPEN (28 checks) in 41 minutes on top-eco-rtl-fixes (DEF 6ce03cd5e3f6); electrical open with 12 pins over their limit at SS and 2 at TT (worst u_bank2/thru_toward_in[459] 96.8 ps; 9 repeater-set pins limited to 89.1 to 89.5 ps by the bank's view, 3 channel repeater inputs); levels open with the bank's run; power 279.1 mW; IR 1.53% VDD 1.50% VSS; make own-checks-eco passes (519 of 55773 changed, equivalent); make run 47 minutes"
+handoff-sdc-rtl-fixes,00825f2+,both,handoff,,,,,,,,,"make check-handoff-sdc on the four hand-off folders of top-rtl-fixes, top-eco-rtl-fixes, bank-repeaters and bank-eco-record-3: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +51.0/+11.4 ECO bank +59.8/+5.7 ECO top +50.8/+2.4 ps; 25 minutes beside rtl-fixes-signoff-eco"

@@ -1,34 +1,34 @@
 name,figure,value
 lewis_rvc,bench_line_rate_pct,100
 lewis_rvc,bench_read_hit_cycles,8
-lewis_rvc,cell_area_um2,7688.75
+lewis_rvc,cell_area_um2,7711.61
 lewis_rvc,core_area_um2,76990.4
 lewis_rvc,die_area_um2,96356.1
 lewis_rvc,excepted_endpoints,340
 lewis_rvc,exceptions,8
-lewis_rvc,hold_slack_ns,0.012912
+lewis_rvc,hold_slack_ns,0.011424
 lewis_rvc,max_delays_ns,1
 lewis_rvc,period_ns,1
-lewis_rvc,power_mw,279.023
-lewis_rvc,setup_slack_ns,0.03331
-lewis_rvc,synth_cells,28371
-lewis_rvc,timed_endpoints,37232
-lewis_rvc,wire_length_um,1.21933e+06
+lewis_rvc,power_mw,279.025
+lewis_rvc,setup_slack_ns,0.050308
+lewis_rvc,synth_cells,28662
+lewis_rvc,timed_endpoints,37240
+lewis_rvc,wire_length_um,1.20399e+06
 lewis_rvc_eco,bench_line_rate_pct,100
 lewis_rvc_eco,bench_read_hit_cycles,8
-lewis_rvc_eco,cell_area_um2,7714.45
+lewis_rvc_eco,cell_area_um2,7730.32
 lewis_rvc_eco,core_area_um2,76990.4
 lewis_rvc_eco,die_area_um2,96356.1
 lewis_rvc_eco,excepted_endpoints,340
 lewis_rvc_eco,exceptions,8
-lewis_rvc_eco,hold_slack_ns,0.002596
+lewis_rvc_eco,hold_slack_ns,0.003356
 lewis_rvc_eco,max_delays_ns,1
 lewis_rvc_eco,period_ns,1
-lewis_rvc_eco,power_mw,279.082
-lewis_rvc_eco,setup_slack_ns,0.033551
-lewis_rvc_eco,synth_cells,28371
-lewis_rvc_eco,timed_endpoints,37232
-lewis_rvc_eco,wire_length_um,1.22294e+06
+lewis_rvc_eco,power_mw,279.071
+lewis_rvc_eco,setup_slack_ns,0.048563
+lewis_rvc_eco,synth_cells,28662
+lewis_rvc_eco,timed_endpoints,37240
+lewis_rvc_eco,wire_length_um,1.20753e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
 rvc_bank,cell_area_um2,2598.68
