@@ -159,8 +159,37 @@ names, the second during the top's run, after a CI rehearsal of the same
 commit showed the mutant bench failing ``reset_copy``'s setup check (the
 bank's run there had ended in ``SIGNOFF PASS``).
 
+Release bars
+------------
+
+``signoff run --release`` of both base levels on these layouts, one after
+the other: the bank in run ``bank-release-3`` (``SIGNOFF PASS``, 29 checks,
+6 minutes) and the top in run ``top-release`` (``SIGNOFF PASS``, 30
+checks, 42 minutes). At a release only the design's own bench counts for
+the mutants and coverage, and the record check compares every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   mutants all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+   mutants control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   levels           rvc_bank .../release/rvc_bank/report.json says PASS
+   SIGNOFF PASS lewis_rvc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's design bench catches 86.7% of its mutants and all 20 control
+mutants, with the same four survivors as run ``release-bench``. This is the
+top's first release run.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone with an empty ``HOME``: at ``da8374d`` 18
+passed and 1 failed (``function-top``, the mutant bench's failure above);
+at ``b45d5ac`` 19 passed, 0 failed, in 16 minutes.
+
 What was not run
 ----------------
 
-The top was not run with ``signoff run --release``. The layouts were not
-rebuilt a second time to compare their bytes.
+The top's layout was not rebuilt a second time to compare its bytes, and
+the ECO revision was not run with ``--release``, which its open items
+would fail.

@@ -196,3 +196,5 @@ rtl-fixes-signoff,00825f2,lewis_rvc,signoff,50.3,,11.4,,0,55760,7711.6,49.5,"sam
 rtl-fixes-signoff-eco,00825f2+,rvc_bank,signoff,59.8,,5.7,,0,18346,2600.9,51.5,"make signoff-eco SIGNOFF_ARGS=--record (the pending list's text edits uncommitted): SIGNOFF OPEN (28 checks) with the bank bench's thru run; electrical open on sram_clock_trunk/A 114.7 ps SS 109.6 TT 108.7 FF against 90 ps"
 rtl-fixes-signoff-eco,00825f2+,lewis_rvc,signoff,48.6,,3.4,,0,56003,7730.3,49.6,"same make run: SIGNOFF OPEN (28 checks) in 41 minutes on top-eco-rtl-fixes (DEF 6ce03cd5e3f6); electrical open with 12 pins over their limit at SS and 2 at TT (worst u_bank2/thru_toward_in[459] 96.8 ps; 9 repeater-set pins limited to 89.1 to 89.5 ps by the bank's view, 3 channel repeater inputs); levels open with the bank's run; power 279.1 mW; IR 1.53% VDD 1.50% VSS; make own-checks-eco passes (519 of 55773 changed, equivalent); make run 47 minutes"
 handoff-sdc-rtl-fixes,00825f2+,both,handoff,,,,,,,,,"make check-handoff-sdc on the four hand-off folders of top-rtl-fixes, top-eco-rtl-fixes, bank-repeaters and bank-eco-record-3: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +51.0/+11.4 ECO bank +59.8/+5.7 ECO top +50.8/+2.4 ps; 25 minutes beside rtl-fixes-signoff-eco"
+bank-release-3,00825f2+,rvc_bank,signoff release,59.8,,10.7,,0,18316,2598.7,51.5,"signoff run signoff/rvc_bank.toml --release on bank-repeaters with the top bench of the three RTL fixes: SIGNOFF PASS (29 checks) in 6 minutes; design bench alone catches 86.7% of all mutants and 100% of control mutants (survivors 7 20 24 27 as in release-bench)"
+top-release,00825f2+,lewis_rvc,signoff release,50.3,,11.4,,0,55760,7711.6,49.5,"signoff run signoff/lewis_rvc.toml --release on top-rtl-fixes: SIGNOFF PASS (30 checks) in 42 minutes; its record check finds every figure as runs/signoff.csv holds it; levels reads bank-release-3 (PASS); mutants 96.7% and 90.0% (survivors 10 98 105); coverage 99.7% and 99.3%"

@@ -14,103 +14,110 @@ The routed bank partition (`rvc_bank`, 125 x 153 um, the layout of run
 `bank-repeaters`, drawn by `make` in run `rebuild-new-machine`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
 just below them, logic towards the pins on the south edge. The whole die
-(124.956 x 771.12 um, four banks around the spine, run `top-allowance`) is
+(124.956 x 771.12 um, four banks around the spine, run `top-rtl-fixes`) is
 in `doc/images/lewis_rvc_routed.png`, where the M6 and M7 wires over the
 banks hide the rest. `doc/images/lewis_rvc_routed_m2.png` draws the same
 layout with M1 and M2 alone (`make pictures`): the four banks, the two
 channels, and the spine with its nine register files. The global-route
-congestion map is in `doc/images/lewis_rvc_congestion.png`; the global
-route of record ends with no overflowing edge, so it carries no marker.
+congestion map is in `doc/images/lewis_rvc_congestion.png`, with a marker on
+each of the 16 gcell edges that the global route before the clock tree
+leaves over capacity; the detailed route of record leaves no router marker.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
-crosses it) is built at both levels. The base revision is signed off at both
-levels on the layouts of record: `make signoff` in a clean clone of commit
-`2efb868` (run `clean-checkout-3`, with `--record`) ends in `SIGNOFF PASS`
-for the bank (28 checks) and the top (29 checks), `make own-checks` passes
-in full, and `runs/signoff.csv` records both. The bank also passes the
-release bars (`signoff run --release`, run `bank-release-2`, 29 checks). The
-ECO revision is built at both levels, proved equivalent, and run through
-the whole sign-off from a clean clone too: `make signoff-eco` in a fresh
-clone of commit `fd2b660` (run `clean-checkout-eco`, with `--record`) ends
-in `SIGNOFF OPEN` at both levels, 28 checks passed at each. The bank is
-open on one pin of its frozen SRAM clock trunk (114.7 ps at SS against the
-tightened 90 ps); the top is open on 22 pins over 90 ps at SS, 5 at TT and
-3 at FF, and on its levels check, which reads the bank's `SIGNOFF OPEN`;
-`make own-checks-eco` passes in full. So the ECO revision is not signed
-off at the tightened limits, and these misses are listed. Every open item
-stands in `signoff/pending` with its figure and cause.
+crosses it) is built at both levels. The top was laid out again after three
+RTL fixes (a read waits behind a queued snoop of its own line, a
+duplicate's uncorrectable copy is neither counted nor captured, and the
+registers take a reset copy retimed onto `clk` edges; record "Three RTL
+fixes in the top: laid out again and signed off"); the bank is unchanged.
+The base revision is signed off at both levels on the layouts of record:
+`make signoff SIGNOFF_ARGS=--record` at commit `00825f2` (run
+`rtl-fixes-signoff`) ends in `SIGNOFF PASS` for the bank (28 checks) and
+the top (29 checks), `make own-checks` passes in full, and
+`runs/signoff.csv` records both. Both levels also pass the release bars
+on these layouts: `signoff run --release` ends in `SIGNOFF PASS` for the
+bank (run `bank-release-3`, 29 checks) and the top (run `top-release`, 30
+checks, whose record check finds every figure as `runs/signoff.csv` holds
+it). The ECO revision is built
+at both levels, proved equivalent, and run through the whole sign-off:
+`make signoff-eco SIGNOFF_ARGS=--record` on the same build (run
+`rtl-fixes-signoff-eco`) ends in `SIGNOFF OPEN` at both levels, 28 checks
+passed at each, with the bank bench's `thru` run now in the bank's ECO
+configuration too. The bank is open on one pin of its frozen SRAM clock
+trunk (114.7 ps at SS against the tightened 90 ps); the top is open on 12
+pins over their limit at SS and 2 at TT, and on its levels check, which reads the
+bank's `SIGNOFF OPEN`; `make own-checks-eco` passes in full. So the ECO
+revision is not signed off at the tightened limits, and these misses are
+listed. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 **Release 1.0** is the commit on main that first names it in this
-paragraph, tagged `release-1.0`. Its build inputs are those of commit
-`8676f33`, from which `make` rebuilt every result of both levels and both
-revisions from an empty build folder on a new machine (run
-`rebuild-new-machine`), with DEFs byte for byte those of the layouts of
-record. On that build, `make signoff SIGNOFF_ARGS=--record` ends in
-`SIGNOFF PASS` for the bank (28 checks) and the top (29 checks), with every
-figure as in `clean-checkout-3`, and `make own-checks` passes in full (run
-`release-1.0-signoff`, record "Release 1.0: rebuilt from an empty build
-folder, and signed off again"). The ECO revision's whole sign-off was not
-run again on that build; its layouts are the bytes that
-`clean-checkout-eco` judged, and `make own-checks-eco` passes on them.
-Release 1.0 carries the ECO revision's slew misses and the other open items
-listed below.
+paragraph, tagged `release-1.0`. It predates the three RTL fixes, and its
+top is the layout of `top-allowance`; its base revision was signed off on
+a rebuild from an empty build folder (run `release-1.0-signoff`, record
+"Release 1.0: rebuilt from an empty build folder, and signed off again").
+The present commit carries the fixes and the new top layout, and is not
+tagged.
 
 **RTL freeze.** The RTL was frozen at commit `b069f2c` and reopened for the
 repeater set alone, with the top's sign-off electrical report of run
 `top-final` as the reason (commits `a1222e9`, `299bd3f` and `87292d2`, the
 last taking the register port's held fields into the core clock once they
-cross two banks). It is frozen again at commit `87292d2`, and no RTL changed
-since. Later RTL changes need a reason from a report, a review or a failing
-test, named in their commit.
+cross two banks). It was frozen again at commit `87292d2`, and reopened for
+three faults found by reading the top's RTL against the interface (commit
+`cbf4959`: a read waits behind a queued snoop of its own line, a
+duplicate's uncorrectable copy is neither counted nor captured, and the
+registers take a reset copy retimed onto `clk` edges; commit `a09f5d3`
+moves that reset check into the two units). It is frozen again at commit
+`a09f5d3`. Later RTL changes need a reason from a report, a review or a
+failing test, named in their commit.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
 layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
-`a6ffeb0` with an identical DEF, LEF and Liberty), `top-allowance` (top,
-layout of commit `bfb6632`, built at 8 threads), the clean-clone sign-off
-`clean-checkout-3` of both levels on these layouts (commit `2efb868`), and
-the ECO runs `bank-eco-record-3` (bank, layout of `a6ffeb0`, rebuilt
-identical at `10dd776`) and `top-eco-spaced-90` (top, commit `7d25d6c`), and
-the clean-clone sign-off `clean-checkout-eco` of both ECO levels on these
-layouts (commit `fd2b660`). Each of these layouts was rebuilt byte for
-byte from an empty build folder at commit `8676f33` (run
-`rebuild-new-machine`), and the release run `release-1.0-signoff` read the
-base revision's sign-off figures again on that build. "Sign-off" means the installed
-`signoff` command, "flow" the flow's own report on the extraction that
-sign-off uses, and "own" one of the project's scripts (`make own-checks`,
-`make own-checks-eco`). The ECO revision's limits are the base revision's
-with hold uncertainty at 10 ps and data transition at 90 ps.
+`a6ffeb0` with an identical DEF, LEF and Liberty, and again by `make` on an
+empty build folder in this layout's build), `top-rtl-fixes` (top, layout of
+the build inputs of commit `0dcb1dc` with the RTL of `cbf4959`, built at 8
+threads), the sign-off `rtl-fixes-signoff` of both levels on these layouts
+(commit `00825f2`), the ECO runs `bank-eco-record-3` (bank, layout of
+`a6ffeb0`, rebuilt identical at `10dd776` and in this build) and
+`top-eco-rtl-fixes` (top, the ECO of `top-rtl-fixes` with the settings of
+record), and the sign-off `rtl-fixes-signoff-eco` of both ECO levels on
+these layouts (commit `00825f2`). "Sign-off" means the installed `signoff`
+command, "flow" the flow's own report on the extraction that sign-off uses,
+and "own" one of the project's scripts (`make own-checks`, `make
+own-checks-eco`). The ECO revision's limits are the base revision's with
+hold uncertainty at 10 ps and data transition at 90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +33.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +33.6 ps, sign-off | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +12.9 ps, sign-off | +5.7 ps, sign-off | +2.6 ps, sign-off | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +40.3 ps at SS, hold +13.2 ps at FF, both modes | | setup +41.1 ps at SS, hold +3.0 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 149 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 22 pins over 90 ps at SS, 5 at TT, 3 at FF, sign-off; 13 at SS on the earlier base (`top-eco-whole`) | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 5 clock pins over at SS (worst 86.0 ps), flow; sign-off's register clock pins at most 34.0 ps at TT | the same 9, frozen tree (flow) | 6 over, frozen tree (flow) | open at both levels |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +50.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +48.6 ps, sign-off | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off | +5.7 ps, sign-off | +3.4 ps, sign-off | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +38.2 ps at SS, hold +11.3 ps at FF, both modes | | setup +37.7 ps at SS, hold +5.1 ps at FF | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off (worst 108.1 ps); 107 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over at SS, 2 at TT, 0 at FF, sign-off (worst 96.8 ps) | open in the ECO |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 75.6 ps), flow; sign-off's register clock pins at most 34.6 ps at TT | the same 9, frozen tree (flow) | 4 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
-| Utilization (own) | 52% bank, 50% top | 51.5% | 49.4% of the core the banks leave | 51.5% | 49.5% | met |
+| Utilization (own) | 52% bank, 50% top | 51.5% | 49.5% of the core the banks leave | 51.5% | 49.6% | met |
 | Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,356.1 um2 | same outline | same outline | met |
 | Channels between partitions | <= 12 um | 8 um | | | | met |
-| SLVT share of cells (own) | <= 25% | 1.0% | 3.5% | 1.1% | 3.6% | met |
-| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 3.9% | 2.7% | 3.9% | met |
-| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 736 of 55,794 (1.32%) | met |
+| SLVT share of cells (own) | <= 25% | 1.0% | 6.7% | 1.1% | 6.8% | met |
+| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.3% | 2.7% | 4.2% | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 519 of 55,773 (0.93%) | met |
 | Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.97% and 1.94% | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed 1.97% and 1.94% | met |
-| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -32.6 ps SS (`u_bank0`), -13.9 ps FF (`u_bank3`) | | | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.54% VDD, 1.49% VSS, sign-off; summed with the bank 2.24% and 2.17% | 0.70% VDD, 0.68% VSS, sign-off | 1.53% VDD, 1.50% VSS, sign-off; summed 2.23% and 2.18% | met |
+| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -30.5 ps SS (`u_bank0`), +13.5 ps FF (`u_bank0`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
 | DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off | met |
-| Placed cells, all levels | about 100,000 | 18,316 | 55,781 | 18,346 | 56,133 | 129,045 with four banks (base) |
+| Placed cells, all levels | about 100,000 | 18,316 | 55,760 | 18,346 | 56,003 | 129,024 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%) | 96.7%, 90.0%, sign-off | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%, `bank-release-3`) | 96.7%, 90.0%, sign-off, the same at a release (`top-release`) | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
-21,000 a bank. Synthesized, the top's own logic is about 28,400 cells (the
+21,000 a bank. Synthesized, the top's own logic is about 28,700 cells (the
 scan flops and the wide port registers that the estimate left out); the top
 places about 2,100 channel repeaters, 2,200 tie cells with their buffers on
 the unused repeater inputs, and about 17,000 buffers for its long spine nets
@@ -119,143 +126,127 @@ padded or cut to meet the figure, and the corrected planned size is the one
 in the table.
 
 Sign-off runs. Both levels' records are from `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `2efb868` on a copy of the
-build folder of record (run `clean-checkout-3`, record "Base revision:
-sign-off from a clean clone on the layouts of record"). Every stage found its
-inputs unchanged, so the runs judged the layouts of `bank-repeaters` and
-`top-allowance`. The bank took 11 minutes and the top 159 minutes, most of
-it the top's per-port search (clock, SDC, constrained and exception checks),
-which makes two passes over the top's 2,085 ports in each mode at an uneven
-rate. The build folder of record itself was rebuilt from empty by `make` at
-commit `892ad9b` (run `clean-checkout`). The release run
-`release-1.0-signoff` made the same `make signoff` on the build that `make`
-rebuilt from an empty folder on a new machine at commit `8676f33` (run
-`rebuild-new-machine`): `SIGNOFF PASS` at both levels with the same
-figures, and `--record` left `runs/signoff.csv` unchanged (bank 14
-minutes, top about 181, the whole make run 3 hours 20 minutes). On the
-same build the hand-off SDC check passes on all four folders in both modes
-(run `handoff-sdc-new-machine`). The bank also passes `signoff run
---release` (run `bank-release-2`, 29 checks), which counts only the design's
-own bench for its mutants; the first release run (`bank-release`) missed
-that bar at 80%, and the top's bench gained the checks named in the plan's
-verification section. The top was not run with `--release`.
+SIGNOFF_ARGS=--record` at commit `00825f2` on the build of this layout (run
+`rtl-fixes-signoff`, record "Three RTL fixes in the top: laid out again and
+signed off"). The bank's layout is that of `bank-repeaters`, and the top's
+that of `top-rtl-fixes`. The bank took 6 minutes and the top 42, most of it
+the top's per-port search (clock, SDC, constrained and exception checks);
+the whole make run, own checks included, took 48 minutes. Before the RTL
+fixes, the same command in a fresh clone of commit `2efb868` on the layouts
+of `bank-repeaters` and `top-allowance` ended in `SIGNOFF PASS` at both
+levels (run `clean-checkout-3`), and again on the rebuild of those layouts
+from an empty build folder on an earlier machine (`release-1.0-signoff`).
+Both levels pass `signoff run --release` on these layouts (runs
+`bank-release-3`, 29 checks in 6 minutes, and `top-release`, 30 checks in
+42 minutes, the bank's first), which counts only the design's own bench for
+its mutants: there the top's bench catches 86.7% of the bank's mutants over
+all modules and all of its control mutants, and 96.7% and 90.0% of the
+top's (bars 85% and 70%). The first bank release run (`bank-release`)
+missed that bar at 80%, and the top's bench gained the checks named in the
+plan's verification section.
 
 Clock insertion delay and skew between the levels (own, `make
-inter-level-skew` on `top-allowance` with `bank-repeaters`): every bank's
-flops are reached within the bounds (62 ps at SS, 26 ps at FF), at worst
-32.6 ps before the top's flops at SS (`u_bank0`) and 13.9 ps before them at
-FF (`u_bank3`). Each bank's delay chain is chosen on placement estimates and
+inter-level-skew` on `top-rtl-fixes` with `bank-repeaters`, in
+`rtl-fixes-signoff`): every bank's flops are reached within the bounds
+(62 ps at SS, 26 ps at FF), at worst 30.5 ps before the top's flops at SS
+(`u_bank0`) and 13.5 ps after them at FF (`u_bank0`). Each bank's delay chain is chosen on placement estimates and
 now aims early by the lateness that the routed top of `top-port-buffers`
 showed against them, 4 to 35 ps (record "Top: bank clock chains aimed by the
-routed lateness, and one more row pair"). Flat hold across the boundary is
-met (+13.2 ps at FF).
+routed lateness, and one more row pair"). Flat timing across the boundary
+is met (setup +38.2 ps at SS, hold +11.3 ps at FF).
 
-ECO revision (runs `bank-eco-record-3` and `top-eco-spaced-90`, records "ECO
+ECO revision (runs `bank-eco-record-3` and `top-eco-rtl-fixes`, records "ECO
 revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
-and a second round" and "Top: bank clock chains aimed by the routed
-lateness, and one more row pair"). The bank's ECO changes 49 of 18,323
-instances (0.27%), mends every signal pin over 90 ps and keeps hold at
-+5.7 ps at FF with 10 ps of uncertainty; its whole sign-off run with
-`--record` ends in `SIGNOFF OPEN` (runs `bank-eco-record-2` and
-`bank-eco-record-3`, the latter on the GDS file of the last rebuild), 28 checks passed and electrical open on one pin of the frozen
-SRAM clock trunk (`sram_clock_trunk/A`, 114.7 ps at SS
-against 90 ps). The top's ECO routes again, with a free track either side on
-M6 and M7, the 62 wires that read over 90 ps at a far pin while their
-driver meets the limit, and repairs slew, then hold, in one round. It
-changes 736 of 55,794 instances (1.32%) and leaves 25 pins over the
-tightened limits at SS on the flow's report (155 at the start): 10 far pins
-of the repeater set's wires over the near banks, 6 drivers over the limit,
-most of them loaded by the round's hold buffers, one macro output, two other
-wires and 6 clock pins of the frozen tree. The rule first took every wire
-from 85 ps (run `top-eco-allowance`, 38 pins, 32 in sign-off), but some of
-those that met the limit doubled their routes over `u_bank2`'s SRAMs and
-went over it (record "Top ECO: the repeater set's far pins over u_bank2").
-On the earlier base layout the ECO, with a second round, left 16 (13 in
-sign-off, run `top-eco-whole`); on this layout every second round tried
-made it worse. Setup is +34.7 ps at SS and hold +2.6 ps at FF (flow), flat
-timing +41.1 ps and +3.0 ps. Both ECO netlists were proved equivalent to
-their base netlists by the equivalence checker. The whole sign-off run of the top's
-ECO from a clean clone (run `clean-checkout-eco`, record "ECO revision:
-sign-off from a clean clone on the layouts of record", 86 minutes) ends in
-`SIGNOFF OPEN` with 28 checks passed: setup +33.6 ps at SS and hold +2.6 ps
-at FF, power 279.1 mW (each bank counted with its own ECO run's 52.28 mW),
-IR drop 1.26% VDD and 1.25% VSS, the per-port clock, SDC, constrained and
-exception checks, drc and lvs pass; electrical is open with 22 pins over
-90 ps at SS, 5 at TT and 3 at FF (worst `u_bank2/thru_toward_in[325]`,
-137.2 ps), and levels is open because the bank's ECO run is `SIGNOFF OPEN`.
-The runs with `--only` before it (`top-eco90-subset`, `top-eco90-layout`)
-read the same figures. Power and IR had been read only on the ECO before
-this one, in a run with `--only` (`top-eco-allowance-subset`) whose notes
-counted the banks by their Liberty views alone (70.0 mW, 1.21% and 1.15%);
-those figures are superseded. The configurations
-`signoff/rvc_bank_eco.toml` and `signoff/lewis_rvc_eco.toml` hold the
-project's own copy of the locked limits of each level with the ECO's two
-changes (hold uncertainty 10 ps, data transition 90 ps), since a
-configuration cannot override a locked value.
+and a second round" and "Three RTL fixes in the top: laid out again and
+signed off"). The bank's ECO changes 49 of 18,323 instances (0.27%), mends
+every signal pin over 90 ps and keeps hold at +5.7 ps at FF with 10 ps of
+uncertainty; its whole sign-off runs end in `SIGNOFF OPEN`, 28 checks passed
+and electrical open on one pin of the frozen SRAM clock trunk
+(`sram_clock_trunk/A`, 114.7 ps at SS against 90 ps), the last of them
+(`rtl-fixes-signoff-eco`) with the bank bench's `thru` run in its
+configuration, as in the base bank's. The top's ECO routes again, with a
+free track either side on M6 and M7, the wires that read over 90 ps at a far
+pin while their driver meets the limit, and repairs slew, then hold, in one
+round. On `top-rtl-fixes` it changes 519 of 55,773 instances (0.93%) and
+leaves 12 pins over the tightened limits at SS on the flow's report (111 at
+the start): 4 clock pins of the frozen tree, 3 channel repeater inputs
+behind a bank's thru output and 5 far pins of the repeater set's wires over
+the near banks. Setup is +32.1 ps at SS and hold +2.7 ps at FF on the
+flow's report, and flat timing +37.7 ps and +5.1 ps. Both ECO netlists were
+proved equivalent to their base netlists by the equivalence checker. The
+whole sign-off run of the top's ECO (`rtl-fixes-signoff-eco`, 41 minutes)
+ends in `SIGNOFF OPEN` with 28 checks passed: setup +48.6 ps at SS and hold
++3.4 ps at FF, power 279.1 mW (each bank counted with its own ECO run's
+52.28 mW), IR drop 1.53% VDD and 1.50% VSS, the per-port clock, SDC,
+constrained and exception checks, drc and lvs pass; electrical is open with
+12 pins over their limit at SS and 2 at TT (worst
+`u_bank2/thru_toward_in[459]`, 96.8 ps; nine are repeater-set pins whose
+limit in the bank's view is 89.1 to 89.5 ps), and levels is open because
+the bank's ECO run is `SIGNOFF OPEN`. On the layout before the RTL fixes
+the same ECO left 22 pins over at SS, 5 at TT and 3 at FF (run
+`clean-checkout-eco`). The configurations `signoff/rvc_bank_eco.toml` and
+`signoff/lewis_rvc_eco.toml` hold the project's own copy of the locked
+limits of each level with the ECO's two changes (hold uncertainty 10 ps,
+data transition 90 ps), since a configuration cannot override a locked
+value.
 
 Layouts of record. The bank and the ECO stages are built at 4 threads
 (`BANK_CORES`, `ECO_CORES`) and the top at the `NUM_CORES` of the command
 line, 8 by default. Detailed placement and routing depend on the thread
-count, so a rebuild repeats these layouts exactly only at the same counts;
-the bank rebuilt at 4 threads gave a DEF, LEF and Liberty identical to
-`bank-repeaters`, and the top rebuilt twice at 8 threads gave identical DEFs.
-At commit `ee727f4`, whose changes to the scan re-ordering step made every
-stage of the top run again, the rebuild gave a DEF, netlist, LEF and
-Liberty identical to those of `top-allowance` (run `rebuild-top-7`), and
-the top's ECO run again on it gave a DEF and netlist identical to those of
-`top-eco-allowance` (run `rebuild-eco-7`). Those rebuilds ran on a copy of
-the build folder of record. On a new machine, `make` at commit `8676f33`
-rebuilt everything from an empty build folder in about an hour (run
-`rebuild-new-machine`; its first call, at `7495d41`, stopped at the
-congestion picture, which `8676f33` mends): the DEFs of both levels of both revisions are byte
-for byte those of record (the SHA-256 in `doc/integration_tables.rst`). The
-GDS files were written again from these DEFs and not compared with the
-earlier ones, which went with the old machine.
+count, so a rebuild repeats these layouts exactly only at the same counts.
+The bank's layouts were rebuilt byte for byte several times, last by `make`
+from an empty build folder in this build (DEF SHA-256 `a597587a08ef`, ECO
+`a165e73a1775`). The top's layout of record was built once, by `make` in
+this build on the RTL of the three fixes (DEF `7be89e558fbf`, ECO
+`6ce03cd5e3f6`), and has not been rebuilt to compare its bytes; the layout
+before it (`top-allowance`) had repeated exactly in three rebuilds, one of
+them from an empty build folder on a new machine (`rebuild-new-machine`).
+The SHA-256 of every hand-off DEF stands in `doc/integration_tables.rst`.
+No ECO script or metal patch of the earlier top was left unused: `make`
+ran every ECO stage again on the new layout with the same settings.
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
-the repeater set and both testbenches passing every run, full scan at both
-levels (chains stitched by location through the repeaters, balanced within
-0.1%, a chain walk and a shift simulation of the routed netlists), the whole
-sign-off of both levels of the base revision from a clean clone (and the
-bank's release bars), every own check
-of the base revision (flat timing, inter-level skew, shares, reset, scan,
+the repeater set and the three fixes, both testbenches passing every run,
+each fix's test failing on its planted fault (`make bench-fails`), full
+scan at both levels (chains stitched by location through the repeaters,
+balanced within 0.1%, a chain walk and a shift simulation of the routed
+netlists), the whole sign-off of both levels of the base revision on the
+layouts of record (`rtl-fixes-signoff`) and their release bars
+(`bank-release-3`, `top-release`), every own check of
+the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
 the ECO revision built by make and proved equivalent at both levels with
-every own ECO check passing, the hand-off views of both revisions and
-levels (`make handoff`, `doc/integration.rst`), the rebuild of every result
-from an empty build folder with the same layouts (`rebuild-new-machine`),
-and release 1.0 with its sign-off run (`release-1.0-signoff`).
+every own ECO check passing, and the hand-off views of both revisions and
+levels with their SDC check (`make handoff`, `make check-handoff-sdc`, run
+`handoff-sdc-rtl-fixes`, `doc/integration.rst`).
 
 What is open (all in `signoff/pending`):
 
-- Clock slew at the top: 5 clock pins over 60 ps at SS (worst 86.0 ps,
-  flow), on the receivers of the clock's pieces across the banks and the
-  cell behind `u_bank0`'s tap. Each crossing piece reads above the
-  architecture's 55 ps, which is its condition for a clock repeater bit in
-  the bank (review row R19); the bit is not built. Sign-off's electrical
-  check passes against 120 ps, and its clock check, which reads the
-  registers' clock pins, reads at most 34.0 ps at TT (`clean-checkout-3`).
+- Clock slew at the top: 4 clock pins over 60 ps at SS (worst 75.6 ps,
+  flow), at the ends of the clock's pieces across the banks. Each crossing
+  piece reads above the architecture's 55 ps, which is its condition for a
+  clock repeater bit in the bank (review row R19); the bit is not built.
+  Sign-off's electrical check passes against 120 ps, and its clock check,
+  which reads the registers' clock pins, reads at most 34.6 ps at TT
+  (`rtl-fixes-signoff`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
-  Its first version broke a functional path; repaired, it halves the top's
-  HB cells and passes gate-level simulation, equivalence, the chain walk and
-  the shift simulation (runs `scan7-reorder` and `scan7-reorder-exit`,
-  record "Top: scan order by clock leaf, repaired"). Ending each stretch at
-  its exit keeps flat setup at +43.9 ps, but the plain flow then left one
-  router marker, and the sign-off runs of record were made on the stitch
-  order.
+  Its first version broke a functional path; repaired, it halved the top's
+  HB cells on the earlier layout and passed gate-level simulation,
+  equivalence, the chain walk and the shift simulation (runs
+  `scan7-reorder` and `scan7-reorder-exit`, record "Top: scan order by clock
+  leaf, repaired"). Ending each stretch at its exit kept flat setup at
+  +43.9 ps, but the plain flow then left one router marker, and the layout
+  of record keeps the stitch order.
 - Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
   the SRAM clock trunk (worst 114.7 ps at its input, at the end of 136 um of
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank (114.7 ps at SS), and 22 pins of the top at SS, 5 at TT and 3 at FF,
-  in sign-off's whole runs from a clean clone (`clean-checkout-eco`), which
-  end in `SIGNOFF OPEN` at both levels; the top's levels check is open with
-  the bank's run.
-- The top has not been run with `signoff run --release`; the bank's release
-  run (`bank-release-2`) passes.
+  bank (114.7 ps at SS), and 12 pins of the top at SS and 2 at TT, in
+  sign-off's whole runs (`rtl-fixes-signoff-eco`), which end in `SIGNOFF
+  OPEN` at both levels; the top's levels check is open with the bank's run.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
@@ -265,13 +256,22 @@ by the flow and the hand-off passes no clock edge through a clock gate whose
 test enable is held at 1, so its reports leave the registers behind the gates
 untimed there (sign-off times them); the delay chains on the banks' clock
 pins aim by a lateness measured on one earlier routed top, which a new
-placement may not repeat; and the top's ECO depends on the detailed router,
+placement may not repeat; the top's ECO depends on the detailed router,
 whose rerouting of wires that the ECO did not change made a second round
-worse on this layout and moved a frozen clock piece.
+worse on the earlier layout and moved a frozen clock piece; the new top's
+global route ends with 13 gcell edges over capacity (8 after repair, each
+with free tracks on its layer), which the detailed route absorbed with no
+marker; and the registers now clear at one `clk` edge, but in the cycle in
+which the rest of the core takes its asynchronously asserted reset, the
+values that the registers sample from the core (events, entries in use,
+error capture) come from flops that may clear at different edges, so a
+counter, `STATUS` or `ERR_LINE` read in that cycle may hold a value that the
+core had only while entering reset (found by reasoning, not seen in
+simulation, where the reset reaches every flop at once).
 
 Surviving mutants: in the top, the three argued in the plan's verification
 section to be invisible at the ports. One of them, `count[0]` stuck at 0 in
-the eviction buffer's `count == 2'd2` (survivor 10 of `clean-checkout-3`),
+the eviction buffer's `count == 2'd2` (survivor 10 of `rtl-fixes-signoff`),
 is proved equivalent by `make mutant-proofs`, part of `make check`: the
 buffer's count never reaches 3 after a reset given its pop rule, and the
 top keeps that rule (plan, verification section, "Mutants"); sign-off does
@@ -279,7 +279,7 @@ not read that proof and still counts it. The other two, in the presence
 filter, rest on the plan's argument alone. At a release only the bank's design
 bench counts, which is the top's bench. It catches 26 of the 30 bank mutants
 drawn over all modules and all 20 in control logic (86.7% against the bar of
-85%, run `release-bench`). The four it cannot see are a register address
+85%, runs `release-bench` and `bank-release-3`). The four it cannot see are a register address
 bit that the top ignores, an inverted bit of the south nets that two banks
 invert back, the reset value of the bank's presence count, which no valid
 report carries, and a term of the bank's spill rule that the router's fill
@@ -313,12 +313,13 @@ when the content of its inputs changes.
 |---|---|
 | `make` | both levels of both revisions from RTL to GDS, and their hand-off views (`make handoff`) |
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
-| `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (about 45 minutes; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
+| `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (25 minutes in run `handoff-sdc-rtl-fixes`; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (about 3 hours in run `clean-checkout-3`, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (48 minutes in run `rtl-fixes-signoff`, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
+| `make bench-fails` | each planted RTL fault of `tests/cases` (a read sent past a queued snoop of its line, a duplicate's line UE counted, the registers on the unretimed core reset) with the top bench's run that must catch it |
 | `make model` | the Murphi models of the protocol (outside CI, about 2 minutes) |
 | `make views-bank`, `make views-top` | one level to routed GDS and its views |
 | `make eco` | the ECO revision of both levels from their routed layouts, with its views (under `build/rvc_bank_eco/` and `build/lewis_rvc_eco/`); `make` runs it after the base revision |
@@ -326,7 +327,8 @@ when the content of its inputs changes.
 | `make pictures` | layout pictures into `doc/images/`: the placed bank, the top's floorplan and spine, and the routed top with M1 and M2 alone (the routed pictures of both levels and the congestion map come from their stages) |
 
 `make check` runs, each step with its own log under `build/check/`: sign-off's
-lock, design, bench, mutant and coverage checks at both levels; the bank's flow
+lock, design, bench, mutant and coverage checks at both levels; the planted
+RTL faults of `make bench-fails`; the bank's flow
 through placement, which fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply; the scan chain walk on the
 placed bank and its planted broken chain; the equivalence proof of that placed
