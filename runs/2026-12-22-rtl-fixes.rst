@@ -185,7 +185,8 @@ CI rehearsal
 
 ``.ci/run`` in a fresh clone with an empty ``HOME``: at ``da8374d`` 18
 passed and 1 failed (``function-top``, the mutant bench's failure above);
-at ``b45d5ac`` 19 passed, 0 failed, in 16 minutes.
+at ``b45d5ac`` 19 passed, 0 failed, in 16 minutes, and at ``5144f3f``
+(the README of these runs) 19 passed, 0 failed, in 12 minutes.
 
 What was not run
 ----------------
