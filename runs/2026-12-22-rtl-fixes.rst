@@ -191,6 +191,20 @@ at ``b45d5ac`` 19 passed, 0 failed, in 16 minutes, and at ``5144f3f``
 What was not run
 ----------------
 
-The top's layout was not rebuilt a second time to compare its bytes, and
-the ECO revision was not run with ``--release``, which its open items
-would fail.
+The ECO revision was not run with ``--release``, which its open items
+would fail. The sign-off runs were made in the working checkout, not in a
+fresh clone; the fresh clone below rebuilt the same bytes.
+
+Rebuild (run ``rebuild-rtl-fixes``)
+-----------------------------------
+
+``make`` in a fresh clone of commit ``e9a1540`` with ``build/`` a link to
+an empty folder built every result of both levels and both revisions,
+hand-off views included, in 20 minutes with status 0. All four DEFs came
+out byte for byte those of record, and the three pictures that ``make``
+draws came out pixel for pixel as committed::
+
+   7be89e558fbf  lewis_rvc/final/lewis_rvc.def
+   6ce03cd5e3f6  lewis_rvc_eco/final/lewis_rvc.def
+   a597587a08ef  rvc_bank/final/rvc_bank.def
+   a165e73a1775  rvc_bank_eco/final/rvc_bank.def

@@ -198,3 +198,4 @@ rtl-fixes-signoff-eco,00825f2+,lewis_rvc,signoff,48.6,,3.4,,0,56003,7730.3,49.6,
 handoff-sdc-rtl-fixes,00825f2+,both,handoff,,,,,,,,,"make check-handoff-sdc on the four hand-off folders of top-rtl-fixes, top-eco-rtl-fixes, bank-repeaters and bank-eco-record-3: 8 of 8 pass (both modes); func worst corner setup/hold base bank +59.8/+10.7 top +51.0/+11.4 ECO bank +59.8/+5.7 ECO top +50.8/+2.4 ps; 25 minutes beside rtl-fixes-signoff-eco"
 bank-release-3,00825f2+,rvc_bank,signoff release,59.8,,10.7,,0,18316,2598.7,51.5,"signoff run signoff/rvc_bank.toml --release on bank-repeaters with the top bench of the three RTL fixes: SIGNOFF PASS (29 checks) in 6 minutes; design bench alone catches 86.7% of all mutants and 100% of control mutants (survivors 7 20 24 27 as in release-bench)"
 top-release,00825f2+,lewis_rvc,signoff release,50.3,,11.4,,0,55760,7711.6,49.5,"signoff run signoff/lewis_rvc.toml --release on top-rtl-fixes: SIGNOFF PASS (30 checks) in 42 minutes; its record check finds every figure as runs/signoff.csv holds it; levels reads bank-release-3 (PASS); mutants 96.7% and 90.0% (survivors 10 98 105); coverage 99.7% and 99.3%"
+rebuild-rtl-fixes,e9a1540,both,final,,,,,0,,,,"make in a fresh clone with build/ a link to an empty folder: every result of both levels and both revisions in 20 minutes, status 0; DEFs byte for byte those of record (top 7be89e558fbf, ECO top 6ce03cd5e3f6, bank a597587a08ef, ECO bank a165e73a1775); the three pictures that make draws pixel for pixel as committed"

@@ -198,9 +198,10 @@ The bank's layouts were rebuilt byte for byte several times, last by `make`
 from an empty build folder in this build (DEF SHA-256 `a597587a08ef`, ECO
 `a165e73a1775`). The top's layout of record was built once, by `make` in
 this build on the RTL of the three fixes (DEF `7be89e558fbf`, ECO
-`6ce03cd5e3f6`), and has not been rebuilt to compare its bytes; the layout
-before it (`top-allowance`) had repeated exactly in three rebuilds, one of
-them from an empty build folder on a new machine (`rebuild-new-machine`).
+`6ce03cd5e3f6`). `make` in a fresh clone of commit `e9a1540` with an empty
+build folder rebuilt every result of both levels and both revisions in 20
+minutes, with all four DEFs byte for byte those of record and the pictures
+that it draws pixel for pixel as committed (run `rebuild-rtl-fixes`).
 The SHA-256 of every hand-off DEF stands in `doc/integration_tables.rst`.
 No ECO script or metal patch of the earlier top was left unused: `make`
 ran every ECO stage again on the new layout with the same settings.
@@ -220,7 +221,9 @@ LVS and crossing lengths, both levels routed to GDS with no router marker,
 the ECO revision built by make and proved equivalent at both levels with
 every own ECO check passing, and the hand-off views of both revisions and
 levels with their SDC check (`make handoff`, `make check-handoff-sdc`, run
-`handoff-sdc-rtl-fixes`, `doc/integration.rst`).
+`handoff-sdc-rtl-fixes`, `doc/integration.rst`), and the rebuild of every
+result from an empty build folder with the same layouts
+(`rebuild-rtl-fixes`).
 
 What is open (all in `signoff/pending`):
 
