@@ -46,18 +46,18 @@ module lewis_rvc
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
   // RESET SYNCHRONIZERS
-  logic core_rst_n;               // rst_n in clk
+  logic core_async_rst_n;         // rst_n in clk, asserted at any time
+  logic core_rst_n;               // the same on clk edges, for all core logic
   logic cross_async_rst_n;        // reg_rst_n in clk, asserted at any time
   logic cross_rst_n;              // the same on clk edges, for the core side of the register crossing
   logic port_rst_n;               // reg_rst_n in reg_clk
   logic port_core_async_rst_n;    // rst_n in reg_clk, asserted at any time
   logic port_core_rst_n;          // the same on reg_clk edges
-  logic register_rst_n;           // rst_n in clk on clk edges, for the registers and the core side of the register crossing
 
   rvc_reset_sync u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_async_rst_n)
   );
 
   rvc_reset_sync u_cross_reset (
@@ -78,10 +78,21 @@ module lewis_rvc
     .rst_n       (port_core_async_rst_n)
   );
 
-  // CROSS-DOMAIN RESET COPIES
-  // A copy of the other domain's reset reaches logic in a domain that keeps
-  // running, so its assertion is retimed by two plain flops as well. The
-  // domain's own reset stays as it is, since that domain is being reset.
+  // RESET RETIMING
+  // A synchronized reset asserts at any time against its clock, so fed
+  // straight to synchronous-reset flops it would clear some at one edge and
+  // the rest at the next, while the banks, the registers and the other
+  // domain keep sampling them. Each of these copies passes two plain flops
+  // first, so that every flop that it clears clears at one edge. port_rst_n
+  // is not retimed, because the flops that it clears are read elsewhere only
+  // through a synchronizer.
+  rvc_sync u_core_retime (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (core_async_rst_n),
+    .data_out (core_rst_n)
+  );
+
   rvc_sync u_cross_retime (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -96,30 +107,20 @@ module lewis_rvc
     .data_out (port_core_rst_n)
   );
 
-  // The core side of the register crossing keeps running through a core
-  // reset, so it and the registers that it reads take a copy of the core's
-  // reset whose assertion is retimed too. The registers then clear all at one
-  // edge, and an access is performed either wholly before that edge or after
-  // the reset. Both units check that this reset changes only at a clk edge.
-  rvc_sync u_register_retime (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .data_in  (core_rst_n),
-    .data_out (register_rst_n)
-  );
-
 `ifndef SYNTHESIS
   // RESET COPY CHECK
   // Each retimed copy may change only in the time step of a rising edge of
   // its own clock. The first change from unknown at power-up is not checked.
   realtime clk_edge_time;
   realtime reg_clk_edge_time;
+  logic    core_known;
   logic    cross_known;
   logic    port_core_known;
 
   initial begin
     clk_edge_time = -1.0;
     reg_clk_edge_time = -1.0;
+    core_known = 1'b0;
     cross_known = 1'b0;
     port_core_known = 1'b0;
   end
@@ -130,6 +131,13 @@ module lewis_rvc
   always @(posedge clk) clk_edge_time = $realtime;
   always @(posedge reg_clk) reg_clk_edge_time = $realtime;
   /* verilator lint_on BLKSEQ */
+
+  always @(core_rst_n) begin
+    if (core_known && $realtime != clk_edge_time) begin
+      $error("rst_n copy in clk changed between clk edges");
+    end
+    core_known = !$isunknown(core_rst_n);
+  end
 
   always @(cross_rst_n) begin
     if (cross_known && $realtime != clk_edge_time) begin
@@ -753,7 +761,7 @@ module lewis_rvc
 
   rvc_registers u_registers (
     .clk            (clk),
-    .rst_n          (register_rst_n),
+    .rst_n          (core_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_address (access_address),
@@ -789,7 +797,7 @@ module lewis_rvc
     .reg_rdata        (reg_rdata),
     .clk              (clk),
     .cross_rst_n      (cross_rst_n),
-    .core_rst_n       (register_rst_n),
+    .core_rst_n       (core_rst_n),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),

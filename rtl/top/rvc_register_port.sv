@@ -42,6 +42,7 @@ module rvc_register_port (
   // The held write, address and data stay stable from the request's rise
   // until the acknowledge has been seen low again.
   logic ack_seen;
+  logic load;
 
   rvc_sync u_ack_sync (
     .clk      (reg_clk),
@@ -50,30 +51,41 @@ module rvc_register_port (
     .data_out (ack_seen)
   );
 
+  assign load = !request && !reg_ack && !ack_seen && reg_req && port_core_rst_n;
+
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       request <= 1'b0;
-      hold_write <= 1'b0;
-      hold_address <= 8'd0;
-      hold_wdata <= 32'd0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
-      if (!request && !reg_ack && !ack_seen && reg_req && port_core_rst_n) begin
+      if (load) begin
         request <= 1'b1;
-        hold_write <= reg_we;
-        hold_address <= reg_addr;
-        hold_wdata <= reg_wdata;
       end else if (request && ack_seen) begin
         request <= 1'b0;
       end
 
       if (request && ack_seen) begin
         reg_ack <= 1'b1;
-        reg_rdata <= port_rdata;
       end else if (reg_ack && !reg_req) begin
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // HELD FIELDS AND READ DATA
+  // These have no reset. port_rst_n asserts at any time against reg_clk, so
+  // it can clear some flops an edge before others, and the core samples the
+  // held fields while its side of the crossing is still running. Flops that
+  // are never cleared cannot be seen half cleared.
+  always_ff @(posedge reg_clk) begin
+    if (load) begin
+      hold_write <= reg_we;
+      hold_address <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+
+    if (request && ack_seen) begin
+      reg_rdata <= port_rdata;
     end
   end
 
@@ -132,6 +144,33 @@ module rvc_register_port (
   assign access_wdata = access_wdata_q;
 
 `ifndef SYNTHESIS
+  // HELD FIELD CHECK
+  // The held fields and the read data may change only at an edge that loads
+  // them. The first change from unknown at power-up is not checked.
+  logic [72:0] held_last;
+  logic        load_last;
+  logic        rdata_load_last;
+
+  initial begin
+    held_last = 'x;
+    load_last = 1'b0;
+    rdata_load_last = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge reg_clk) begin
+    if (!$isunknown(held_last[40:0]) && {hold_write, hold_address, hold_wdata} !== held_last[40:0] && !load_last) begin
+      $error("held write, address or data changed without a new access");
+    end
+    if (!$isunknown(held_last[72:41]) && reg_rdata !== held_last[72:41] && !rdata_load_last) begin
+      $error("register read data changed without an acknowledge");
+    end
+    held_last = {reg_rdata, hold_write, hold_address, hold_wdata};
+    load_last = load;
+    rdata_load_last = request && ack_seen;
+  end
+  /* verilator lint_on BLKSEQ */
+
   // RESET TIMING CHECK
   // The core reset that start reads may change only in the time step of a
   // rising edge of clk, so that perform samples it cleanly. The first change
