@@ -160,7 +160,8 @@ module lewis_rvc_tb;
 
   // Core reset control and its checks
   bit core_reset = 1'b1;
-  bit core_low = 1'b1;                          // rst_n as the last cycle left it
+  bit core_low = 1'b0;                          // the core's flops take their reset at the coming edge
+  bit [1:0] edge_low = '0;                      // rst_n low at the last two clk edges, newest in bit 0
   int unsigned low_edges = 0;
   int unsigned high_edges = 0;
   bit [2:0] ready_seen = '0;
@@ -394,6 +395,11 @@ module lewis_rvc_tb;
     return line;
   endfunction
 
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk)
+    edge_low = {edge_low[0], rst_n === 1'b0};
+  /* verilator lint_on BLKSEQ */
+
   // CORE CYCLE
   // Every output is sampled and every input driven at the falling edge of clk, so the
   // transfers of the coming rising edge are known here.
@@ -444,18 +450,19 @@ module lewis_rvc_tb;
       finish_run(1'b0);
     end
 
-    // Reset schedule. A reset task may pull rst_n low between edges, ahead of this cycle.
+    // Reset schedule. A reset task may pull rst_n low between edges. The core's flops take rst_n
+    // as it was two edges before, since its synchronized copy is retimed.
     was_low = core_low;
     rst_n = !core_reset;
-    core_low = !rst_n;
-    first_low = !rst_n && !was_low;
+    core_low = edge_low[1];
+    first_low = core_low && !was_low;
     if (was_low) begin
       low_edges++;
       high_edges = 0;
     end else begin
       high_edges++;
     end
-    if (was_low && rst_n) begin
+    if (was_low && !core_low) begin
       ready_seen = '0;
       core_release_time = $realtime;
     end
@@ -553,7 +560,7 @@ module lewis_rvc_tb;
     if (first_low)
       drop_state();
     model.now = edge_index + 1;
-    if (!rst_n && !checking)
+    if (core_low && !checking)
       checking = 1'b1;
     edge_index++;
   endfunction
@@ -897,7 +904,7 @@ module lewis_rvc_tb;
 
     // REGISTER PORT MASTER
     // The bound on the acknowledge counts from the later of the request's first edge and the end
-    // of the last reset of either domain; the core's ends at the third edge after rst_n rises.
+    // of the last reset of either domain; the core's ends at the fifth edge after rst_n rises.
     function automatic realtime reg_bound(realtime start);
       realtime from;
       from = start;
@@ -929,7 +936,7 @@ module lewis_rvc_tb;
         end
         if (reg_ack === 1'b1)
           break;
-        if (rst_n && $realtime > reg_bound(first_edge)) begin
+        if (rst_n && !core_low && $realtime > reg_bound(first_edge)) begin
           fail($sformatf("reg_ack did not rise for the access to 0x%02h", address));
           finish_run(1'b0);
         end
@@ -947,7 +954,7 @@ module lewis_rvc_tb;
         @(negedge reg_clk);
         if (reg_ack === 1'b0 || !reg_rst_n)
           break;
-        if (rst_n && $realtime > reg_bound(first_edge)) begin
+        if (rst_n && !core_low && $realtime > reg_bound(first_edge)) begin
           fail($sformatf("reg_ack did not fall after the access to 0x%02h", address));
           finish_run(1'b0);
         end
@@ -1907,6 +1914,7 @@ module lewis_rvc_tb;
             core_reset_for(RESET_HOLD);
           end
         join
+        wait (!core_low);
         performed_before = ack_time < core_release_time;
         if (!trial[0] && result !== (performed_before ? previous : 32'h0))
           fail($sformatf("read across the core reset returned %h, expected %h", result, performed_before ? previous : 32'h0));
@@ -2943,8 +2951,8 @@ module lewis_rvc_tb;
     // A read of SCRATCH at 0xFFFF_FFFF with the core reset falling between clk edges, at several
     // fractions of a period and 0 to 26 cycles after the request's rise. The core performs the
     // read 5 to 15 cycles after that rise, depending on the start state, so the read returns the
-    // value from before the reset or the reset value. The registers and the register port check
-    // that the reset they take changes only at a clk edge.
+    // value from before the reset or the reset value. The design checks that each retimed copy of a
+    // reset changes only at an edge of its clock.
     int reset_reads_before;
     int reset_reads_after;
 
@@ -2991,6 +2999,65 @@ module lewis_rvc_tb;
       check_registers();
     endtask
 
+    // A read of STATUS while 11 recall entries hold reads of absent lines behind a held rdrsp, with
+    // the core reset stepped across it as above, but a cycle at a time. The registers take the
+    // entry count from the recall engine, whose flops clear at the same edge as theirs, so the
+    // read returns 11 or 0.
+    int status_reads_before;
+    int status_reads_after;
+
+    task automatic test_status_reset(bit from_start = 1'b1);
+      real fractions [3];
+      logic [31:0] status;
+      logic [31:0] result;
+      realtime ack_time;
+      bit abandoned;
+      fractions = '{0.1, 0.5, 0.9};
+      status_reads_before = 0;
+      status_reads_after = 0;
+      if (from_start)
+        start_run();
+      else
+        restart();
+      for (int f = 0; f < 3; f++)
+        for (int delay = 0; delay < 28; delay++) begin
+          rdrsp_ready_pct = 0;
+          for (int i = 0; i < 16; i++)
+            push_read(fresh_line(int'(rng.below(SETS))), 0);
+          cycles(80);
+          reg_read(REG_STATUS, status);
+          if (status !== 32'(RECALL_ENTRIES - 2))
+            fail($sformatf("bench setup: STATUS reads %0d with rdrsp held back, expected %0d", status,
+                           RECALL_ENTRIES - 2));
+          fork
+            reg_access(1'b0, REG_STATUS, '0, result, ack_time, abandoned);
+            begin
+              wait (reg_req === 1'b1);
+              cycles(delay);
+              core_reset_for(20, fractions[f]);
+            end
+          join
+          if (result === 32'(RECALL_ENTRIES - 2))
+            status_reads_before++;
+          else if (result === 32'h0)
+            status_reads_after++;
+          else
+            fail($sformatf("read of STATUS across a core reset falling at %.1f of a period returned %h", fractions[f],
+                           result));
+          rdrsp_ready_pct = 100;
+          wait_quiet();
+
+          // Read inside the loop, as in test_reset_copy
+          if (f == 2 && delay == 27) begin
+            $display("status reset: %0d reads returned the count before the reset, %0d the reset value",
+                     status_reads_before, status_reads_after);
+            if (status_reads_before == 0 || status_reads_after == 0)
+              fail("bench setup: the resets did not fall on both sides of the cycle that performs the read");
+          end
+        end
+      check_registers();
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload": test_workload();
@@ -3006,9 +3073,11 @@ module lewis_rvc_tb;
         "reset_core": begin
           test_reset_core();
           test_reset_copy(1'b0);
+          test_status_reset(1'b0);
         end
         "reset_reg": test_reset_reg();
         "reset_copy": test_reset_copy();
+        "status_reset": test_status_reset();
         "ecc": test_ecc();
         "duplicate": begin
           test_duplicate();
