@@ -107,7 +107,8 @@ bench-verilator-bank:
 # CASE:FILE:RUN:MESSAGE, with + for the message's spaces.
 BENCH_FAULTS := router_read_past_snoop:rvc_router:ordering:did+not+hit \
                 response_duplicate_ue:rvc_response:duplicate:register+LINE_UE+after \
-                registers_async_reset:lewis_rvc:reset_core:reset+of+the+registers+changed+between+clk+edges
+                core_reset_not_retimed:lewis_rvc:reset_core:rst_n+copy+in+clk+changed+between+clk+edges \
+                register_port_held_reset:rvc_register_port:reset_reg:held+write,+address+or+data+changed+without+a+new+access
 BENCH_FAULTS_DIR := $(BENCH_DIR)/faults
 
 .PHONY: bench-fails
