@@ -77,8 +77,8 @@ runs/.
      - The core-side crossing registers are cleared only by ``reg_rst_n``
        brought into ``clk``, and ``rst_n`` is brought into ``reg_clk``.
        ``reg_ack`` rises only for an access performed out of reset. The
-       registers and the start of an access take ``rst_n`` retimed onto
-       ``clk`` edges.
+       registers and the start of an access take the core's reset retimed
+       onto ``clk`` edges, as every core unit does.
      - ``lewis_rvc_tb +test=reset_core`` (reset stepped across a read and a
        write, access in the first cycle after), sign-off crossings check (passes
        at both levels, runs bank-final and top-final)
@@ -216,21 +216,24 @@ runs/.
        ways at one per cycle, and read hits alternating with such evictions),
        ``+test=spills`` (spill count against the reference)
    * - R17
-     - ``rst_n`` brought into ``reg_clk`` and ``reg_rst_n`` brought into
-       ``clk`` come from synchronizers with asynchronous assertion, so their
-       fall reached synchronous-reset flops at any time in a domain that kept
-       running, and some flops could clear while others did not.
+     - Every reset synchronizer asserts asynchronously, so its fall reached
+       synchronous-reset flops at any time while other logic kept running,
+       and some flops could clear an edge before others. With the recall
+       engine's count bits clearing at two edges, a ``STATUS`` read stepped
+       across a core reset with 11 entries in use returned 10.
      - medium
-     - Each cross-domain copy passes two flops without reset in the
-       destination clock before any logic uses it. A simulation-only check
-       reports any change of a retimed copy away from a rising edge of its
-       clock, and fires on the earlier RTL in both reset runs. The registers
-       and the core side of the register crossing take a third copy,
-       ``rst_n`` retimed the same way in ``clk``.
-     - ``lewis_rvc_tb +test=reset_core`` and ``+test=reset_reg`` (resets
-       asserted between the other domain's clock edges) with the top's check,
-       sign-off crossings check (passes at both levels, runs
-       bank-final and top-final)
+     - Every copy that reaches synchronous-reset flops in ``clk``, and the
+       copy of ``rst_n`` in ``reg_clk``, passes two flops without reset
+       before any logic uses it, so all core flops, the registers and the
+       banks' reset pipeline clear at one edge. The register port's held
+       fields and ``reg_rdata`` have no reset. Simulation-only checks report
+       a retimed copy that changes away from a rising edge of its clock, and
+       a held field that changes at an edge that does not load it.
+     - ``lewis_rvc_tb +test=reset_core`` (its status_reset part: the
+       ``STATUS`` read at 84 reset times) and ``+test=reset_reg``, with the
+       checks; ``make bench-fails`` plants the unretimed core reset and the
+       reset of the held fields, and each fails its run; sign-off crossings
+       check
    * - R18
      - A repeater of the size first planned (BUFx4 class) driving about
        95 um of M7 (about 1.14 kohm and 22 fF) reads 83 to 91 ps at its own

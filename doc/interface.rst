@@ -591,9 +591,9 @@ Core reset
 While ``rst_n`` is asserted:
 
 * ``evict_ready``, ``rdreq_ready``, ``snp_ready``, ``rdrsp_valid`` and
-  ``wb_valid`` are 0, from the first rising edge of ``clk`` at least 1 ns after
-  ``rst_n`` falls (the first or the second edge) until they rise again after
-  the release.
+  ``wb_valid`` are 0, from the third rising edge of ``clk`` counted from the
+  first one at least 1 ns after ``rst_n`` falls (the third or the fourth edge
+  after the fall) until they rise again after the release.
 * Every request that has transferred and whose response has not transferred is
   dropped, and every line held is lost. A request transferred at that edge is
   dropped too. A response transferred at that edge was complete and correct.
@@ -605,14 +605,14 @@ line parked before the reset ever appears on ``wb``. Until new traffic or
 writes change them, the counters, ``STATUS`` and ``SCRATCH`` read 0 and
 ``ERR_INFO[31]`` is 0.
 
-The synchronized release is the rising edge of ``clk`` at which the core's reset
-synchronizer releases, the second or third edge at which ``rst_n`` is sampled at
-1. The banks leave reset a few cycles later, because their reset is pipelined.
+The synchronized release is the rising edge of ``clk`` at which the core's
+retimed reset releases, the fourth or fifth edge at which ``rst_n`` is sampled
+at 1. The banks leave reset a few cycles later, because their reset is pipelined.
 No input ready rises before the banks are out of reset, and each of
 ``evict_ready``, ``rdreq_ready`` and ``snp_ready`` rises within 16 cycles of the
 synchronized release. A testbench can therefore check that every input ready is
-0 up to and including the second edge at which ``rst_n`` is sampled at 1, and
-has been 1 by the nineteenth such edge. A request offered from the first cycle
+0 up to and including the fourth edge at which ``rst_n`` is sampled at 1, and
+has been 1 by the twenty-first such edge. A request offered from the first cycle
 after ``rst_n`` rises transfers when its ready rises and is served normally.
 
 The register port stops forwarding new accesses to the core from the third
@@ -629,8 +629,8 @@ During a core reset the register port keeps running:
 * An access that the core performed before the reset completes. ``reg_ack``
   rises with that access's data, even while the core is still in reset.
 * An access that the core has not yet performed waits. The core performs it
-  once the registers have left reset, two cycles after the synchronized
-  release, and ``reg_ack`` then rises with the data of that performed access.
+  in the first cycle after the synchronized release, and ``reg_ack`` then rises
+  with the data of that performed access.
 * ``reg_ack`` never rises for an access that was not performed, and
   ``reg_rdata`` is never unknown while ``reg_ack`` is 1.
 

@@ -480,29 +480,30 @@ forwarded while the core is in reset. Together these give the behaviour of the
 interface document, where ``reg_ack`` rises only for an access that the core
 performed out of reset.
 
-Both of these cross-domain copies come from reset synchronizers with
-asynchronous assertion, so their falling edge can arrive at any time against
-the destination clock, in a domain that keeps running. Fed straight to
-synchronous-reset flops, that violates setup, and some flops would clear while
-others would not. Each copy therefore passes two more flops without reset
-(``rvc_sync``) in the destination clock before any logic uses it, so that both
-its assertion and its release fall on clock edges. This delays the copy by two
-cycles of the destination clock.
+Every reset synchronizer asserts asynchronously, so its falling edge can
+arrive at any time against the clock, and other logic keeps running: the
+banks for two cycles, the registers and the core side of the crossing through
+a core reset, the core through a register port reset. Fed straight to
+synchronous-reset flops, such a fall violates setup, and some flops would
+clear at one edge and the rest at the next while that logic samples them. A
+register read in that cycle could return a count that is neither the old value
+nor 0. Each copy that reaches synchronous-reset flops in ``clk``, and the copy
+of ``rst_n`` in ``reg_clk``, therefore passes two more flops without reset
+(``rvc_sync``) before any logic uses it, so that both its assertion and its
+release fall on clock edges. The core's own copy (``u_core_retime``) feeds every
+core unit, the registers, the core side's decision to perform an access and
+the banks' reset pipeline, so all of them clear at one edge, and an access is
+performed either wholly before that edge or after the reset. This delays the
+core's reset and its release by two cycles, and the interface document gives
+the port windows that follow.
 
-The core side of the crossing keeps running through a core reset and reads the
-registers, so it meets the same hazard on the core's own reset. The registers
-and the core side's decision to perform an access therefore take a third
-retimed copy, the core's synchronized reset passed through two more plain flops
-in ``clk`` (``u_register_retime``). The registers then clear all at one edge,
-and an access is performed either wholly before that edge or after the reset.
-They leave reset two cycles after the rest of the core, before any input ready
-rises.
-
-The rest of each domain takes its own reset without retiming, because that
-domain is being reset anyway, and more stages would let its ports take
-transfers for longer after its reset input falls. A simulation-only check in
-the top (left out of synthesis by a ``SYNTHESIS`` guard) reports any change of
-a retimed copy outside the time step of a rising edge of its clock.
+``reg_rst_n`` in ``reg_clk`` is not retimed, since the flops that it clears
+are read elsewhere only through the request synchronizer. The held write,
+address and data and ``reg_rdata`` have no reset, so the core never samples a
+half-cleared field. Simulation-only checks (left out of synthesis by a
+``SYNTHESIS`` guard) report any change of a retimed copy outside the time step
+of a rising edge of its clock, and any change of a held field or of
+``reg_rdata`` at an edge that does not load it.
 
 Each domain has a reset synchronizer (``rvc_reset_sync``, asynchronous
 assertion, synchronous release). Everything else has synchronous reset, because
