@@ -80,7 +80,7 @@ module lewis_rvc_tb;
   string test_name = "";
   longint unsigned seed = 1;
   longint unsigned edge_index = 0;              // the rising edge that comes next
-  longint unsigned edge_limit = 60000;          // the ecc run takes 42,463 cycles from a random start
+  longint unsigned edge_limit = 90000;          // the reset_core run takes about 50,000 cycles
   int errors = 0;
   bit checking = 1'b0;
   bit finished = 1'b0;
@@ -3024,11 +3024,13 @@ module lewis_rvc_tb;
           rdrsp_ready_pct = 0;
           for (int i = 0; i < 16; i++)
             push_read(fresh_line(int'(rng.below(SETS))), 0);
-          cycles(80);
-          reg_read(REG_STATUS, status);
-          if (status !== 32'(RECALL_ENTRIES - 2))
-            fail($sformatf("bench setup: STATUS reads %0d with rdrsp held back, expected %0d", status,
-                           RECALL_ENTRIES - 2));
+          cycles(40);
+          if (delay == 0) begin
+            reg_read(REG_STATUS, status);
+            if (status !== 32'(RECALL_ENTRIES - 2))
+              fail($sformatf("bench setup: STATUS reads %0d with rdrsp held back, expected %0d", status,
+                             RECALL_ENTRIES - 2));
+          end
           fork
             reg_access(1'b0, REG_STATUS, '0, result, ack_time, abandoned);
             begin

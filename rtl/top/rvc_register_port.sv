@@ -146,28 +146,31 @@ module rvc_register_port (
 `ifndef SYNTHESIS
   // HELD FIELD CHECK
   // The held fields and the read data may change only at an edge that loads
-  // them. The first change from unknown at power-up is not checked.
+  // them. Checking starts at the second edge, and a value that was unknown
+  // is not checked, since these flops start with any value.
   logic [72:0] held_last;
   logic        load_last;
   logic        rdata_load_last;
+  logic        held_started;
 
   initial begin
-    held_last = 'x;
-    load_last = 1'b0;
-    rdata_load_last = 1'b0;
+    held_started = 1'b0;
   end
 
   /* verilator lint_off BLKSEQ */
   always @(posedge reg_clk) begin
-    if (!$isunknown(held_last[40:0]) && {hold_write, hold_address, hold_wdata} !== held_last[40:0] && !load_last) begin
-      $error("held write, address or data changed without a new access");
-    end
-    if (!$isunknown(held_last[72:41]) && reg_rdata !== held_last[72:41] && !rdata_load_last) begin
-      $error("register read data changed without an acknowledge");
+    if (held_started) begin
+      if (!$isunknown(held_last[40:0]) && {hold_write, hold_address, hold_wdata} !== held_last[40:0] && !load_last) begin
+        $error("held write, address or data changed without a new access");
+      end
+      if (!$isunknown(held_last[72:41]) && reg_rdata !== held_last[72:41] && !rdata_load_last) begin
+        $error("register read data changed without an acknowledge");
+      end
     end
     held_last = {reg_rdata, hold_write, hold_address, hold_wdata};
     load_last = load;
     rdata_load_last = request && ack_seen;
+    held_started = 1'b1;
   end
   /* verilator lint_on BLKSEQ */
 
