@@ -3060,6 +3060,39 @@ module lewis_rvc_tb;
       check_registers();
     endtask
 
+    // Core resets in mid-traffic, each followed by a check that every counter holds only what
+    // came after it. Requests of every kind run at high rates, so that events reach the
+    // registers in the cycles just before the reset edge.
+    task automatic test_counter_reset(bit from_start = 1'b1);
+      if (from_start)
+        start_run();
+      else
+        restart();
+      read_hit_pct = 60;
+      snoop_hit_pct = 60;
+      rdrsp_ready_pct = 100;
+      wb_ready_pct = 100;
+      ce_pct = 30;
+      ue_pct = 30;
+      set_range = 2;
+      for (int trial = 0; trial < 16; trial++) begin
+        set_traffic(70, 40, 40);
+        cycles(100 + trial);
+        fork
+          core_reset_for(20, trial % 2 == 0 ? 0.3 : 0.8);
+          begin
+            wait (core_reset == 1'b1);
+            set_traffic(0, 0, 0);
+          end
+        join
+        wait_quiet();
+        check_registers();
+      end
+      ce_pct = 0;
+      ue_pct = 0;
+      set_range = SETS;
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload": test_workload();
@@ -3086,7 +3119,11 @@ module lewis_rvc_tb;
           test_duplicate_ue(1'b0);
         end
         "duplicate_ue": test_duplicate_ue();
-        "registers": test_registers();
+        "registers": begin
+          test_registers();
+          test_counter_reset(1'b0);
+        end
+        "counter_reset": test_counter_reset();
         "random": test_random();
         default: fail($sformatf("unknown test %s", name));
       endcase
