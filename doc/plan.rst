@@ -997,8 +997,14 @@ and run records are kept in runs/.
        ``reset_core``)
      - a read of ``SCRATCH`` with ``rst_n`` falling at six points inside a
        ``clk`` period, from the request's rise to past the read's cycle; the
-       registers and the register port check that their reset changes only
-       at a ``clk`` edge
+       design checks that each retimed reset changes only at an edge of its
+       clock
+   * - ``lewis_rvc_tb +test=status_reset`` (also the third part of
+       ``reset_core``)
+     - a read of ``STATUS`` with 11 recall entries holding reads behind a
+       held ``rdrsp``, and ``rst_n`` falling at three points inside a
+       ``clk`` period, 0 to 27 cycles after the request's rise; it returns 11
+       or 0
    * - ``lewis_rvc_tb +test=ecc``
      - single and double errors in evicted lines, on ``rdrsp`` and ``wb`` and
        in the counters, every uncorrectable syndrome with odd parity, every
@@ -1014,6 +1020,10 @@ and run records are kept in runs/.
        found by a read or a snoop; ``LINE_UE`` and ``ERR_INFO`` stay clear
    * - ``lewis_rvc_tb +test=registers``
      - register map and handshake
+   * - ``lewis_rvc_tb +test=counter_reset`` (also the second part of
+       ``registers``)
+     - 16 core resets in mid-traffic, with events in the cycles before the
+       reset edge, each followed by every register once the block is quiet
    * - ``lewis_rvc_tb +test=random +seed=N``
      - random mix with the scoreboard
    * - ``rvc_bank_tb +test=pairs``
@@ -1114,6 +1124,17 @@ and are not counted as proved.
   which the bank handles without a limit, and the router's posted bank is
   always the bank that took the last fill, which is already last in the turn
   order, so placement and spills do not change either.
+
+The sign-off mutant run on the RTL with the retimed core reset left one
+more survivor, 21: the event register of ``SNOOP_HITS`` keeps its value
+through a core reset instead of clearing. Since the registers clear at the
+same edge as the rest of the core, only an event in the cycle before the
+reset edge shows it, as a count of 1 after the reset. ``counter_reset``
+kills it. With the same fault planted in each event register in turn, it
+also fails for ``READ_HITS``, ``READ_MISSES``, ``SNOOP_MISSES``,
+``EVICTIONS`` and ``LINE_CE``, but not for ``WRITEBACKS``, ``LINE_UE``,
+``TAG_CE``, ``TAG_UE`` and ``DUPLICATES``, whose events it does not bring
+to that cycle.
 
 At a release the bank's mutants count only the top's bench. The mutated
 module then stands in all four bank instances. Run ``bank-release`` caught
