@@ -62,11 +62,30 @@ module rvc_output_register
     out_line <= load_line;
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!load || free) else $error("load into a held output register");
     end
   end
+`endif
 
 endmodule

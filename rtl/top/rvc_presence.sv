@@ -159,9 +159,27 @@ module rvc_presence
     assign evict_full[b] = evict_fill || (full[b][evict_set] && !evict_clear);
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!report_apply[b] || report_count_q[b] == 2'd0 || present[b][report_set_q[b]])
           else $error("presence report would set a bit that no fill set");
@@ -170,5 +188,6 @@ module rvc_presence
       end
     end
   end
+`endif
 
 endmodule

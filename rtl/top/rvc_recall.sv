@@ -443,9 +443,27 @@ module rvc_recall
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!issue_valid || entry_available) else $error("request sent without a recall entry");
       assert (!stage_valid || busy[stage_entry]) else $error("response for a free recall entry");
       assert (!(rdrsp_sent && wb_sent && rdrsp_sent_entry == wb_sent_entry)) else $error("entry left on both links");
@@ -455,5 +473,6 @@ module rvc_recall
       assert (!(stage_snoop && read_line_match)) else $error("snoop met a read line still inside");
     end
   end
+`endif
 
 endmodule

@@ -103,13 +103,32 @@ module rvc_recall_queue #(
   assign empty = (count == '0);
   assign two = (count > COUNT_BITS'(1));
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!pop || !empty) else $error("pop from an empty recall queue");
       assert (!push || count != COUNT_BITS'(DEPTH) || pop) else $error("push into a full recall queue");
       assert (empty || head == slot[read_pointer]) else $error("recall queue head register out of step");
     end
   end
+`endif
 
 endmodule

@@ -230,13 +230,32 @@ module rvc_response
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (valid_q == '0 || stage_valid) else $error("bank response without a command");
       assert (!(bypass_source && read_queue_load)) else $error("two loads of the rdrsp register");
       assert (!rdrsp_load || rdrsp_free) else $error("rdrsp register loaded while held");
     end
   end
+`endif
 
 endmodule

@@ -231,9 +231,27 @@ module rvc_router
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(grant_evict && (chosen_bank & posted & evict_full) != '0)) else $error("fill without a free way to a bank with a posted fill");
       assert (!(grant_evict && (chosen_bank & last_fill) != '0)) else $error("fills back to back to one bank");
       assert (!(grant_lookup && grant_evict)) else $error("two requests sent in one cycle");
@@ -243,5 +261,6 @@ module rvc_router
       assert (!(read_pop && read_behind_snoop)) else $error("read sent past a snoop of its line");
     end
   end
+`endif
 
 endmodule

@@ -94,12 +94,31 @@ module rvc_skid_buffer #(
     assign slot_data[i] = entry_data[i];
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // They start once the unit has taken its reset. After power-up the core's
+  // retimed reset arrives two edges late, and the flops hold any value until
+  // then.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on = 1'b1;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!pop || head_valid) else $error("pop from an empty buffer");
       assert (!push || count != 2'd2) else $error("push into a full buffer");
     end
   end
+`endif
 
 endmodule
