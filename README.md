@@ -14,14 +14,15 @@ The routed bank partition (`rvc_bank`, 125 x 153 um, the layout of run
 `bank-repeaters`, drawn by `make` in run `rebuild-new-machine`):
 seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
 just below them, logic towards the pins on the south edge. The whole die
-(124.956 x 771.12 um, four banks around the spine, run `top-rtl-fixes`) is
+(124.956 x 770.58 um, four banks around the spine, run `top-retimed-reset`) is
 in `doc/images/lewis_rvc_routed.png`, where the M6 and M7 wires over the
 banks hide the rest. `doc/images/lewis_rvc_routed_m2.png` draws the same
 layout with M1 and M2 alone (`make pictures`): the four banks, the two
 channels, and the spine with its nine register files. The global-route
 congestion map is in `doc/images/lewis_rvc_congestion.png`, with a marker on
-each of the 16 gcell edges that the global route before the clock tree
-leaves over capacity; the detailed route of record leaves no router marker.
+each of the 13 gcell edges that the global route before the clock tree
+leaves over capacity; the detailed route of record leaves no router
+marker.
 
 **Status.** Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The top was laid out again after three
@@ -68,8 +69,13 @@ three faults found by reading the top's RTL against the interface (commit
 duplicate's uncorrectable copy is neither counted nor captured, and the
 registers take a reset copy retimed onto `clk` edges; commit `a09f5d3`
 moves that reset check into the two units). It is frozen again at commit
-`a09f5d3`. Later RTL changes need a reason from a report, a review or a
-failing test, named in their commit.
+`a09f5d3`, and reopened for the core's reset, which asserted between `clk`
+edges so that the core's flops could clear at two edges while the registers
+sampled them (commit `a3ec898`: every core flop takes a copy retimed onto
+`clk` edges, and the register port's held fields and read data have no
+reset; commit `1533904` starts the held-field check at the second edge). It
+is frozen again at commit `1533904`. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit.
 
 ## Targets and results
 
@@ -261,16 +267,15 @@ untimed there (sign-off times them); the delay chains on the banks' clock
 pins aim by a lateness measured on one earlier routed top, which a new
 placement may not repeat; the top's ECO depends on the detailed router,
 whose rerouting of wires that the ECO did not change made a second round
-worse on the earlier layout and moved a frozen clock piece; the new top's
-global route ends with 13 gcell edges over capacity (8 after repair, each
-with free tracks on its layer), which the detailed route absorbed with no
-marker; and the registers now clear at one `clk` edge, but in the cycle in
-which the rest of the core takes its asynchronously asserted reset, the
-values that the registers sample from the core (events, entries in use,
-error capture) come from flops that may clear at different edges, so a
-counter, `STATUS` or `ERR_LINE` read in that cycle may hold a value that the
-core had only while entering reset (found by reasoning, not seen in
-simulation, where the reset reaches every flop at once).
+worse on the earlier layout and moved a frozen clock piece; the top's
+global route after the tree ends with 1 gcell edge over capacity, and 2
+after repair, each with free tracks on its layer (13 in the route of the
+placed top before the tree), which the detailed route absorbed with no
+marker; and the test of the registers' event registers across a core
+reset (`counter_reset`) brings no writeback, uncorrectable line, tag error
+or duplicate to the cycle before the reset edge, so a missing reset of
+those five event registers was not caught when planted (the other six
+were).
 
 Surviving mutants: in the top, the three argued in the plan's verification
 section to be invisible at the ports. One of them, `count[0]` stuck at 0 in
@@ -322,7 +327,7 @@ when the content of its inputs changes.
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
-| `make bench-fails` | each planted RTL fault of `tests/cases` (a read sent past a queued snoop of its line, a duplicate's line UE counted, the registers on the unretimed core reset) with the top bench's run that must catch it |
+| `make bench-fails` | each planted RTL fault of `tests/cases` (a read sent past a queued snoop of its line, a duplicate's line UE counted, the core on its unretimed reset, the register port's held fields cleared by its reset) with the top bench's run that must catch it |
 | `make model` | the Murphi models of the protocol (outside CI, about 2 minutes) |
 | `make views-bank`, `make views-top` | one level to routed GDS and its views |
 | `make eco` | the ECO revision of both levels from their routed layouts, with its views (under `build/rvc_bank_eco/` and `build/lewis_rvc_eco/`); `make` runs it after the base revision |
