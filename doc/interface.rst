@@ -593,7 +593,9 @@ While ``rst_n`` is asserted:
 * ``evict_ready``, ``rdreq_ready``, ``snp_ready``, ``rdrsp_valid`` and
   ``wb_valid`` are 0, from the third rising edge of ``clk`` counted from the
   first one at least 1 ns after ``rst_n`` falls (the third or the fourth edge
-  after the fall) until they rise again after the release.
+  after the fall) until they rise again after the release. At power-up, with
+  ``rst_n`` low from the start, they are 0 from the third rising edge of
+  ``clk`` and have no defined value before it.
 * Every request that has transferred and whose response has not transferred is
   dropped, and every line held is lost. A request transferred at that edge is
   dropped too. A response transferred at that edge was complete and correct.

@@ -73,8 +73,9 @@ moves that reset check into the two units). It is frozen again at commit
 edges so that the core's flops could clear at two edges while the registers
 sampled them (commit `a3ec898`: every core flop takes a copy retimed onto
 `clk` edges, and the register port's held fields and read data have no
-reset; commit `1533904` starts the held-field check at the second edge). It
-is frozen again at commit `1533904`. Later RTL changes need a reason from a
+reset; commits `1533904` and `1f60af7` start the simulation checks once
+they can hold, with the netlist unchanged). It is frozen again at commit
+`1f60af7`. Later RTL changes need a reason from a
 report, a review or a failing test, named in their commit.
 
 ## Targets and results
