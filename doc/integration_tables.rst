@@ -11,28 +11,28 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  00825f2   make final-top (stamp build/lewis_rvc/final.stamp, inputs fc6122768e68)  7be89e558fbf
-base      ``rvc_bank``   00825f2   make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  e5e6de4+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 0c1dbd278f36)  6ce03cd5e3f6
-eco       ``rvc_bank``   e5e6de4+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
+base      ``lewis_rvc``  f53a801+  make final-top (stamp build/lewis_rvc/final.stamp, inputs 234a297a544c)  0775e2dda3cc
+base      ``rvc_bank``   f53a801+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  f53a801+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 9f1eaf0bb83e)  f69dcf21d052
+eco       ``rvc_bank``   f53a801+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
 ----------------------------------------
 
-Outline 124.956 x 771.12 um (96,356.1 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
+Outline 124.956 x 770.58 um (96,288.6 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
 
 =======  =====  ================================================================================================================================================================================================================
 Net      Layer  Pin shapes
 =======  =====  ================================================================================================================================================================================================================
-``VDD``  M1     560 ends of rails or straps at the outline (abutment only)
-``VDD``  M2     560 ends of rails or straps at the outline (abutment only)
-``VDD``  M6     162 ends of rails or straps at the outline (abutment only)
-``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
-``VSS``  M1     566 ends of rails or straps at the outline (abutment only)
-``VSS``  M2     566 ends of rails or straps at the outline (abutment only)
+``VDD``  M1     558 ends of rails or straps at the outline (abutment only)
+``VDD``  M2     558 ends of rails or straps at the outline (abutment only)
+``VDD``  M6     161 ends of rails or straps at the outline (abutment only)
+``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
+``VSS``  M1     564 ends of rails or straps at the outline (abutment only)
+``VSS``  M2     564 ends of rails or straps at the outline (abutment only)
 ``VSS``  M6     161 ends of rails or straps at the outline (abutment only)
-``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
+``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
 =======  =====  ================================================================================================================================================================================================================
 
 Signal pins of ``lewis_rvc``
@@ -44,24 +44,24 @@ edge. Groups are listed in the order in which they meet the edge, north to south
 =====  ====================  ======  ======  ================  ====================
 Edge   Pins                  Dir.    Layers  Span (um)         Bit order
 =====  ====================  ======  ======  ================  ====================
-west   ``evict_valid``       input   M4      425.53 to 425.53
-west   ``evict_ready``       output  M6      425.49 to 425.49
-west   ``evict_hdr`` [64]    input   M4, M6  425.44 to 421.98  ascending southwards
-west   ``evict_line`` [576]  input   M4, M6  421.90 to 390.40  ascending southwards
-west   ``rdreq_valid``       input   M4      390.30 to 390.30
-west   ``rdreq_ready``       output  M6      390.29 to 390.29
-west   ``rdreq_hdr`` [64]    input   M4, M6  390.20 to 386.75  ascending southwards
-west   ``rdrsp_valid``       output  M6      386.70 to 386.70
-west   ``rdrsp_ready``       input   M4      386.65 to 386.65
-west   ``rdrsp_hdr`` [64]    output  M4, M6  386.58 to 383.12  ascending southwards
-west   ``rdrsp_line`` [576]  output  M4, M6  383.10 to 351.52  ascending southwards
-east   ``snp_valid``         input   M6      407.95 to 407.95
-east   ``snp_ready``         output  M4      407.87 to 407.87
-east   ``snp_hdr`` [64]      input   M4, M6  407.82 to 404.37  ascending southwards
-east   ``wb_valid``          output  M4      404.32 to 404.32
-east   ``wb_ready``          input   M6      404.24 to 404.24
-east   ``wb_hdr`` [64]       output  M4, M6  404.22 to 400.76  ascending southwards
-east   ``wb_line`` [576]     output  M4, M6  400.67 to 369.17  ascending southwards
+west   ``evict_valid``       input   M4      425.24 to 425.24
+west   ``evict_ready``       output  M6      425.23 to 425.23
+west   ``evict_hdr`` [64]    input   M4, M6  425.15 to 421.69  ascending southwards
+west   ``evict_line`` [576]  input   M4, M6  421.65 to 390.11  ascending southwards
+west   ``rdreq_valid``       input   M6      390.03 to 390.03
+west   ``rdreq_ready``       output  M4      390.01 to 390.01
+west   ``rdreq_hdr`` [64]    input   M4, M6  389.92 to 386.46  ascending southwards
+west   ``rdrsp_valid``       output  M6      386.45 to 386.45
+west   ``rdrsp_ready``       input   M4      386.36 to 386.36
+west   ``rdrsp_hdr`` [64]    output  M4, M6  386.32 to 382.86  ascending southwards
+west   ``rdrsp_line`` [576]  output  M4, M6  382.81 to 351.25  ascending southwards
+east   ``snp_valid``         input   M4      407.68 to 407.68
+east   ``snp_ready``         output  M4      407.58 to 407.58
+east   ``snp_hdr`` [64]      input   M4, M6  407.57 to 404.11  ascending southwards
+east   ``wb_valid``          output  M4      404.03 to 404.03
+east   ``wb_ready``          input   M6      403.98 to 403.98
+east   ``wb_hdr`` [64]       output  M4, M6  403.93 to 400.48  ascending southwards
+east   ``wb_line`` [576]     output  M4, M6  400.40 to 368.89  ascending southwards
 south  ``reg_ack``           output  M5      57.85 to 57.85
 south  ``reg_addr`` [8]      input   M5      57.95 to 58.62    ascending eastwards
 south  ``reg_clk``           input   M5      58.72 to 58.72
@@ -155,21 +155,21 @@ All times in ps.
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
-base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  479.3     623.6     2848       591.7 / 603.6 / 622.6     30.9    19.0
-base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  113.8     121.0     76         128.3 / 129.6 / 130.6     2.3     1.2
-base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   374.3     453.4     2848       428.0 / 436.7 / 448.5     20.5    11.8
-base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   83.6      89.4      76         91.0 / 92.3 / 92.7        1.7     1.2
-base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    300.4     360.0     2848       332.8 / 339.8 / 347.8     15.0    8.0
-base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    65.2      71.7      76         69.6 / 71.4 / 72.5        2.9     1.8
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  483.6     604.1     2848       581.7 / 586.1 / 609.3     27.7    23.3
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  83.6      92.3      75         97.9 / 99.4 / 100.6       2.7     1.5
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   357.3     446.2     2848       423.8 / 428.2 / 446.1     22.3    17.9
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.0      68.3      75         68.2 / 70.2 / 70.8        2.6     2.0
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    281.9     363.3     2848       330.4 / 336.2 / 351.0     20.6    14.8
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.3      54.9      75         51.3 / 54.2 / 55.3        4.0     2.8
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  480.8     627.5     2848       592.5 / 604.5 / 623.3     30.8    18.9
-eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  113.8     121.0     76         128.3 / 129.6 / 130.6     2.3     1.2
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   374.8     456.8     2848       428.8 / 437.5 / 449.2     20.4    11.7
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   83.6      89.4      76         91.0 / 92.3 / 92.7        1.7     1.2
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    300.9     361.2     2848       333.5 / 340.5 / 348.5     14.9    7.9
-eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    65.2      71.7      76         69.6 / 71.4 / 72.5        2.9     1.8
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  483.2     603.7     2848       581.2 / 585.7 / 608.8     27.6    23.1
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  83.6      92.3      75         97.9 / 99.4 / 100.6       2.7     1.5
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   357.3     445.9     2848       423.5 / 427.9 / 445.7     22.2    17.8
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.0      68.3      75         68.2 / 70.2 / 70.8        2.6     2.0
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    281.9     363.1     2848       330.1 / 335.9 / 350.6     20.5    14.8
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.3      54.9      75         51.3 / 54.2 / 55.3        4.0     2.8
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
 eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
@@ -208,8 +208,8 @@ The three SPEF files of a folder are one file under three names, counted once he
 ====  =============  =====  =========  ======  =======  ===========
 Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
-base  ``lewis_rvc``  15     456        108     111      141
+base  ``lewis_rvc``  15     455        108     112      140
 base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     461        110     113      142
+eco   ``lewis_rvc``  15     461        110     114      141
 eco   ``rvc_bank``   15     145        25      27       44
 ====  =============  =====  =========  ======  =======  ===========
