@@ -29,27 +29,29 @@ crosses it) is built at both levels. The top was laid out again after three
 RTL fixes (a read waits behind a queued snoop of its own line, a
 duplicate's uncorrectable copy is neither counted nor captured, and the
 registers take a reset copy retimed onto `clk` edges; record "Three RTL
-fixes in the top: laid out again and signed off"); the bank is unchanged.
-The base revision is signed off at both levels on the layouts of record:
-`make signoff SIGNOFF_ARGS=--record` at commit `00825f2` (run
-`rtl-fixes-signoff`) ends in `SIGNOFF PASS` for the bank (28 checks) and
-the top (29 checks), `make own-checks` passes in full, and
-`runs/signoff.csv` records both. Both levels also pass the release bars
-on these layouts: `signoff run --release` ends in `SIGNOFF PASS` for the
-bank (run `bank-release-3`, 29 checks) and the top (run `top-release`, 30
-checks, whose record check finds every figure as `runs/signoff.csv` holds
-it). The ECO revision is built
-at both levels, proved equivalent, and run through the whole sign-off:
-`make signoff-eco SIGNOFF_ARGS=--record` on the same build (run
-`rtl-fixes-signoff-eco`) ends in `SIGNOFF OPEN` at both levels, 28 checks
-passed at each, with the bank bench's `thru` run now in the bank's ECO
-configuration too. The bank is open on one pin of its frozen SRAM clock
-trunk (114.7 ps at SS against the tightened 90 ps); the top is open on 12
-pins over their limit at SS and 2 at TT, and on its levels check, which reads the
-bank's `SIGNOFF OPEN`; `make own-checks-eco` passes in full. So the ECO
-revision is not signed off at the tightened limits, and these misses are
-listed. Every open item stands in `signoff/pending` with its figure and
-cause.
+fixes in the top: laid out again and signed off"), and once more after
+every core flop was given a reset asserted on `clk` edges (record "The
+core's reset retimed onto clock edges: the top laid out again and signed
+off"); the bank is unchanged. The base revision is signed off at both
+levels on the layouts of record: `make signoff SIGNOFF_ARGS=--record` at
+commit `f53a801` (run `retimed-reset-signoff`) ends in `SIGNOFF PASS` for
+the bank (28 checks) and the top (29 checks), `make own-checks`
+passes in full, and `runs/signoff.csv` records both. The release bars
+(`signoff run --release`) were passed on the layout before (runs
+`bank-release-3` and `top-release`, the top of `top-rtl-fixes`) and were
+not run on the top of record. The ECO revision is built at both levels,
+proved equivalent, and run through the whole sign-off: `make signoff-eco
+SIGNOFF_ARGS=--record` on the same build (run `retimed-reset-signoff-eco`)
+was started after the base run and had not ended at this commit, so the
+ECO revision of this layout has no sign-off result yet. On the layout
+before (run `rtl-fixes-signoff-eco`) it ended in `SIGNOFF OPEN` at both
+levels, 28 checks passed at each: the bank on one pin of its frozen SRAM
+clock trunk (114.7 ps at SS against the tightened 90 ps), the top on 12
+pins over their limit at SS and 2 at TT, and on its levels check. On the
+flow's report the new ECO top leaves 12 pins over the tightened limits at
+SS (run `top-eco-retimed-reset`). So the ECO revision is not signed off at
+the tightened limits. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 **Release 1.0** is the commit on main that first names it in this
 paragraph, tagged `release-1.0`. It predates the three RTL fixes, and its
@@ -81,46 +83,46 @@ report, a review or a failing test, named in their commit.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
-layout of commit `00271f7`; rebuilt at its 4 threads by the flow of commit
-`a6ffeb0` with an identical DEF, LEF and Liberty, and again by `make` on an
-empty build folder in this layout's build), `top-rtl-fixes` (top, layout of
-the build inputs of commit `0dcb1dc` with the RTL of `cbf4959`, built at 8
-threads), the sign-off `rtl-fixes-signoff` of both levels on these layouts
-(commit `00825f2`), the ECO runs `bank-eco-record-3` (bank, layout of
-`a6ffeb0`, rebuilt identical at `10dd776` and in this build) and
-`top-eco-rtl-fixes` (top, the ECO of `top-rtl-fixes` with the settings of
-record), and the sign-off `rtl-fixes-signoff-eco` of both ECO levels on
-these layouts (commit `00825f2`). "Sign-off" means the installed `signoff`
-command, "flow" the flow's own report on the extraction that sign-off uses,
-and "own" one of the project's scripts (`make own-checks`, `make
-own-checks-eco`). The ECO revision's limits are the base revision's with
-hold uncertainty at 10 ps and data transition at 90 ps.
+layout of commit `00271f7`, rebuilt byte for byte by `make` from an empty
+build folder several times, last in `rebuild-retimed-reset`),
+`top-retimed-reset` (top, RTL of `a3ec898`, built at 8 threads), the
+sign-off `retimed-reset-signoff` of both levels on these layouts (commit
+`f53a801`), and the ECO runs `bank-eco-record-3` (bank) and
+`top-eco-retimed-reset` (top, the ECO of `top-retimed-reset` with the
+settings of record). The ECO columns' sign-off figures are from
+`rtl-fixes-signoff-eco` on the earlier top (`top-eco-rtl-fixes`), marked
+"earlier top"; the bank ECO is the same layout in both. "Sign-off" means
+the installed `signoff` command, "flow" the flow's own report on the
+extraction that sign-off uses, and "own" one of the project's scripts
+(`make own-checks`, `make own-checks-eco`). The ECO revision's limits are
+the base revision's with hold uncertainty at 10 ps and data transition at
+90 ps.
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +50.3 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +48.6 ps, sign-off | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +11.4 ps, sign-off | +5.7 ps, sign-off | +3.4 ps, sign-off | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +38.2 ps at SS, hold +11.3 ps at FF, both modes | | setup +37.7 ps at SS, hold +5.1 ps at FF | met |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off (worst 108.1 ps); 107 over 90 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over at SS, 2 at TT, 0 at FF, sign-off (worst 96.8 ps) | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 75.6 ps), flow; sign-off's register clock pins at most 34.6 ps at TT | the same 9, frozen tree (flow) | 4 over, frozen tree (flow) | open at both levels |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +21.5 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +18.4 ps, flow | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +9.7 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, flow | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +14.7 ps at SS, hold +10.5 ps at FF, both modes | | earlier top: setup +37.7 ps at SS, hold +5.1 ps at FF | met (base) |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 0 over 120 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over at SS on the flow's report (worst 97.9 ps); earlier top: 12 at SS and 2 at TT, sign-off | open in the ECO |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 82.5 ps) and 3 at FF, flow; sign-off's register clock pins at most 32.7 ps | the same 9, frozen tree (flow) | 4 over, frozen tree (flow) | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
-| Utilization (own) | 52% bank, 50% top | 51.5% | 49.5% of the core the banks leave | 51.5% | 49.6% | met |
-| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,356.1 um2 | same outline | same outline | met |
+| Utilization (own) | 52% bank, 50% top | 51.5% | 49.3% of the core the banks leave | 51.5% | earlier top 49.6% | met |
+| Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,288.6 um2 | same outline | same outline | met |
 | Channels between partitions | <= 12 um | 8 um | | | | met |
-| SLVT share of cells (own) | <= 25% | 1.0% | 6.7% | 1.1% | 6.8% | met |
-| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.3% | 2.7% | 4.2% | met |
-| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 519 of 55,773 (0.93%) | met |
-| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.54% VDD, 1.49% VSS, sign-off; summed with the bank 2.24% and 2.17% | 0.70% VDD, 0.68% VSS, sign-off | 1.53% VDD, 1.50% VSS, sign-off; summed 2.23% and 2.18% | met |
-| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | -30.5 ps SS (`u_bank0`), +13.5 ps FF (`u_bank0`) | | | met |
+| SLVT share of cells (own) | <= 25% | 1.0% | 1.6% | 1.1% | earlier top 6.8% | met |
+| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.1% | 2.7% | earlier top 4.2% | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | earlier top 519 of 55,773 (0.93%) | met |
+| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | earlier top: equivalent (equivalence checker), sign-off equiv passes; new top not yet read | met (earlier top) |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.96% and 1.93% | 0.70% VDD, 0.68% VSS, sign-off | earlier top 1.53% VDD, 1.50% VSS, sign-off | met |
+| Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | means -10.8 ps SS (`u_bank3`), +19.7 ps FF (`u_bank0`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off | met |
-| Placed cells, all levels | about 100,000 | 18,316 | 55,760 | 18,346 | 56,003 | 129,024 with four banks (base) |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | earlier top: pass, sign-off | met (base) |
+| Placed cells, all levels | about 100,000 | 18,316 | 54,600 | 18,346 | 54,999 | 127,864 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.3%, sign-off | | | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%, `bank-release-3`) | 96.7%, 90.0%, sign-off, the same at a release (`top-release`) | | | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.7%, sign-off | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%, `bank-release-3`) | 96.7%, 90.0%, sign-off; at a release on the earlier top the same (`top-release`) | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
@@ -133,36 +135,41 @@ padded or cut to meet the figure, and the corrected planned size is the one
 in the table.
 
 Sign-off runs. Both levels' records are from `make signoff
-SIGNOFF_ARGS=--record` at commit `00825f2` on the build of this layout (run
-`rtl-fixes-signoff`, record "Three RTL fixes in the top: laid out again and
-signed off"). The bank's layout is that of `bank-repeaters`, and the top's
-that of `top-rtl-fixes`. The bank took 6 minutes and the top 42, most of it
-the top's per-port search (clock, SDC, constrained and exception checks);
-the whole make run, own checks included, took 48 minutes. Before the RTL
-fixes, the same command in a fresh clone of commit `2efb868` on the layouts
-of `bank-repeaters` and `top-allowance` ended in `SIGNOFF PASS` at both
-levels (run `clean-checkout-3`), and again on the rebuild of those layouts
-from an empty build folder on an earlier machine (`release-1.0-signoff`).
-Both levels pass `signoff run --release` on these layouts (runs
-`bank-release-3`, 29 checks in 6 minutes, and `top-release`, 30 checks in
-42 minutes, the bank's first), which counts only the design's own bench for
-its mutants: there the top's bench catches 86.7% of the bank's mutants over
-all modules and all of its control mutants, and 96.7% and 90.0% of the
-top's (bars 85% and 70%). The first bank release run (`bank-release`)
-missed that bar at 80%, and the top's bench gained the checks named in the
-plan's verification section.
+SIGNOFF_ARGS=--record` on the build of this layout, rebuilt byte for byte
+from an empty build folder on a new machine (runs `rebuild-retimed-reset`
+and `retimed-reset-signoff`, record "The core's reset retimed onto clock
+edges: the top laid out again and signed off"). The bank's layout is that
+of `bank-repeaters`, and the top's that of `top-retimed-reset`. The bank
+took 6 minutes and the top 79, most of it the top's per-port search (clock,
+SDC, constrained and exception checks), beside a CI rehearsal and the
+hand-off SDC check. Top setup at SS is +21.5 ps, 29 ps less than on the
+layout before (`rtl-fixes-signoff`, +50.3 ps); those paths were not read
+one by one. The release bars (`signoff run --release`, which counts only
+the design's own bench for its mutants) were passed on the layout before,
+by the bank (`bank-release-3`, 29 checks) and the top (`top-release`, 30
+checks): there the top's bench catches 86.7% of the bank's mutants over all
+modules and all of its control mutants, and 96.7% and 90.0% of the top's
+(bars 85% and 70%). They were not run on the top of record.
 
 Clock insertion delay and skew between the levels (own, `make
-inter-level-skew` on `top-rtl-fixes` with `bank-repeaters`, in
-`rtl-fixes-signoff`): every bank's flops are reached within the bounds
-(62 ps at SS, 26 ps at FF), at worst 30.5 ps before the top's flops at SS
-(`u_bank0`) and 13.5 ps after them at FF (`u_bank0`). Each bank's delay chain is chosen on placement estimates and
-now aims early by the lateness that the routed top of `top-port-buffers`
-showed against them, 4 to 35 ps (record "Top: bank clock chains aimed by the
-routed lateness, and one more row pair"). Flat timing across the boundary
-is met (setup +38.2 ps at SS, hold +11.3 ps at FF).
+inter-level-skew` on `top-retimed-reset` with `bank-repeaters`, in
+`retimed-reset-signoff`): every bank's flops are reached within the bounds
+(62 ps at SS, 26 ps at FF); the worst mean offset is 10.8 ps before the
+top's flops at SS (`u_bank3`) and 19.7 ps after them at FF (`u_bank0`).
+Each bank's delay chain is chosen on placement estimates and aims early by
+the lateness that the routed top of `top-port-buffers` showed against
+them, 4 to 35 ps (record "Top: bank clock chains aimed by the routed
+lateness, and one more row pair"). Flat timing across the boundary is met
+(setup +14.7 ps at SS, hold +10.5 ps at FF).
 
-ECO revision (runs `bank-eco-record-3` and `top-eco-rtl-fixes`, records "ECO
+ECO revision. On the top of record the ECO (run `top-eco-retimed-reset`,
+the same stages and settings) takes the flow's count of pins over the
+tightened limits at SS from 195 to 12 (4 clock pins of the frozen tree, 3
+channel repeater or buffer inputs behind macro outputs, 5 wires across a
+bank; worst 97.9 ps), with setup +18.4 ps at SS and hold +2.9 ps at FF on
+the flow's report; its whole sign-off had not ended at this commit. The
+rest of this paragraph is of the ECO on the earlier top (runs
+`bank-eco-record-3` and `top-eco-rtl-fixes`, records "ECO
 revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
 and a second round" and "Three RTL fixes in the top: laid out again and
 signed off"). The bank's ECO changes 49 of 18,323 instances (0.27%), mends
@@ -203,44 +210,44 @@ line, 8 by default. Detailed placement and routing depend on the thread
 count, so a rebuild repeats these layouts exactly only at the same counts.
 The bank's layouts were rebuilt byte for byte several times, last by `make`
 from an empty build folder in this build (DEF SHA-256 `a597587a08ef`, ECO
-`a165e73a1775`). The top's layout of record was built once, by `make` in
-this build on the RTL of the three fixes (DEF `7be89e558fbf`, ECO
-`6ce03cd5e3f6`). `make` in a fresh clone of commit `e9a1540` with an empty
-build folder rebuilt every result of both levels and both revisions in 20
-minutes, with all four DEFs byte for byte those of record and the pictures
-that it draws pixel for pixel as committed (run `rebuild-rtl-fixes`).
+`a165e73a1775`). The top's layout of record was built by `make` on the RTL of the
+retimed core reset (DEF `0775e2dda3cc`, ECO `f69dcf21d052`, run
+`top-retimed-reset`), and again, byte for byte, by `make` from an empty
+build folder on a new machine at commit `f53a801` in 27 minutes, with all
+four DEFs those of record and the pictures that it draws unchanged pixel
+for pixel (run `rebuild-retimed-reset`).
 The SHA-256 of every hand-off DEF stands in `doc/integration_tables.rst`.
 No ECO script or metal patch of the earlier top was left unused: `make`
 ran every ECO stage again on the new layout with the same settings.
 
 What is closed: the specification with the second review's six cases and the
 revision-2 review (R18 to R22), the protocol models, the full-size RTL with
-the repeater set and the three fixes, both testbenches passing every run,
+the repeater set, the three fixes and the retimed core reset, both testbenches passing every run,
 each fix's test failing on its planted fault (`make bench-fails`), full
 scan at both levels (chains stitched by location through the repeaters,
 balanced within 0.1%, a chain walk and a shift simulation of the routed
 netlists), the whole sign-off of both levels of the base revision on the
-layouts of record (`rtl-fixes-signoff`) and their release bars
-(`bank-release-3`, `top-release`), every own check of
+layouts of record (`retimed-reset-signoff`), the release bars on the layout
+before (`bank-release-3`, `top-release`), every own check of
 the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
-the ECO revision built by make and proved equivalent at both levels with
-every own ECO check passing, and the hand-off views of both revisions and
+the ECO revision built by make at both levels (proved equivalent, with
+every own ECO check passing, on the earlier top), and the hand-off views of both revisions and
 levels with their SDC check (`make handoff`, `make check-handoff-sdc`, run
-`handoff-sdc-rtl-fixes`, `doc/integration.rst`), and the rebuild of every
+`handoff-sdc-retimed-reset`, `doc/integration.rst`), and the rebuild of every
 result from an empty build folder with the same layouts
-(`rebuild-rtl-fixes`).
+(`rebuild-retimed-reset`).
 
 What is open (all in `signoff/pending`):
 
-- Clock slew at the top: 4 clock pins over 60 ps at SS (worst 75.6 ps,
-  flow), at the ends of the clock's pieces across the banks. Each crossing
+- Clock slew at the top: 4 clock pins over 60 ps at SS (worst 82.5 ps,
+  flow, run `top-retimed-reset`) and 3 at FF, at the ends of the clock's pieces across the banks. Each crossing
   piece reads above the architecture's 55 ps, which is its condition for a
   clock repeater bit in the bank (review row R19); the bit is not built.
   Sign-off's electrical check passes against 120 ps, and its clock check,
-  which reads the registers' clock pins, reads at most 34.6 ps at TT
-  (`rtl-fixes-signoff`).
+  which reads the registers' clock pins, reads at most 32.7 ps
+  (`retimed-reset-signoff`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
   Its first version broke a functional path; repaired, it halved the top's
   HB cells on the earlier layout and passed gate-level simulation,
@@ -254,9 +261,16 @@ What is open (all in `signoff/pending`):
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank (114.7 ps at SS), and 12 pins of the top at SS and 2 at TT, in
-  sign-off's whole runs (`rtl-fixes-signoff-eco`), which end in `SIGNOFF
-  OPEN` at both levels; the top's levels check is open with the bank's run.
+  bank (114.7 ps at SS) and, on the earlier top, 12 pins at SS and 2 at TT
+  in sign-off's whole runs (`rtl-fixes-signoff-eco`), which end in
+  `SIGNOFF OPEN` at both levels; on the top of record 12 pins at SS on the
+  flow's report (`top-eco-retimed-reset`).
+- The ECO revision of the top of record has no whole sign-off result: `make
+  signoff-eco` was started after the base run and had not ended at this
+  commit.
+- The release bars (`signoff run --release`) were not run on the top of
+  record; they passed on the layout before (`bank-release-3`,
+  `top-release`).
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
