@@ -98,11 +98,13 @@ sign-off's.
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
 and the five worst endpoints of each; they must be equal. On the folders of
-the layouts of record (the top of ``top-rtl-fixes`` and its ECO
-``top-eco-rtl-fixes``, the banks of ``bank-repeaters`` and
+the layouts of record (the top of ``top-retimed-reset`` and its ECO
+``top-eco-retimed-reset``, the banks of ``bank-repeaters`` and
 ``bank-eco-record-3``) it passed in both modes on all four folders (run
-``handoff-sdc-rtl-fixes``, 25 minutes beside a sign-off run). The layouts
-read, in func at the worst corner, in that run:
+``handoff-sdc-retimed-reset``). The slacks below were read in the run
+``handoff-sdc-rtl-fixes`` on the layout before (the top of
+``top-rtl-fixes``), in func at the worst corner; the top of record reads
++21.5 ps setup and +9.7 ps hold in sign-off (``retimed-reset-signoff``):
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
@@ -138,7 +140,7 @@ base/rvc_bank      ``a597587a08ef...``  whole sign-off runs of ``bank-repeaters`
                                         ``clean-checkout-3``, ``release-1.0-signoff`` and
                                         ``rtl-fixes-signoff`` (``make signoff`` with
                                         ``--record``): SIGNOFF PASS, 28 checks in the last
-base/lewis_rvc     ``7be89e558fbf...``  whole sign-off run of ``rtl-fixes-signoff`` (``make
+base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off run of ``retimed-reset-signoff`` (``make
                                         signoff`` with ``--record``): SIGNOFF PASS, 29 checks,
                                         drc and lvs among them
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
@@ -147,10 +149,10 @@ eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record
                                         OPEN, 28 checks pass, electrical fails on one
                                         clock-tree pin (``sram_clock_trunk/A``, 114.7 ps
                                         against 90 ps at SS)
-eco/lewis_rvc      ``6ce03cd5e3f6...``  whole sign-off run of ``rtl-fixes-signoff-eco``:
-                                        SIGNOFF OPEN, 28 checks pass, drc and lvs among them;
-                                        electrical fails (12 pins over their limit at SS, 2
-                                        at TT), and levels is open with the bank's run
+eco/lewis_rvc      ``f69dcf21d052...``  no whole sign-off run has ended on this layout; on the
+                                        earlier ECO top (``6ce03cd5e3f6...``) the run
+                                        ``rtl-fixes-signoff-eco`` ended SIGNOFF OPEN, 28
+                                        checks pass, electrical and levels open
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
