@@ -52,7 +52,7 @@ rvc_bank_eco,excepted_endpoints,0
 rvc_bank_eco,exceptions,2
 rvc_bank_eco,hold_slack_ns,0.00572
 rvc_bank_eco,period_ns,1
-rvc_bank_eco,power_mw,52.2831
+rvc_bank_eco,power_mw,52.2246
 rvc_bank_eco,setup_slack_ns,0.059831
 rvc_bank_eco,synth_cells,12494
 rvc_bank_eco,timed_endpoints,14518
