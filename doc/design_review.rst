@@ -248,7 +248,7 @@ runs/.
        19,096 um2, die 96,289 um2).
      - Bank sign-off electrical (run bank-repeaters: 0 pins over 120 ps, thru
        outputs at most 36 ps at SS), top sign-off electrical (run
-       rtl-fixes-signoff: 0 pins over 120 ps), the ECO's count over 90 ps
+       retimed-reset-signoff: 0 pins over 120 ps), the ECO's count over 90 ps
        (runs top-eco-spaced and top-eco-allowance), ``make crossing-length``
    * - R19
      - Every clock crossing spans a whole bank (147 um) between two top
@@ -260,10 +260,10 @@ runs/.
        reset inputs cross as single straight pieces with a BUFx24 driver and
        five-fold M7 spacing. A dedicated clock repeater bit in the bank is
        the fix if a crossing clock reads above about 55 ps.
-     - Flow clock report on sign-off's extraction (run top-rtl-fixes: 4
-       pins over 60 ps at SS, worst 75.6 ps at ``clkbuf_2_0_0_clk/A``), top
-       sign-off clocks check (run rtl-fixes-signoff: register clock pins at
-       most 34.6 ps at TT; it does
+     - Flow clock report on sign-off's extraction (run top-retimed-reset: 4
+       pins over 60 ps at SS, worst 82.5 ps at ``clkbuf_2_0_0_clk/A``), top
+       sign-off clocks check (run retimed-reset-signoff: register clock pins
+       at most 32.7 ps; it does
        not read the crossing pieces, which end on buffers); the flow's
        reading meets the condition and the clock repeater bit is not built
        (open)
@@ -276,7 +276,7 @@ runs/.
        the bank's abstract gives each strap as touching pieces of 2.7 um, so
        the top takes the bank's current where it flows.
      - Sign-off ir at both levels (runs bank-repeaters and
-       rtl-fixes-signoff), and the flat sum per rail against 3% in the
+       retimed-reset-signoff), and the flat sum per rail against 3% in the
        README
    * - R21
      - Thru paths under the bank's registered budgets (550 ps in, 550 ps
@@ -298,7 +298,7 @@ runs/.
        the scan stitch drives (the far banks' scan inputs at the near bank,
        and the chain ends at ``u_bank2``) are held at 0 under ``[[inserted]]``.
      - Sign-off equiv and slack in both modes at the top (run
-       rtl-fixes-signoff)
+       retimed-reset-signoff)
 
 Not counted as a finding: the installed simulation models of the macros are
 unfit. The ``fakeram`` models OR a write into the old word, the register file's
@@ -326,7 +326,7 @@ closure itself. Each has its fix at the cause, or a reason for none.
      - The repeater set of revision 2 (R18 to R22), and every core cell in
        the spine, so that no signal net crosses a bank outside the set and
        the control pieces.
-     - Sign-off electrical of the top, run rtl-fixes-signoff; ``make
+     - Sign-off electrical of the top, run retimed-reset-signoff; ``make
        crossing-length`` (0 nets over 100 um)
    * - F2
      - The four ``tool:`` rows of the per-port search rested on a run stopped
@@ -335,36 +335,40 @@ closure itself. Each has its fix at the cause, or a reason for none.
        top-repeaters ended the search in 64 minutes, and the rows went.
      - Whole sign-off runs of top-repeaters (stopped after the search),
        clean-checkout-2 (SIGNOFF PASS on top-port-buffers),
-       clean-checkout-3 (SIGNOFF PASS on top-allowance, 159 minutes) and
-       rtl-fixes-signoff (SIGNOFF PASS on top-rtl-fixes, 42 minutes)
+       clean-checkout-3 (SIGNOFF PASS on top-allowance, 159 minutes),
+       rtl-fixes-signoff (SIGNOFF PASS on top-rtl-fixes, 42 minutes) and
+       retimed-reset-signoff (SIGNOFF PASS on top-retimed-reset, 79 minutes
+       beside two other runs)
    * - F3
      - Setup and slew repair used the HB delay cells as buffers, and the
        hold-buffer share left them out.
      - HB cells are barred in every repair but hold repair, which runs on
        its own, and the share counts every HB cell.
-     - ``make check-shares-top`` (4,661 HB cells, 4.3% of cell area, run
-       top-rtl-fixes)
+     - ``make check-shares-top`` (4,326 HB cells, 4.1% of cell area, run
+       top-retimed-reset)
    * - F4
      - The register port's flops were placed in the spine, so reg_clk's tree
        crossed two banks.
      - The reg_clk flops and the logic that serves them alone are fenced in
        the south strip, and reg_clk gets a root buffer at its pin.
-     - Flow clock report: no reg_clk net crosses a bank, skew 3.5 ps at SS
-       (top-rtl-fixes)
+     - Flow clock report: every pin of a reg_clk net lies within 5.2 um of
+       the die's south edge, so none crosses a bank, and the setup skew is
+       11.6 ps without the uncertainty in the final report (top-retimed-reset)
    * - F5
      - The tree builder built for 1.6 times its slew limits, cause unknown.
      - The cause was a clock sink alone across a bank: the far banks' clock
        pins and a few clk flops in the strip. The far banks hang on the
        tree after it is built, and every clk flop stands in the spine.
-     - Flow clock report: clk skew 31.4 ps (SS), 4 clock pins over 60 ps,
-       three of them at the ends of pieces across a bank (top-rtl-fixes)
+     - Flow clock report: 4 clock pins over 60 ps at SS, three of them at
+       the ends of pieces across a bank (top-retimed-reset); clk skew
+       31.4 ps at SS on the layout before it (top-rtl-fixes)
    * - F6
      - The top fed the banks from one M6 band and the register files away
        from their pins.
      - M6 straps over every bank on its M5 pin pieces (R20), M5 and M6
        straps across the register files, and an M7 pair over each file made
        a supply pin.
-     - Sign-off ir of the top, run rtl-fixes-signoff
+     - Sign-off ir of the top, run retimed-reset-signoff
    * - F7
      - Hold cells padded scan inputs that met hold by 5 to 15 ps; a stitch
        order by clock leaf was not tried.

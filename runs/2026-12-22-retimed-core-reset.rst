@@ -187,9 +187,15 @@ took 90.
    SLVT / HB share             6.7% / 4.3%         1.6% / 4.1%
    utilization                 49.5%               49.3%
 
-Setup at SS lost 29 ps. The paths were not read one by one in this
-session; the new placement of the top differs throughout, and the flow's
-report already read +18.5 ps after routing. The survivors of the mutant
+Setup at SS lost 29 ps. The flow's final report of the rebuilt top
+(+18.5 ps) puts the worst path at SS on the input ``rdrsp_ready``, whose
+budget is 350 ps after the clock at the port, through seven cells of the
+recall engine's read queue to ``u_recall.u_read_queue.second[1]``
+(18.49 ps). The capture flop's clock arrives 46 ps later than the launch
+tree's reference leaf, and hold repair left one buffer on the path
+(``hold27721``, 37 ps). The earlier layout's worst paths were not read
+against these, and sign-off's own path list of this run was lost with the
+machine. The survivors of the mutant
 run are 10, 98 and 105, as before. The one line and branch that the bench
 does not reach is a counter's saturation (``rvc_registers``, a count of
 2^32 events).
