@@ -191,8 +191,9 @@ Setup at SS lost 29 ps. The flow's final report of the rebuilt top
 (+18.5 ps) puts the worst path at SS on the input ``rdrsp_ready``, whose
 budget is 350 ps after the clock at the port, through seven cells of the
 recall engine's read queue to ``u_recall.u_read_queue.second[1]``
-(18.49 ps). The capture flop's clock arrives 46 ps later than the launch
-tree's reference leaf, and hold repair left one buffer on the path
+(18.49 ps). The port's budget is counted from the clock at a leaf flop
+(``u_presence.present[0][38]``, 619.6 ps at SS), and the capture flop's
+clock arrives 82 ps before that. Hold repair left one buffer on the path
 (``hold27721``, 37 ps). The earlier layout's worst paths were not read
 against these, and sign-off's own path list of this run was lost with the
 machine. The survivors of the mutant
