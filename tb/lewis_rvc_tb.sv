@@ -3062,7 +3062,8 @@ module lewis_rvc_tb;
 
     // Core resets in mid-traffic, each followed by a check that every counter holds only what
     // came after it. Requests of every kind run at high rates, so that events reach the
-    // registers in the cycles just before the reset edge.
+    // registers in the cycles just before the reset edge. Aimed resets then bring each kind of
+    // counted event to that edge on purpose.
     task automatic test_counter_reset(bit from_start = 1'b1);
       if (from_start)
         start_run();
@@ -3091,6 +3092,175 @@ module lewis_rvc_tb;
       ce_pct = 0;
       ue_pct = 0;
       set_range = SETS;
+      aimed_resets();
+    endtask
+
+    // AIMED CORE RESETS
+    // A core reset that falls 0.3 of a period after edge A clears the core's flops at edge A+3.
+    // An event counted at edge A+2 then sits only in the registers' event flops, and only their
+    // own reset keeps it out of the counters. Each aimed reset brings one kind of event to that
+    // edge on an idle block, and aimed_events counts the kinds whose aim the bench saw land.
+    int aimed_events [COUNTERS];
+
+    // Drops the core reset so that the given edge is the last one before the core's reset edge
+    task automatic reset_after(longint unsigned last_edge);
+      until_edge(last_edge - 2);
+      core_reset_for(20);
+    endtask
+
+    function automatic void count_aimed(int kinds [$]);
+      foreach (kinds[k])
+        aimed_events[kinds[k]]++;
+    endfunction
+
+    // A lookup that transfers at edge n on an idle block is at the response stage, where its
+    // events are counted, at edge n+7. A read hit is loaded into rdrsp at that edge and transfers
+    // at n+8, the core's reset edge, which confirms the aim. A miss or a snoop shows nothing at
+    // the ports by then, so for those the bench checks only that the reset dropped the response,
+    // which catches an aim that is late but not one that is early.
+    task automatic aimed_lookup(addr_t line, bit snoop, bit hit, bit ue, int kinds [$]);
+      longint unsigned n;
+      longint unsigned last_edge;
+      int index;
+      string what;
+      what = $sformatf("%s of %h", snoop ? "snoop" : "read", line);
+      pool_remove(line);
+      n = edge_index + 4;
+      last_edge = n + 7;
+      if (snoop)
+        push_snoop(line, n);
+      else
+        push_read(line, n);
+      reset_after(last_edge);
+      wait_quiet();
+      if (snoop ? !snoop_edge_of.exists(line) || snoop_edge_of[line] != n : !read_edge_of.exists(line) ||
+          read_edge_of[line] != n) begin
+        fail($sformatf("bench setup: aimed %s did not transfer at edge %0d", what, n));
+        return;
+      end
+      index = find_delivery(line, n, snoop);
+      if (!snoop && hit) begin
+        if (index < 0 || deliveries[index].edge_index != last_edge + 1 || deliveries[index].hdr[HDR_HIT] !== 1'b1 ||
+            deliveries[index].hdr[HDR_UE] !== ue) begin
+          fail($sformatf("bench setup: aimed %s did not hit with ue %0d on rdrsp at edge %0d (header %h at edge %0d)",
+                         what, ue, last_edge + 1, index < 0 ? '0 : deliveries[index].hdr,
+                         index < 0 ? 0 : deliveries[index].edge_index));
+          return;
+        end
+      end else if (index >= 0) begin
+        fail($sformatf("bench setup: aimed %s was answered at edge %0d, not dropped by the core reset at edge %0d",
+                       what, deliveries[index].edge_index, last_edge + 1));
+        return;
+      end
+      count_aimed(kinds);
+    endtask
+
+    task automatic aimed_resets();
+      addr_t x;
+      addr_t y;
+      longint unsigned n;
+      int index;
+      aimed_events = '{default: 0};
+
+      // Line errors on read hits
+      x = fresh_line(3);
+      push_evict(x, 5'h03, flip(clean_line(), 2, 17), 0);
+      wait_quiet();
+      aimed_lookup(x, 1'b0, 1'b1, 1'b0, '{CNT_READ_HITS, CNT_LINE_CE});
+      check_registers();
+
+      x = fresh_line(4);
+      push_evict(x, 5'h04, flip(flip(clean_line(), 5, 8), 5, 40), 0);
+      wait_quiet();
+      aimed_lookup(x, 1'b0, 1'b1, 1'b1, '{CNT_READ_HITS, CNT_LINE_UE});
+      check_registers();
+
+      // Corrected tag
+      x = fresh_line(5);
+      push_evict(x, 5'h05, clean_line(), 0);
+      wait_quiet();
+      tag_fault(1'b1, 5, TAG_SINGLE, "");
+      aimed_lookup(x, 1'b0, 1'b1, 1'b0, '{CNT_READ_HITS, CNT_TAG_CE});
+      tag_fault(1'b0, 0, '0, "");
+      check_registers();
+
+      // Uncorrectable tag in another bank. Fills after a core reset take the banks in turn from
+      // bank 0, so y goes to bank 0 and x to bank 1, where the read of y finds the bad tag of x.
+      y = fresh_line(6);
+      x = fresh_line(6);
+      push_evict(y, 5'h06, clean_line(), 0);
+      push_evict(x, 5'h07, clean_line(), edge_index + 4 + FILL_LAG + 1);
+      wait_quiet();
+      tag_fault(1'b1, 6, TAG_DOUBLE, "u_bank1");
+      model.mark_maybe_lost(6);
+      aimed_lookup(y, 1'b0, 1'b1, 1'b0, '{CNT_READ_HITS, CNT_TAG_UE});
+      tag_fault(1'b0, 0, '0, "");
+      check_registers();
+
+      // Two copies of one line in two banks
+      x = fresh_line(7);
+      n = edge_index + 4;
+      push_evict(x, 5'h08, clean_line(), n);
+      push_evict(x, 5'h09, clean_line(), n + 20);
+      wait_quiet();
+      aimed_lookup(x, 1'b0, 1'b1, 1'b1, '{CNT_READ_HITS, CNT_DUPLICATES});
+      check_registers();
+
+      // Misses and snoops
+      aimed_lookup(fresh_line(8), 1'b0, 1'b0, 1'b0, '{CNT_READ_MISSES});
+      check_registers();
+
+      x = fresh_line(9);
+      push_evict(x, 5'h0A, clean_line(), 0);
+      wait_quiet();
+      aimed_lookup(x, 1'b1, 1'b1, 1'b0, '{CNT_SNOOP_HITS});
+      check_registers();
+
+      aimed_lookup(fresh_line(10), 1'b1, 1'b0, 1'b0, '{CNT_SNOOP_MISSES});
+      check_registers();
+
+      // Eviction transferred at the aimed edge
+      x = fresh_line(11);
+      n = edge_index + 4;
+      push_evict(x, 5'h0B, clean_line(), n);
+      reset_after(n);
+      wait_quiet();
+      if (evict_edge_of.exists(x) && evict_edge_of[x] == n)
+        count_aimed('{CNT_EVICTIONS});
+      else
+        fail($sformatf("bench setup: aimed eviction of %h did not transfer at edge %0d", x, n));
+      check_registers();
+
+      // Spill victim held back on wb until the aimed edge
+      fill_set(12, CACHE_WAYS);
+      wb_ready_pct = 0;
+      push_evict(fresh_line(12), 5'h0C, clean_line(), 0);
+      for (int wait_edges = 0; wb_valid !== 1'b1 && wait_edges < 200; wait_edges++)
+        cycles(1);
+      deliveries.delete();
+      n = edge_index + 4;
+      fork
+        reset_after(n);
+        begin
+          until_edge(n);
+          wb_ready_pct = 100;
+        end
+      join
+      wait_quiet();
+      index = -1;
+      foreach (deliveries[i])
+        if (deliveries[i].wb && deliveries[i].hdr[HDR_KIND] === 1'b0)
+          index = i;
+      if (index >= 0 && deliveries[index].edge_index == n)
+        count_aimed('{CNT_WRITEBACKS});
+      else
+        fail($sformatf("bench setup: the held writeback did not transfer at the aimed edge %0d (%s)", n,
+                       index < 0 ? "none transferred" : $sformatf("edge %0d", deliveries[index].edge_index)));
+      check_registers();
+
+      foreach (aimed_events[i])
+        if (aimed_events[i] == 0)
+          fail($sformatf("bench setup: no aimed core reset came right after a %s event", counter_name(i)));
     endtask
 
     task automatic run(string name);
