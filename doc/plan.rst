@@ -1130,11 +1130,14 @@ more survivor, 21: the event register of ``SNOOP_HITS`` keeps its value
 through a core reset instead of clearing. Since the registers clear at the
 same edge as the rest of the core, only an event in the cycle before the
 reset edge shows it, as a count of 1 after the reset. ``counter_reset``
-kills it. With the same fault planted in each event register in turn, it
-also fails for ``READ_HITS``, ``READ_MISSES``, ``SNOOP_MISSES``,
-``EVICTIONS`` and ``LINE_CE``, but not for ``WRITEBACKS``, ``LINE_UE``,
-``TAG_CE``, ``TAG_UE`` and ``DUPLICATES``, whose events it does not bring
-to that cycle.
+kills it. After its resets in mid-traffic it aims ten more core resets on
+an idle block, each of which brings one kind of counted event (read hit
+with a corrected or an uncorrectable line word, corrected tag, uncorrectable
+tag in another bank, duplicate, read miss, snoop hit, snoop miss, eviction,
+writeback) to the last edge before the core's reset edge, and it fails with
+"bench setup" if a kind's aim was not seen to land. With the same fault
+planted in each of the eleven event registers in turn, it fails for every
+one, in the simulator and in Verilator from random flop values.
 
 At a release the bank's mutants count only the top's bench. The mutated
 module then stands in all four bank instances. Run ``bank-release`` caught

@@ -90,7 +90,11 @@ only the survivors 10, 98 and 105 of the earlier runs. With the reset of
 each event register planted as missing in turn, ``counter_reset`` fails for
 six of the eleven and passes for ``WRITEBACKS``, ``LINE_UE``, ``TAG_CE``,
 ``TAG_UE`` and ``DUPLICATES``, whose events it does not bring to that
-cycle. That gap is listed in the README.
+cycle. The test then gained ten aimed resets on an idle block, each
+bringing one kind of counted event to the last edge before the core's reset edge (commit ``bf702bb``).
+With the same plants it fails for all eleven event registers, in the
+simulator and in Verilator from random flop values, and the ``registers``
+run grows from 26,983 to 36,513 cycles.
 
 Layout (run ``top-retimed-reset``)
 ----------------------------------

@@ -286,11 +286,12 @@ worse on the earlier layout and moved a frozen clock piece; the top's
 global route after the tree ends with 1 gcell edge over capacity, and 2
 after repair, each with free tracks on its layer (13 in the route of the
 placed top before the tree), which the detailed route absorbed with no
-marker; and the test of the registers' event registers across a core
-reset (`counter_reset`) brings no writeback, uncorrectable line, tag error
-or duplicate to the cycle before the reset edge, so a missing reset of
-those five event registers was not caught when planted (the other six
-were).
+marker; and the aimed part of `counter_reset` confirms a read miss, a
+snoop hit or a snoop miss at the reset edge only by its response being
+dropped, which catches an aim one edge late but not one edge early (the
+random trials before it cover those kinds too), and it does not see an
+event register that keeps sampling during the reset, since the core holds
+its reset for three edges or more.
 
 Surviving mutants: in the top, the three argued in the plan's verification
 section to be invisible at the ports. One of them, `count[0]` stuck at 0 in
