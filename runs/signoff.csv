@@ -16,19 +16,19 @@ lewis_rvc,timed_endpoints,37240
 lewis_rvc,wire_length_um,1.20475e+06
 lewis_rvc_eco,bench_line_rate_pct,100
 lewis_rvc_eco,bench_read_hit_cycles,8
-lewis_rvc_eco,cell_area_um2,7730.32
-lewis_rvc_eco,core_area_um2,76990.4
-lewis_rvc_eco,die_area_um2,96356.1
+lewis_rvc_eco,cell_area_um2,7676.98
+lewis_rvc_eco,core_area_um2,76922.9
+lewis_rvc_eco,die_area_um2,96288.6
 lewis_rvc_eco,excepted_endpoints,340
 lewis_rvc_eco,exceptions,8
-lewis_rvc_eco,hold_slack_ns,0.003356
+lewis_rvc_eco,hold_slack_ns,0.002863
 lewis_rvc_eco,max_delays_ns,1
 lewis_rvc_eco,period_ns,1
-lewis_rvc_eco,power_mw,279.071
-lewis_rvc_eco,setup_slack_ns,0.048563
-lewis_rvc_eco,synth_cells,28662
+lewis_rvc_eco,power_mw,278.655
+lewis_rvc_eco,setup_slack_ns,0.018641
+lewis_rvc_eco,synth_cells,28255
 lewis_rvc_eco,timed_endpoints,37240
-lewis_rvc_eco,wire_length_um,1.20753e+06
+lewis_rvc_eco,wire_length_um,1.20806e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
 rvc_bank,cell_area_um2,2598.68
