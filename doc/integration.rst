@@ -144,20 +144,23 @@ base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off run of ``retimed-reset-si
                                         signoff`` with ``--record``): SIGNOFF PASS, 29 checks,
                                         drc and lvs among them
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
-                                        ``clean-checkout-eco`` and ``rtl-fixes-signoff-eco``
-                                        (``make signoff-eco`` with ``--record``): SIGNOFF
+                                        ``clean-checkout-eco``, ``rtl-fixes-signoff-eco`` and
+                                        ``retimed-reset-signoff-eco-2`` (``make signoff-eco``
+                                        with ``--record``): SIGNOFF
                                         OPEN, 28 checks pass, electrical fails on one
                                         clock-tree pin (``sram_clock_trunk/A``, 114.7 ps
                                         against 90 ps at SS)
-eco/lewis_rvc      ``f69dcf21d052...``  no whole sign-off run has ended on this layout; on the
-                                        earlier ECO top (``6ce03cd5e3f6...``) the run
-                                        ``rtl-fixes-signoff-eco`` ended SIGNOFF OPEN, 28
-                                        checks pass, electrical and levels open
+eco/lewis_rvc      ``f69dcf21d052...``  whole sign-off run of ``retimed-reset-signoff-eco-2``
+                                        (``make signoff-eco`` with ``--record``): SIGNOFF
+                                        OPEN, 28 checks pass, drc and lvs among them;
+                                        electrical fails on 12 pins over 90 ps at SS (worst
+                                        97.7 ps), and levels on the bank's OPEN run
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
 (``MANIFEST.txt`` names the stage of each). The GDS files are the files
-that the runs of ``rtl-fixes-signoff`` and ``rtl-fixes-signoff-eco`` read.
+that the runs of ``counter-reset-signoff`` and ``retimed-reset-signoff-eco-2``
+read.
 The SPEF of each folder was not compared
 with sign-off's own extraction of these runs (it was, but for its date
 line, on the layouts of ``top-repeaters`` and ``top-eco``). The bank's LEF

@@ -211,5 +211,42 @@ modes (run ``handoff-sdc-retimed-reset``), and a CI rehearsal of commit
 folder passed 19 of 19 checks.
 
 The ECO revision's whole sign-off (``make signoff-eco``) was started on
-the same build after the base run and had not ended when this record was
-written; its result is not claimed here.
+the same build after the base run. The bank's run ended ``SIGNOFF OPEN``
+as before, and the top's run was stopped, unfinished, when the work was
+handed in.
+
+ECO revision's sign-off
+-----------------------
+
+The machine was replaced once more. ``make all`` at commit ``f73fc6f``
+rebuilt every result from an empty build folder in 17 minutes, with all
+four DEFs byte for byte those of record and no pixel changed in the
+pictures (run ``rebuild-retimed-reset-2``). ``make signoff-eco
+SIGNOFF_ARGS=--record`` at commit ``f41cc14`` then ran both ECO levels
+(run ``retimed-reset-signoff-eco-2``), the top's bench still without the
+aimed resets of ``counter_reset``::
+
+   SIGNOFF OPEN rvc_bank_eco (not signed off): 28 passed; open: electrical
+   SIGNOFF OPEN lewis_rvc_eco (not signed off): 28 passed; open: electrical, levels
+   fail slew/func/SS: 12 pins over; worst _49007_/B1 0.09771 ns (at most 0.09), rebuffer7378/A 0.09418 ns (at most 0.09)
+
+.. code-block:: text
+
+                               rtl-fixes-signoff-eco   retimed-reset-signoff-eco-2
+   top ECO checks passed       28                      28
+   setup at SS / hold at FF    +48.6 / +3.4 ps         +18.6 / +2.9 ps
+   pins over 90 ps, SS/TT/FF   12 / 2 / 0              12 / 0 / 0
+   worst pin at SS             96.8 ps                 97.7 ps
+   instances changed           519 (0.93%)             723 (1.32%)
+   flat setup SS / hold FF     +37.7 / +5.1 ps         +16.6 / +3.0 ps
+   IR drop VDD / VSS           1.53% / 1.50%           1.26% / 1.25%
+   power at TT                 279.1 mW                278.7 mW
+
+The 12 pins at SS are the 12 that the flow's report lists after the ECO
+(4 clock pins of the frozen tree, 3 channel repeater or buffer inputs
+behind macro outputs, 5 wires across a bank); TT and FF pass (87.8 ps and
+85.0 ps). ``make own-checks-eco`` passed in full, with both ECO netlists
+proved equivalent to their base netlists by the equivalence checker. The
+bank's run is open on its frozen SRAM clock trunk as in every earlier
+run, so the top's levels check is open too. No further ECO round was
+tried on this layout.

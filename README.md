@@ -41,16 +41,13 @@ passes in full, and `runs/signoff.csv` records both. The release bars
 `bank-release-3` and `top-release`, the top of `top-rtl-fixes`) and were
 not run on the top of record. The ECO revision is built at both levels,
 proved equivalent, and run through the whole sign-off: `make signoff-eco
-SIGNOFF_ARGS=--record` on the same build (run `retimed-reset-signoff-eco`)
-was started after the base run and had not ended at this commit, so the
-ECO revision of this layout has no sign-off result yet. On the layout
-before (run `rtl-fixes-signoff-eco`) it ended in `SIGNOFF OPEN` at both
+SIGNOFF_ARGS=--record` at commit `f41cc14` on a rebuild of the layouts of
+record (run `retimed-reset-signoff-eco-2`) ends in `SIGNOFF OPEN` at both
 levels, 28 checks passed at each: the bank on one pin of its frozen SRAM
 clock trunk (114.7 ps at SS against the tightened 90 ps), the top on 12
-pins over their limit at SS and 2 at TT, and on its levels check. On the
-flow's report the new ECO top leaves 12 pins over the tightened limits at
-SS (run `top-eco-retimed-reset`). So the ECO revision is not signed off at
-the tightened limits. Every open item stands in `signoff/pending` with its
+pins over the tightened 90 ps at SS (worst 97.7 ps; TT and FF pass) and on
+its levels check, which reads the bank's run. `make own-checks-eco` passes
+in full. So the ECO revision is not signed off at the tightened limits. Every open item stands in `signoff/pending` with its
 figure and cause.
 
 **Release 1.0** is the commit on main that first names it in this
@@ -89,9 +86,8 @@ build folder several times, last in `rebuild-retimed-reset`),
 sign-off `retimed-reset-signoff` of both levels on these layouts (commit
 `f53a801`), and the ECO runs `bank-eco-record-3` (bank) and
 `top-eco-retimed-reset` (top, the ECO of `top-retimed-reset` with the
-settings of record). The ECO columns' sign-off figures are from
-`rtl-fixes-signoff-eco` on the earlier top (`top-eco-rtl-fixes`), marked
-"earlier top"; the bank ECO is the same layout in both. "Sign-off" means
+settings of record), with their whole sign-off `retimed-reset-signoff-eco-2`
+(commit `f41cc14`). "Sign-off" means
 the installed `signoff` command, "flow" the flow's own report on the
 extraction that sign-off uses, and "own" one of the project's scripts
 (`make own-checks`, `make own-checks-eco`). The ECO revision's limits are
@@ -100,25 +96,25 @@ the base revision's with hold uncertainty at 10 ps and data transition at
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +21.5 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +18.4 ps, flow | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +9.7 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, flow | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +14.7 ps at SS, hold +10.5 ps at FF, both modes | | earlier top: setup +37.7 ps at SS, hold +5.1 ps at FF | met (base) |
-| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 0 over 120 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over at SS on the flow's report (worst 97.9 ps); earlier top: 12 at SS and 2 at TT, sign-off | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 82.5 ps) and 3 at FF, flow; sign-off's register clock pins at most 32.7 ps | the same 9, frozen tree (flow) | 4 over, frozen tree (flow) | open at both levels |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +21.5 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +18.6 ps, sign-off | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +9.7 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, sign-off | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +14.7 ps at SS, hold +10.5 ps at FF, both modes | | setup +16.6 ps at SS, hold +3.0 ps at FF, both modes | met |
+| Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 0 over 120 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over 90 ps at SS (worst 97.7 ps), 0 at TT and FF, sign-off | open in the ECO |
+| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 82.5 ps) and 3 at FF, flow; sign-off's register clock pins at most 32.7 ps | the same 9, frozen tree (flow) | 4 over, frozen tree (flow); sign-off's register clock pins at most 32.4 ps | open at both levels |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
-| Utilization (own) | 52% bank, 50% top | 51.5% | 49.3% of the core the banks leave | 51.5% | earlier top 49.6% | met |
+| Utilization (own) | 52% bank, 50% top | 51.5% | 49.3% of the core the banks leave | 51.5% | 49.5% | met |
 | Die area (locked ceiling) | 19,100 um2 bank, 96,400 um2 top | 19,095.8 um2 | 96,288.6 um2 | same outline | same outline | met |
 | Channels between partitions | <= 12 um | 8 um | | | | met |
-| SLVT share of cells (own) | <= 25% | 1.0% | 1.6% | 1.1% | earlier top 6.8% | met |
-| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.1% | 2.7% | earlier top 4.2% | met |
-| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | earlier top 519 of 55,773 (0.93%) | met |
-| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | earlier top: equivalent (equivalence checker), sign-off equiv passes; new top not yet read | met (earlier top) |
-| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.96% and 1.93% | 0.70% VDD, 0.68% VSS, sign-off | earlier top 1.53% VDD, 1.50% VSS, sign-off | met |
+| SLVT share of cells (own) | <= 25% | 1.0% | 1.6% | 1.1% | 1.7% | met |
+| Hold buffers, share of cell area, every HB cell counted (own) | <= 10% | 2.7% | 4.1% | 2.7% | 4.1% | met |
+| Instances changed by the ECO (own) | <= 3% | | | 49 of 18,323 (0.27%) | 723 of 54,613 (1.32%) | met |
+| Equivalence of the ECO netlist with the base netlist | proved | | | equivalent (equivalence checker); sign-off equiv passes | equivalent (equivalence checker); sign-off equiv passes | met |
+| Static IR drop per rail | 1.0% bank, 2.0% top, 3% summed | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off; summed with the bank 1.96% and 1.93% | 0.70% VDD, 0.68% VSS, sign-off | 1.26% VDD, 1.25% VSS, sign-off | met |
 | Inter-level skew, bank flops against the top's (own bounds) | 62 ps SS, 26 ps FF | | means -10.8 ps SS (`u_bank3`), +19.7 ps FF (`u_bank0`) | | | met |
 | Wires over a bank, longest straight piece (own) | <= 100 um | | 0 signal nets over; the control pieces cross by design | | 0 signal nets over | met |
 | Router DRC markers | 0 | 0 | 0 | 0 | 0 | met |
-| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | earlier top: pass, sign-off | met (base) |
+| DRC and LVS (sign-off decks) | clean | pass | pass, sign-off | pass | pass, sign-off | met |
 | Placed cells, all levels | about 100,000 | 18,316 | 54,600 | 18,346 | 54,999 | 127,864 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.7%, sign-off | | | met |
@@ -163,12 +159,24 @@ lateness, and one more row pair"). Flat timing across the boundary is met
 (setup +14.7 ps at SS, hold +10.5 ps at FF).
 
 ECO revision. On the top of record the ECO (run `top-eco-retimed-reset`,
-the same stages and settings) takes the flow's count of pins over the
-tightened limits at SS from 195 to 12 (4 clock pins of the frozen tree, 3
-channel repeater or buffer inputs behind macro outputs, 5 wires across a
-bank; worst 97.9 ps), with setup +18.4 ps at SS and hold +2.9 ps at FF on
-the flow's report; its whole sign-off had not ended at this commit. The
-rest of this paragraph is of the ECO on the earlier top (runs
+the same stages and settings) changes 723 of 54,613 instances (1.32%) and
+takes the flow's count of pins over the tightened limits at SS from 195 to
+12 (4 clock pins of the frozen tree, 3 channel repeater or buffer inputs
+behind macro outputs, 5 wires across a bank; worst 97.9 ps). Its whole
+sign-off (`retimed-reset-signoff-eco-2`, commit `f41cc14`, 41 minutes
+for the top) ends in `SIGNOFF OPEN` with 28 checks passed: setup +18.6 ps
+at SS, hold +2.9 ps at FF, power 278.7 mW (each bank counted with its own
+ECO run's 52.22 mW), IR drop 1.26% VDD and 1.25% VSS, coverage 99.7% of
+lines and branches, mutants 96.7% and 90.0%, the per-port clock, SDC,
+constrained and exception checks, drc and lvs pass; electrical is open
+with 12 pins over 90 ps at SS (worst `_49007_/B1`, 97.7 ps, then
+`rebuffer7378/A`, 94.2 ps), none at TT (87.8 ps) or FF (85.0 ps), and
+levels is open because the bank's ECO run is `SIGNOFF OPEN`. `make
+own-checks-eco` passes: both ECO netlists equivalent to their base
+netlists (equivalence checker), flat timing +16.6 ps setup at SS and
++3.0 ps hold at FF in both modes, SLVT 1.7%, HB 4.1%, utilization 49.5%,
+and no signal net over 100 um across a bank. The rest of this paragraph
+is of the ECO on the earlier top (runs
 `bank-eco-record-3` and `top-eco-rtl-fixes`, records "ECO
 revision of the repeater-set layouts", "Top ECO: spaced wires over the banks
 and a second round" and "Three RTL fixes in the top: laid out again and
@@ -232,8 +240,10 @@ before (`bank-release-3`, `top-release`), every own check of
 the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
-the ECO revision built by make at both levels (proved equivalent, with
-every own ECO check passing, on the earlier top), and the hand-off views of both revisions and
+the ECO revision built by make at both levels and run through the whole
+sign-off (`retimed-reset-signoff-eco-2`: proved equivalent, every own ECO
+check passing, open only on slew at the tightened limit and on levels),
+and the hand-off views of both revisions and
 levels with their SDC check (`make handoff`, `make check-handoff-sdc`, run
 `handoff-sdc-retimed-reset`, `doc/integration.rst`), and the rebuild of every
 result from an empty build folder with the same layouts
@@ -261,13 +271,9 @@ What is open (all in `signoff/pending`):
   M5 from the root buffer); sign-off passes the bank. A repeater half way
   was tried and taken back (run `bank-sram-feed`).
 - The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank (114.7 ps at SS) and, on the earlier top, 12 pins at SS and 2 at TT
-  in sign-off's whole runs (`rtl-fixes-signoff-eco`), which end in
-  `SIGNOFF OPEN` at both levels; on the top of record 12 pins at SS on the
-  flow's report (`top-eco-retimed-reset`).
-- The ECO revision of the top of record has no whole sign-off result: `make
-  signoff-eco` was started after the base run and had not ended at this
-  commit.
+  bank (114.7 ps at SS) and 12 pins of the top at SS (worst 97.7 ps) in
+  sign-off's whole runs (`retimed-reset-signoff-eco-2`), which end in
+  `SIGNOFF OPEN` at both levels, the top also on its levels check.
 - The release bars (`signoff run --release`) were not run on the top of
   record; they passed on the layout before (`bank-release-3`,
   `top-release`).
