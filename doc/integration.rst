@@ -100,19 +100,17 @@ compares worst and total slack of setup and hold, check_setup's findings
 and the five worst endpoints of each; they must be equal. On the folders of
 the layouts of record (the top of ``top-retimed-reset`` and its ECO
 ``top-eco-retimed-reset``, the banks of ``bank-repeaters`` and
-``bank-eco-record-3``) it passed in both modes on all four folders (run
-``handoff-sdc-retimed-reset``). The slacks below were read in the run
-``handoff-sdc-rtl-fixes`` on the layout before (the top of
-``top-rtl-fixes``), in func at the worst corner; the top of record reads
-+21.5 ps setup and +9.7 ps hold in sign-off (``retimed-reset-signoff``):
+``bank-eco-record-3``) it passed in both modes on all four folders (runs
+``handoff-sdc-retimed-reset`` and ``handoff-sdc-retimed-reset-2``). The
+slacks below were read in the second, in func at the worst corner:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
-base/rvc_bank   +59.8 ps        +10.7 ps        ``rtl-fixes-signoff``, +59.8 / +10.7
-base/lewis_rvc  +51.0 ps        +11.4 ps        ``rtl-fixes-signoff``, +50.3 / +11.4
-eco/rvc_bank    +59.8 ps        +5.7 ps         ``rtl-fixes-signoff-eco``, +59.8 / +5.7
-eco/lewis_rvc   +50.8 ps        +2.4 ps         ``rtl-fixes-signoff-eco``, +48.6 / +3.4
+base/rvc_bank   +59.8 ps        +10.7 ps        ``counter-reset-signoff``, +59.8 / +10.7
+base/lewis_rvc  +18.8 ps        +9.7 ps         ``counter-reset-signoff``, +21.5 / +9.7
+eco/rvc_bank    +59.8 ps        +5.7 ps         ``retimed-reset-signoff-eco-2``, +59.8 / +5.7
+eco/lewis_rvc   +18.7 ps        +2.9 ps         ``retimed-reset-signoff-eco-2``, +18.6 / +2.9
 ==============  ==============  ==============  ===============================
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
@@ -137,12 +135,14 @@ none of these runs checked.
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
 base/rvc_bank      ``a597587a08ef...``  whole sign-off runs of ``bank-repeaters``,
-                                        ``clean-checkout-3``, ``release-1.0-signoff`` and
-                                        ``rtl-fixes-signoff`` (``make signoff`` with
+                                        ``clean-checkout-3``, ``release-1.0-signoff``,
+                                        ``rtl-fixes-signoff``, ``retimed-reset-signoff`` and
+                                        ``counter-reset-signoff`` (``make signoff`` with
                                         ``--record``): SIGNOFF PASS, 28 checks in the last
-base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off run of ``retimed-reset-signoff`` (``make
-                                        signoff`` with ``--record``): SIGNOFF PASS, 29 checks,
-                                        drc and lvs among them
+base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off runs of ``retimed-reset-signoff`` and
+                                        ``counter-reset-signoff`` (``make signoff`` with
+                                        ``--record``): SIGNOFF PASS, 29 checks, drc and lvs
+                                        among them
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
                                         ``clean-checkout-eco``, ``rtl-fixes-signoff-eco`` and
                                         ``retimed-reset-signoff-eco-2`` (``make signoff-eco``

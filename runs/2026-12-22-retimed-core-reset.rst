@@ -250,3 +250,18 @@ proved equivalent to their base netlists by the equivalence checker. The
 bank's run is open on its frozen SRAM clock trunk as in every earlier
 run, so the top's levels check is open too. No further ECO round was
 tried on this layout.
+
+Base sign-off with the aimed counter resets
+-------------------------------------------
+
+The aimed resets of ``counter_reset`` (commit ``bf702bb``) change the top's
+bench, so ``make signoff SIGNOFF_ARGS=--record`` ran the base revision
+again at commit ``4f33fc0`` on the same rebuild (run
+``counter-reset-signoff``): ``SIGNOFF PASS`` for the bank (28 checks, 5
+minutes) and the top (29 checks, 43 minutes), and ``make own-checks``
+passed. Every figure that ``runs/signoff.csv`` records came out as in
+``retimed-reset-signoff``, so the file is unchanged; coverage stays at
+99.7% of lines and branches, and the mutant run at 96.7% and 90.0% with
+survivors 10, 98 and 105. ``make check-handoff-sdc`` passed 8 of 8 beside
+it (run ``handoff-sdc-retimed-reset-2``). The ECO revision's run above
+used the bench before the aimed resets, and was not repeated.
