@@ -34,9 +34,9 @@ every core flop was given a reset asserted on `clk` edges (record "The
 core's reset retimed onto clock edges: the top laid out again and signed
 off"); the bank is unchanged. The base revision is signed off at both
 levels on the layouts of record: `make signoff SIGNOFF_ARGS=--record` at
-commit `f53a801` (run `retimed-reset-signoff`) ends in `SIGNOFF PASS` for
-the bank (28 checks) and the top (29 checks), `make own-checks`
-passes in full, and `runs/signoff.csv` records both. The release bars
+commit `4f33fc0` (run `counter-reset-signoff`, the bench of this commit)
+ends in `SIGNOFF PASS` for the bank (28 checks) and the top (29 checks),
+`make own-checks` passes in full, and `runs/signoff.csv` records both. The release bars
 (`signoff run --release`) were passed on the layout before (runs
 `bank-release-3` and `top-release`, the top of `top-rtl-fixes`) and were
 not run on the top of record. The ECO revision is built at both levels,
@@ -81,10 +81,11 @@ report, a review or a failing test, named in their commit.
 
 Figures come from the runs named in `runs/runs.csv`: `bank-repeaters` (bank,
 layout of commit `00271f7`, rebuilt byte for byte by `make` from an empty
-build folder several times, last in `rebuild-retimed-reset`),
+build folder several times, last in `rebuild-retimed-reset-2`),
 `top-retimed-reset` (top, RTL of `a3ec898`, built at 8 threads), the
-sign-off `retimed-reset-signoff` of both levels on these layouts (commit
-`f53a801`), and the ECO runs `bank-eco-record-3` (bank) and
+sign-off `counter-reset-signoff` of both levels on these layouts (commit
+`4f33fc0`; `retimed-reset-signoff` at `f53a801` gave the same figures),
+and the ECO runs `bank-eco-record-3` (bank) and
 `top-eco-retimed-reset` (top, the ECO of `top-retimed-reset` with the
 settings of record), with their whole sign-off `retimed-reset-signoff-eco-2`
 (commit `f41cc14`). "Sign-off" means
@@ -132,15 +133,18 @@ in the table.
 
 Sign-off runs. Both levels' records are from `make signoff
 SIGNOFF_ARGS=--record` on the build of this layout, rebuilt byte for byte
-from an empty build folder on a new machine (runs `rebuild-retimed-reset`
-and `retimed-reset-signoff`, record "The core's reset retimed onto clock
+from an empty build folder on a new machine (runs `rebuild-retimed-reset-2`
+and `counter-reset-signoff`, record "The core's reset retimed onto clock
 edges: the top laid out again and signed off"). The bank's layout is that
 of `bank-repeaters`, and the top's that of `top-retimed-reset`. The bank
-took 6 minutes and the top 79, most of it the top's per-port search (clock,
-SDC, constrained and exception checks), beside a CI rehearsal and the
-hand-off SDC check. Top setup at SS is +21.5 ps, 29 ps less than on the
-layout before (`rtl-fixes-signoff`, +50.3 ps); those paths were not read
-one by one. The release bars (`signoff run --release`, which counts only
+took 5 minutes and the top 43, most of it the top's per-port search (clock,
+SDC, constrained and exception checks), beside the hand-off SDC check.
+Every recorded figure is as in the run before the bench gained the aimed
+counter resets (`retimed-reset-signoff`). Top setup at SS is +21.5 ps,
+29 ps less than on the layout before (`rtl-fixes-signoff`, +50.3 ps); the
+flow's report puts its worst path on the input `rdrsp_ready` into the
+recall engine's read queue, whose capture clock arrives 82 ps before the
+leaf that the port's budget counts from. The release bars (`signoff run --release`, which counts only
 the design's own bench for its mutants) were passed on the layout before,
 by the bank (`bank-release-3`, 29 checks) and the top (`top-release`, 30
 checks): there the top's bench catches 86.7% of the bank's mutants over all
@@ -149,7 +153,7 @@ modules and all of its control mutants, and 96.7% and 90.0% of the top's
 
 Clock insertion delay and skew between the levels (own, `make
 inter-level-skew` on `top-retimed-reset` with `bank-repeaters`, in
-`retimed-reset-signoff`): every bank's flops are reached within the bounds
+`counter-reset-signoff`): every bank's flops are reached within the bounds
 (62 ps at SS, 26 ps at FF); the worst mean offset is 10.8 ps before the
 top's flops at SS (`u_bank3`) and 19.7 ps after them at FF (`u_bank0`).
 Each bank's delay chain is chosen on placement estimates and aims early by
@@ -223,7 +227,8 @@ retimed core reset (DEF `0775e2dda3cc`, ECO `f69dcf21d052`, run
 `top-retimed-reset`), and again, byte for byte, by `make` from an empty
 build folder on a new machine at commit `f53a801` in 27 minutes, with all
 four DEFs those of record and the pictures that it draws unchanged pixel
-for pixel (run `rebuild-retimed-reset`).
+for pixel (run `rebuild-retimed-reset`), and once more on another new
+machine at commit `f73fc6f` in 17 minutes (run `rebuild-retimed-reset-2`).
 The SHA-256 of every hand-off DEF stands in `doc/integration_tables.rst`.
 No ECO script or metal patch of the earlier top was left unused: `make`
 ran every ECO stage again on the new layout with the same settings.
@@ -235,7 +240,7 @@ each fix's test failing on its planted fault (`make bench-fails`), full
 scan at both levels (chains stitched by location through the repeaters,
 balanced within 0.1%, a chain walk and a shift simulation of the routed
 netlists), the whole sign-off of both levels of the base revision on the
-layouts of record (`retimed-reset-signoff`), the release bars on the layout
+layouts of record (`counter-reset-signoff`), the release bars on the layout
 before (`bank-release-3`, `top-release`), every own check of
 the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
@@ -245,9 +250,9 @@ sign-off (`retimed-reset-signoff-eco-2`: proved equivalent, every own ECO
 check passing, open only on slew at the tightened limit and on levels),
 and the hand-off views of both revisions and
 levels with their SDC check (`make handoff`, `make check-handoff-sdc`, run
-`handoff-sdc-retimed-reset`, `doc/integration.rst`), and the rebuild of every
+`handoff-sdc-retimed-reset-2`, `doc/integration.rst`), and the rebuild of every
 result from an empty build folder with the same layouts
-(`rebuild-retimed-reset`).
+(`rebuild-retimed-reset-2`).
 
 What is open (all in `signoff/pending`):
 
@@ -256,8 +261,8 @@ What is open (all in `signoff/pending`):
   piece reads above the architecture's 55 ps, which is its condition for a
   clock repeater bit in the bank (review row R19); the bit is not built.
   Sign-off's electrical check passes against 120 ps, and its clock check,
-  which reads the registers' clock pins, reads at most 32.7 ps
-  (`retimed-reset-signoff`).
+  which reads the registers' clock pins, reads at most 32.7 ps at TT
+  (`counter-reset-signoff`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
   Its first version broke a functional path; repaired, it halved the top's
   HB cells on the earlier layout and passed gate-level simulation,
@@ -345,7 +350,7 @@ when the content of its inputs changes.
 | `make handoff` | the hand-off views of the base and ECO revisions at both levels, one folder each: `build/handoff/REVISION/LEVEL` (`base` or `eco`, `lewis_rvc` or `rvc_bank`), with the database (`.odb` and DEF), GDS, netlist, SPEF for SS, TT and FF (one extraction under three names, since the kit has one set of RC rules), SDC for `func` and `shift` written by the timer from `constraints/`, LEF, Liberty for SS, TT and FF, and a `MANIFEST.txt` of every file and the stage that made it; `make handoff-base` and `make handoff-eco` build one revision |
 | `make check-handoff-sdc` | times each hand-off folder's layout with the project's constraints and with its written SDC, in both modes, and fails where the two differ (25 minutes in run `handoff-sdc-rtl-fixes`; `HANDOFF_CHECK=base/rvc_bank` picks folders) |
 | `make integration-tables` | after `make handoff`, the generated tables of `doc/integration.rst` (`doc/integration_tables.rst`) from the hand-off folders |
-| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (48 minutes in run `rtl-fixes-signoff`, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make handoff-base`, then the whole sign-off of the bank and of the top, one at a time, then `make own-checks` (47 minutes in run `counter-reset-signoff`, most of it the top's per-port search; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, inter-level skew, the four-state reset simulation, the scan chain walk and shift simulation, the utilization, SLVT and hold-buffer shares, and the longest straight wire of each signal net over a bank (at most 100 um) |
 | `make check` | the test command, which CI runs (below) |
 | `make bench` | every run of both testbenches in the simulator |
