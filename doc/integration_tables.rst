@@ -11,10 +11,10 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  f53a801+  make final-top (stamp build/lewis_rvc/final.stamp, inputs 234a297a544c)  0775e2dda3cc
-base      ``rvc_bank``   f53a801+  make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  f53a801+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 9f1eaf0bb83e)  f69dcf21d052
-eco       ``rvc_bank``   f53a801+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
+base      ``lewis_rvc``  4f33fc0   make final-top (stamp build/lewis_rvc/final.stamp, inputs 529545658255)  0775e2dda3cc
+base      ``rvc_bank``   4f33fc0   make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
+eco       ``lewis_rvc``  f73fc6f+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 618f94c3a402)  f69dcf21d052
+eco       ``rvc_bank``   f73fc6f+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
