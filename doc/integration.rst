@@ -138,11 +138,13 @@ base/rvc_bank      ``a597587a08ef...``  whole sign-off runs of ``bank-repeaters`
                                         ``clean-checkout-3``, ``release-1.0-signoff``,
                                         ``rtl-fixes-signoff``, ``retimed-reset-signoff`` and
                                         ``counter-reset-signoff`` (``make signoff`` with
-                                        ``--record``): SIGNOFF PASS, 28 checks in the last
+                                        ``--record``): SIGNOFF PASS, 28 checks in the last;
+                                        release bars in ``bank-release-4``: SIGNOFF PASS
 base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off runs of ``retimed-reset-signoff`` and
                                         ``counter-reset-signoff`` (``make signoff`` with
                                         ``--record``): SIGNOFF PASS, 29 checks, drc and lvs
-                                        among them
+                                        among them; release bars in ``top-release-2``:
+                                        SIGNOFF PASS, 30 checks
 eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
                                         ``clean-checkout-eco``, ``rtl-fixes-signoff-eco`` and
                                         ``retimed-reset-signoff-eco-2`` (``make signoff-eco``

@@ -265,3 +265,41 @@ passed. Every figure that ``runs/signoff.csv`` records came out as in
 survivors 10, 98 and 105. ``make check-handoff-sdc`` passed 8 of 8 beside
 it (run ``handoff-sdc-retimed-reset-2``). The ECO revision's run above
 used the bench before the aimed resets, and was not repeated.
+
+.. code-block:: text
+
+   SIGNOFF PASS rvc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  electrical   13 of 13 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 486 s
+   PASS  sdc          23 of 23 items passed, 2564 s
+   SIGNOFF PASS lewis_rvc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS SS func setup: WNS 14.7 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS FF func hold: WNS 10.5 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS inter-level skew at SS: worst -10.8 ps, bound 62.0 ps
+   PASS inter-level skew at FF: worst +19.7 ps, bound 26.0 ps
+
+Release bars
+------------
+
+``signoff run --release`` of both base levels on the same build, one after
+the other, at commit ``4847dc6`` (the bench of ``counter-reset-signoff``):
+the bank in run ``bank-release-4`` and the top in run ``top-release-2``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rvc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mutants all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   levels           rvc_bank .../release/rvc_bank/report.json says PASS
+   SIGNOFF PASS lewis_rvc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank took 5 minutes and the top 44. The record checks found every
+figure as ``runs/signoff.csv`` holds it. The bank's survivors under the
+top's bench are 7, 20, 24 and 27, as in ``bank-release-3``. The ECO
+revision was not run with ``--release``, which its open items would fail.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of commit ``da68542`` with an empty ``HOME``
+and an empty build folder: 19 of 19 checks passed in 14 minutes, beside
+``top-release-2``.

@@ -36,10 +36,10 @@ off"); the bank is unchanged. The base revision is signed off at both
 levels on the layouts of record: `make signoff SIGNOFF_ARGS=--record` at
 commit `4f33fc0` (run `counter-reset-signoff`, the bench of this commit)
 ends in `SIGNOFF PASS` for the bank (28 checks) and the top (29 checks),
-`make own-checks` passes in full, and `runs/signoff.csv` records both. The release bars
-(`signoff run --release`) were passed on the layout before (runs
-`bank-release-3` and `top-release`, the top of `top-rtl-fixes`) and were
-not run on the top of record. The ECO revision is built at both levels,
+`make own-checks` passes in full, and `runs/signoff.csv` records both. The
+release bars (`signoff run --release`) pass on the same layouts and bench
+(runs `bank-release-4`, 29 checks, and `top-release-2`, 30 checks, both
+`SIGNOFF PASS`). The ECO revision is built at both levels,
 proved equivalent, and run through the whole sign-off: `make signoff-eco
 SIGNOFF_ARGS=--record` at commit `f41cc14` on a rebuild of the layouts of
 record (run `retimed-reset-signoff-eco-2`) ends in `SIGNOFF OPEN` at both
@@ -119,7 +119,7 @@ the base revision's with hold uncertainty at 10 ps and data transition at
 | Placed cells, all levels | about 100,000 | 18,316 | 54,600 | 18,346 | 54,999 | 127,864 with four banks (base) |
 | Recall-table entries | 13 to 24 | | 13 | | | chosen, record "First synthesis" |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.7%, sign-off | | | met |
-| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%, `bank-release-3`) | 96.7%, 90.0%, sign-off; at a release on the earlier top the same (`top-release`) | | | met |
+| Mutants caught, all and control | sign-off's bars | 96.7%, 100%; at a release the design bench alone 86.7%, 100% (bars 85%, `bank-release-4`) | 96.7%, 90.0%, sign-off; at a release the same (`top-release-2`) | | | met |
 
 The placed cell count is above the planned "about 100,000" of the
 requirements. The plan's estimate had 16,000 cells of the top's own logic and
@@ -144,12 +144,15 @@ counter resets (`retimed-reset-signoff`). Top setup at SS is +21.5 ps,
 29 ps less than on the layout before (`rtl-fixes-signoff`, +50.3 ps); the
 flow's report puts its worst path on the input `rdrsp_ready` into the
 recall engine's read queue, whose capture clock arrives 82 ps before the
-leaf that the port's budget counts from. The release bars (`signoff run --release`, which counts only
-the design's own bench for its mutants) were passed on the layout before,
-by the bank (`bank-release-3`, 29 checks) and the top (`top-release`, 30
-checks): there the top's bench catches 86.7% of the bank's mutants over all
-modules and all of its control mutants, and 96.7% and 90.0% of the top's
-(bars 85% and 70%). They were not run on the top of record.
+leaf that the port's budget counts from. The release bars (`signoff run
+--release`, which counts only the design's own bench for its mutants and
+compares every figure with `runs/signoff.csv`) pass on the layouts of
+record, run one after the other on the same build: the bank in
+`bank-release-4` (29 checks, 5 minutes) and the top in `top-release-2` (30
+checks, 44 minutes, its levels check reading the bank's release run). The
+top's bench catches 86.7% of the bank's mutants over all modules and all
+of its control mutants, and 96.7% and 90.0% of the top's (bars 85% and
+70%).
 
 Clock insertion delay and skew between the levels (own, `make
 inter-level-skew` on `top-retimed-reset` with `bank-repeaters`, in
@@ -240,8 +243,8 @@ each fix's test failing on its planted fault (`make bench-fails`), full
 scan at both levels (chains stitched by location through the repeaters,
 balanced within 0.1%, a chain walk and a shift simulation of the routed
 netlists), the whole sign-off of both levels of the base revision on the
-layouts of record (`counter-reset-signoff`), the release bars on the layout
-before (`bank-release-3`, `top-release`), every own check of
+layouts of record (`counter-reset-signoff`), the release bars on the same
+layouts (`bank-release-4`, `top-release-2`), every own check of
 the base revision (flat timing, inter-level skew, shares, reset, scan,
 wires over the banks), the top's signal slew, static IR drop, die area, DRC,
 LVS and crossing lengths, both levels routed to GDS with no router marker,
@@ -279,9 +282,6 @@ What is open (all in `signoff/pending`):
   bank (114.7 ps at SS) and 12 pins of the top at SS (worst 97.7 ps) in
   sign-off's whole runs (`retimed-reset-signoff-eco-2`), which end in
   `SIGNOFF OPEN` at both levels, the top also on its levels check.
-- The release bars (`signoff run --release`) were not run on the top of
-  record; they passed on the layout before (`bank-release-3`,
-  `top-release`).
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
@@ -314,7 +314,7 @@ not read that proof and still counts it. The other two, in the presence
 filter, rest on the plan's argument alone. At a release only the bank's design
 bench counts, which is the top's bench. It catches 26 of the 30 bank mutants
 drawn over all modules and all 20 in control logic (86.7% against the bar of
-85%, runs `release-bench` and `bank-release-3`). The four it cannot see are a register address
+85%, runs `release-bench`, `bank-release-3` and `bank-release-4`). The four it cannot see are a register address
 bit that the top ignores, an inverted bit of the south nets that two banks
 invert back, the reset value of the bank's presence count, which no valid
 report carries, and a term of the bank's spill rule that the router's fill
