@@ -35,6 +35,9 @@ if {!$signoff_mode} {
 set_max_transition 120 [current_design]
 set_max_transition 60 -clock_path [get_clocks clk]
 
+# The clock repeater bit carries the top's clock, which the bank sees as data.
+set_max_transition 60 [get_ports {thru_clock_in thru_clock_out}]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -58,8 +61,8 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 # A thru output drives about 95 um of the top's M7 (22 fF) and the next
 # repeater's input (2.6 fF at FF). A thru input is reached over at least
 # 60 um of M7 from the top's BUFx16f, which delivers 31 ps of slew at SS.
-set_load 24.6 [get_ports {thru_away_out* thru_toward_out*}]
-set thru_inputs [get_ports {thru_away_in* thru_toward_in*}]
+set_load 24.6 [get_ports {thru_away_out* thru_toward_out* thru_clock_out}]
+set thru_inputs [get_ports {thru_away_in* thru_toward_in* thru_clock_in}]
 set_input_transition 31 $thru_inputs
 
 # Sign-off wants a mid-size driving cell on every input, and the timer lets
@@ -99,7 +102,8 @@ set_output_delay {*}$outside -min 0 $response_outputs
 # its budgets are the far bank's own at the far side of the bank. The early
 # input bound is the top's shortest piece, 60 um of M7 behind a BUFx16f
 # (20 ps at FF), so that hold repair leaves these paths alone. While
-# shifting they take the scan budget, as every port does.
+# shifting they take the scan budget, as every port does. The clock
+# repeater bit is timed as an away bit.
 set away_input_budget $scan_budget
 set away_output_budget $scan_budget
 set toward_input_budget $scan_budget
@@ -113,10 +117,10 @@ if {$mode eq "func"} {
   set thru_early 20
 }
 
-set away_inputs [get_ports thru_away_in*]
+set away_inputs [get_ports {thru_away_in* thru_clock_in}]
 set_input_delay {*}$outside -max $away_input_budget $away_inputs
 set_input_delay {*}$outside -min $thru_early $away_inputs
-set away_outputs [get_ports thru_away_out*]
+set away_outputs [get_ports {thru_away_out* thru_clock_out}]
 set_output_delay {*}$outside -max $away_output_budget $away_outputs
 set_output_delay {*}$outside -min 0 $away_outputs
 

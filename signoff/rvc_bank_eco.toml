@@ -89,12 +89,12 @@ output_ns = [0.0, 0.550]
 # top delivers, and a thru output drives about 95 um of M7 and the next
 # repeater.
 [[timing.port]]
-name = ["thru_away_in*"]
+name = ["thru_away_in*", "thru_clock_in"]
 modes = ["func"]
 input_ns = [0.020, 0.250]
 
 [[timing.port]]
-name = ["thru_away_out*"]
+name = ["thru_away_out*", "thru_clock_out"]
 modes = ["func"]
 output_ns = [0.0, 0.550]
 
@@ -109,11 +109,11 @@ modes = ["func"]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
-name = ["thru_away_in*", "thru_toward_in*"]
+name = ["thru_away_in*", "thru_toward_in*", "thru_clock_in"]
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["thru_away_out*", "thru_toward_out*"]
+name = ["thru_away_out*", "thru_toward_out*", "thru_clock_out"]
 load_ff = 24.6
 
 [[timing.port]]

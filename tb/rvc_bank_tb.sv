@@ -25,6 +25,8 @@ module rvc_bank_tb;
   logic [THRU_AWAY_BITS-1:0]   thru_away_out;
   logic [THRU_TOWARD_BITS-1:0] thru_toward_in = '0;
   logic [THRU_TOWARD_BITS-1:0] thru_toward_out;
+  logic                      thru_clock_in = 1'b0;
+  logic                      thru_clock_out;
   logic                      scan_en = 1'b0;
   logic [1:0]                scan_in = '0;
   logic [1:0]                scan_out;
@@ -49,6 +51,8 @@ module rvc_bank_tb;
     .thru_away_out   (thru_away_out),
     .thru_toward_in  (thru_toward_in),
     .thru_toward_out (thru_toward_out),
+    .thru_clock_in   (thru_clock_in),
+    .thru_clock_out  (thru_clock_out),
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
@@ -172,6 +176,9 @@ module rvc_bank_tb;
         mismatch("thru_toward_out", $sformatf("bit %0d: expected %b, seen %b", i, thru_toward_in[i], thru_toward_out[i]));
         break;
       end
+    end
+    if (thru_clock_out !== thru_clock_in) begin
+      mismatch("thru_clock_out", $sformatf("expected %b, seen %b", thru_clock_in, thru_clock_out));
     end
     thru_words++;
   endfunction
@@ -1224,6 +1231,7 @@ module rvc_bank_tb;
   task automatic thru_word(logic [THRU_AWAY_BITS-1:0] away, logic [THRU_TOWARD_BITS-1:0] toward);
     thru_away_in = away;
     thru_toward_in = toward;
+    thru_clock_in = ^{away, toward};
     idle();
   endtask
 

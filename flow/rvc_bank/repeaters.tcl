@@ -61,13 +61,20 @@ dict for {direction fields} $far_fields {
   }
 }
 
+# The clock repeater bit stands at the x of the bank's own clock pin, where
+# the top's trunk crosses.
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set south_rank 0
 set keyed {}
 foreach pair $pairs {
   set name [[lindex $pair 1] getName]
+  if {$name eq "thru_clock_in"} {
+    set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $pair]
+    continue
+  }
   if {![regexp {^thru_(away|toward)_in\[(\d+)\]$} $name -> direction bit]} {
-    error "repeater input $name is not a thru_away_in or thru_toward_in bit"
+    error "repeater input $name is not a thru_away_in, thru_toward_in or thru_clock_in bit"
   }
   if {[dict exists $far_ports $direction,$bit]} {
     set box [[lindex [[$block findBTerm [dict get $far_ports $direction,$bit]] getBPins] 0] getBBox]

@@ -29,6 +29,8 @@ module rvc_bank
   output logic [THRU_AWAY_BITS-1:0]   thru_away_out,
   input  logic [THRU_TOWARD_BITS-1:0] thru_toward_in,
   output logic [THRU_TOWARD_BITS-1:0] thru_toward_out,
+  input  logic                        thru_clock_in,   // the top's clock on its way across the bank
+  output logic                        thru_clock_out,
 
   // SCAN
   input  logic                      scan_en,
@@ -418,6 +420,11 @@ module rvc_bank
   rvc_repeater #(.BITS(THRU_TOWARD_BITS)) u_toward (
     .in  (thru_toward_in),
     .out (thru_toward_out)
+  );
+
+  rvc_repeater #(.BITS(1)) u_clock (
+    .in  (thru_clock_in),
+    .out (thru_clock_out)
   );
 
 `ifndef SYNTHESIS
