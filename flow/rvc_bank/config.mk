@@ -94,10 +94,14 @@ export MAX_ROUTING_LAYER = M5
 
 # CLOCK TREE AND REPAIR
 # Clock wires are estimated on M5, where the tree is routed. The SRAMs' clock
-# pins join the register tree after it is built.
+# pins join the register tree after it is built, on a branch of a repeater, a
+# trunk and a buffer beside each pin.
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export SRAM_MASTERS = $(MACRO_MASTERS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/detach_sram_clocks.tcl
+export SRAM_FEED_CELL = BUFx16f_ASAP7_75t_R
+export SRAM_TRUNK_CELL = BUFx24_ASAP7_75t_R
+export SRAM_BUFFER_CELL = BUFx8_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0

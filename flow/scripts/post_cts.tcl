@@ -2,9 +2,9 @@
 # The SRAM clock pins that were taken off before the tree hang on a branch
 # of their own, so that the SRAMs see about a leaf's latency, as the
 # registers do. A trunk buffer at the middle of the pins is fed one level
-# above the leaf nearest to it, never behind a clock gate, and drives a
-# buffer beside each pin. Hung straight on a leaf net, the data SRAMs were
-# clocked 136 ps late by the wire up to their pins.
+# above the leaf nearest to it, never behind a clock gate, through a
+# repeater, and drives a buffer beside each pin. Hung straight on a leaf
+# net, the data SRAMs were clocked 136 ps late by the wire up to their pins.
 proc ungated_clock_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -70,18 +70,37 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
   }
   set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
   set feed [[$branch findITerm A] getNet]
-  set master [$leaf getMaster]
+
+  # FEED REPEATER
+  # The feed's driver stands at the pin edge, 136 um below the trunk, too
+  # far for the clock's 60 ps at the trunk's input, so a strong repeater in
+  # the trunk's column halves the wire.
+  lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+  set repeater_y [expr {($centre_y + $driver_y - abs($centre_x - $driver_x)) / 2}]
+  set feed_master [[ord::get_db] findMaster $::env(SRAM_FEED_CELL)]
+  set repeater [odb::dbInst_create $block $feed_master sram_clock_feed]
+  set repeater_net [odb::dbNet_create $block sram_clock_feed_out]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $repeater_net
+  $repeater setLocation $centre_x $repeater_y
+  $repeater setPlacementStatus PLACED
+  set_dont_touch [get_cells sram_clock_feed]
+
   # The trunk's net is named apart from its buffer, because a netlist
   # reader refuses a cell and a wire of one name.
-  set trunk [odb::dbInst_create $block $master sram_clock_trunk]
+  set trunk_master [[ord::get_db] findMaster $::env(SRAM_TRUNK_CELL)]
+  set trunk [odb::dbInst_create $block $trunk_master sram_clock_trunk]
   set trunk_net [odb::dbNet_create $block sram_clock_branch]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $feed
+  [$trunk findITerm A] connect $repeater_net
   [$trunk findITerm Y] connect $trunk_net
   $trunk setLocation $centre_x $centre_y
   $trunk setPlacementStatus PLACED
-  puts "sram_clock_trunk is fed from [$feed getName]"
+  set_dont_touch [get_cells sram_clock_trunk]
+  puts "sram_clock_trunk is fed from [$feed getName] through sram_clock_feed"
 
+  set master [[ord::get_db] findMaster $::env(SRAM_BUFFER_CELL)]
   set index 0
   foreach entry $pins {
     lassign $entry pin x y
