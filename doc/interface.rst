@@ -680,11 +680,14 @@ thru_away_in     in        379   nets heading away from the spine
 thru_away_out    out       379   ``thru_away_in``, one buffer per bit
 thru_toward_in   in        709   nets heading towards the spine
 thru_toward_out  out       709   ``thru_toward_in``, one buffer per bit
+thru_clock_in    in        1     the top's ``clk`` on its way across the bank
+thru_clock_out   out       1     ``thru_clock_in``, through one buffer
 ================ ========= ===== ==============================================
 
 Each output bit is its input bit of the same index, through one buffer, with
 no register and no logic. The paths are combinational, so they belong to no
-clock of the bank.
+clock of the bank, and the bank times the clock repeater bit
+(``thru_clock_*``) as an away bit.
 
 Away fields (``thru_away_*``):
 
@@ -737,6 +740,11 @@ Instance     Far fields                   South fields
 ``u_bank3``  unused                       first crossing, next to the south
                                           edge
 ============ ============================ =====================================
+
+The top's ``clk`` reaches the core's registers, ``u_bank1`` and ``u_bank2``
+through the clock repeater bits of ``u_bank3`` and ``u_bank2``, and ``u_bank0``
+through that of ``u_bank1``. ``u_bank3`` takes its clock between its own bit and
+that of ``u_bank2``. The bit of ``u_bank0`` is unused.
 
 The top ties every input bit that it does not use to 0 and leaves the matching
 output open, so no input floats. The RTL also ties the scan inputs of the set,

@@ -123,6 +123,7 @@ dict for {key members} $groups {
 puts "Tied repeater inputs share $ties_after tie cells, from $ties_before"
 
 # NETS BETWEEN BANKS
+# The clock's nets through the banks' clock repeater bits are the tree's.
 set requests [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
@@ -142,6 +143,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "NULL" || $load eq "NULL" || [$driver getInst] eq [$load getInst]} continue
+  if {[[$driver getMTerm] getName] eq "thru_clock_out"} continue
 
   # The channel lies between the two banks' outlines.
   set from [[$driver getInst] getBBox]
@@ -178,7 +180,8 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "rvc_bank"
-        && [[[$iterm getInst] getBBox] yMin] == $lowest && [string match thru_* [[$iterm getMTerm] getName]]} {
+        && [[[$iterm getInst] getBBox] yMin] == $lowest && [string match thru_* [[$iterm getMTerm] getName]]
+        && [[$iterm getMTerm] getName] ne "thru_clock_in"} {
       dict lappend requests $strip [list [lindex [pin_centre $iterm] 0] $net $iterm]
     }
   }

@@ -174,11 +174,19 @@ export FAR_BANKS = u_bank0 u_bank3
 export FAR_BANK_BRANCH_SLACK = 130
 export BANK_DELAY_LIMIT = 24
 
+# Clock repeater bits in use, the repeater half way up the spine on the
+# branch to u_bank0, and the cells that delay the rest of the spine's tree
+# behind that branch.
+export CLOCK_BIT_BANKS = u_bank3 u_bank2 u_bank1
+export SPINE_REPEATER_CELL = BUFx16f_ASAP7_75t_R
+export BANK_TAP_CELLS = BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
 # CONTROL NETS ACROSS THE BANKS
-# The clock trunk and the branch to u_bank0, the scan enable and the two reset
-# inputs, from the south edge to their synchronizers in the spine, cross each
-# bank as one straight piece from a strong driver to a small receiver
-# (crossings.tcl).
+# The scan enable and the two reset inputs, from the south edge to their
+# synchronizers in the spine, cross each bank as one straight piece from a
+# strong driver to a small receiver (crossings.tcl). The clock trunk and the
+# branch to u_bank0 cross u_bank3, u_bank2 and u_bank1 through the banks'
+# clock repeater bits, as the RTL connects them.
 export CROSSING_SOURCES = scan_en rst_n reg_rst_n
 export CROSSING_DRIVER_CELL = BUFx24_ASAP7_75t_R
 export CROSSING_RECEIVER_CELL = BUFx8_ASAP7_75t_R
@@ -189,8 +197,8 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # routed bank at SS and FF. The tree balances the pins by the SRAMs' later
 # path, so each pin is delayed after the tree until its flops meet the top's,
 # weighed by the inter-level skew bounds that the Makefile passes on.
-export BANK_FLOP_LATENCY_SLOW = 242
-export BANK_FLOP_LATENCY_FAST = 109
+export BANK_FLOP_LATENCY_SLOW = 229
+export BANK_FLOP_LATENCY_FAST = 101
 export BANK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # The chains are chosen on placement estimates. On the routed top of run

@@ -263,8 +263,101 @@ proc crossing::tree {net {spaced 1}} {
             lappend pending [$output getNet]
           }
         }
+      } elseif {[[$iterm getMTerm] getName] eq "thru_clock_in"} {
+        lappend pending [[$inst findITerm thru_clock_out] getNet]
       }
     }
   }
   return $pieces
+}
+
+# CLOCK REPEATER BITS
+# A bank's clock repeater bit stands in its repeater band, so a clock piece
+# across the bank that runs through it becomes two of 65 to 95 um. The piece
+# of the port's tree that crosses the bank feeds the bit, and the bit drives
+# the piece's loads. Both halves keep the spacing and stay out of repair.
+proc crossing::clock_piece {port bank} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    if {[lindex [crossed $net] 0] eq $bank} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "thru_clock_in"} {
+        lappend pending [[$inst findITerm thru_clock_out] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc crossing::through_bit {port bank} {
+  set pieces [clock_piece $port $bank]
+  if {[llength $pieces] != 1} {
+    error "[llength $pieces] pieces of $port cross $bank, where its clock repeater bit needs one"
+  }
+  set net [lindex $pieces 0]
+  set block [ord::get_db_block]
+  set inst [$block findInst $bank]
+  set input [$inst findITerm thru_clock_in]
+  set output [$inst findITerm thru_clock_out]
+  if {[$input getNet] ne "NULL" || [$output getNet] ne "NULL"} {
+    error "the clock repeater bit of $bank is taken"
+  }
+
+  set beyond [odb::dbNet_create $block ${bank}_clock_bit]
+  $beyond setSigType CLOCK
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set fixed [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $beyond
+      $load setDoNotTouch $fixed
+    }
+  }
+  $input connect $net
+  $output connect $beyond
+  $net setDoNotTouch $held
+
+  # A piece's receiver stands where the bit's own wire ends, so the bit
+  # drives the receiver's loads itself.
+  set loads [lmap iterm [$beyond getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set receiver [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match crossing_*_receiver [$receiver getName]]} {
+    set received [[$receiver findITerm Y] getNet]
+    foreach iterm [$received getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set fixed [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $beyond
+      $load setDoNotTouch $fixed
+    }
+    $receiver setDoNotTouch 0
+    $received setDoNotTouch 0
+    odb::dbInst_destroy $receiver
+    odb::dbNet_destroy $received
+  }
+
+  variable kept
+  foreach half [list $net $beyond] {
+    dict set kept [$half getName] 1
+    if {[$half getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr bank_crossing -net [$half getName]
+    }
+    set_dont_touch [get_nets [$half getName]]
+  }
+  puts "[$net getName] crosses $bank through its clock repeater bit"
 }

@@ -5,6 +5,46 @@ set dbu [$block getDefUnits]
 source [file dirname [info script]]/crossings.tcl
 crossing::fix
 
+# TRUNK BUFFERS BACK TO BACK
+# The tree builder may leave a trunk buffer whose only load is a second
+# buffer beside it, which then drives the next piece. The first goes, since
+# each such cell adds about 45 ps at SS to the whole tree's insertion delay.
+# The trunk ends at the first net with more than one load.
+set reach [expr {20 * $dbu}]
+set net [[$block findBTerm clk] getNet]
+set merged 0
+while {1} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} break
+  set load [lindex $loads 0]
+  if {![string match BUF* [[[$load getInst] getMaster] getName]]} break
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set first [$driver getInst]
+    set feed [[$first findITerm A] getNet]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    if {[$feed getFirstOutput] ne "NULL" && abs($driver_x - $load_x) + abs($driver_y - $load_y) < $reach} {
+      $load disconnect
+      $load connect $feed
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $net
+      incr merged
+      set net $feed
+      continue
+    }
+  }
+  set net [[[$load getInst] findITerm Y] getNet]
+}
+puts "$merged trunk buffers back to back taken out"
+
+# TRUNK THROUGH THE CLOCK REPEATER BITS
+# The trunk's pieces across u_bank3 and u_bank2 run through the banks' bits,
+# as the RTL connects them, before any branch is aimed.
+foreach bank {u_bank3 u_bank2} {
+  crossing::through_bit clk $bank
+}
+
 # REGISTER FILE BRANCHES
 # The register files' clock pins hang on one branch for each row of files,
 # where a single trunk buffer for both rows drove 18 buffers across the
@@ -22,10 +62,12 @@ proc feeds_ungated {net} {
     if {$driver eq "NULL" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
+    set input [expr {[[$driver getMTerm] getName] eq "thru_clock_out" ? "thru_clock_in" : "A"}]
+    set input [[$driver getInst] findITerm $input]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       return 0
     }
+    set net [$input getNet]
   }
   return 0
 }
@@ -77,13 +119,16 @@ dict for {row_bottom pins} $rows {
   set feed [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] findITerm A]
   set feed [$feed getNet]
 
-  # A netlist reader refuses a cell and a wire of one name.
+  # The trunk stands half way from the feed's driver to the row, so that
+  # neither its input wire nor its own reaches the far end of the row's
+  # pins. A netlist reader refuses a cell and a wire of one name.
+  lassign [[$feed getFirstOutput] getAvgXY] found feed_x feed_y
   set trunk [odb::dbInst_create $block $trunk_master sram_clock_trunk_$row_index]
   set trunk_net [odb::dbNet_create $block sram_clock_branch_$row_index]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $feed
   [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation $centre_x $centre_y
+  $trunk setLocation [expr {($feed_x + $centre_x) / 2}] [expr {($feed_y + $centre_y) / 2}]
   $trunk setPlacementStatus PLACED
   set_dont_touch [get_cells [$trunk getName]]
   puts "sram_clock_trunk_$row_index drives [llength $pins] pins and is fed from [$feed getName]"
@@ -180,7 +225,10 @@ foreach entry $::far_bank_clock_pins {
     set buffer [odb::dbInst_create $block $branch_master ${bank}_clock_branch]
     set net [odb::dbNet_create $block ${bank}_clock_feed]
     $net setSigType CLOCK
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     [$buffer findITerm A] connect $feed
+    $feed setDoNotTouch $held
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
     set box [[$block findInst $bank] getBBox]
@@ -190,11 +238,13 @@ foreach entry $::far_bank_clock_pins {
     set_dont_touch [get_cells [$buffer getName]]
   } else {
     # The feed is early, so it stands at the far side of the spine, 130 um
-    # from the piece. A buffer half way cost 40 ps more than the bank's bound
-    # at FF allows, so the feed's driver is raised to the piece's driver and
-    # its net is held like a piece.
+    # from the piece. The piece runs through the near bank's clock repeater
+    # bit, the feed's driver is raised to the piece's driver, and its net is
+    # held like a piece.
     $clock_pin connect $feed
+    set near_bank [lindex [crossing::crossed $feed] 0]
     crossing::split $feed [crossing::crossed $feed] 1
+    crossing::through_bit clk $near_bank
     set driver [[$feed getFirstOutput] getInst]
     if {![$driver isDoNotTouch] && [string match BUF* [[$driver getMaster] getName]]} {
       replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::env(CROSSING_DRIVER_CELL)] 0]
@@ -202,19 +252,16 @@ foreach entry $::far_bank_clock_pins {
     }
     crossing::keep $feed 1
 
-    # The branch takes about 160 ps at SS from the trunk's first net in the
-    # spine, which is the earliest there, and u_bank0's flops still came 31 ps
-    # after the top's at FF against a bound of 26 (run top-spine). The rest
-    # of the tree behind that tap waits one cell, and the other banks' pins
-    # are balanced to it below.
+    # The branch takes about 150 ps at SS from the trunk's first net in the
+    # spine, which is the earliest there, so the rest of the tree behind
+    # that tap waits BANK_TAP_CELLS, the last of them strong enough for the
+    # subtree, and the other banks' pins are balanced to it below.
     set sender ""
     foreach iterm [$feed getITerms] {
       if {[$iterm isInputSignal] && [string match crossing_*_driver [[$iterm getInst] getName]]} {
         set sender [$iterm getInst]
       }
     }
-    set delay_master [[ord::get_db] findMaster $::env(BANK_DELAY_CELL)]
-    set delay [odb::dbInst_create $block $delay_master ${bank}_tap_delay]
     set delayed [odb::dbNet_create $block ${bank}_tap_delayed]
     $delayed setSigType CLOCK
     $feed setDoNotTouch 0
@@ -223,13 +270,61 @@ foreach entry $::far_bank_clock_pins {
       $iterm disconnect
       $iterm connect $delayed
     }
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $delayed
-    $feed setDoNotTouch 1
+
+    # The last cell stands among the rest of the tree's first buffers, which
+    # run up the spine, and the others beside the feed's driver.
     lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
-    $delay setLocation $driver_x $driver_y
-    $delay setPlacementStatus PLACED
-    set_dont_touch [get_cells [$delay getName]]
+    set load_x 0
+    set load_y 0
+    set load_count 0
+    foreach iterm [$delayed getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      incr load_x $x
+      incr load_y $y
+      incr load_count
+    }
+    set tap_input $feed
+    set cells $::env(BANK_TAP_CELLS)
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells $index]] ${bank}_tap_delay_$index]
+      if {$index == [llength $cells] - 1} {
+        set tap_output $delayed
+        $delay setLocation [expr {$load_x / $load_count}] [expr {$load_y / $load_count}]
+      } else {
+        set tap_output [odb::dbNet_create $block ${bank}_tap_$index]
+        $tap_output setSigType CLOCK
+        $delay setLocation $driver_x $driver_y
+      }
+      [$delay findITerm A] connect $tap_input
+      [$delay findITerm Y] connect $tap_output
+      $delay setPlacementStatus PLACED
+      set_dont_touch [get_cells [$delay getName]]
+      set tap_input $tap_output
+    }
+    $feed setDoNotTouch 1
+
+    # The feed's driver stands at the bottom of the spine, 133 um below the
+    # piece's driver, too far for the clock's 60 ps, so a repeater half way
+    # up the spine splits the wire.
+    set repeater_master [[ord::get_db] findMaster $::env(SPINE_REPEATER_CELL)]
+    set repeater [odb::dbInst_create $block $repeater_master ${bank}_spine_repeater]
+    set repeated [odb::dbNet_create $block ${bank}_spine_repeated]
+    $repeated setSigType CLOCK
+    set sender_input [$sender findITerm A]
+    lassign [$sender_input getAvgXY] found sender_x sender_y
+    $feed setDoNotTouch 0
+    $sender setDoNotTouch 0
+    $sender_input disconnect
+    $sender_input connect $repeated
+    $sender setDoNotTouch 1
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $repeated
+    $feed setDoNotTouch 1
+    $repeater setLocation [expr {($driver_x + $sender_x) / 2}] [expr {($driver_y + $sender_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    crossing::join_fence $repeater
+    set_dont_touch [get_cells [$repeater getName]]
+    crossing::keep $repeated 1
   }
   puts "$bank clock pin fed from [$feed getName] ([expr {[llength $local] ? "in its channel" : "across the near bank"}])"
 }

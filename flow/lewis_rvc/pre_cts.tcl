@@ -1,3 +1,29 @@
+# CLOCK REPEATER BITS
+# The clock reaches the core through the clock repeater bits of u_bank3 and
+# u_bank2, and u_bank0 through that of u_bank1. The tree is built from the
+# clock port with the bits left out, and the pieces across those banks run
+# through them again once it stands (post_cts.tcl).
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+foreach bank $::env(CLOCK_BIT_BANKS) {
+  set inst [$block findInst $bank]
+  set output [$inst findITerm thru_clock_out]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    error "the clock repeater bit of $bank drives nothing"
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    $iterm disconnect
+    if {[[$iterm getMTerm] getName] ne "thru_clock_in"} {
+      $iterm connect $clock_net
+    }
+  }
+  $output disconnect
+  odb::dbNet_destroy $net
+  [$inst findITerm thru_clock_in] disconnect
+}
+
 # The stand-in latency on the banks' clock pins comes off before the tree is
 # built, so that the tree is timed with each bank's own insertion delay.
 unset_clock_latency [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]

@@ -79,6 +79,8 @@ proc scan::domain {inst} {
     set gate_clock [$cell findITerm CLK]
     if {[[$cell getMaster] findMTerm GCLK] ne "NULL"} {
       set net [$gate_clock getNet]
+    } elseif {[[$driver getMTerm] getName] eq "thru_clock_out"} {
+      set net [[$cell findITerm thru_clock_in] getNet]
     } elseif {[llength [set pins [repeater_pins $cell]]] == 2} {
       set net [[lindex $pins 0] getNet]
     } else {

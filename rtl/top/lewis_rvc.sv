@@ -45,6 +45,13 @@ module lewis_rvc
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
+  // CLOCK ACROSS THE BANKS
+  // The trunk crosses u_bank3 and u_bank2 on their clock repeater bits, and
+  // the branch to u_bank0 crosses u_bank1 on its bit.
+  logic clk_south_channel;        // between u_bank3 and u_bank2
+  logic clk_spine;                // the core's own registers, u_bank1 and u_bank2
+  logic clk_north_channel;        // between u_bank1 and u_bank0
+
   // RESET SYNCHRONIZERS
   logic core_async_rst_n;         // rst_n in clk, asserted at any time
   logic core_rst_n;               // the same on clk edges, for all core logic
@@ -55,13 +62,13 @@ module lewis_rvc
   logic port_core_rst_n;          // the same on reg_clk edges
 
   rvc_reset_sync u_core_reset (
-    .clk         (clk),
+    .clk         (clk_spine),
     .async_rst_n (rst_n),
     .rst_n       (core_async_rst_n)
   );
 
   rvc_reset_sync u_cross_reset (
-    .clk         (clk),
+    .clk         (clk_spine),
     .async_rst_n (reg_rst_n),
     .rst_n       (cross_async_rst_n)
   );
@@ -87,14 +94,14 @@ module lewis_rvc
   // is not retimed, because the flops that it clears are read elsewhere only
   // through a synchronizer.
   rvc_sync u_core_retime (
-    .clk      (clk),
+    .clk      (clk_spine),
     .rst_n    (1'b1),
     .data_in  (core_async_rst_n),
     .data_out (core_rst_n)
   );
 
   rvc_sync u_cross_retime (
-    .clk      (clk),
+    .clk      (clk_spine),
     .rst_n    (1'b1),
     .data_in  (cross_async_rst_n),
     .data_out (cross_rst_n)
@@ -162,17 +169,17 @@ module lewis_rvc
   logic [1:0]       run_delay;
   logic             run;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_spine) begin
     bank_reset_stage <= core_rst_n;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_spine) begin
       bank_rst_n[b] <= bank_reset_stage;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_spine) begin
     if (!core_rst_n) begin
       run_delay <= 2'b00;
     end else begin
@@ -209,7 +216,7 @@ module lewis_rvc
   rvc_west_port #(
     .ENTRY_INDEX_BITS (INDEX_BITS)
   ) u_west (
-    .clk              (clk),
+    .clk              (clk_spine),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .enable           (run),
@@ -269,7 +276,7 @@ module lewis_rvc
   rvc_east_port #(
     .ENTRY_INDEX_BITS (INDEX_BITS)
   ) u_east (
-    .clk              (clk),
+    .clk              (clk_spine),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .enable           (run),
@@ -310,7 +317,7 @@ module lewis_rvc
   logic [1:0]          pres_count [BANKS];
 
   rvc_presence u_presence (
-    .clk           (clk),
+    .clk           (clk_spine),
     .rst_n         (core_rst_n),
     .snoop_set     (snoop_head_line[SET_BITS-1:0]),
     .read_set      (read_head_line[SET_BITS-1:0]),
@@ -340,7 +347,7 @@ module lewis_rvc
   logic [META_BITS-1:0]      bank_meta;
 
   rvc_router u_router (
-    .clk              (clk),
+    .clk              (clk_spine),
     .rst_n            (core_rst_n),
     .snoop_valid      (snoop_head_valid),
     .snoop_line       (snoop_head_line),
@@ -389,7 +396,7 @@ module lewis_rvc
 
   for (genvar b = 0; b < BANKS; b++) begin : g_command
     rvc_bank_command u_command (
-      .clk           (clk),
+      .clk           (clk_spine),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
       .pending       (snoop_head_valid || read_head_valid || evict_head_valid),
@@ -509,7 +516,7 @@ module lewis_rvc
   assign pres_count[3] = bank2_toward_out[TOWARD_PRES_COUNT_LSB +: 2];
 
   rvc_bank u_bank0 (
-    .clk             (clk),
+    .clk             (clk_north_channel),
     .rst_n           (bank1_away_out[AWAY_RST_N]),
     .cmd_valid       (bank1_away_out[AWAY_CMD_VALID]),
     .cmd_fill        (bank1_away_out[AWAY_CMD_FILL]),
@@ -528,13 +535,15 @@ module lewis_rvc
     .thru_away_out   (),
     .thru_toward_in  ('0),
     .thru_toward_out (),
+    .thru_clock_in   (1'b0),
+    .thru_clock_out  (),
     .scan_en         (scan_en),
     .scan_in         (bank1_away_out[AWAY_SCAN_IN_LSB +: 2]),
     .scan_out        (bank1_toward_in[TOWARD_SCAN_OUT_LSB +: 2])
   );
 
   rvc_bank u_bank1 (
-    .clk             (clk),
+    .clk             (clk_spine),
     .rst_n           (bank_rst_n[1]),
     .cmd_valid       (cmd_valid[1]),
     .cmd_fill        (cmd_fill[1]),
@@ -553,13 +562,15 @@ module lewis_rvc
     .thru_away_out   (bank1_away_out),
     .thru_toward_in  (bank1_toward_in),
     .thru_toward_out (bank1_toward_out),
+    .thru_clock_in   (clk_spine),
+    .thru_clock_out  (clk_north_channel),
     .scan_en         (scan_en),
     .scan_in         (2'b00),
     .scan_out        (bank_scan_out[1])
   );
 
   rvc_bank u_bank2 (
-    .clk             (clk),
+    .clk             (clk_spine),
     .rst_n           (bank_rst_n[2]),
     .cmd_valid       (cmd_valid[2]),
     .cmd_fill        (cmd_fill[2]),
@@ -578,13 +589,15 @@ module lewis_rvc
     .thru_away_out   (bank2_away_out),
     .thru_toward_in  (bank2_toward_in),
     .thru_toward_out (bank2_toward_out),
+    .thru_clock_in   (clk_south_channel),
+    .thru_clock_out  (clk_spine),
     .scan_en         (scan_en),
     .scan_in         (2'b00),
     .scan_out        (bank_scan_out[2])
   );
 
   rvc_bank u_bank3 (
-    .clk             (clk),
+    .clk             (clk_south_channel),
     .rst_n           (bank2_away_out[AWAY_RST_N]),
     .cmd_valid       (bank2_away_out[AWAY_CMD_VALID]),
     .cmd_fill        (bank2_away_out[AWAY_CMD_FILL]),
@@ -603,6 +616,8 @@ module lewis_rvc
     .thru_away_out   (bank3_away_out),
     .thru_toward_in  (bank3_toward_in),
     .thru_toward_out (bank3_toward_out),
+    .thru_clock_in   (clk),
+    .thru_clock_out  (clk_south_channel),
     .scan_en         (scan_en),
     .scan_in         (bank2_away_out[AWAY_SCAN_IN_LSB +: 2]),
     .scan_out        (bank2_toward_in[TOWARD_SCAN_OUT_LSB +: 2])
@@ -630,7 +645,7 @@ module lewis_rvc
   rvc_recall #(
     .INDEX_BITS (INDEX_BITS)
   ) u_recall (
-    .clk              (clk),
+    .clk              (clk_spine),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .entry_available  (entry_available),
@@ -692,7 +707,7 @@ module lewis_rvc
   rvc_response #(
     .ENTRY_INDEX_BITS (INDEX_BITS)
   ) u_response (
-    .clk               (clk),
+    .clk               (clk_spine),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .bank_valid        (rsp_valid),
@@ -743,7 +758,7 @@ module lewis_rvc
   rvc_wb_buffer #(
     .ENTRY_INDEX_BITS (INDEX_BITS)
   ) u_wb_buffer (
-    .clk          (clk),
+    .clk          (clk_spine),
     .write_enable (buffer_write),
     .write_slot   (buffer_write_slot),
     .write_line   (buffer_write_line),
@@ -760,7 +775,7 @@ module lewis_rvc
   logic [31:0] access_rdata;
 
   rvc_registers u_registers (
-    .clk            (clk),
+    .clk            (clk_spine),
     .rst_n          (core_rst_n),
     .access         (access),
     .access_write   (access_write),
@@ -795,7 +810,7 @@ module lewis_rvc
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
-    .clk              (clk),
+    .clk              (clk_spine),
     .cross_rst_n      (cross_rst_n),
     .core_rst_n       (core_rst_n),
     .access           (access),
