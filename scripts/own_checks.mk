@@ -1,8 +1,9 @@
 # OWN CHECKS
 # Flat timing across both levels, the clock skew between them, the
 # four-state reset simulation, the scan chains and their shift, the
-# shares of utilization, SLVT and hold cells, and the top's straight wires
-# over the banks, which sign-off does not cover.
+# shares of utilization, SLVT and hold cells, the top's straight wires
+# over the banks, and every pin's slew against the SDC's limits in each mode
+# and corner, clock paths included, which sign-off does not cover.
 .PHONY: own-checks own-checks-fails
 
 own-checks:
@@ -15,6 +16,7 @@ own-checks:
 	$(MAKE) --no-print-directory check-shares-bank || failed=1; \
 	$(MAKE) --no-print-directory check-shares-top || failed=1; \
 	$(MAKE) --no-print-directory crossing-length || failed=1; \
+	$(MAKE) --no-print-directory check-slew || failed=1; \
 	exit $$failed
 
 own-checks-fails:
@@ -24,6 +26,7 @@ own-checks-fails:
 	$(MAKE) --no-print-directory reset-x-fails || failed=1; \
 	$(MAKE) --no-print-directory crossing-length-fails || failed=1; \
 	$(MAKE) --no-print-directory eco-changes-fails || failed=1; \
+	$(MAKE) --no-print-directory check-slew-fails || failed=1; \
 	exit $$failed
 
 # FLAT TIMING
@@ -234,7 +237,7 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)
 
 # The ECO's own checks: the change count, equivalence with the base netlist,
-# the shares of both levels, flat timing and the top's crossings.
+# the shares of both levels, flat timing, the top's crossings and pin slew.
 own-checks-eco:
 	@failed=0; \
 	for target in eco-changes-bank eco-changes-top equiv-bank-eco equiv-top-eco check-shares-bank-eco check-shares-top-eco flat-timing-eco; do \
@@ -242,4 +245,79 @@ own-checks-eco:
 	done; \
 	$(MAKE) --no-print-directory crossing-length CROSSING_DEF=$(TOP_ECO_WORK)/final/lewis_rvc.def \
 	  CROSSING_BANK_LEF=$(BANK_ECO_VIEWS)/rvc_bank.lef CROSSING_WORK=$(CURDIR)/build/check/crossing_eco || failed=1; \
+	$(MAKE) --no-print-directory check-slew-eco || failed=1; \
 	exit $$failed
+
+# PIN SLEW
+# Every pin of both levels in the hand-off folders against the SDC's
+# max_transition, in each mode at SS, TT and FF. One session for each level
+# and mode holds the three corners, and the four sessions of a revision run
+# together at two threads each. The top links its banks by the hand-off's
+# bank views.
+SLEW_WORK = $(CURDIR)/build/check/slew
+SLEW_THREADS := 2
+SLEW_MODES := func shift
+
+# $(call slew_session,NAME,CONFIG,FOLDER,SDC,MODE,OUT,VARIABLES)
+slew_session = $(call pnr_script,$(2),$(SLEW_WORK)/work,$(CURDIR)/scripts/check_slew.tcl,check_slew_$(1)_$(5), \
+	NUM_CORES=$(SLEW_THREADS) SLEW_LEVEL=$(1) SLEW_MODE=$(5) SLEW_DEF=$(3)/$(notdir $(3)).def \
+	SLEW_SPEF_SLOW=$(3)/$(notdir $(3))_slow.spef SLEW_SPEF_TYPICAL=$(3)/$(notdir $(3))_typical.spef \
+	SLEW_SPEF_FAST=$(3)/$(notdir $(3))_fast.spef SLEW_SDC=$(4) SLEW_OUT=$(6) $(7)) > $(6)/$(1)_$(5).log 2>&1
+
+# A session's verdicts, and one for each corner that it left without one.
+# $(call slew_verdicts,NAME,MODE,OUT,STATUS)
+slew_verdicts = grep -E "^(PASS|FAIL) $(1):" $(3)/$(1)_$(2).log; \
+	for corner in SS TT FF; do \
+	  grep -qE "^(PASS|FAIL) $(1):electrical:slew/$(2)/$$corner: " $(3)/$(1)_$(2).log || \
+	    echo "FAIL $(1):electrical:slew/$(2)/$$corner: no verdict, see $(3)/$(1)_$(2).log"; \
+	done; \
+	[ "$(4)" = 0 ] && [ $$(grep -c "^PASS $(1):electrical:slew/$(2)/" $(3)/$(1)_$(2).log) = 3 ]
+
+# $(call check_slew,REVISION,BANK CONFIG,TOP CONFIG,NAME SUFFIX,SDC SUFFIX)
+define check_slew
+	@rm -rf $(SLEW_WORK)/$(1) && mkdir -p $(SLEW_WORK)/$(1)
+	@for mode in $(SLEW_MODES); do \
+	  { $(call slew_session,rvc_bank$(4),$(2),$(HANDOFF)/$(1)/rvc_bank,$(CURDIR)/constraints/rvc_bank$(5).sdc,$$mode,$(SLEW_WORK)/$(1)); \
+	    echo $$? > $(SLEW_WORK)/$(1)/rvc_bank$(4)_$$mode.status; } & \
+	  { $(call slew_session,lewis_rvc$(4),$(3),$(HANDOFF)/$(1)/lewis_rvc,$(CURDIR)/constraints/lewis_rvc$(5).sdc,$$mode,$(SLEW_WORK)/$(1), \
+	      BANK_VIEWS=$(HANDOFF)/$(1)/rvc_bank SLEW_BANK_VIEWS=$(HANDOFF)/$(1)/rvc_bank); \
+	    echo $$? > $(SLEW_WORK)/$(1)/lewis_rvc$(4)_$$mode.status; } & \
+	done; \
+	wait
+	@failed=0; \
+	for level in rvc_bank$(4) lewis_rvc$(4); do \
+	  for mode in $(SLEW_MODES); do \
+	    status=$$(cat $(SLEW_WORK)/$(1)/$${level}_$$mode.status 2>/dev/null || echo none); \
+	    ( $(call slew_verdicts,$${level},$${mode},$(SLEW_WORK)/$(1),$$status) ) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: check-slew check-slew-eco check-slew-fails
+
+check-slew:
+	$(call check_slew,base,$(BANK_CONFIG),$(TOP_CONFIG),,)
+
+check-slew-eco:
+	$(call check_slew,eco,$(BANK_ECO_CONFIG),$(TOP_ECO_CONFIG),_eco,_eco)
+
+# The bad constraints hold the bank's clock paths to 10 ps, which nearly
+# every clock pin exceeds at every corner. A missing extraction must stop
+# the session before it times anything.
+check-slew-fails:
+	@rm -rf $(SLEW_WORK)/bad && mkdir -p $(SLEW_WORK)/bad
+	if $(call slew_session,rvc_bank,$(BANK_CONFIG),$(HANDOFF)/base/rvc_bank,$(CURDIR)/constraints/rvc_bank.sdc,func,$(SLEW_WORK)/bad, \
+	    SLEW_EXTRA_SDC=$(CURDIR)/tests/cases/slew_tight_clock.sdc); then \
+	  echo "the slew check passed the tight clock limit"; exit 1; \
+	fi
+	for corner in SS TT FF; do \
+	  grep -E "^FAIL rvc_bank:electrical:slew/func/$$corner: [0-9]+ pins over; worst [^ ]+ 0\.[0-9]{4} ns \(at most 0\.01\), [^ ]+ 0\.[0-9]{4} ns \(at most 0\.01\); " \
+	    $(SLEW_WORK)/bad/rvc_bank_func.log || { echo "no verdict on the tight clock limit at $$corner"; exit 1; }; \
+	done
+	if $(call slew_session,rvc_bank,$(BANK_CONFIG),$(HANDOFF)/base/rvc_bank,$(CURDIR)/constraints/rvc_bank.sdc,shift,$(SLEW_WORK)/bad, \
+	    SLEW_SPEF_SLOW=$(SLEW_WORK)/bad/missing.spef); then \
+	  echo "the slew check passed without the parasitics"; exit 1; \
+	fi
+	grep '^FAIL rvc_bank:electrical:slew/shift: cannot read .*missing.spef' $(SLEW_WORK)/bad/rvc_bank_shift.log
+	echo "the slew check rejected the tight clock limit and the missing parasitics"
