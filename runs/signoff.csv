@@ -1,19 +1,19 @@
 name,figure,value
 lewis_rvc,bench_line_rate_pct,100
 lewis_rvc,bench_read_hit_cycles,8
-lewis_rvc,cell_area_um2,7647.46
-lewis_rvc,core_area_um2,76922.9
-lewis_rvc,die_area_um2,96288.6
+lewis_rvc,cell_area_um2,7781.74
+lewis_rvc,core_area_um2,76990.4
+lewis_rvc,die_area_um2,96356.1
 lewis_rvc,excepted_endpoints,340
 lewis_rvc,exceptions,8
-lewis_rvc,hold_slack_ns,0.009736
+lewis_rvc,hold_slack_ns,0.008431
 lewis_rvc,max_delays_ns,1
 lewis_rvc,period_ns,1
-lewis_rvc,power_mw,278.595
-lewis_rvc,setup_slack_ns,0.021466
-lewis_rvc,synth_cells,28255
+lewis_rvc,power_mw,278.728
+lewis_rvc,setup_slack_ns,0.06279
+lewis_rvc,synth_cells,28496
 lewis_rvc,timed_endpoints,37240
-lewis_rvc,wire_length_um,1.20475e+06
+lewis_rvc,wire_length_um,1.22623e+06
 lewis_rvc_eco,bench_line_rate_pct,100
 lewis_rvc_eco,bench_read_hit_cycles,8
 lewis_rvc_eco,cell_area_um2,7676.98
@@ -31,18 +31,18 @@ lewis_rvc_eco,timed_endpoints,37240
 lewis_rvc_eco,wire_length_um,1.20806e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
-rvc_bank,cell_area_um2,2598.68
+rvc_bank,cell_area_um2,2575.43
 rvc_bank,core_area_um2,18730.1
 rvc_bank,die_area_um2,19095.8
 rvc_bank,excepted_endpoints,0
 rvc_bank,exceptions,2
-rvc_bank,hold_slack_ns,0.01072
+rvc_bank,hold_slack_ns,0.011205
 rvc_bank,period_ns,1
-rvc_bank,power_mw,52.2229
-rvc_bank,setup_slack_ns,0.059834
-rvc_bank,synth_cells,12494
-rvc_bank,timed_endpoints,14518
-rvc_bank,wire_length_um,195677
+rvc_bank,power_mw,52.214
+rvc_bank,setup_slack_ns,0.056141
+rvc_bank,synth_cells,12436
+rvc_bank,timed_endpoints,14520
+rvc_bank,wire_length_um,194730
 rvc_bank_eco,bench_line_rate_pct,100
 rvc_bank_eco,bench_read_hit_cycles,8
 rvc_bank_eco,cell_area_um2,2600.87
