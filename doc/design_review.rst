@@ -256,17 +256,19 @@ runs/.
        a bank. A clock buffer inside the bank would be data to the bank's own
        constraints, and a timing model drops arcs from clock inputs.
      - high
-     - The clock trunk, the branch to ``u_bank0``, the scan enable and both
-       reset inputs cross as single straight pieces with a BUFx24 driver and
-       five-fold M7 spacing. A dedicated clock repeater bit in the bank is
-       the fix if a crossing clock reads above about 55 ps.
-     - Flow clock report on sign-off's extraction (run top-retimed-reset: 4
-       pins over 60 ps at SS, worst 82.5 ps at ``clkbuf_2_0_0_clk/A``), top
-       sign-off clocks check (run retimed-reset-signoff: register clock pins
-       at most 32.7 ps; it does
-       not read the crossing pieces, which end on buffers); the flow's
-       reading meets the condition and the clock repeater bit is not built
-       (open)
+     - The scan enable and both reset inputs cross as single straight
+       pieces with a BUFx24 driver and five-fold M7 spacing. The clock pieces
+       read up to 82.5 ps at SS that way (run top-retimed-reset), above the
+       condition of about 55 ps, so every bank has a dedicated clock repeater
+       bit (``thru_clock_in`` to ``thru_clock_out``, one fixed BUFx16f in the
+       repeater band, held to 60 ps at its ports and timed as an away bit).
+       The clock crosses ``u_bank3``, ``u_bank2`` and ``u_bank1`` on their
+       bits in the RTL and in the layout, each piece becoming two of 65 to
+       95 um with the same spacing.
+     - ``make check-slew`` (every pin against the SDC's limits, clock paths
+       at 60 ps, both modes, SS, TT and FF) and the flow clock report on
+       sign-off's extraction, run top-clock-bits; the bank bench's ``thru``
+       run checks the bit
    * - R20
      - The top fed each bank's M5 supply straps from one M6 band at
        mid-height, while the bank's own check fed them along their whole

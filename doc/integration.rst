@@ -125,6 +125,14 @@ tool that reads the shift SDC with OpenSTA meets the same limit.
 Which run checked each view
 ---------------------------
 
+The folders now hold the layouts with the clock repeater bits (bank DEF
+``d9d766ba32ad``, top ``a73aa8f5f890``, run ``clock-bits-signoff``): ``make
+signoff`` ends in SIGNOFF PASS on both base folders (28 and 29 checks), and
+``make check-handoff-sdc`` passes on all four (func setup and hold at the
+worst corner: bank +56.1 and +11.7 ps, top +61.8 and +7.8 ps, ECO bank +56.1
+and +6.7 ps, ECO top +32.2 and +7.8 ps). The ECO folders have had no whole
+sign-off run. The table and the slacks above are of the layouts before.
+
 The hand-off DEFs are byte for byte the DEFs that these sign-off runs read
 (SHA-256 against the inputs that each run's ``report.json`` lists). The
 generated table `Builds read`_ gives the SHA-256 of the DEF in each folder
@@ -353,9 +361,12 @@ pins on M5 inside their outline, and the top crosses them on M6 and M7.
 Repeater set
 ============
 
-Every bank carries 1,088 fixed ``BUFx16f`` repeaters (ports
-``thru_away_*``, 379 bits, and ``thru_toward_*``, 709 bits) for the nets of
-the top that cross it. The top routes a far bank's whole interface and the
+Every bank carries 1,089 fixed ``BUFx16f`` repeaters (ports
+``thru_away_*``, 379 bits, ``thru_toward_*``, 709 bits, and the clock
+repeater bit ``thru_clock_*``) for the nets of the top that cross it. The
+block's ``clk`` crosses ``u_bank3``, ``u_bank2`` and ``u_bank1`` on their clock
+repeater bits, so the clock paths of the block pass through cells inside
+those banks, and their timing rests on the bank's Liberty view there. The top routes a far bank's whole interface and the
 south strip's register and scan nets through its near bank's set, and puts a
 ``BUFx12f`` in the channel on every net between two banks. Every repeater
 input that the top does not use is tied low, and its output is left open,

@@ -11,28 +11,28 @@ sign-off runs that read the same DEF (their ``report.json`` lists their inputs' 
 ========  =============  ========  =======================================================================  ============
 Revision  Level          Commit    Layout stage                                                             DEF SHA-256
 ========  =============  ========  =======================================================================  ============
-base      ``lewis_rvc``  4f33fc0   make final-top (stamp build/lewis_rvc/final.stamp, inputs 529545658255)  0775e2dda3cc
-base      ``rvc_bank``   4f33fc0   make final-bank (stamp build/rvc_bank/final.stamp, inputs b11cb1a225b7)  a597587a08ef
-eco       ``lewis_rvc``  f73fc6f+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 618f94c3a402)  f69dcf21d052
-eco       ``rvc_bank``   f73fc6f+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 05516843f5b9)  a165e73a1775
+base      ``lewis_rvc``  ed5b2f3+  make final-top (stamp build/lewis_rvc/final.stamp, inputs b3435280e7fd)  a73aa8f5f890
+base      ``rvc_bank``   ed5b2f3+  make final-bank (stamp build/rvc_bank/final.stamp, inputs ca3e89d8bb36)  d9d766ba32ad
+eco       ``lewis_rvc``  ed5b2f3+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 539c76150de1)  078bfed4c8fe
+eco       ``rvc_bank``   ed5b2f3+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 2a06bac606f2)  c3268ec584c2
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
 ----------------------------------------
 
-Outline 124.956 x 770.58 um (96,288.6 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
+Outline 124.956 x 771.12 um (96,356.1 um2), from ``lewis_rvc.lef`` of the base revision. The ECO revision's abstract has the same outline, pins and supply pins.
 
 =======  =====  ================================================================================================================================================================================================================
 Net      Layer  Pin shapes
 =======  =====  ================================================================================================================================================================================================================
-``VDD``  M1     558 ends of rails or straps at the outline (abutment only)
-``VDD``  M2     558 ends of rails or straps at the outline (abutment only)
-``VDD``  M6     161 ends of rails or straps at the outline (abutment only)
-``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
-``VSS``  M1     564 ends of rails or straps at the outline (abutment only)
-``VSS``  M2     564 ends of rails or straps at the outline (abutment only)
+``VDD``  M1     560 ends of rails or straps at the outline (abutment only)
+``VDD``  M2     560 ends of rails or straps at the outline (abutment only)
+``VDD``  M6     162 ends of rails or straps at the outline (abutment only)
+``VDD``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 18.19, 22.25, 26.30, 30.36, 62.87, 66.43, 71.75, 77.07, 77.23, 82.39, 86.49, 100.85, 110.11, 118.70, 123.68 (each cut into pieces, 26 in all)
+``VSS``  M1     566 ends of rails or straps at the outline (abutment only)
+``VSS``  M2     566 ends of rails or straps at the outline (abutment only)
 ``VSS``  M6     161 ends of rails or straps at the outline (abutment only)
-``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.05, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
+``VSS``  M7     15 upright straps, 0.544 um wide, y 0.53 to 770.59, centres at x = 17.52, 21.58, 25.63, 29.69, 62.20, 65.76, 71.08, 76.40, 76.56, 81.72, 85.82, 100.18, 109.44, 118.03, 123.01 (each cut into pieces, 26 in all)
 =======  =====  ================================================================================================================================================================================================================
 
 Signal pins of ``lewis_rvc``
@@ -44,24 +44,24 @@ edge. Groups are listed in the order in which they meet the edge, north to south
 =====  ====================  ======  ======  ================  ====================
 Edge   Pins                  Dir.    Layers  Span (um)         Bit order
 =====  ====================  ======  ======  ================  ====================
-west   ``evict_valid``       input   M4      425.24 to 425.24
-west   ``evict_ready``       output  M6      425.23 to 425.23
-west   ``evict_hdr`` [64]    input   M4, M6  425.15 to 421.69  ascending southwards
-west   ``evict_line`` [576]  input   M4, M6  421.65 to 390.11  ascending southwards
-west   ``rdreq_valid``       input   M6      390.03 to 390.03
-west   ``rdreq_ready``       output  M4      390.01 to 390.01
-west   ``rdreq_hdr`` [64]    input   M4, M6  389.92 to 386.46  ascending southwards
-west   ``rdrsp_valid``       output  M6      386.45 to 386.45
-west   ``rdrsp_ready``       input   M4      386.36 to 386.36
-west   ``rdrsp_hdr`` [64]    output  M4, M6  386.32 to 382.86  ascending southwards
-west   ``rdrsp_line`` [576]  output  M4, M6  382.81 to 351.25  ascending southwards
-east   ``snp_valid``         input   M4      407.68 to 407.68
-east   ``snp_ready``         output  M4      407.58 to 407.58
-east   ``snp_hdr`` [64]      input   M4, M6  407.57 to 404.11  ascending southwards
-east   ``wb_valid``          output  M4      404.03 to 404.03
-east   ``wb_ready``          input   M6      403.98 to 403.98
-east   ``wb_hdr`` [64]       output  M4, M6  403.93 to 400.48  ascending southwards
-east   ``wb_line`` [576]     output  M4, M6  400.40 to 368.89  ascending southwards
+west   ``evict_valid``       input   M4      425.53 to 425.53
+west   ``evict_ready``       output  M6      425.49 to 425.49
+west   ``evict_hdr`` [64]    input   M4, M6  425.44 to 421.98  ascending southwards
+west   ``evict_line`` [576]  input   M4, M6  421.90 to 390.40  ascending southwards
+west   ``rdreq_valid``       input   M4      390.30 to 390.30
+west   ``rdreq_ready``       output  M6      390.29 to 390.29
+west   ``rdreq_hdr`` [64]    input   M4, M6  390.20 to 386.75  ascending southwards
+west   ``rdrsp_valid``       output  M6      386.70 to 386.70
+west   ``rdrsp_ready``       input   M4      386.65 to 386.65
+west   ``rdrsp_hdr`` [64]    output  M4, M6  386.58 to 383.12  ascending southwards
+west   ``rdrsp_line`` [576]  output  M4, M6  383.10 to 351.52  ascending southwards
+east   ``snp_valid``         input   M6      407.95 to 407.95
+east   ``snp_ready``         output  M4      407.87 to 407.87
+east   ``snp_hdr`` [64]      input   M4, M6  407.82 to 404.37  ascending southwards
+east   ``wb_valid``          output  M4      404.32 to 404.32
+east   ``wb_ready``          input   M6      404.24 to 404.24
+east   ``wb_hdr`` [64]       output  M4, M6  404.22 to 400.76  ascending southwards
+east   ``wb_line`` [576]     output  M4, M6  400.67 to 369.17  ascending southwards
 south  ``reg_ack``           output  M5      57.85 to 57.85
 south  ``reg_addr`` [8]      input   M5      57.95 to 58.62    ascending eastwards
 south  ``reg_clk``           input   M5      58.72 to 58.72
@@ -132,6 +132,8 @@ area   ``thru_toward_in`` [709]   input   M5      1.21 to 116.70  interleaved
 area   ``thru_toward_out`` [709]  output  M5      1.26 to 116.75  interleaved
 area   ``thru_away_in`` [379]     input   M5      1.36 to 116.56  interleaved
 area   ``thru_away_out`` [379]    output  M5      1.40 to 116.60  interleaved
+area   ``thru_clock_in``          input   M5      43.55 to 43.55
+area   ``thru_clock_out``         output  M5      43.60 to 43.60
 =====  =========================  ======  ======  ==============  ===================
 
 =======  =====  =========================================================================================================================================================================================
@@ -155,24 +157,24 @@ All times in ps.
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 Rev.  Level          Clock        Corner           Tree min  Tree max  Port regs  Earliest / mean / latest  Spread  Off mean
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
-base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  483.6     604.1     2848       581.7 / 586.1 / 609.3     27.7    23.3
-base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  83.6      92.3      75         97.9 / 99.4 / 100.6       2.7     1.5
-base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   357.3     446.2     2848       423.8 / 428.2 / 446.1     22.3    17.9
-base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.0      68.3      75         68.2 / 70.2 / 70.8        2.6     2.0
-base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    281.9     363.3     2848       330.4 / 336.2 / 351.0     20.6    14.8
-base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.3      54.9      75         51.3 / 54.2 / 55.3        4.0     2.8
-base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.1     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
-base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.5     974        168.8 / 172.9 / 177.1     8.4     4.2
-base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  483.2     603.7     2848       581.2 / 585.7 / 608.8     27.6    23.1
-eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  83.6      92.3      75         97.9 / 99.4 / 100.6       2.7     1.5
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   357.3     445.9     2848       423.5 / 427.9 / 445.7     22.2    17.8
-eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   63.0      68.3      75         68.2 / 70.2 / 70.8        2.6     2.0
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    281.9     363.1     2848       330.1 / 335.9 / 350.6     20.5    14.8
-eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    49.3      54.9      75         51.3 / 54.2 / 55.3        4.0     2.8
-eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  173.2     261.0     974        237.4 / 241.1 / 245.6     8.2     4.5
-eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   132.5     189.4     974        168.8 / 172.9 / 177.1     8.4     4.2
-eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    107.2     147.7     974        129.2 / 133.9 / 138.2     9.0     4.7
+base  ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  523.7     609.7     2848       576.0 / 602.4 / 613.7     37.7    26.4
+base  ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  116.1     124.4     76         127.9 / 129.6 / 131.2     3.3     1.7
+base  ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   391.5     450.5     2848       419.9 / 439.3 / 447.2     27.3    19.4
+base  ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   86.1      90.8      76         91.2 / 91.8 / 92.5        1.3     0.7
+base  ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    308.5     362.0     2848       329.3 / 344.9 / 352.3     23.0    15.6
+base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    66.9      71.5      76         69.4 / 70.5 / 71.0        1.7     1.2
+base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  189.7     246.2     974        223.3 / 228.2 / 232.0     8.6     4.8
+base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   142.6     177.3     974        159.1 / 162.5 / 166.4     7.3     3.9
+base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    114.4     138.2     974        121.8 / 125.6 / 129.7     8.0     4.1
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  524.6     610.6     2848       576.7 / 603.0 / 614.5     37.9    26.4
+eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  116.1     124.4     76         127.9 / 129.6 / 131.2     3.3     1.7
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   392.1     451.2     2848       420.4 / 439.8 / 447.7     27.3    19.4
+eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   86.1      90.8      76         91.2 / 91.8 / 92.5        1.3     0.7
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    308.5     361.9     2848       329.7 / 345.3 / 352.7     23.0    15.6
+eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    66.9      71.5      76         69.4 / 70.5 / 71.0        1.7     1.2
+eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  189.7     246.2     974        223.3 / 228.2 / 232.0     8.6     4.8
+eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   142.6     177.3     974        159.1 / 162.5 / 166.4     7.3     3.9
+eco   ``rvc_bank``   ``clk``      FF 0.77 V 0 C    114.4     138.2     974        121.8 / 125.6 / 129.7     8.0     4.1
 ====  =============  ===========  ===============  ========  ========  =========  ========================  ======  ========
 
 Repeater set in the top
@@ -208,8 +210,8 @@ The three SPEF files of a folder are one file under three names, counted once he
 ====  =============  =====  =========  ======  =======  ===========
 Rev.  Level          Files  MB in all  GDS MB  SPEF MB  Database MB
 ====  =============  =====  =========  ======  =======  ===========
-base  ``lewis_rvc``  15     455        108     112      140
-base  ``rvc_bank``   15     144        25      27       44
-eco   ``lewis_rvc``  15     461        110     114      141
-eco   ``rvc_bank``   15     145        25      27       44
+base  ``lewis_rvc``  15     464        110     115      143
+base  ``rvc_bank``   15     146        25      27       44
+eco   ``lewis_rvc``  15     471        112     117      144
+eco   ``rvc_bank``   15     146        25      27       44
 ====  =============  =====  =========  ======  =======  ===========

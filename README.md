@@ -11,10 +11,10 @@ engine, a writeback buffer in nine register files, and the registers.
 ![Routed bank partition](doc/images/rvc_bank_routed.png)
 
 The routed bank partition (`rvc_bank`, 125 x 153 um, the layout of run
-`bank-repeaters`, drawn by `make` in run `rebuild-new-machine`):
-seven SRAMs in five columns along the north edge, the band of 1,088 repeaters
-just below them, logic towards the pins on the south edge. The whole die
-(124.956 x 770.58 um, four banks around the spine, run `top-retimed-reset`) is
+`bank-clock-bit`, drawn by `make all` at commit `ed5b2f3`):
+seven SRAMs in five columns along the north edge, the band of 1,089 repeaters
+(the clock repeater bit among them) just below them, logic towards the pins on the south edge. The whole die
+(124.956 x 770.58 um, four banks around the spine, run `top-clock-bits`) is
 in `doc/images/lewis_rvc_routed.png`, where the M6 and M7 wires over the
 banks hide the rest. `doc/images/lewis_rvc_routed_m2.png` draws the same
 layout with M1 and M2 alone (`make pictures`): the four banks, the two
@@ -24,7 +24,23 @@ each of the 13 gcell edges that the global route before the clock tree
 leaves over capacity; the detailed route of record leaves no router
 marker.
 
-**Status.** Revision 2 (a repeater set in every bank for the traffic that
+**Status.** The layouts of record are those of runs `bank-clock-bit` and
+`top-clock-bits` (DEF SHA-256 `d9d766ba32ad` and `a73aa8f5f890`), built by
+`make all` from an empty build folder at commit `ed5b2f3`. Every bank has a
+clock repeater bit, the clock crosses `u_bank3`, `u_bank2` and `u_bank1` on
+those bits, and the bank's SRAM clock branch has a feed repeater (record
+"Clock slew at 60 ps: clock repeater bits and the bank's SRAM branch").
+`make signoff SIGNOFF_ARGS=--record` on that build (run
+`clock-bits-signoff`) ends in `SIGNOFF PASS` for the bank (28 checks) and
+the top (29 checks), `make own-checks` passes in full, and our own slew
+check (`make check-slew`: every pin against the SDC's limits, 60 ps on clock
+paths, both modes, SS, TT and FF) passes all twelve items of each level.
+The figures of the paragraphs and table below that name earlier runs are of
+the layouts before the clock bits, unless the table names
+`clock-bits-signoff`. The ECO revision was built again on the new layouts
+but has had no whole sign-off run on them.
+
+Revision 2 (a repeater set in every bank for the traffic that
 crosses it) is built at both levels. The top was laid out again after three
 RTL fixes (a read waits behind a queued snoop of its own line, a
 duplicate's uncorrectable copy is neither counted nor captured, and the
@@ -97,11 +113,11 @@ the base revision's with hold uncertainty at 10 ps and data transition at
 
 | Target (requirements) | Limit | Bank base | Top base | Bank ECO | Top ECO | Status |
 |---|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +59.8 ps, sign-off | +21.5 ps, sign-off (banks by their views) | +59.8 ps, sign-off | +18.6 ps, sign-off | met |
-| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +10.7 ps, sign-off | +9.7 ps, sign-off | +5.7 ps, sign-off | +2.9 ps, sign-off | met |
-| Flat timing across both levels (own) | WNS >= 0 | | setup +14.7 ps at SS, hold +10.5 ps at FF, both modes | | setup +16.6 ps at SS, hold +3.0 ps at FF, both modes | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | WNS >= 0 | +56.1 ps, sign-off (`clock-bits-signoff`) | +62.8 ps, sign-off (`clock-bits-signoff`, banks by their views) | +59.8 ps, sign-off (layout before the clock bits) | +18.6 ps, sign-off (layout before the clock bits) | met |
+| Hold at FF, 5 ps uncertainty (10 ps in the ECO) | WNS >= 0 | +11.2 ps, sign-off (`clock-bits-signoff`) | +8.4 ps, sign-off (`clock-bits-signoff`) | +5.7 ps, sign-off (layout before the clock bits) | +2.9 ps, sign-off (layout before the clock bits) | met |
+| Flat timing across both levels (own) | WNS >= 0 | | setup +54.0 ps at SS, hold +10.0 ps at FF, both modes (`clock-bits-signoff`) | | setup +27.6 ps at SS, hold +6.6 ps at FF, both modes (new ECO, own) | met |
 | Max transition, data (ECO: 90 ps) | 120 ps | 0 pins over, sign-off; 14 over 90 ps (flow) | 0 pins over, sign-off; 0 over 120 ps (flow) | 0 signal pins over 90 ps (flow); sign-off fails on one clock-tree pin | 12 pins over 90 ps at SS (worst 97.7 ps), 0 at TT and FF, sign-off | open in the ECO |
-| Max transition, clock nets | 60 ps | sign-off passes; 9 clock pins over on the SRAM trunk, flow (worst 114.7 ps at its input) | 4 clock pins over at SS (worst 82.5 ps) and 3 at FF, flow; sign-off's register clock pins at most 32.7 ps | the same 9, frozen tree (flow) | 4 over, frozen tree (flow); sign-off's register clock pins at most 32.4 ps | open at both levels |
+| Max transition, clock nets | 60 ps | 0 pins over at SS, TT and FF in both modes, own (`make check-slew`, `clock-bits-signoff`; worst 59.6 ps at SS); sign-off passes | 0 pins over at SS, TT and FF in both modes, own (worst 59.2 ps at SS); sign-off's register clock pins at most 35.3 ps | 0 pins over, own (`make check-slew-eco`) | 0 clock pins over, own; 20 signal pins over 90 ps at SS | met (base) |
 | Line rate, 1:1 workload on a full cache | >= 100 requests per 100 cycles | 100 (`lewis_rvc_tb +test=workload`) | | | | met |
 | Read hit, request to response | <= 11 cycles | 8 (`lewis_rvc_tb +test=latency`) | | | | met |
 | Utilization (own) | 52% bank, 50% top | 51.5% | 49.3% of the core the banks leave | 51.5% | 49.5% | met |
@@ -259,13 +275,6 @@ result from an empty build folder with the same layouts
 
 What is open (all in `signoff/pending`):
 
-- Clock slew at the top: 4 clock pins over 60 ps at SS (worst 82.5 ps,
-  flow, run `top-retimed-reset`) and 3 at FF, at the ends of the clock's pieces across the banks. Each crossing
-  piece reads above the architecture's 55 ps, which is its condition for a
-  clock repeater bit in the bank (review row R19); the bit is not built.
-  Sign-off's electrical check passes against 120 ps, and its clock check,
-  which reads the registers' clock pins, reads at most 32.7 ps at TT
-  (`counter-reset-signoff`).
 - The scan order by clock leaf (finding F7) is not in the layout of record.
   Its first version broke a functional path; repaired, it halved the top's
   HB cells on the earlier layout and passed gate-level simulation,
@@ -274,14 +283,24 @@ What is open (all in `signoff/pending`):
   leaf, repaired"). Ending each stretch at its exit kept flat setup at
   +43.9 ps, but the plain flow then left one router marker, and the layout
   of record keeps the stitch order.
-- Clock slew in the bank by the flow's report: 9 clock pins over 60 ps on
-  the SRAM clock trunk (worst 114.7 ps at its input, at the end of 136 um of
-  M5 from the root buffer); sign-off passes the bank. A repeater half way
-  was tried and taken back (run `bank-sram-feed`).
-- The ECO revision's slew at the tightened 90 ps: one clock-tree pin of the
-  bank (114.7 ps at SS) and 12 pins of the top at SS (worst 97.7 ps) in
-  sign-off's whole runs (`retimed-reset-signoff-eco-2`), which end in
-  `SIGNOFF OPEN` at both levels, the top also on its levels check.
+- The ECO revision on the new layouts has had no whole sign-off run
+  (`make signoff-eco`); its earlier run (`retimed-reset-signoff-eco-2`) was
+  on the layouts before the clock bits.
+
+Known issues (misses of our own checks, by the names of `make check-slew`
+and `make check-slew-eco`, run `clock-bits-signoff`):
+
+- `lewis_rvc_eco:electrical:slew/func/SS` and `.../shift/SS`: 20 pins over
+  (worst `load_slew29726/A` 0.1185 ns and `_49238_/B1` 0.1144 ns, at most
+  0.09), none on a clock path.
+- `lewis_rvc_eco:electrical:slew/func/TT` and `.../shift/TT`: 1 pin over
+  (`u_bank2/thru_toward_in[475]` 0.0894 ns, at most 0.0893, the bank view's
+  limit).
+- The base levels' items `rvc_bank:electrical:slew/{func,shift}/{SS,TT,FF}`
+  and `lewis_rvc:electrical:slew/{func,shift}/{SS,TT,FF}` all pass. The
+  worst clock pins at SS are the outputs of the BUFx8 beside an SRAM or
+  register file clock pin, 59.6 ps in the bank and 59.2 ps in the top,
+  so the margin there is under 1 ps.
 
 Known weaknesses found in this work and not fixed: the shared tie cells of
 the unused repeater inputs (70 after placement) are taken apart again by
