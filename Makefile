@@ -315,17 +315,21 @@ define eco_report
 	done
 endef
 
-# $(call eco_second_round,LEVEL,CONFIG,WORK,RESULTS,FLOW)
-define eco_second_round
-	cp $(4)/6_1_fill.odb $(4)/6_1_round1.odb
-	cp $(4)/6_1_fill.def $(4)/6_1_round1.def
-	cp $(3)/reports/asap7/$(1)/eco/eco_changes.txt $(3)/reports/eco_changes_round1.txt
-	$(call openroad_script,$(2),$(3),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_round1,EXTRACT_DEF=$(4)/6_1_round1.def EXTRACT_SPEF=$(4)/round1_extracted.spef)
-	$(call eco_report,$(5),$(3),$(4)/6_1_round1.odb,$(4)/round1_extracted.spef,round1)
-	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco_round2 \
-	  ECO_START_DB=$(4)/6_1_round1.odb ECO_START_SPEF=$(4)/round1_extracted.spef \
-	  HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1)) $(ECO_SECOND_ROUND_SETTINGS)
+# Each round after the first starts from the round before, routed, and its
+# own extraction. N is the round that it starts from, M its own number.
+# $(call eco_later_round,LEVEL,CONFIG,WORK,RESULTS,FLOW,N,M)
+define eco_later_round
+	cp $(4)/6_1_fill.odb $(4)/6_1_round$(6).odb
+	cp $(4)/6_1_fill.def $(4)/6_1_round$(6).def
+	cp $(3)/reports/asap7/$(1)/eco/eco_changes.txt $(3)/reports/eco_changes_round$(6).txt
+	$(call openroad_script,$(2),$(3),$(CURDIR)/flow/lewis_rvc/extract_routed.tcl,extract_round$(6),EXTRACT_DEF=$(4)/6_1_round$(6).def EXTRACT_SPEF=$(4)/round$(6)_extracted.spef)
+	$(call eco_report,$(5),$(3),$(4)/6_1_round$(6).odb,$(4)/round$(6)_extracted.spef,round$(6))
+	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco_round$(7) \
+	  ECO_START_DB=$(4)/6_1_round$(6).odb ECO_START_SPEF=$(4)/round$(6)_extracted.spef \
+	  HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1)) $(ECO_LATER_ROUND_SETTINGS)
+
 endef
+ECO_ROUND_NUMBERS := 1 2 3 4 5 6 7 8 9
 
 # $(call eco_round,LEVEL,CONFIG,WORK,RESULTS,FLOW,START WORK,START RESULTS)
 define eco_round
@@ -335,7 +339,7 @@ define eco_round
 	$(call eco_report,$(5),$(3),$(7)/6_final.odb,$(4)/start_extracted.spef,start)
 	$(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START_SPEF=$(4)/start_extracted.spef HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)" $(ECO_SETTINGS_$(1))
-	$(if $(filter 2,$(ECO_ROUNDS_$(1))),$(call eco_second_round,$(1),$(2),$(3),$(4),$(5)))
+	$(foreach n,$(wordlist 2,$(or $(ECO_ROUNDS_$(1)),1),$(ECO_ROUND_NUMBERS)),$(call eco_later_round,$(1),$(2),$(3),$(4),$(5),$(word $(n),0 $(ECO_ROUND_NUMBERS)),$(n)))
 	$(5) do-6_report do-gds
 	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
 	cp $(4)/6_final.def $(3)/final/$(1).def

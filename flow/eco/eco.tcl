@@ -120,33 +120,37 @@ if {[env_var_exists_and_non_empty ECO_SPACED_SLEW]} {
 remove_fillers
 global_route -start_incremental
 
-# SLEW
-# Buffers and sizes for slew and load first, with the margin that the level
-# asks for, so that hold repair sees the final drivers.
-set slew_args {}
-append_env_var slew_args ECO_SLEW_MARGIN -slew_margin 1
-repair_design {*}$slew_args
+if {[env_var_exists_and_non_empty ECO_REPAIR] && $::env(ECO_REPAIR) eq "resize"} {
+  source [file join [file dirname [info script]] resize_drivers.tcl]
+} else {
+  # SLEW
+  # Buffers and sizes for slew and load first, with the margin that the level
+  # asks for, so that hold repair sees the final drivers.
+  set slew_args {}
+  append_env_var slew_args ECO_SLEW_MARGIN -slew_margin 1
+  repair_design {*}$slew_args
 
-# HOLD
-# Only the hold buffers may be inserted here; no other buffer serves.
-set buffers [get_lib_cells -quiet {*/BUF* */INV* */CKINV*}]
-set_dont_use $buffers
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
-set hold_args [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning]
-if {[env_var_exists_and_non_empty HOLD_REPAIR_ARGS]} {
-  lappend hold_args {*}$::env(HOLD_REPAIR_ARGS)
-}
-repair_timing {*}$hold_args
-unset_dont_use $buffers
-set_dont_use $::env(DONT_USE_CELLS)
+  # HOLD
+  # Only the hold buffers may be inserted here; no other buffer serves.
+  set buffers [get_lib_cells -quiet {*/BUF* */INV* */CKINV*}]
+  set_dont_use $buffers
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  set hold_args [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning]
+  if {[env_var_exists_and_non_empty HOLD_REPAIR_ARGS]} {
+    lappend hold_args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+  repair_timing {*}$hold_args
+  unset_dont_use $buffers
+  set_dont_use $::env(DONT_USE_CELLS)
 
-# SETUP
-# Sizes and buffers only, so that the logic stays as it is.
-if {[worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  # SETUP
+  # Sizes and buffers only, so that the logic stays as it is.
+  if {[worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  report_worst_slack -max
+  report_worst_slack -min
 }
-report_worst_slack -max
-report_worst_slack -min
 
 # PLACEMENT
 # The cells that the repair left alone are locked, so that only new and
@@ -164,6 +168,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[info exists refirm]} {
+  foreach inst $refirm {
+    $inst setPlacementStatus FIRM
+  }
 }
 check_placement -verbose
 
@@ -214,6 +223,9 @@ foreach net [$block getNets] {
 }
 foreach net $spaced {
   dict set touched [$net getName] $net
+}
+if {[info exists touched_extra]} {
+  set touched [dict merge $touched $touched_extra]
 }
 dict for {name net} $touched {
   set wire [$net getWire]
