@@ -16,19 +16,19 @@ lewis_rvc,timed_endpoints,37240
 lewis_rvc,wire_length_um,1.22623e+06
 lewis_rvc_eco,bench_line_rate_pct,100
 lewis_rvc_eco,bench_read_hit_cycles,8
-lewis_rvc_eco,cell_area_um2,7676.98
-lewis_rvc_eco,core_area_um2,76922.9
-lewis_rvc_eco,die_area_um2,96288.6
+lewis_rvc_eco,cell_area_um2,7804.95
+lewis_rvc_eco,core_area_um2,76990.4
+lewis_rvc_eco,die_area_um2,96356.1
 lewis_rvc_eco,excepted_endpoints,340
 lewis_rvc_eco,exceptions,8
-lewis_rvc_eco,hold_slack_ns,0.002863
+lewis_rvc_eco,hold_slack_ns,0.007842
 lewis_rvc_eco,max_delays_ns,1
 lewis_rvc_eco,period_ns,1
-lewis_rvc_eco,power_mw,278.655
-lewis_rvc_eco,setup_slack_ns,0.018641
-lewis_rvc_eco,synth_cells,28255
+lewis_rvc_eco,power_mw,278.776
+lewis_rvc_eco,setup_slack_ns,0.032088
+lewis_rvc_eco,synth_cells,28496
 lewis_rvc_eco,timed_endpoints,37240
-lewis_rvc_eco,wire_length_um,1.20806e+06
+lewis_rvc_eco,wire_length_um,1.23001e+06
 rvc_bank,bench_line_rate_pct,100
 rvc_bank,bench_read_hit_cycles,8
 rvc_bank,cell_area_um2,2575.43
@@ -45,15 +45,15 @@ rvc_bank,timed_endpoints,14520
 rvc_bank,wire_length_um,194730
 rvc_bank_eco,bench_line_rate_pct,100
 rvc_bank_eco,bench_read_hit_cycles,8
-rvc_bank_eco,cell_area_um2,2600.87
+rvc_bank_eco,cell_area_um2,2575.79
 rvc_bank_eco,core_area_um2,18730.1
 rvc_bank_eco,die_area_um2,19095.8
 rvc_bank_eco,excepted_endpoints,0
 rvc_bank_eco,exceptions,2
-rvc_bank_eco,hold_slack_ns,0.00572
+rvc_bank_eco,hold_slack_ns,0.006205
 rvc_bank_eco,period_ns,1
-rvc_bank_eco,power_mw,52.2246
-rvc_bank_eco,setup_slack_ns,0.059831
-rvc_bank_eco,synth_cells,12494
-rvc_bank_eco,timed_endpoints,14518
-rvc_bank_eco,wire_length_um,195716
+rvc_bank_eco,power_mw,52.2146
+rvc_bank_eco,setup_slack_ns,0.056141
+rvc_bank_eco,synth_cells,12436
+rvc_bank_eco,timed_endpoints,14520
+rvc_bank_eco,wire_length_um,194737
