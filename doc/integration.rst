@@ -97,20 +97,20 @@ sign-off's.
 ``make check-handoff-sdc`` times each folder's layout at the three corners
 once with the project's constraints and once with the written SDC, and
 compares worst and total slack of setup and hold, check_setup's findings
-and the five worst endpoints of each; they must be equal. On the folders of
-the layouts of record (the top of ``top-retimed-reset`` and its ECO
-``top-eco-retimed-reset``, the banks of ``bank-repeaters`` and
-``bank-eco-record-3``) it passed in both modes on all four folders (runs
-``handoff-sdc-retimed-reset`` and ``handoff-sdc-retimed-reset-2``). The
-slacks below were read in the second, in func at the worst corner:
+and the five worst endpoints of each; they must be equal. On the four
+folders of the layouts of record (the bank of ``bank-clock-bit`` and the
+top of ``top-clock-bits``, with their ECO revision of ``bank-eco-clock-bits``
+and ``top-eco-resize``) it passed in both modes on all four (run
+``handoff-sdc-clock-bits``). The slacks below were read there, in func at
+the worst corner, beside sign-off's own figures for the same layouts:
 
 ==============  ==============  ==============  ===============================
 Folder          Setup           Hold            Sign-off's run, setup / hold
 ==============  ==============  ==============  ===============================
-base/rvc_bank   +59.8 ps        +10.7 ps        ``counter-reset-signoff``, +59.8 / +10.7
-base/lewis_rvc  +18.8 ps        +9.7 ps         ``counter-reset-signoff``, +21.5 / +9.7
-eco/rvc_bank    +59.8 ps        +5.7 ps         ``retimed-reset-signoff-eco-2``, +59.8 / +5.7
-eco/lewis_rvc   +18.7 ps        +2.9 ps         ``retimed-reset-signoff-eco-2``, +18.6 / +2.9
+base/rvc_bank   +56.1 ps        +11.7 ps        ``clock-bits-signoff``, +56.1 / +11.2
+base/lewis_rvc  +61.8 ps        +7.8 ps         ``clock-bits-signoff``, +62.8 / +8.4
+eco/rvc_bank    +56.1 ps        +6.7 ps         ``clock-bits-signoff-eco``, +56.1 / +6.2
+eco/lewis_rvc   +32.0 ps        +7.8 ps         ``clock-bits-signoff-eco``, +32.1 / +7.8
 ==============  ==============  ==============  ===============================
 
 The hold of the ECO revision counts its 10 ps of uncertainty.
@@ -125,14 +125,6 @@ tool that reads the shift SDC with OpenSTA meets the same limit.
 Which run checked each view
 ---------------------------
 
-The folders now hold the layouts with the clock repeater bits (bank DEF
-``d9d766ba32ad``, top ``a73aa8f5f890``, run ``clock-bits-signoff``): ``make
-signoff`` ends in SIGNOFF PASS on both base folders (28 and 29 checks), and
-``make check-handoff-sdc`` passes on all four (func setup and hold at the
-worst corner: bank +56.1 and +11.7 ps, top +61.8 and +7.8 ps, ECO bank +56.1
-and +6.7 ps, ECO top +32.2 and +7.8 ps). The ECO folders have had no whole
-sign-off run. The table and the slacks above are of the layouts before.
-
 The hand-off DEFs are byte for byte the DEFs that these sign-off runs read
 (SHA-256 against the inputs that each run's ``report.json`` lists). The
 generated table `Builds read`_ gives the SHA-256 of the DEF in each folder
@@ -142,34 +134,25 @@ none of these runs checked.
 =================  ===================  ============================================================
 Folder             DEF (SHA-256)        Checked by
 =================  ===================  ============================================================
-base/rvc_bank      ``a597587a08ef...``  whole sign-off runs of ``bank-repeaters``,
-                                        ``clean-checkout-3``, ``release-1.0-signoff``,
-                                        ``rtl-fixes-signoff``, ``retimed-reset-signoff`` and
-                                        ``counter-reset-signoff`` (``make signoff`` with
-                                        ``--record``): SIGNOFF PASS, 28 checks in the last;
-                                        release bars in ``bank-release-4``: SIGNOFF PASS
-base/lewis_rvc     ``0775e2dda3cc...``  whole sign-off runs of ``retimed-reset-signoff`` and
-                                        ``counter-reset-signoff`` (``make signoff`` with
-                                        ``--record``): SIGNOFF PASS, 29 checks, drc and lvs
-                                        among them; release bars in ``top-release-2``:
-                                        SIGNOFF PASS, 30 checks
-eco/rvc_bank       ``a165e73a1775...``  whole sign-off runs of ``bank-eco-record-3``,
-                                        ``clean-checkout-eco``, ``rtl-fixes-signoff-eco`` and
-                                        ``retimed-reset-signoff-eco-2`` (``make signoff-eco``
-                                        with ``--record``): SIGNOFF
-                                        OPEN, 28 checks pass, electrical fails on one
-                                        clock-tree pin (``sram_clock_trunk/A``, 114.7 ps
-                                        against 90 ps at SS)
-eco/lewis_rvc      ``f69dcf21d052...``  whole sign-off run of ``retimed-reset-signoff-eco-2``
+base/rvc_bank      ``d9d766ba32ad...``  whole sign-off run of ``clock-bits-signoff`` (``make
+                                        signoff`` with ``--record``): SIGNOFF PASS, 28 checks;
+                                        release bars in ``bank-release-5``: SIGNOFF PASS,
+                                        29 checks
+base/lewis_rvc     ``a73aa8f5f890...``  whole sign-off run of ``clock-bits-signoff``: SIGNOFF
+                                        PASS, 29 checks, drc and lvs among them; release bars
+                                        in ``top-release-3``: SIGNOFF PASS, 30 checks
+eco/rvc_bank       ``c3268ec584c2...``  whole sign-off run of ``clock-bits-signoff-eco``
                                         (``make signoff-eco`` with ``--record``): SIGNOFF
-                                        OPEN, 28 checks pass, drc and lvs among them;
-                                        electrical fails on 12 pins over 90 ps at SS (worst
-                                        97.7 ps), and levels on the bank's OPEN run
+                                        PASS, 29 checks
+eco/lewis_rvc      ``d7ce64214e24...``  whole sign-off run of ``clock-bits-signoff-eco``:
+                                        SIGNOFF OPEN, 29 checks pass, drc and lvs among them;
+                                        electrical fails on 2 pins over 90 ps at SS (worst
+                                        94.1 ps, the far ends of two bank outputs' wires)
 =================  ===================  ============================================================
 
 The GDS, netlist and SPEF of each folder are made from that layout
 (``MANIFEST.txt`` names the stage of each). The GDS files are the files
-that the runs of ``counter-reset-signoff`` and ``retimed-reset-signoff-eco-2``
+that the runs of ``clock-bits-signoff`` and ``clock-bits-signoff-eco``
 read.
 The SPEF of each folder was not compared
 with sign-off's own extraction of these runs (it was, but for its date
@@ -201,20 +184,21 @@ those pins with the insertion delay of the block's Liberty view
 `Clock insertion delay and skew at the ports`_, with the arrival at the
 registers on port paths and its spread at each corner.
 
-Sign-off's clock check, which judges clock slew and port skew, passed on the
-bank (run ``bank-repeaters``: mean latency 244.2 ps at SS, port registers
-within 6.8 ps of it) and on the top (run ``rtl-fixes-signoff``: mean
-latency 603.3 ps at SS, port registers within 19.3 ps of it, register clock
-pins at most 34.6 ps at TT). The port figures of the generated
-table are the project's own; they count different registers from
-sign-off's (974 port registers in the bank against sign-off's 1,363), so on
-the bank they differ by a few ps (mean 241.1 ps and 4.5 ps off the mean at
-SS, against sign-off's 244.2 and 6.8 ps). Between the levels, every bank's
-flops are reached within the project's bounds (62 ps at SS, 26 ps at FF),
-at worst 30.5 ps before the top's flops at SS (``u_bank0``) and 13.5 ps
-after them at FF (``u_bank0``) (``make inter-level-skew``, run
-``rtl-fixes-signoff``); flat hold across the boundary is met (+11.3 ps at
-FF).
+Sign-off's clock check, which judges clock slew and port skew, passed on
+both levels (run ``clock-bits-signoff``): in the bank a mean latency of
+231.6 ps at SS with the port registers within 8.2 ps of it, and register
+clock pins at most 34.6 ps at TT; in the top a mean latency of 603.5 ps at
+SS with the port registers within 27.5 ps of it, and register clock pins
+at most 35.3 ps at TT. Our own slew check (``make check-slew``) holds every
+pin of each clock network to 60 ps at SS, TT and FF; the worst are 59.6 ps
+in the bank and 59.2 ps in the top, at SS. The port figures of the
+generated table are the project's own; they count different registers from
+sign-off's (974 port registers in the bank against sign-off's 1,363), so
+they differ by a few ps. Between the levels, every bank's flops are reached
+within the project's bounds (62 ps at SS, 26 ps at FF), at worst 9.6 ps
+after the top's flops at SS (``u_bank3``) and 17.0 ps after them at FF
+(``u_bank0``) (``make inter-level-skew``, run ``clock-bits-signoff``); flat
+hold across the boundary is met (+10.0 ps at FF).
 
 
 Resets
@@ -331,20 +315,20 @@ The static IR drop allowed inside the block is 3% of the supply per rail:
 measures it with every point of the top's M7 pin shapes held at the supply,
 so the chip grid must connect to every piece along its whole length (from
 M8) and keep its own drop to the straps within the chip's share, on top of
-the block's 3%. The block drew 279.0 mW at TT on the workload (sign-off's
-power check, run ``rtl-fixes-signoff``), about 0.40 A a rail at 0.70 V.
+the block's 3%. The block drew 278.7 mW at TT on the workload (sign-off's
+power check, run ``clock-bits-signoff``), about 0.40 A a rail at 0.70 V.
 
 =========  ======  ========================  ========================  ========
 Level      Limit   VDD                       VSS                       Status
 =========  ======  ========================  ========================  ========
-bank       1.0%    0.70%                     0.68%                     met
-                   (``rtl-fixes-signoff``)
-top        2.0%    1.54%                     1.49%                     met
-                   (``rtl-fixes-signoff``)
+bank       1.0%    0.52%                     0.50%                     met
+                   (``clock-bits-signoff``)
+top        2.0%    1.26%                     1.25%                     met
+                   (``clock-bits-signoff``)
 =========  ======  ========================  ========================  ========
 
-The flat sum per rail, bank and top at their worst points, is 2.24% on VDD
-and 2.17% on VSS against the block's 3%.
+The flat sum per rail, bank and top at their worst points, is 1.78% on VDD
+and 1.75% on VSS against the block's 3%.
 
 
 Routing layers and keep-outs

@@ -13,8 +13,8 @@ Revision  Level          Commit    Layout stage                                 
 ========  =============  ========  =======================================================================  ============
 base      ``lewis_rvc``  ed5b2f3+  make final-top (stamp build/lewis_rvc/final.stamp, inputs b3435280e7fd)  a73aa8f5f890
 base      ``rvc_bank``   ed5b2f3+  make final-bank (stamp build/rvc_bank/final.stamp, inputs ca3e89d8bb36)  d9d766ba32ad
-eco       ``lewis_rvc``  ed5b2f3+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs 539c76150de1)  078bfed4c8fe
-eco       ``rvc_bank``   ed5b2f3+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 2a06bac606f2)  c3268ec584c2
+eco       ``lewis_rvc``  6e4de16+  make eco-top (stamp build/lewis_rvc_eco/eco.stamp, inputs c43bb27d5302)  d7ce64214e24
+eco       ``rvc_bank``   6e4de16+  make eco-bank (stamp build/rvc_bank_eco/eco.stamp, inputs 87de523a0b5e)  c3268ec584c2
 ========  =============  ========  =======================================================================  ============
 
 Outline and supply pins of ``lewis_rvc``
@@ -166,11 +166,11 @@ base  ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    66.9      71.5      76       
 base  ``rvc_bank``   ``clk``      SS 0.63 V 100 C  189.7     246.2     974        223.3 / 228.2 / 232.0     8.6     4.8
 base  ``rvc_bank``   ``clk``      TT 0.70 V 25 C   142.6     177.3     974        159.1 / 162.5 / 166.4     7.3     3.9
 base  ``rvc_bank``   ``clk``      FF 0.77 V 0 C    114.4     138.2     974        121.8 / 125.6 / 129.7     8.0     4.1
-eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  524.6     610.6     2848       576.7 / 603.0 / 614.5     37.9    26.4
+eco   ``lewis_rvc``  ``clk``      SS 0.63 V 100 C  525.2     611.1     2848       577.6 / 604.0 / 615.6     38.0    26.4
 eco   ``lewis_rvc``  ``reg_clk``  SS 0.63 V 100 C  116.1     124.4     76         127.9 / 129.6 / 131.2     3.3     1.7
-eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   392.1     451.2     2848       420.4 / 439.8 / 447.7     27.3    19.4
+eco   ``lewis_rvc``  ``clk``      TT 0.70 V 25 C   392.6     451.6     2848       421.2 / 440.7 / 448.6     27.3    19.4
 eco   ``lewis_rvc``  ``reg_clk``  TT 0.70 V 25 C   86.1      90.8      76         91.2 / 91.8 / 92.5        1.3     0.7
-eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    308.5     361.9     2848       329.7 / 345.3 / 352.7     23.0    15.6
+eco   ``lewis_rvc``  ``clk``      FF 0.77 V 0 C    308.6     362.3     2848       330.4 / 346.0 / 353.4     23.0    15.6
 eco   ``lewis_rvc``  ``reg_clk``  FF 0.77 V 0 C    66.9      71.5      76         69.4 / 70.5 / 71.0        1.7     1.2
 eco   ``rvc_bank``   ``clk``      SS 0.63 V 100 C  189.7     246.2     974        223.3 / 228.2 / 232.0     8.6     4.8
 eco   ``rvc_bank``   ``clk``      TT 0.70 V 25 C   142.6     177.3     974        159.1 / 162.5 / 166.4     7.3     3.9
